@@ -1,0 +1,26 @@
+# subcarrier_partition: one hardened partition of KANTELE-CSD, eight copies at the top
+kind = "block"
+kit = "asap7"
+cells = 44000                  # ceiling: twice the planned 22,000 placed cells
+
+[limits]
+ir_drop_pct = 0.4              # the partition's share of the 2% static-drop budget; the top has 1.6
+
+[routing]
+top_layer = "M5"               # partitions route on M1 to M5
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.5   # estimate per SRAM for IR analysis
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.941              # 1.0625 GHz
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.030]
