@@ -1,0 +1,210 @@
+#!/usr/bin/env python3
+# KANTELE-CSD model checks
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+
+from kantele_model import (Config, Partition, Top, TableEntry, WindowEntry, cordic, fold, lookup,  # noqa: E402
+                           majority, quadrant, rotate_symbol, start_position, window_level)
+
+
+def test_rotation_sign():
+    assert rotate_symbol(5, 3, 0) == (5, 3)
+    assert rotate_symbol(5, 3, 1) == (-3, 5)
+    assert rotate_symbol(5, 3, 2) == (-5, -3)
+    assert rotate_symbol(5, 3, 3) == (3, -5)
+
+    # negation of -32 saturates
+    assert rotate_symbol(0, -32, 1) == (31, 0)
+    assert rotate_symbol(-32, -32, 2) == (31, 31)
+    assert rotate_symbol(-32, 7, 3) == (7, 31)
+
+
+def test_quadrant_and_fold():
+    assert quadrant(2048) == 2
+    assert quadrant(-2048) == 2
+    assert quadrant(2047) == 2
+    assert quadrant(512) == 1
+    assert quadrant(511) == 0
+    assert quadrant(-512) == 0
+    assert quadrant(-513) == 3
+    assert quadrant(-1024) == 3
+    assert fold(1024 + 30) == 30
+    assert fold(-1024 - 30) == -30
+    assert fold(512) == -512
+    assert fold(511) == 511
+
+
+def test_lookup():
+    assert lookup(0, 0) == (127, 2)
+    assert lookup(1024, 0) == (-2, 127)
+    assert lookup(2048, 0) == (-127, -2)
+    assert lookup(3072, 0) == (2, -127)
+    assert lookup(1234, 1) == (0, 0)
+
+
+def test_cordic():
+    # traced by hand through the twelve iterations
+    assert cordic(100, 0) == (2638, 0, 1)
+    assert cordic(-100, 0) == (2638, 0, 2049)
+    assert cordic(0, 100) == (2636, 0, 1023)
+    x, _, _ = cordic(0, 0)
+    assert x < 1024
+
+
+def test_start_rule():
+    assert start_position([0, 0, 1, 0, 1, 1, 1, 1], 1) == 2
+    assert start_position([1, 0, 0, 1, 1, 1, 1, 1], 1) == 3
+
+    # a tie goes to the older index
+    assert start_position([0, 0, 1, 0, 1, 1], 1) == 2
+
+    # a window entirely in q starts at its oldest entry
+    assert start_position([3] * 8, 3) == 0
+
+
+def test_level_and_vote():
+    window = [WindowEntry(q, 0, 0, None) for q in [1, 1, 2, 2, 0]]
+    assert window_level(window, 16, 0) == 1
+    assert window_level(window, 16, 1) == 0
+    assert window_level([], 16, 0) == 0
+    assert majority([1, 1, 1, 1, 1, 0, 0, 0]) == 1
+    assert majority([1, 1, 1, 1, 0, 0, 0, 0]) == 0
+    assert majority([3, 3, 1, 1, 2, 2, 2, 0]) == 2
+
+
+def commit_partition(start_ts, expired, read_ts, d=1):
+    """Partition with one outstanding proposal on X and a commit captured for this cycle."""
+    part = Partition(0, Config.fields(acquire_length=0))
+    part.cap_ts = (read_ts + 130) & 0xFF
+    part.word_count = (part.cap_ts + 1) & 0xFF
+    part.cycle = 131
+    part.words_valid = [0] * 131
+    x = part.pol[0]
+    x.outstanding = 1
+    x.proposal_q = d
+    x.proposal_ts = start_ts
+    x.proposal_expired = expired
+    part.commit_valid_q = [1, 0]
+    part.commit_quadrant_q = [d, 0]
+    part.step(0, 0, 0, 0, 0, 0)
+    return part
+
+
+def test_late_rule():
+    # expired start: late, table unchanged, word not rotated
+    part = commit_partition(start_ts=40, expired=1, read_ts=40)
+    x = part.pol[0]
+    assert x.event_late == 1
+    assert x.occupancy() == 0
+    assert x.run == 0
+    assert part.rotation[0][0] == 0
+    assert x.committed == 1
+    assert x.outstanding == 0
+
+
+def test_bypass():
+    # start word in the read register: this word and later ones turn
+    part = commit_partition(start_ts=40, expired=0, read_ts=40, d=3)
+    x = part.pol[0]
+    assert x.event_late == 0
+    assert x.occupancy() == 0
+    assert part.rotation[0][0] == 3
+    assert x.run == 3
+
+
+def test_table_insert_and_retire():
+    part = commit_partition(start_ts=45, expired=0, read_ts=40, d=1)
+    x = part.pol[0]
+    assert x.occupancy() == 1
+    assert part.rotation[0][0] == 0
+    for _ in range(5):
+        part.step(0, 0, 0, 0, 0, 0)
+    assert part.rotation[0][:6] == [0, 0, 0, 0, 0, 1]
+    assert x.occupancy() == 0
+    assert x.run == 1
+
+
+def test_retire_and_bypass_add():
+    part = commit_partition(start_ts=40, expired=0, read_ts=40, d=1)
+    part.pol[0].table = [TableEntry() for _ in range(8)]
+    part.pol[0].table[3].valid, part.pol[0].table[3].start, part.pol[0].table[3].rot = 1, 41, 2
+    part.pol[0].outstanding = 1
+    part.commit_valid_q = [1, 0]
+    part.commit_quadrant_q = [1, 0]
+    part.pol[0].proposal_ts = 41
+    part.pol[0].proposal_expired = 0
+    part.step(0, 0, 0, 0, 0, 0)
+    assert part.rotation[0][1] == (1 + 2 + 1) & 3
+
+
+def test_expired_bit():
+    part = Partition(0, Config.fields(acquire_length=0))
+    part.cap_ts = (70 + 130) & 0xFF
+    part.word_count = (part.cap_ts + 1) & 0xFF
+    part.pol[0].window = [WindowEntry(0, 70, 0, None), WindowEntry(0, 71, 0, None)]
+    part.step(0, 0, 0, 0, 0, 0)
+    assert [e.expired for e in part.pol[0].window] == [1, 0]
+
+
+def single_slip(quadrants, start=400, words=700):
+    config = Config.fields(acquire_length=128)
+    top = Top(config)
+    for n in range(words):
+        phase = (300 + n // 3) & 0xFFF
+        slipped = (phase + (1024 * quadrants if n >= start else 0)) & 0xFFF
+        phases = [phase | (phase << 12)] * 8
+        phases[4] = slipped | (phase << 12)
+        top.step(phases, [1] * 8)
+    for _ in range(140):
+        top.step([0] * 8, [0] * 8)
+    return top
+
+
+def test_single_slip():
+    for quadrants in (1, -1, 2):
+        top = single_slip(quadrants)
+        commits = top.partitions[4].commits
+        assert len(commits) == 1
+        assert commits[0]["d"] == quadrants & 3
+        assert commits[0]["start_word"] == 400
+        rotation = top.partitions[4].rotation[0]
+        assert rotation[399] == 0
+        assert all(r == quadrants & 3 for r in rotation[400:700])
+        assert top.committed_count == [0, 0, 0, 0, 1, 0, 0, 0]
+        assert all(c == 0 for part in top.partitions if part.index != 4 for c in part.rotation[0])
+
+
+def test_full_table_holds_proposal():
+    config = Config.fields(window=0, acquire_length=128)
+    top = Top(config, table_depth=4)
+    for n in range(900):
+        phase = (300 + n // 3) & 0xFFF
+        steps = sum(1 if j % 2 == 0 else -1 for j in range(10) if n >= 400 + 15 * j)
+        phases = [phase | (phase << 12)] * 8
+        phases[2] = ((phase + 1024 * steps) & 0xFFF) | (phase << 12)
+        top.step(phases, [1] * 8)
+    part = top.partitions[2]
+    assert part.max_occupancy[0] == 4
+    assert part.held[0] > 0
+    assert len(part.commits) == len(part.proposals)
+
+
+def main():
+    tests = [(name, value) for name, value in sorted(globals().items()) if name.startswith("test_")]
+    failures = 0
+    for name, function in tests:
+        try:
+            function()
+            print(f"{name}: ok")
+        except AssertionError as error:
+            failures += 1
+            print(f"{name}: FAILED {error}")
+    print(f"{len(tests) - failures} of {len(tests)} passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
