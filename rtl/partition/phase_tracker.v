@@ -1,0 +1,222 @@
+// Phase tracker, one polarization
+
+module phase_tracker (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
+  input  wire [11:0] cap_phase,
+  input  wire        cap_valid,
+  input  wire [7:0]  cap_ts,
+  input  wire [7:0]  read_ts,
+  input  wire [11:0] common_phase,
+  input  wire        common_valid,
+  input  wire        commit_valid,
+  input  wire [1:0]  commit_quadrant,
+  input  wire        cfg_enable,
+  input  wire [1:0]  cfg_window,
+  input  wire [2:0]  cfg_share,
+  input  wire [3:0]  cfg_offset_rate,
+  input  wire [3:0]  cfg_acquire_rate,
+  input  wire [11:0] cfg_acquire_length,
+  input  wire [10:0] cfg_flag_threshold,
+  input  wire        entries_free,
+  output reg  [11:0] trace_phase,
+  output reg         trace_flag,
+  output reg         proposal_valid,
+  output reg  [1:0]  proposal_quadrant,
+  output wire        commit_apply,
+  output wire [1:0]  commit_rotation,
+  output wire [7:0]  commit_start,
+  output wire        commit_late
+);
+
+  // tracking state
+  reg  [1:0]  committed;
+  reg  [19:0] offset;
+  reg  [11:0] acquire_left;
+  reg         acquiring;
+  wire        outstanding;
+  reg         last_residual_big;
+
+  wire        propose;
+  wire [1:0]  propose_quadrant;
+
+  // remove committed quadrants and learned offset
+  wire [11:0] correction = {committed, 10'd0} + offset[19:8];
+
+  // form the trace
+  always @(posedge clk) begin
+    trace_phase <= cap_phase - correction;
+    if (!rst_n) begin
+      trace_flag <= 1'b1;
+    end else begin
+      trace_flag <= ~cap_valid | ~cfg_enable | outstanding | (~acquiring & last_residual_big);
+    end
+  end
+
+  // Twelve stages line each sample up with its common phase, which arrives in the capture register eleven
+  // cycles after the trace register. The trace register doubles as the first stage of the flag.
+  reg  [143:0] line_phase;
+  reg  [95:0]  line_ts;
+  reg  [11:0]  line_valid;
+  reg  [10:0]  line_flag;
+
+  always @(posedge clk) begin
+    line_phase <= {line_phase[131:0], cap_phase};
+    line_ts <= {line_ts[87:0], cap_ts};
+    line_flag <= {line_flag[9:0], trace_flag};
+    if (!rst_n) begin
+      line_valid <= 12'd0;
+    end else begin
+      line_valid <= {line_valid[10:0], cap_valid};
+    end
+  end
+
+  wire [11:0] aligned_phase = line_phase[143:132];
+  wire [7:0]  aligned_ts = line_ts[95:88];
+  wire        aligned_valid = line_valid[11];
+  wire        aligned_flag = line_flag[10];
+
+  // capture spine inputs
+  reg  [11:0] common_q;
+  reg         common_valid_q;
+  reg         commit_valid_q;
+  reg  [1:0]  commit_quadrant_q;
+
+  always @(posedge clk) begin
+    common_q <= common_phase;
+    commit_quadrant_q <= commit_quadrant;
+    if (!rst_n) begin
+      common_valid_q <= 1'b0;
+      commit_valid_q <= 1'b0;
+    end else begin
+      common_valid_q <= common_valid;
+      commit_valid_q <= commit_valid;
+    end
+  end
+
+  // apply a commit only to an outstanding proposal
+  wire        apply = commit_valid_q & outstanding & cfg_enable;
+  wire [1:0]  offset_turn = propose_quadrant - commit_quadrant_q;
+
+  assign commit_apply = apply & (commit_quadrant_q != 2'd0);
+  assign commit_rotation = commit_quadrant_q;
+
+  // form the residual
+  reg  [11:0] residual;
+  reg         residual_valid;
+  reg         residual_flag;
+  reg  [7:0]  residual_ts;
+
+  always @(posedge clk) begin
+    residual <= aligned_phase - correction - common_q;
+    residual_flag <= aligned_flag;
+    residual_ts <= aligned_ts;
+    if (!rst_n) begin
+      residual_valid <= 1'b0;
+    end else begin
+      residual_valid <= aligned_valid & common_valid_q & cfg_enable & ~apply;
+    end
+  end
+
+  // quadrant and magnitude of the residual
+  wire [1:0]  residual_quadrant = residual[11:10] + {1'b0, residual[9]};
+  wire [11:0] residual_magnitude = residual[11] ? (12'd0 - residual) : residual;
+  wire        residual_big = residual_magnitude > {1'b0, cfg_flag_threshold};
+
+  // Both loop steps are scaled in parallel and picked late, to keep the acquiring flag off the front of the
+  // offset update.
+  wire signed [19:0] acquire_error = {residual, 8'd0};
+  wire signed [19:0] track_error = {{2{residual[9]}}, residual[9:0], 8'd0};
+  wire signed [19:0] acquire_step = acquire_error >>> cfg_acquire_rate;
+  wire signed [19:0] track_step = track_error >>> cfg_offset_rate;
+  wire [19:0]        loop_step = acquiring ? acquire_step : track_step;
+  wire               loop_update = residual_valid & ~residual_flag & ~outstanding;
+
+  // update the learned offset
+  wire offset_clk;
+
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (loop_update | apply | ~cfg_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
+  // A commit and a loop update never fall in one cycle, so both go through the same adder.
+  wire [19:0] offset_addend = apply ? {offset_turn, 18'd0} : loop_step;
+  wire [19:0] offset_sum = offset + offset_addend;
+
+  always @(posedge offset_clk) begin
+    if (!rst_n || !cfg_enable) begin
+      offset <= 20'd0;
+    end else begin
+      offset <= offset_sum;
+    end
+  end
+
+  // count down the acquisition
+  always @(posedge clk) begin
+    if (!rst_n || !cfg_enable) begin
+      acquire_left <= cfg_acquire_length;
+      acquiring <= cfg_acquire_length != 12'd0;
+    end else if (loop_update && acquiring) begin
+      acquire_left <= acquire_left - 12'd1;
+      if (acquire_left == 12'd1) begin
+        acquiring <= 1'b0;
+      end
+    end
+  end
+
+  // update committed quadrants and the residual flag
+  always @(posedge clk) begin
+    if (!rst_n || !cfg_enable) begin
+      committed <= 2'd0;
+      last_residual_big <= 1'b0;
+    end else begin
+      if (apply) begin
+        committed <= committed + commit_quadrant_q;
+      end
+      if (residual_valid) begin
+        last_residual_big <= residual_big;
+      end
+    end
+  end
+
+  // register the proposal outputs
+  wire [1:0] level;
+
+  always @(posedge clk) begin
+    if (!rst_n || !cfg_enable) begin
+      proposal_valid <= 1'b0;
+      proposal_quadrant <= 2'd0;
+    end else begin
+      proposal_valid <= propose;
+      proposal_quadrant <= level;
+    end
+  end
+
+  // window, counts, proposal and start
+  slip_window u_slip_window (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .cfg_enable       (cfg_enable),
+    .cfg_window       (cfg_window),
+    .cfg_share        (cfg_share),
+    .read_ts          (read_ts),
+    .sample_valid     (residual_valid),
+    .sample_quadrant  (residual_quadrant),
+    .sample_ts        (residual_ts),
+    .acquiring        (acquiring),
+    .clear            (apply),
+    .entries_free     (entries_free),
+    .level            (level),
+    .propose          (propose),
+    .outstanding      (outstanding),
+    .propose_quadrant (propose_quadrant),
+    .start_ts         (commit_start),
+    .start_expired    (commit_late)
+  );
+
+endmodule

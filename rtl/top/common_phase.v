@@ -1,0 +1,174 @@
+// Common phase of the unflagged traces
+
+module common_phase (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire [191:0] trace_phase,
+    input  wire [15:0]  trace_flag,
+    output wire [23:0]  angle,
+    output wire [1:0]   resolved
+);
+
+    // Quarter-wave cosine at the centre of each 16-LSB step, 127 full scale
+    function signed [7:0] cosine;
+        input [5:0] step;
+        begin
+            case (step)
+            6'd0: cosine = 8'sd127;
+            6'd1: cosine = 8'sd127;
+            6'd2: cosine = 8'sd127;
+            6'd3: cosine = 8'sd127;
+            6'd4: cosine = 8'sd126;
+            6'd5: cosine = 8'sd126;
+            6'd6: cosine = 8'sd125;
+            6'd7: cosine = 8'sd125;
+            6'd8: cosine = 8'sd124;
+            6'd9: cosine = 8'sd124;
+            6'd10: cosine = 8'sd123;
+            6'd11: cosine = 8'sd122;
+            6'd12: cosine = 8'sd121;
+            6'd13: cosine = 8'sd120;
+            6'd14: cosine = 8'sd119;
+            6'd15: cosine = 8'sd118;
+            6'd16: cosine = 8'sd117;
+            6'd17: cosine = 8'sd115;
+            6'd18: cosine = 8'sd114;
+            6'd19: cosine = 8'sd113;
+            6'd20: cosine = 8'sd111;
+            6'd21: cosine = 8'sd110;
+            6'd22: cosine = 8'sd108;
+            6'd23: cosine = 8'sd106;
+            6'd24: cosine = 8'sd105;
+            6'd25: cosine = 8'sd103;
+            6'd26: cosine = 8'sd101;
+            6'd27: cosine = 8'sd99;
+            6'd28: cosine = 8'sd97;
+            6'd29: cosine = 8'sd95;
+            6'd30: cosine = 8'sd93;
+            6'd31: cosine = 8'sd91;
+            6'd32: cosine = 8'sd89;
+            6'd33: cosine = 8'sd86;
+            6'd34: cosine = 8'sd84;
+            6'd35: cosine = 8'sd82;
+            6'd36: cosine = 8'sd79;
+            6'd37: cosine = 8'sd77;
+            6'd38: cosine = 8'sd74;
+            6'd39: cosine = 8'sd72;
+            6'd40: cosine = 8'sd69;
+            6'd41: cosine = 8'sd67;
+            6'd42: cosine = 8'sd64;
+            6'd43: cosine = 8'sd61;
+            6'd44: cosine = 8'sd58;
+            6'd45: cosine = 8'sd56;
+            6'd46: cosine = 8'sd53;
+            6'd47: cosine = 8'sd50;
+            6'd48: cosine = 8'sd47;
+            6'd49: cosine = 8'sd44;
+            6'd50: cosine = 8'sd41;
+            6'd51: cosine = 8'sd38;
+            6'd52: cosine = 8'sd35;
+            6'd53: cosine = 8'sd32;
+            6'd54: cosine = 8'sd29;
+            6'd55: cosine = 8'sd26;
+            6'd56: cosine = 8'sd23;
+            6'd57: cosine = 8'sd20;
+            6'd58: cosine = 8'sd17;
+            6'd59: cosine = 8'sd14;
+            6'd60: cosine = 8'sd11;
+            6'd61: cosine = 8'sd8;
+            6'd62: cosine = 8'sd5;
+            6'd63: cosine = 8'sd2;
+            default: cosine = 8'sd0;
+            endcase
+        end
+    endfunction
+
+    genvar p;
+    genvar k;
+    generate
+        for (p = 0; p < 2; p = p + 1) begin : polarization
+
+            wire [63:0] cos_all;
+            wire [63:0] sin_all;
+
+            for (k = 0; k < 8; k = k + 1) begin : partition
+
+                wire [7:0]  phase = trace_phase[24*k+12*p+11:24*k+12*p+4];
+                wire        flag = trace_flag[2*k+p];
+                wire signed [7:0] cos_step = cosine(phase[5:0]);
+                wire signed [7:0] sin_step = cosine(~phase[5:0]);
+                reg  signed [7:0] cos_q;
+                reg  signed [7:0] sin_q;
+
+                // rotate by the quadrant, zero a flagged trace
+                always @(posedge clk) begin
+                    if (~rst_n | flag) begin
+                        cos_q <= 8'sd0;
+                        sin_q <= 8'sd0;
+                    end else begin
+                        case (phase[7:6])
+                        2'd0: begin
+                            cos_q <= cos_step;
+                            sin_q <= sin_step;
+                        end
+                        2'd1: begin
+                            cos_q <= -sin_step;
+                            sin_q <= cos_step;
+                        end
+                        2'd2: begin
+                            cos_q <= -cos_step;
+                            sin_q <= -sin_step;
+                        end
+                        default: begin
+                            cos_q <= sin_step;
+                            sin_q <= -cos_step;
+                        end
+                        endcase
+                    end
+                end
+
+                assign cos_all[8*k+7:8*k] = cos_q;
+                assign sin_all[8*k+7:8*k] = sin_q;
+
+            end
+
+            // add the eight vectors
+            reg signed [10:0] cos_total;
+            reg signed [10:0] sin_total;
+            reg signed [10:0] cos_sum;
+            reg signed [10:0] sin_sum;
+            integer i;
+
+            always @* begin
+                cos_total = 11'sd0;
+                sin_total = 11'sd0;
+                for (i = 0; i < 8; i = i + 1) begin
+                    cos_total = cos_total + {{3{cos_all[8*i+7]}}, cos_all[8*i+:8]};
+                    sin_total = sin_total + {{3{sin_all[8*i+7]}}, sin_all[8*i+:8]};
+                end
+            end
+
+            always @(posedge clk) begin
+                if (~rst_n) begin
+                    cos_sum <= 11'sd0;
+                    sin_sum <= 11'sd0;
+                end else begin
+                    cos_sum <= cos_total;
+                    sin_sum <= sin_total;
+                end
+            end
+
+            // take the angle of the sum
+            cordic_atan u_cordic (
+                .clk      (clk),
+                .rst_n    (rst_n),
+                .x_in     (cos_sum),
+                .y_in     (sin_sum),
+                .angle    (angle[12*p+11:12*p]),
+                .resolved (resolved[p])
+            );
+
+        end
+    endgenerate
+
+endmodule

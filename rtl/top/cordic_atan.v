@@ -1,0 +1,119 @@
+// Vectoring CORDIC arctangent
+
+module cordic_atan (
+    input  wire               clk,
+    input  wire               rst_n,
+    input  wire signed [10:0] x_in,
+    input  wire signed [10:0] y_in,
+    output wire        [11:0] angle,
+    output wire               resolved
+);
+
+    // Micro-rotation angles, 4096 per turn. Iteration 2 uses 159 as the
+    // specification lists it, although the rounded arctangent is 160.
+    function [11:0] arctangent;
+        input integer iteration;
+        begin
+            case (iteration)
+            0: arctangent = 12'd512;
+            1: arctangent = 12'd302;
+            2: arctangent = 12'd159;
+            3: arctangent = 12'd81;
+            4: arctangent = 12'd41;
+            5: arctangent = 12'd20;
+            6: arctangent = 12'd10;
+            7: arctangent = 12'd5;
+            8: arctangent = 12'd3;
+            9: arctangent = 12'd1;
+            10: arctangent = 12'd1;
+            default: arctangent = 12'd0;
+            endcase
+        end
+    endfunction
+
+    // fold the left half plane onto the right
+    wire signed [17:0] x_scaled = {{3{x_in[10]}}, x_in, 4'b0000};
+    wire signed [17:0] y_scaled = {{3{y_in[10]}}, y_in, 4'b0000};
+    wire               left = x_in[10];
+
+    wire [18*7-1:0] x_chain;
+    wire [18*7-1:0] y_chain;
+    wire [12*7-1:0] z_chain;
+
+    assign x_chain[17:0] = left ? -x_scaled : x_scaled;
+    assign y_chain[17:0] = left ? -y_scaled : y_scaled;
+    assign z_chain[11:0] = left ? 12'd2048 : 12'd0;
+
+    // two iterations per stage
+    genvar s;
+    generate
+        for (s = 0; s < 6; s = s + 1) begin : stage
+
+            localparam integer FIRST = 2 * s;
+            localparam integer SECOND = 2 * s + 1;
+            localparam [11:0] FIRST_ANGLE = arctangent(FIRST);
+            localparam [11:0] SECOND_ANGLE = arctangent(SECOND);
+
+            wire signed [17:0] x_start = x_chain[18*s+17:18*s];
+            wire signed [17:0] y_start = y_chain[18*s+17:18*s];
+            wire        [11:0] z_start = z_chain[12*s+11:12*s];
+
+            reg signed [17:0] x_middle;
+            reg signed [17:0] y_middle;
+            reg        [11:0] z_middle;
+            reg signed [17:0] x_next;
+            reg signed [17:0] y_next;
+            reg        [11:0] z_next;
+
+            always @* begin
+                if (~y_start[17]) begin
+                    x_middle = x_start + (y_start >>> FIRST);
+                    y_middle = y_start - (x_start >>> FIRST);
+                    z_middle = z_start + FIRST_ANGLE;
+                end else begin
+                    x_middle = x_start - (y_start >>> FIRST);
+                    y_middle = y_start + (x_start >>> FIRST);
+                    z_middle = z_start - FIRST_ANGLE;
+                end
+
+                if (~y_middle[17]) begin
+                    x_next = x_middle + (y_middle >>> SECOND);
+                    y_next = y_middle - (x_middle >>> SECOND);
+                    z_next = z_middle + SECOND_ANGLE;
+                end else begin
+                    x_next = x_middle - (y_middle >>> SECOND);
+                    y_next = y_middle + (x_middle >>> SECOND);
+                    z_next = z_middle - SECOND_ANGLE;
+                end
+            end
+
+            reg signed [17:0] x_q;
+            reg signed [17:0] y_q;
+            reg        [11:0] z_q;
+
+            always @(posedge clk) begin
+                if (~rst_n) begin
+                    x_q <= 18'sd0;
+                    y_q <= 18'sd0;
+                    z_q <= 12'd0;
+                end else begin
+                    x_q <= x_next;
+                    y_q <= y_next;
+                    z_q <= z_next;
+                end
+            end
+
+            assign x_chain[18*s+35:18*s+18] = x_q;
+            assign y_chain[18*s+35:18*s+18] = y_q;
+            assign z_chain[12*s+23:12*s+12] = z_q;
+
+        end
+    endgenerate
+
+    // too short a resultant gives no angle
+    wire signed [17:0] x_final = x_chain[18*6+17:18*6];
+
+    assign angle = z_chain[12*6+11:12*6];
+    assign resolved = x_final >= 18'sd1024;
+
+endmodule

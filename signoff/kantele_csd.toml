@@ -1,0 +1,53 @@
+include = "signoff/kantele_csd.limits.toml"
+design = "designs/kantele_csd.json"
+
+[files]
+synth = "build/kantele_csd/1_synth.v"
+odb = "build/kantele_csd/6_final.odb"
+gds = "build/kantele_csd/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["views/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "thermal_monitor"
+lef = "views/thermal_monitor.lef"
+lib = { slow = "views/thermal_monitor_ss.lib", typical = "views/thermal_monitor_tt.lib", fast = "views/thermal_monitor_ff.lib" }
+model = ["views/thermal_monitor_model.v"]
+
+[[macro]]
+name = "subcarrier_partition"
+lef = "build/subcarrier_partition/subcarrier_partition.lef"
+gds = "build/subcarrier_partition/6_final.gds"
+lib = { slow = "build/subcarrier_partition/subcarrier_partition_slow.lib", typical = "build/subcarrier_partition/subcarrier_partition_typical.lib", fast = "build/subcarrier_partition/subcarrier_partition_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/kantele_csd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/kantele_csd.shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_apb_bridge*req*", "*u_apb_bridge*ack*", "*in_reset*", "*irq*"]
+reason = "four-phase request and acknowledge between pclk and clk, the clk side's reset level and the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_apb_bridge*"]
+reason = "address, write data and read data are held stable while the synchronized request or acknowledge qualifies them"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the flow after synthesis"

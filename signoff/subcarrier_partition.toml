@@ -1,0 +1,49 @@
+include = "signoff/subcarrier_partition.limits.toml"
+design = "designs/subcarrier_partition.json"
+
+[files]
+synth = "build/subcarrier_partition/1_synth.v"
+odb = "build/subcarrier_partition/6_final.odb"
+gds = "build/subcarrier_partition/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["views/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/subcarrier_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/subcarrier_partition.shift.sdc"]
+
+# Budgets of the symbol ports: 376 ps outside the top plus the top's port buffer and wire
+[[timing.port]]
+name = "cr_*"
+modes = ["func"]
+input_ns = [0.0, 0.430]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "dm_*"
+modes = ["func"]
+output_ns = [0.0, 0.430]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Spine ports: 60% of the period on the top's side
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the flow after synthesis"
