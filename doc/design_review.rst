@@ -1,0 +1,220 @@
+KANTELE-CSD design review
+=========================
+
+The plan was reviewed before any design work by working concrete cases through it and recomputing its budgets. Each
+finding below has its failing case, its severity, the fix or the reason for none, and the bench run, model or run that
+covers it. Bench runs are named by their plusarg (``+case=...``, ``+test=...``). The Murphi models run with
+``make model`` and their broken-rule checks with ``make model-mutants``. Entries marked planned name a check that does
+not exist yet.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After a commit, the samples still in the trace and common-phase loop (about 12) return with residual d and refill
+       the cleared window (a mean of 90 degrees at W = 8, 67.5 at W = 16), so the slip is committed again and oscillates.
+     - high
+     - The residual is formed from the delayed phase with the committed quadrants and offset of the current cycle. The
+       residual formed in the apply cycle is dropped.
+     - ``+case=slip90``, ``+case=slip90_w16``, ``murphi/commit_messages.m``
+   * - R2
+     - A 180 degree slip puts residuals at ±2048, where the wrap makes a linear window mean read quadrant 1, or near
+       zero with noise.
+     - high
+     - Each sample has its own quadrant (±2048 is quadrant 2), the window counts samples per quadrant, and the start
+       comes from the same samples.
+     - ``+case=slip180``
+   * - R3
+     - A bubble's undefined phase enters the window and the start search, giving a false proposal or valid words left
+       unrotated.
+     - medium
+     - Valid travels with each sample. The window, the counts and the offset loop skip bubbles, and the delay line
+       advances each cycle without a clock gate.
+     - ``+case=bubbles``
+   * - R4
+     - With the offset starting at zero, a 60 degree static offset proposes a false slip as soon as the window fills.
+       Offsets left in the traces also shorten the resultant of the circular mean.
+     - medium
+     - Acquisition after reset and enable, with no proposals and no residual flag. The trace is sent with the offset
+       removed.
+     - ``+case=offsets``
+   * - R5
+     - The table stored the rotation (4 - d) mod 4, so a corrected ±90 degree slip was left 180 degrees wrong.
+     - medium
+     - Rotation by d quadrants counterclockwise. The sign convention is stated in the specification.
+     - ``+case=slip90`` (both signs), ``+case=workload``
+   * - R6
+     - Clock-gated state survives a mid-traffic ``rst_n`` while ``cr_valid`` is low, so a partition waits forever for a
+       commit and stale words leave with ``dm_valid`` high.
+     - high
+     - The enable of each clock gate includes the reset. The minimum reset length is derived in the specification.
+     - ``+test=resets``, four-state reset simulation (planned)
+   * - R7
+     - An APB write whose acknowledge has not crossed when ``rst_n`` asserts holds ``apb_pready`` low for the whole reset
+       and is performed twice after it.
+     - high
+     - A synchronized ``in_reset`` level ends pending and new accesses with ``apb_pslverr``. The ``clk`` side waits to
+       see the request low after its reset.
+     - ``+test=resets``
+   * - R8
+     - A full table (reachable at depth 4 and W = 8) leaves all later symbols of the polarization wrong while the
+       partition stops proposing.
+     - medium
+     - A proposal is raised only while the table has a free entry, so a commit never finds it full. An assertion covers
+       the case.
+     - ``+case=table_full`` (depth 8), ``murphi/correction_table.m`` (depth 3)
+   * - R9
+     - Counters on ``pclk`` sampled one-cycle ``clk`` pulses and missed most of them. Configuration on ``pclk`` was
+       changed under traffic by ``presetn`` alone.
+     - medium
+     - All registers that the ``clk`` logic uses or updates lives on ``clk`` behind the bridge.
+     - ``+case=workload``, ``+test=resets``, ``+test=apb``, sign-off check crossings
+   * - R10
+     - An IR split of 0.6% and 1.4% does not close at about 2 W/mm². The top's mesh with 50 um bumps gives 1.6% to 4%
+       depending on the source model, and the monitor must see 1%.
+     - high
+     - Split 0.4% in the partition and 1.6% at the top. Bumps are modelled as pad-sized source groups, with a bump
+       pair over the monitor.
+     - Sign-off check ir at both levels, drop at the monitor's pins (own script, planned)
+   * - R11
+     - A clock pin at the middle of the inner edge faced the SRAM columns, so the tree reached the port side only around
+       an end bay (about 155 um), for 230 to 290 ps against 180 ps.
+     - medium-high
+     - Three stacked back-to-back SRAM pairs with channels between them and the clock pin at a channel. Insertion split
+       250 ps partition, 300 ps top, set again from the first clock-tree runs.
+     - Insertion and skew on flat timing after the first clock-tree run (own script, planned)
+   * - R12
+     - The monitor's 20 um clock-buffer zone is 64 um wide, wider than the 44 um spine, and reaches 10 x 30 um into the
+       inner corners of partitions 2 to 5.
+     - medium
+     - Clock-buffer keep-outs at both inner corners of each partition. The top's tree branches outside the zone.
+     - ``scripts/check_floorplan.py`` (partition keep-outs), clock-buffer distance at the top (planned)
+   * - R13
+     - 794 pins at 0.18 um are off the M4 grid (3.75 tracks), and 0.192 um needs 152 um of a 150 um edge.
+     - low-medium
+     - Three tracks, 0.144 um, 114 um in all, the same at the die edge.
+     - ``scripts/check_floorplan.py`` (pin sides and pitch), placement run
+   * - R14
+     - The symbol latency counted by edges is 133 cycles, not 132.
+     - low
+     - The plan states 133.
+     - ``+case=workload`` (FIGURE symbol_latency_cycles)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A static offset beyond 45 degrees is never learned, because a folded residual only reaches ±45 degrees.
+     - high
+     - Fixed. Acquisition drives the loop with the full residual, and folding starts after acquisition.
+     - ``+case=offsets`` (one subcarrier at +100 degrees)
+   * - S2
+     - One noisy sample inside the slip moves the start.
+     - medium
+     - Fixed. The start comes from the running count, at its first minimum.
+     - ``+case=noise_start``
+   * - S3
+     - Vote split. The commits of the partitions answered first change the vote for the others. With partitions 0 to 2
+       slipping by +1 and partitions 3 and 4 twenty words later (W = 64, share 7/8), partitions 0 to 2 get d = 0 and are
+       left 90 degrees off.
+     - medium
+     - Open. Sending v to all partitions does not work as stated, because the circular mean absorbs an offset change
+       applied to all partitions and only the samples in flight move.
+     - Model case ``vote_split`` of ``model/make_cases.py``. Recorded outcome: d = 0 for partitions 0 to 2, d = 1 for 3
+       and 4 (COMMITTED 0, 0, 0, 1, 1, 0, 0, 0).
+   * - S4
+     - After a gap, the 8-bit timestamp wraps and a late slip looks early, so it is inserted and turns the wrong word.
+     - high
+     - Fixed. Each window sample and the stored start carry an expired bit.
+     - ``+case=bubbles``
+   * - S5
+     - A slip that starts at the word being read is dropped as late.
+     - medium
+     - Fixed. Late means strictly behind the word being read, and a start equal to it is applied by the bypass.
+     - ``+case=bubbles``, ``murphi/correction_table.m`` (mutant table_no_bypass)
+
+Faults found in the specification
+---------------------------------
+
+These were found while the specification was written and while the Murphi models were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The 16-bit unwrapped trace of the plan reaches no output, because every later use is modulo one turn.
+     - low
+     - Not built. The trace is the estimate less the committed quadrants and the offset, modulo 4096.
+     - All slip cases, through their commits
+   * - F2
+     - With ``cfg_share`` from 1 to 4, the proposed quadrant q can differ from the level that the top votes on. The
+       commit then puts the partition's slip into its offset. At share 4/8 this happens whenever the other half of
+       the window is in quadrant 0.
+     - medium
+     - Open. ``cfg_share`` is limited to 0 and 5 to 7, where q is always the level. The other fix is to store the level
+       in the proposal.
+     - ``murphi/commit_messages.m`` with ``cfg_share`` = 4 (mutant messages_share_half). No bench run.
+   * - F3
+     - A proposal decided in the cycle in which its start word is read stored the start as not expired. The commit was
+       inserted behind the read pointer and retired a full timestamp turn later on the wrong word.
+     - high
+     - The decision register stores the expired bit with the update of the decision cycle.
+     - ``murphi/correction_table.m`` (mutant table_start_capture)
+   * - F4
+     - The sample that enters the window at the apply edge was formed before the commit and refilled the emptied window.
+     - medium
+     - Emptying at the apply edge has priority over the entering sample.
+     - ``murphi/commit_messages.m`` (mutant messages_no_empty)
+   * - F5
+     - A disable shorter than the four-cycle proposal round trip lets a commit meet a newly enabled partition.
+     - low
+     - A partition stays disabled for at least four ``clk`` cycles, which two APB writes of CTRL always give.
+     - ``murphi/commit_messages.m`` (mutant messages_short_disable)
+   * - F6
+     - An APB access whose SETUP phase falls in the two ``pclk`` cycles after ``presetn`` rises, while the ``pclk`` logic
+       is still held by its synchronizer, is not seen, and its ACCESS phase waits forever.
+     - high
+     - The bridge starts an access on an ACCESS phase whose SETUP it missed, with ``apb_pready`` low until it leaves
+       reset. Open until the bridge does so.
+     - ``+test=resets`` (access in the first cycle after each reset ends)
+   * - F7
+     - The minimum ``rst_n`` length was given as 24 ns and as 22 ``clk`` cycles, but 22 cycles are 20.7 ns.
+     - low
+     - 20.7 ns is what the crossing needs, and 24 ns (six ``pclk`` cycles) is the minimum.
+     - ``+test=resets`` at 24 ns
+   * - F8
+     - The first die estimate of 646 um is 8 um taller than its parts (4 + 4 · 150 + 3 · 10 + 4 = 638 um).
+     - low
+     - The floorplan computes the die from the partition's abstract. 646 um is kept as the first estimate.
+     - Top floorplan stage (planned)
+   * - F9
+     - Samples in q ahead of the slip's run can tie with the true start in the running count, and the first minimum then
+       moves the start to the earlier one. With W = 8, q = 1 and quadrants 0 0 1 0 1 1 1 1, the start is the third
+       sample instead of the fifth, and two words are turned that should not be.
+     - low
+     - None. A change of the rule needs its own review.
+     - Not covered

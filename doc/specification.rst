@@ -1,0 +1,774 @@
+KANTELE-CSD specification
+=========================
+
+KANTELE-CSD detects and undoes carrier-phase cycle slips of single subcarriers before the demapper sees them. It
+serves eight subcarriers of a digital-subcarrier coherent receiver, each with 16 symbols per polarization per cycle, in
+ASAP7 at 1.0625 GHz. Each symbol word is held for 127 cycles in SRAM. In that time the design decides whether the
+phase estimate of one subcarrier has slipped by a quadrant against the other seven, and the affected symbols are turned
+back as they leave. Slips that all subcarriers share are left to the upstream pilot logic.
+
+The design has two levels. The hardened partition ``subcarrier_partition`` (instances ``partition_0`` to ``partition_7``,
+partition k serves subcarrier k) buffers and rotates the symbols, tracks the phase of its subcarrier and proposes slips.
+The top level ``kantele_csd`` forms the common phase of all subcarriers, votes on each proposal and returns a commit. It
+also holds the APB registers and the thermal monitor. Ports and registers are specified in *KANTELE-CSD interface*
+(``doc/interface.rst``). The findings of the design reviews are kept in *KANTELE-CSD design review*
+(``doc/design_review.rst``).
+
+All numbers in this document are bit- and cycle-exact unless they are marked as planned or as an estimate. Apart from
+the state counts of the Murphi models, no figure in it has been measured yet. Where a figure will be measured, the bench
+run or run record that measures it is named.
+
+Operation
+---------
+
+A partition works on one word per cycle with no backpressure. Each word carries a valid bit, and a word with
+``cr_valid`` low (a bubble) still takes its buffer slot, so the latency stays fixed. The word leaves 133 cycles later
+with ``dm_valid`` equal to its ``cr_valid``.
+
+Two quantities are followed per subcarrier and polarization. The first is the trace, which is the phase estimate less
+the quadrants already committed to the partition and less a learned static offset. The eight traces meet at the top,
+where their circular mean gives the common phase. The second is the residual of each sample, which is its trace less the
+common phase. A residual near zero means the subcarrier follows the others. A residual that sits near a nonzero multiple
+of 90 degrees over a window of samples means the subcarrier has slipped, and the partition proposes that quadrant.
+
+The top answers each proposal with a commit of d quadrants, where d is the part of the proposal that the majority of
+subcarriers do not share. A nonzero d is this partition's own slip. The partition stores it in its correction table with
+the timestamp of the slip's first word, and all words from that one on leave turned by d quadrants. The part that the
+majority shares goes into the learned offset, because it belongs to the pilot logic upstream.
+
+If the commit arrives after the slip's first word has already left the buffer, the slip is late. It is reported with
+``event_late`` and counted, and it is not applied to any word.
+
+To start the design, you write CONFIG and FLAG while all partitions are disabled, then enable the partitions in CTRL.
+Each enabled partition first runs an acquisition period in which it learns its static offset and raises no proposal.
+
+Data formats
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Format
+   * - Symbol word
+     - ``cr_symbols[383:0]``. Symbol j (j = 0 to 31) is at bits [12j+11:12j]. Symbols 0 to 15 are X symbols 0 to 15,
+       symbols 16 to 31 are Y symbols 0 to 15.
+   * - Symbol
+     - {I[5:0], Q[5:0]}, I in the upper six bits, both two's complement.
+   * - Phase estimate
+     - ``cr_phase[23:0]`` = {Y[11:0], X[11:0]}, each an unsigned angle with 1 LSB = 2π/4096. One quadrant is 1024.
+   * - Timestamp
+     - 8 bits. Bits [6:0] are the buffer slot, bit 7 tells successive passes through the buffer apart.
+
+Rotation
+~~~~~~~~
+
+A rotation by r quadrants turns a symbol counterclockwise by r times 90 degrees. Every negation saturates, so the
+negation of -32 is +31.
+
+==== ==========
+r    (I', Q')
+==== ==========
+0    (I, Q)
+1    (-Q, I)
+2    (-I, -Q)
+3    (Q, -I)
+==== ==========
+
+Carrier recovery has already removed its phase estimate from the symbols. A slip of +1 quadrant in the estimate
+therefore leaves the following symbols turned by -90 degrees, and a commit of d quadrants turns them back by +90 degrees
+times d. For example, a symbol sent as (I, Q) = (10, 31) arrives after a +90 degree slip as (31, -10) and leaves with
+d = 1 as (10, 31). The symbol (-32, 5) turned by r = 1 leaves as (-5, -32), and (5, -32) turned by r = 1 leaves as
+(31, 5).
+
+Symbol path
+-----------
+
+The word is at the partition input ports during cycle 0 and is captured at edge 1. Edge n is the n-th rising edge of
+``clk`` after that, and cycle n lies between edges n and n+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Register or action
+   * - 1
+     - Capture register (symbols, phase, valid, timestamp)
+   * - 2
+     - Write register beside the SRAM pins (data, slot, valid)
+   * - 3
+     - SRAM write at slot ts[6:0] (valid words only) and ``valid_array[slot] <= valid`` for all words
+   * - 130
+     - SRAM read at the same slot, which is the current write slot plus one
+   * - 131
+     - Read register (data, valid, timestamp)
+   * - 132
+     - Rotated register
+   * - 133
+     - Output register ``dm_symbols``, ``dm_valid``
+
+The symbol latency is therefore 133 cycles for each word, against the limit of 136. The bench measures it in
+``+case=workload`` (FIGURE symbol_latency_cycles, planned).
+
+The timestamp comes from ``word_count``, an 8-bit counter that is reset to 0 and advances at each edge, bubbles
+included. At each edge the capture register takes ``cap_ts <= word_count``, so the first word captured after reset has
+timestamp 0. The timestamp of the word in the read register during cycle c is R(c) = cap_ts(c) - 130 (mod 256).
+
+Six SRAMs hold the word. SRAM m holds bits [64m+63:64m]. The read address is the write address plus one, so the two
+ports of an SRAM never meet on one address. The valid bit of each word travels in a 128-entry register array that is
+addressed like the SRAMs and is reset to 0. For that reason ``dm_valid`` stays low for the first 133 cycles after
+reset. The stage registers are clock-gated by the stage's valid bit, so while ``dm_valid`` is low, ``dm_symbols`` holds
+its previous value. ``dm_symbols`` is unspecified until the first valid word leaves after reset.
+
+Phase tracker
+-------------
+
+Each partition has one tracker per polarization. Its state is ``committed`` (2 bits, quadrants), ``offset`` (20 bits,
+[19:8] integer angle, [7:0] fraction), ``acq_left`` (12 bits), ``acquiring``, ``outstanding``, ``last_residual_big``, the
+proposal registers and the window. All are reset to 0 except ``acq_left`` and ``acquiring``, which are described
+under Learned offset and acquisition.
+
+A delay line carries {phase, valid, flag, timestamp} of each sample from the capture register to edge 13, where the
+common phase for the same word returns. The delay line advances each cycle and is not clock-gated, so bubbles keep
+their place in it.
+
+Trace
+~~~~~
+
+At edge 2 the trace register takes::
+
+    trace_phase <= (phase - {committed, 10'b0} - offset[19:8]) mod 4096
+    trace_flag  <= ~valid | ~cfg_enable | outstanding | (~acquiring & last_residual_big)
+
+with ``committed`` and ``offset`` as they stand in cycle 1. A flagged trace is left out of the common phase. The trace
+is the phase estimate less the committed quadrants and the offset, modulo 4096. An unwrapped 16-bit trace is not built,
+because every later use of it is modulo one turn.
+
+Residual, quadrant and fold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The common phase of the word is in the partition's capture register at edge 13 (``common_q``, ``common_valid_q``). At
+edge 14 the residual register takes, for the sample at the end of the delay line::
+
+    e = signed12((phase - {committed, 10'b0} - offset[19:8] - common_q) mod 4096)
+    res_valid = valid & common_valid_q & cfg_enable & ~drop
+
+with ``committed`` and ``offset`` as they stand in cycle 13. Samples still in flight when a commit is applied are
+therefore already corrected when they return. ``drop`` is 1 in the cycle in which a commit is applied, and the residual
+formed in that cycle is not used. The residual register also carries the sample's trace flag and timestamp.
+
+Each residual has a quadrant and a folded value::
+
+    Q(e) = (((e mod 4096) + 512) mod 4096) >> 10
+    f(e) = (((e mod 4096) + 512) mod 1024) - 512
+
+A residual of +512 is in quadrant 1, -512 is in quadrant 0, and +2048 and -2048 are both in quadrant 2. The folded
+value lies in -512 to 511.
+
+``last_residual_big`` is updated in the cycle after edge 14 for each sample with ``res_valid``. It is set when
+``|e| > cfg_flag_threshold``, where ``|-2048|`` is 2048. It is cleared while the partition is disabled.
+
+Learned offset and acquisition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The offset is updated at edge 15 for each sample with ``res_valid`` whose carried trace flag is 0, and only while
+``outstanding`` is 0. The shift ``>>>`` is arithmetic (floor)::
+
+    acquiring:  offset <= offset + ((sext20(e) << 8) >>> cfg_acquire_rate)
+                acq_left <= acq_left - 1
+    tracking:   offset <= offset + ((sext20(f(e)) << 8) >>> cfg_offset_rate)
+
+During acquisition the loop is driven by the full residual, so a static offset anywhere within ±180 degrees is
+learned. Folding to the sample's own quadrant starts only after acquisition, so that a slip is not absorbed into the
+offset. At reset and in each cycle in which ``cfg_enable`` is 0, ``acq_left`` is loaded with ``cfg_acquire_length``
+and ``acquiring`` is set, so acquisition runs again each time the partition is enabled. ``acquiring`` clears at the edge at which ``acq_left``
+reaches 0. With ``cfg_acquire_length`` = 0 the partition does not acquire.
+
+With the reset values (acquire rate 2, offset rate 6, length 256) each acquisition step removes a quarter of the
+residual and each tracking step 1/64 of the folded residual.
+
+Window and counts
+~~~~~~~~~~~~~~~~~
+
+The window is a shift register of 64 entries {quadrant[1:0], ts[7:0], expired}, newest first, with a fill count of 0
+to 64. A sample with ``res_valid`` enters at edge 15 if the partition is not acquiring. Only entries 0 to W-1 take part,
+where W = 8 << ``cfg_window`` (8, 16, 32 or 64). The window is emptied at reset, while the partition is disabled or
+acquiring, and at the edge at which a commit is applied. At that edge the emptying wins over the sample that enters,
+because its residual was formed before the commit.
+
+In each cycle, a window entry whose timestamp equals R(c) gets its expired bit set at the next edge, and the bit then
+stays set. An entry is therefore expired once its word has passed the read register.
+
+The counts c[0] to c[3] give the number of entries in each quadrant among the W newest entries (entries beyond the fill
+do not count). The level is the quadrant with the largest count, with ties going to the lower quadrant number. The level
+is 0 while the window is empty or the partition is acquiring.
+
+Proposal and start
+~~~~~~~~~~~~~~~~~~
+
+After each edge at which a sample entered the window, the partition proposes when::
+
+    ~acquiring & cfg_enable & ~outstanding & entries_free & fill >= W & q != 0 & c[q] >= threshold
+
+where q is the quadrant of the newest sample and threshold = W * ``cfg_share`` / 8 (``cfg_share`` = 0 means W).
+
+The start of the slip is estimated with a running count over the W window entries, from the oldest (i = 1) to the
+newest (i = W)::
+
+    C(0) = 0
+    C(i) = C(i-1) + (quadrant(i) == q ? +1 : -1)
+
+Let m be the smallest index in 0 to W-1 at which C takes its minimum over 0 to W-1. The start is entry m+1, and the
+proposal stores its timestamp and expired bit. A sample in another quadrant inside the slip's run of q samples does not
+move the start. For example, with W = 8, q = 1 and quadrants 0 0 0 1 0 1 1 1 from oldest to newest, C is 0, -1, -2,
+-3, -2, -3, -2, -1 for i = 0 to 7, the first minimum is at m = 3, and the start is entry 4, the first sample in
+quadrant 1.
+
+The decision register at edge 16 sets ``outstanding`` and stores q, the start timestamp and its expired bit. The
+expired bit is stored together with the update of that cycle, so a start whose word is in the read register in the
+decision cycle is stored as expired. Otherwise its commit would be inserted behind the read pointer and would retire a
+full timestamp turn later on the wrong word. The stored start keeps updating its expired bit like a window entry until
+the commit arrives. ``proposal_valid`` pulses at edge 17. ``proposal_quadrant`` is a level that is updated each cycle.
+At edge n+2 it carries the level of the window after edge n.
+
+Common phase
+------------
+
+The top computes one common phase per polarization from the eight traces of a word, which arrive word-aligned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Step
+   * - 3
+     - Capture ``trace_phase`` and ``trace_flag`` of all eight partitions.
+   * - 4
+     - Lookup of (c, s) for each partition, (0, 0) for a flagged trace.
+   * - 5
+     - Sums X = Σ c\ :sub:`k` and Y = Σ s\ :sub:`k`, 11-bit signed.
+   * - 6 to 11
+     - CORDIC vectoring, two iterations per cycle.
+   * - 12
+     - Output register ``common_phase``, ``common_valid``, which feeds all eight partitions.
+
+For an angle a (12 bits), qa = a[11:10] and f = a[9:4]. The table holds C[f] = round(127 · cos(2π(16f + 8)/4096)) and
+S[f] = C[63 - f] for f = 0 to 63, rounded half away from zero. The pair (c, s) is (C, S) for qa = 0, (-S, C) for 1,
+(-C, -S) for 2 and (S, -C) for 3, each 8-bit signed.
+
+The CORDIC starts with x = sext18(X) << 4, y = sext18(Y) << 4, z = 0. If X < 0, x and y are negated and z = 2048.
+Iteration i (0 to 11) is::
+
+    if y >= 0:  x' = x + (y >>> i),  y' = y - (x >>> i),  z' = z + A[i]
+    else:       x' = x - (y >>> i),  y' = y + (x >>> i),  z' = z - A[i]
+
+with x and y 18-bit signed, z 12-bit modulo 4096, and A = [512, 302, 159, 81, 41, 20, 10, 5, 3, 1, 1, 0]
+(round(2048/π · atan(2\ :sup:`-i`))). At edge 12, if the final x is at least 1024, ``common_phase <= z`` and
+``common_valid <= 1``. Otherwise the last ``common_phase`` is held and ``common_valid <= 0``. The reset value of both is 0.
+
+The CORDIC gain is about 1.647, so the threshold of 1024 on x corresponds to a resultant of 1024 / (16 · 1.647) = 39
+in units of the lookup, or 40 once the truncating shifts are counted. That is 0.31 of one trace's vector of 127. One unflagged trace is enough to give a
+common phase. Samples whose common phase is not valid are skipped by the window, the counts and the offset loop.
+
+Vote and commit
+---------------
+
+At edge 18 the top captures ``proposal_valid`` and ``proposal_quadrant`` of all eight partitions. The vote v of a
+polarization is the bitwise majority of the eight captured levels. Bit b of v is 1 when five or more levels have bit b
+set. A disabled partition shows level 0 and takes part in the vote with it.
+
+At edge 19, for each partition k with a captured proposal, the top sets ``commit_valid`` and
+``commit_quadrant = (q_k - v) mod 4``, where q\ :sub:`k` is k's captured level. The other partitions get
+``commit_valid`` = 0 and ``commit_quadrant`` = 0.
+
+The partition captures the commit at edge 20 and applies it in cycle 20, so that it takes effect at edge 21. A commit is
+ignored when no proposal is outstanding or the partition is disabled. With d the commit quadrant and q the stored
+proposal quadrant, v = (q - d) mod 4 and::
+
+    committed   <= committed + d
+    offset[19:18] <= offset[19:18] + v        (offset += v * 1024)
+    outstanding <= 0, window emptied, drop = 1
+
+The residual of the partition returns to zero either way, and a nonzero d goes to the correction table with the stored
+start. The top counts each commit with d ≠ 0 in ``COMMITTED_k`` (both polarizations in one cycle count 2).
+
+Correction table and late rule
+------------------------------
+
+Each polarization has a table of ``TABLE_DEPTH`` entries {valid, start[7:0], rot[1:0]} (parameter, default 8, range 4
+to 16) and a 2-bit running rotation ``run``, reset to 0. During cycle c::
+
+    rot(c) = run + Σ rot of valid entries with start == R(c) + bypass(c)     (mod 4)
+
+The rotated register takes the read word turned by rot(c) at the next edge (X symbols by the X rotation, Y symbols by
+the Y rotation), ``run <= rot(c)``, and the matching entries become free. A committed slip therefore turns its start
+word and all later words of that polarization.
+
+A commit with d ≠ 0 and start S that is applied in cycle c is handled in one of three ways:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Condition in cycle c
+     - Action
+   * - Stored start expired
+     - Late. ``event_late`` pulses at the next edge, the table is unchanged and no word is turned by the slip.
+   * - S = R(c)
+     - Bypass, bypass(c) = d. The word being read and all later words are turned.
+   * - Otherwise
+     - Insert into the lowest-numbered free entry at the next edge.
+
+Insertion and retirement in one cycle are independent. Entries with the same start retire together and their
+rotations add, and a matching entry and a bypass in the same cycle add too. A proposal is raised only while the table
+has a free entry, and only retirements happen while it waits for its commit, so a commit never finds the table full.
+The RTL checks this with an immediate assertion, and there is no port for it.
+
+A late slip is reported and not applied, so the word being read and the later words leave unrotated by it. The
+expired bit makes the decision independent of
+the 8-bit timestamp wrap. A slip whose commit comes after a long run of bubbles can have a start timestamp that looks
+ahead of R(c) again after 256 cycles, but its expired bit is set and it is still late.
+
+Applied or late
+~~~~~~~~~~~~~~~
+
+Let s be the port cycle of the slip's start word and t the port cycle of the sample that completes the proposal, with
+g = t - s. The commit is applied in cycle t + 20, and the start word is in the read register in cycle s + 131, so the
+slip is applied when g ≤ 111 and late when g ≥ 112. A clean slip completes its proposal with the threshold count of
+samples in q, at most W = 64 valid samples, so g ≤ 63 when there are no bubbles. This leaves 48 words of bubbles or
+noise inside the slip before the slip becomes late. In general, if g\ :sub:`max` is the largest g at which a slip is
+still applied, the trace-to-commit latency is 130 - g\ :sub:`max` cycles. The bench finds the boundary from the probe
+slips of ``+case=bubbles`` and derives FIGURE commit_latency_cycles from it (planned).
+
+Latencies
+---------
+
+The trace-to-commit path is counted from the trace register of the sample that completes a proposal (edge 2) to the
+edge at which its commit takes effect (edge 21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Edge
+     - Unit
+     - Register
+   * - 1
+     - partition
+     - Capture register
+   * - 2
+     - partition
+     - Trace register ``trace_phase``, ``trace_flag``
+   * - 3
+     - top
+     - Trace capture
+   * - 4
+     - top
+     - Flag masking and lookup
+   * - 5
+     - top
+     - Vector sums
+   * - 6 to 11
+     - top
+     - CORDIC, iterations 2n-12 and 2n-11 at edge n
+   * - 12
+     - top
+     - ``common_phase``, ``common_valid``
+   * - 13
+     - partition
+     - Common phase capture ``common_q``
+   * - 14
+     - partition
+     - Residual register
+   * - 15
+     - partition
+     - Window entry and offset update
+   * - 16
+     - partition
+     - Decision register (``outstanding``, q, start)
+   * - 17
+     - partition
+     - ``proposal_valid``, ``proposal_quadrant``
+   * - 18
+     - top
+     - Proposal capture
+   * - 19
+     - top
+     - ``commit_valid``, ``commit_quadrant``
+   * - 20
+     - partition
+     - Commit capture
+   * - 21
+     - partition
+     - Commit takes effect (``committed``, offset, table, bypass, ``event_late``)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Latency
+     - Cycles
+     - Limit
+     - Measured by
+   * - Symbol in to corrected symbol out
+     - 133
+     - 136
+     - ``+case=workload`` (planned)
+   * - Trace to applied commit
+     - 19
+     - 28
+     - ``+case=bubbles`` (planned)
+   * - Throughput, words per partition per cycle
+     - 1
+     - at least 1
+     - ``+case=workload`` (planned)
+
+A spine signal has one register at each end, so each crossing of the spine takes one cycle.
+
+Disabling a partition
+---------------------
+
+``cfg_enable`` comes from CTRL[k]. While it is 0, ``committed``, ``offset``, the window, ``outstanding``, the proposal
+registers and ``last_residual_big`` are held at their reset values, the traces are flagged and commits are ignored. The
+symbol path, the table and the running rotation keep working, so the words keep the rotation of the slips already
+committed. When the partition is enabled again, it acquires its offset again, and a slip that happened while it was
+disabled is absorbed into the offset. You change CONFIG and FLAG only while all partitions are disabled.
+
+A partition must stay disabled for at least four ``clk`` cycles, so that a commit still on its way when the partition is
+disabled reaches it while it is disabled and is ignored. Two APB writes of CTRL are always further apart than that,
+because each crosses two synchronizer stages in both directions.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Clock
+     - Frequency
+     - Use
+   * - ``clk``
+     - 1.0625 GHz (0.941 ns)
+     - Partitions and all top logic except the APB side
+   * - ``pclk``
+     - 250 MHz (4.0 ns)
+     - APB bridge, ``monitor_if``, the monitor's port, ``irq``. Asynchronous to ``clk``.
+   * - scan shift
+     - 100 MHz (10 ns)
+     - Every clock in the shift mode
+
+``rst_n`` goes through ``reset_sync`` on ``clk`` (two stages, asynchronous assertion, synchronous release) and then two
+distribution stages in the top, which are equal for all partitions, so all eight partitions leave reset in the same
+cycle. The partition registers the reset once more and uses that register as the synchronous reset of all its logic.
+The top's ``clk`` logic uses the last distribution stage. ``presetn`` goes through a second ``reset_sync`` on
+``pclk``. Logic on ``clk`` and ``pclk`` uses synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+The enable of each clock gate is ``stage_enable | ~reset_active``, so gated registers are cleared by the reset too.
+
+Every register that the ``clk`` logic reads or updates lives on ``clk`` and is reset by ``rst_n`` alone. Only the
+bridge, the monitor interface and the ``irq`` register run on ``pclk``.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - All ``clk`` logic is reset. Configuration, IRQ_STATUS, IRQ_ENABLE and the counters go to their reset values, so
+       all partitions are disabled. Words in the buffer are lost and input words are not written while the reset lasts.
+       ``dm_valid`` stays low until the first valid word captured after the reset leaves, 133 cycles after it. A pending APB access to a ``clk``
+       register ends with ``apb_pslverr``. MON_CTRL, MON_STATUS and the monitor are unchanged. ``irq`` falls once the
+       cleared IRQ_STATUS has crossed into ``pclk``.
+   * - ``presetn`` alone
+     - All ``pclk`` logic is reset. The bridge is idle with its request low, MON_CTRL and MON_STATUS are cleared and
+       ``irq`` is 0. Configuration, counters and traffic are unchanged, and ``irq`` returns to its value from IRQ_STATUS
+       and IRQ_ENABLE once the pclk logic leaves reset.
+   * - Both
+     - Both effects. The resets may be released in any order.
+
+The bridge publishes ``in_reset`` on the ``clk`` side. It is 1 while the ``clk`` reset or any distribution stage
+(including the reset register inside each partition) asserts reset, and it is synchronized into ``pclk``. An access that finds
+it set, or that is pending when it rises, completes with ``apb_pslverr`` and withdraws its request. After its reset the
+``clk`` side accepts a request only once it has seen the request low, so an access is never performed twice.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must be low for at least 24 ns. The reset must pass the synchronizer and the distribution stages and then
+hold ``in_reset`` long enough for the ``pclk`` side to see it and end a pending access:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time
+   * - ``reset_sync``, two ``clk`` stages
+     - 2 clk, 1.88 ns
+   * - Distribution, two top stages and the partition's own stage
+     - 3 clk, 2.82 ns
+   * - ``in_reset`` into ``pclk``, up to one period of phase and two synchronizer stages
+     - 3 pclk, 12 ns
+   * - The bridge ends the pending access and drops its request
+     - 1 pclk, 4 ns
+   * - Total
+     - 20.7 ns (22 clk)
+   * - Minimum, rounded up to whole ``pclk`` cycles
+     - 24 ns (6 pclk)
+
+``presetn`` must be low for at least 3 ``pclk`` cycles (12 ns). The first ``pclk`` edge inside the pulse resets the
+``pclk`` logic and drops the request. The ``clk`` side sees the request low through its two-stage synchronizer and drops
+its acknowledge within 4 ``clk`` cycles (3.8 ns), and the acknowledge then crosses back through two ``pclk`` stages.
+That is 4 ``pclk`` cycles in all. The ``pclk`` logic stays in reset for two cycles after ``presetn`` rises while the
+synchronizer releases, so a 3-cycle pulse holds it for 5 cycles, one more than needed. A new request can therefore
+never meet an acknowledge left over from before the reset.
+
+Test
+----
+
+With ``test_mode`` = 1, both reset synchronizers pass their pin straight through, so the tester controls the resets.
+``scan_en`` is the scan-shift enable and drives the test enable (SE) of each clock gate, so gated registers shift.
+All flops except the reset synchronizers are on scan chains. The SRAMs are not scanned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Chains
+     - Use
+   * - ``scan_in[6k+5:6k]``
+     - Six chains of partition k, passed straight through the top
+   * - ``scan_in[50:48]``
+     - The top's ``clk`` flops
+   * - ``scan_in[51]``
+     - The top's ``pclk`` flops
+
+No chain crosses a clock domain, so no lockup latch is needed. Each chain holds at most 1,000 flops. Six chains cover
+up to 6,000 flops per partition, and the counts are set at the first scan insertion. In the RTL each ``scan_out`` is
+tied low and the chains are stitched by the flow.
+
+Clock gates (``clock_gate``, around ``ICGx1_ASAP7_75t_R``) guard the symbol registers, with the stage's valid as
+enable, and the wide tracker registers such as the window. The delay line of the tracker is not gated.
+
+Floorplan and clocking
+----------------------
+
+The sizes below are the first floorplan. The partition outline is set again from the synthesized cell area, and the
+clock split from the first clock-tree run of each level.
+
+Partition
+~~~~~~~~~
+
+The partition is drawn as the west copy, with its outer (symbol) edge to the west and its inner (spine) edge to the
+east. It is about 2.5 times as tall as wide. The first outline is 60 um wide by 150 um tall.
+
+The six SRAMs (``fakeregfile_128x64``, 8.36 x 33.6 um, pins on one long side, M1 to M4 blocked) form three back-to-back
+pairs stacked in the middle of the width. In each pair the west SRAM (R0) faces its pins toward the port side and the
+east SRAM (MY) toward the spine side. Horizontal routing crosses the stack in the channels between pairs and the bays at
+both ends, so no net has to go around the whole stack. The height follows from the stack:
+
+================================= ============
+Item                              Height
+================================= ============
+Three SRAM pairs, 3 x 33.6 um     100.8 um
+Two channels, about 9 um each     18.0 um
+Two end bays, about 15 um each    30.0 um
+Total (first outline 150 um)      148.8 um
+================================= ============
+
+A pair is 16.72 um wide, which leaves 21.6 um on each side of the stack in the first outline. The port side holds the
+capture, write, read, rotated and output registers. The spine side holds the phase trackers, the tables and the spine
+registers.
+
+The outline is resized after synthesis so that the utilization, standard cells plus macros over the core, is 53%. The
+core area is A = (A\ :sub:`cells` + 6 · 280.9 um²) / 0.53, and with the 2.5 to 1 ratio the height is
+sqrt(2.5 · A) and the width is A divided by the height, snapped to the site (0.054 um) and row (0.270 um) grid. The
+first outline of 9,000 um² corresponds to 3,085 um² of standard cells, which is 0.14 um² per cell at the planned 22,000
+cells. The height must stay at least 148.8 um for the SRAM stack.
+
+The outer edge carries 794 symbol pins: 384 of ``cr_symbols``, 384 of ``dm_symbols``, 24 of ``cr_phase``,
+``cr_valid`` and ``dm_valid``. They sit on M4 (horizontal, track pitch 0.048 um) at a pitch of 0.144 um, three tracks,
+which takes 794 · 0.144 = 114.3 um and leaves about 18 um at each end of the 150 um edge. A wider pitch does not fit.
+At 0.18 um a pin would be 3.75 tracks from the next and off the grid, and four tracks (0.192 um) would need 152.4 um. The pins are placed lane by lane,
+with each lane's input and output bits together, X symbols in the north half, Y symbols in the south half, and phase and
+valid at the middle. The inner edge carries about 120 spine pins. The clock pin is on the inner edge at the height of a
+channel, so that the tree reaches the port side straight through it.
+
+Both inner corners carry a clock-buffer keep-out 10 um wide and 30 um tall, for the thermal monitor's zone (see below).
+
+Top
+~~~
+
+The partitions sit in four mirrored pairs, pair 0 at the north. ``partition_0``, 2, 4 and 6 are on the west (R0) and 1,
+3, 5 and 7 on the east (MY). A vertical spine runs between the two columns and holds all top logic. A strip about 4 um
+wide between each die edge and the partitions holds the top's port buffers, and the top's symbol pins face the
+partitions' own at the same 0.144 um pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Dimension
+     - Derivation
+   * - Die width 172 um
+     - 4 + 60 + 44 + 60 + 4 um (strip, partition, spine, partition, strip)
+   * - Die height, first estimate 646 um
+     - The parts add to 4 + 4 · 150 + 3 · 10 + 4 = 638 um. The estimate is 8 um taller (see Known limitations).
+   * - Channels between pairs, 10 um
+     - Limit 12 um
+   * - Spine, 44 um
+     - Monitor 24 um plus a 6 um halo on each side (36 um), and 4 um on each side for spine nets past it
+
+The thermal monitor (24 x 30 um) sits mid-spine, centred on the die, with a 6 um hard placement halo and no signal
+routing over it below M7. Spine nets pass beside it or cross it on M7, which has 375 vertical tracks (pitch 0.064 um)
+over its 24 um width. No clock buffer may lie within 20 um of its edge. That zone is 24 + 2 · 20 = 64 um wide, 20 um
+wider than the spine, so it reaches 10 um into each column. It is 30 + 2 · 20 = 70 um tall and centred on the 10 um
+channel between pairs 1 and 2, so it reaches 30 um into partitions 2 and 3 at their south inner corners and into
+partitions 4 and 5 at their north inner corners. All eight partitions are one hardened block, so each carries a 10 x 30
+um keep-out at both inner corners.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, 30 ps setup and 8 ps hold uncertainty. Hold is also signed off
+at FF. Of the 941 ps period about 790 ps remain for logic after clock-to-output, setup, uncertainty and derate, and the
+pipeline above is cut for that. Port budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Budget
+   * - Top ``cr*`` inputs, ``dm*`` outputs
+     - 376 ps outside the top
+   * - Top ``apb_*``, ``irq``
+     - 2.0 ns outside, on ``pclk``
+   * - Spine ports
+     - 60% of the period on the top's side (565 ps)
+   * - Partition symbol ports
+     - Planned 430 ps (376 ps plus about 54 ps for the top's port buffer and wire), set again from the top's placement
+   * - Monitor port
+     - On ``pclk``: 250 ps setup, 50 ps hold, outputs 600 ps after the clock
+
+Crossings between ``pclk`` and ``clk`` carry ``set_max_delay`` with a written reason and no false path. The SRAM has
+only a typical timing view, so its delays are derated by 10% either way, and timing figures that rest on it are
+estimates.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the northwest corner. A trunk of large buffers runs along the north margin to the spine and down
+it on M6 and M7, then a balanced tree branches to the eight partition clock pins and the sinks in the spine. The branch
+points stay outside the monitor's zone and the shorter branches are padded. The top's tree treats each partition clock
+pin as a sink with the latency of the partition's timing view.
+
+The insertion from the ``clk`` port to any flop or SRAM pin is at most 595 ps and the skew across both levels at most
+100 ps, at every corner, as the flat timing run reports them with its late derate. The planned split is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Insertion
+     - Skew
+   * - Partition tree
+     - 250 ps
+     - 40 ps
+   * - Top tree to each partition clock pin
+     - 300 ps
+     - 30 ps
+   * - Sum
+     - 550 ps
+     - 70 ps
+   * - With the 5% late derate
+     - 577.5 ps
+     -
+   * - Limit
+     - 595 ps
+     - 100 ps
+
+Flops and clock buffers use RVT first. LVT and SLVT are for repair, with SLVT at most 25% of the cells.
+
+Power
+~~~~~
+
+Partitions route on M1 to M5, with M1 and M2 rails and M5 stripes that also cross each SRAM to reach its M4 supply
+pins. Their supply pins are on M5. The top adds M6 and M7 straps that join the partition pins and the spine, and an M8
+and M9 mesh that carries power only.
+
+The static drop limit is 2% per rail, and the drops of the two levels add. At about 2 W/mm² the top's mesh takes most
+of the drop, so the limit is shared as 0.4% inside a partition (2.8 mV at 0.7 V) and 1.6% at the top (11.2 mV). The
+monitor's pins must see at most 1% (7 mV) from the top's mesh alone, and one VDD and VSS bump pair sits directly over
+it. IR analysis uses 1.5 mW per SRAM (an estimate) and 0.84 mW for the monitor.
+
+The top is fed through M9 at bumps on a 50 um grid for each rail, each bump modelled as a pad-sized group of source
+points on the straps beneath it. The bump grid is an assumption to confirm with the package team.
+
+Models
+------
+
+The correction table with its read pipeline, and the proposal and commit messages between partitions and the vote, are
+checked with two Murphi models, ``murphi/correction_table.m`` and ``murphi/commit_messages.m``, run by ``make model``
+(Debian package rumur, outside CI). The table model has three entries, 4-bit timestamps and eight words ahead of the
+read register, and commits may arrive in any cycle with any start. The message model has two partitions and the vote
+with the spine registers of the path above, and a commit that reaches an enabled partition with no outstanding
+proposal is an error in it. Both pass, and ``make model-mutants`` shows that each fails when one stated rule is broken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Model (``make model``)
+     - States
+     - Rules fired
+   * - ``correction_table``
+     - 669,120
+     - 2,754,944
+   * - ``commit_messages``
+     - 33,124
+     - 313,600
+
+With two threads each model finishes in well under the five-minute limit (about 30 s and 15 s).
+
+Three rules above were settled by the models: the expired bit stored with the decision cycle's update, the emptying of
+the window winning over the sample entering at the apply edge, and the minimum disable time of four cycles. An
+insertion takes the lowest entry that was free at the start of the cycle, and an entry retiring in that cycle is reused
+from the next cycle on. The models leave out symbol values, the second polarization, the window contents, acquisition,
+the offset loop and the common-phase loop, the counters and the APB path. ``murphi/README.rst`` lists what each covers
+and the directed tests drawn from its counterexamples.
+
+Known limitations
+-----------------
+
+- A slip that only the first partitions have when the others are answered can change the vote for the rest (vote
+  split). If three partitions slip by +1 at one word and two more twenty words later (W = 64, share 7/8), the model
+  case ``vote_split`` of ``model/make_cases.py`` gives d = 0 to partitions 0 to 2 and d = 1 to partitions 3 and 4, so
+  the words of partitions 0 to 2 stay 90 degrees off. Sending v to all partitions with the commit does not help,
+  because the circular mean absorbs an offset change that is applied to all partitions and only the samples in flight
+  move. The case is open.
+- ``cfg_share`` must be 0 or 5 to 7, so that the proposed quadrant holds more than half the window and is the level.
+  With 4 or less, the level can differ from the proposed quadrant, and the commit then puts the partition's slip into
+  the offset instead of the table. With share 4/8 this happens whenever the other half of the window is in quadrant 0,
+  and the slip is not corrected. The message model fails in this case (``make model-mutants``, messages_share_half).
+- Samples in q ahead of the slip's run can tie with the true start in the running count, and since the first minimum
+  is taken the start moves to the earlier one. With W = 8, q = 1 and quadrants 0 0 1 0 1 1 1 1, the start is the third
+  sample instead of the fifth.
+- A slip whose proposal completes more than 111 words after its start word is late and is not applied. Long bubble
+  runs inside the slip at W = 64 can cause this.
+- A slip shared by five to seven subcarriers at once is outside what the vote resolves. This outcome has not been
+  simulated.
+- The die height of the first estimate (646 um) is 8 um more than its parts add to (638 um). The floorplan computes the
+  die from the partition's abstract.
+- The bump grid is an assumption. The SRAM power for IR analysis and the SRAM timing (typical view only) are
+  estimates.
+- The latencies, the throughput, the partition size, the clock split and the IR drop are planned and have not been
+  measured yet.
