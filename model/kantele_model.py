@@ -5,10 +5,10 @@ import math
 ANGLE_MASK = 0xFFF
 OFFSET_MASK = 0xFFFFF
 TS_MASK = 0xFF
-DELAY_STAGES = 12
+DELAY_STAGES = 18
 WINDOW_ENTRIES = 64
-CORDIC_ANGLES = [512, 302, 159, 81, 41, 20, 10, 5, 3, 1, 1, 0]
-CORDIC_STAGES = 6
+CORDIC_ANGLES = [512, 302, 160, 81, 41, 20, 10, 5, 3, 1, 1, 0]
+CORDIC_STAGES = 12
 
 
 def signed(value, bits):
@@ -188,6 +188,8 @@ class Polarization:
     def reset(self, config, enable):
         self.committed = 0
         self.offset = 0
+        self.offset_step = 0
+        self.step_acquire = 0
         self.acq_left = config.acquire_length
         self.acquiring = 1 if config.acquire_length != 0 else 0
         self.outstanding = 0
@@ -323,22 +325,30 @@ class Partition:
         new["res_ts"] = aligned_ts
         new["res_word"] = aligned_word
 
-        # update flag, offset and committed
-        committed = s.committed
-        offset = s.offset
-        acq_left = s.acq_left
-        acquiring = s.acquiring
+        # update the flag
         big = s.last_residual_big
         if s.res_valid:
             big = int(abs(s.residual) > cfg.flag_threshold)
+
+        # form the offset step
+        offset_step = 0
+        step_acquire = 0
         if s.res_valid and not s.res_flag and not s.outstanding:
             if s.acquiring:
-                offset = (offset + ((s.residual << 8) >> cfg.acquire_rate)) & OFFSET_MASK
-                acq_left = (acq_left - 1) & 0xFFF
-                if acq_left == 0:
-                    acquiring = 0
+                offset_step = ((s.residual << 8) >> cfg.acquire_rate) & OFFSET_MASK
+                step_acquire = 1
             else:
-                offset = (offset + ((fold(s.residual) << 8) >> cfg.offset_rate)) & OFFSET_MASK
+                offset_step = ((fold(s.residual) << 8) >> cfg.offset_rate) & OFFSET_MASK
+
+        # add the registered step
+        committed = s.committed
+        offset = (s.offset + s.offset_step) & OFFSET_MASK
+        acq_left = s.acq_left
+        acquiring = s.acquiring
+        if s.step_acquire and s.acquiring:
+            acq_left = (acq_left - 1) & 0xFFF
+            if acq_left == 0:
+                acquiring = 0
         if apply:
             committed = (committed + d) & 3
             offset = (offset + (v << 18)) & OFFSET_MASK
@@ -414,7 +424,8 @@ class Partition:
                     slot.valid, slot.start, slot.rot, slot.word = 1, s.proposal_ts, d, s.proposal_word
                     outcome = "table"
             self.commits.append({"cycle": cycle, "pol": p, "d": d, "v": v, "q": s.proposal_q,
-                                 "start_ts": s.proposal_ts, "start_word": s.proposal_word, "outcome": outcome})
+                                 "read_ts": read_ts, "start_ts": s.proposal_ts, "start_word": s.proposal_word,
+                                 "outcome": outcome})
         rotation = (rotation + bypass) & 3
         if read_word >= 0:
             while len(self.rotation[p]) < read_word:
@@ -429,6 +440,8 @@ class Partition:
         if not enable:
             committed = 0
             offset = 0
+            offset_step = 0
+            step_acquire = 0
             acq_left = cfg.acquire_length
             acquiring = 1 if cfg.acquire_length != 0 else 0
             big = 0
@@ -441,7 +454,8 @@ class Partition:
             new["level"] = 0
             new["proposal_quadrant"] = 0
 
-        new.update(committed=committed, offset=offset, acq_left=acq_left, acquiring=acquiring,
+        new.update(committed=committed, offset=offset, offset_step=offset_step, step_acquire=step_acquire,
+                   acq_left=acq_left, acquiring=acquiring,
                    last_residual_big=big, window=window, entered=entered, outstanding=outstanding,
                    decision=decision, proposal_q=proposal_q, proposal_ts=proposal_ts,
                    proposal_expired=proposal_expired, proposal_word=proposal_word)
@@ -488,9 +502,7 @@ class Top:
             for stage in range(CORDIC_STAGES):
                 if stage > 0:
                     x, y, z = self.cordic_reg[p][stage - 1]
-                x, y, z = cordic_iteration(x, y, z, 2 * stage)
-                x, y, z = cordic_iteration(x, y, z, 2 * stage + 1)
-                stages.append((x, y, z))
+                stages.append(cordic_iteration(x, y, z, stage))
             cordic_reg.append(stages)
             x, y, z = self.cordic_reg[p][-1]
             if x >= 1024:

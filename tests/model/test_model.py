@@ -6,8 +6,8 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
-from kantele_model import (Config, Partition, Top, TableEntry, WindowEntry, cordic, fold, lookup,  # noqa: E402
-                           majority, quadrant, rotate_symbol, start_position, window_level)
+from kantele_model import (CORDIC_ANGLES, Config, Partition, Top, TableEntry, WindowEntry, cordic,  # noqa: E402
+                           fold, lookup, majority, quadrant, rotate_symbol, start_position, window_level)
 
 
 def test_rotation_sign():
@@ -47,11 +47,16 @@ def test_lookup():
 
 def test_cordic():
     # traced by hand through the twelve iterations
-    assert cordic(100, 0) == (2638, 0, 1)
-    assert cordic(-100, 0) == (2638, 0, 2049)
-    assert cordic(0, 100) == (2636, 0, 1023)
+    assert cordic(100, 0) == (2638, 0, 0)
+    assert cordic(-100, 0) == (2638, 0, 2048)
+    assert cordic(0, 100) == (2636, 0, 1024)
+    assert cordic(70, 70) == (2610, -1, 512)
     x, _, _ = cordic(0, 0)
     assert x < 1024
+
+
+def test_cordic_angles():
+    assert CORDIC_ANGLES == [512, 302, 160, 81, 41, 20, 10, 5, 3, 1, 1, 0]
 
 
 def test_start_rule():
@@ -140,6 +145,36 @@ def test_retire_and_bypass_add():
     assert part.rotation[0][1] == (1 + 2 + 1) & 3
 
 
+def test_offset_step_pipeline():
+    # the step is registered one edge after the residual and added at the next
+    part = Partition(0, Config.fields(offset_rate=6, acquire_length=0))
+    x = part.pol[0]
+    x.residual, x.res_valid, x.res_flag = 40, 1, 0
+    part.step(0, 0, 0, 0, 0, 0)
+    assert x.offset == 0
+    assert x.offset_step == (40 << 8) >> 6
+    part.step(0, 0, 0, 0, 0, 0)
+    assert x.offset == 160
+    assert x.offset_step == 0
+
+
+def test_acquisition_ends_with_the_add():
+    part = Partition(0, Config.fields(acquire_rate=2, offset_rate=6, acquire_length=1))
+    x = part.pol[0]
+    x.residual, x.res_valid, x.res_flag = -100, 1, 0
+    part.step(0, 0, 0, 0, 0, 0)
+    assert (x.acquiring, x.acq_left) == (1, 1)
+
+    # Take a second residual before the add. It is still an acquisition step, because
+    # acquiring clears only with the add of the first.
+    x.residual, x.res_valid, x.res_flag = -40, 1, 0
+    part.step(0, 0, 0, 0, 0, 0)
+    assert (x.acquiring, x.acq_left) == (0, 0)
+    assert x.offset == (-100 << 6) & 0xFFFFF
+    part.step(0, 0, 0, 0, 0, 0)
+    assert x.offset == (-140 << 6) & 0xFFFFF
+
+
 def test_expired_bit():
     part = Partition(0, Config.fields(acquire_length=0))
     part.cap_ts = (70 + 130) & 0xFF
@@ -174,6 +209,10 @@ def test_single_slip():
         assert rotation[399] == 0
         assert all(r == quadrants & 3 for r in rotation[400:700])
         assert top.committed_count == [0, 0, 0, 0, 1, 0, 0, 0]
+
+        # trace register at edge 2 of the trigger word, commit effective one edge after it is applied
+        proposal = top.partitions[4].proposals[0]
+        assert (commits[0]["cycle"] + 1) - (proposal["trigger_word"] + 2) == 25
         assert all(c == 0 for part in top.partitions if part.index != 4 for c in part.rotation[0])
 
 
