@@ -1017,7 +1017,7 @@ module kantele_csd_tb;
     end
   endtask
 
-  // thermal monitor: 400, 401, and 402 after a presetn reset
+  // thermal monitor: 400, 401, then 400 again once presetn has dropped the enable
   task automatic wait_conversion(input logic [9:0] code, input string label);
     logic [31:0] read_data;
     bit error;
@@ -1060,7 +1060,7 @@ module kantele_csd_tb;
     apb_expect(ADDR_MON_STATUS, '0, "MON_STATUS after presetn");
     apb_write(ADDR_MON_CTRL, 32'h0000_0001);
     apb_write(ADDR_MON_CTRL, 32'h0000_0003);
-    wait_conversion(10'd402, "conversion after presetn");
+    wait_conversion(10'd400, "conversion after presetn");
     apb_write(ADDR_MON_CTRL, '0);
   endtask
 

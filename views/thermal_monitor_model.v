@@ -30,6 +30,13 @@ module thermal_monitor (
                 completed <= completed + 10'd1;
             end
         end
+
+        // Clear the conversion count while disabled, so the first result
+        // after enabling is 400 also when a gate-level run starts from
+        // random state.
+        if (~enable) begin
+            completed <= 10'd0;
+        end
     end
 
 endmodule

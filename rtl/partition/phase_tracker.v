@@ -54,28 +54,28 @@ module phase_tracker (
     end
   end
 
-  // Twelve stages line each sample up with its common phase, which arrives in the capture register eleven
-  // cycles after the trace register. The trace register doubles as the first stage of the flag.
-  reg  [143:0] line_phase;
-  reg  [95:0]  line_ts;
-  reg  [11:0]  line_valid;
-  reg  [10:0]  line_flag;
+  // Eighteen stages line each sample up with its common phase, which arrives in the capture register
+  // seventeen cycles after the trace register. The trace register doubles as the first stage of the flag.
+  reg  [215:0] line_phase;
+  reg  [143:0] line_ts;
+  reg  [17:0]  line_valid;
+  reg  [16:0]  line_flag;
 
   always @(posedge clk) begin
-    line_phase <= {line_phase[131:0], cap_phase};
-    line_ts <= {line_ts[87:0], cap_ts};
-    line_flag <= {line_flag[9:0], trace_flag};
+    line_phase <= {line_phase[203:0], cap_phase};
+    line_ts <= {line_ts[135:0], cap_ts};
+    line_flag <= {line_flag[15:0], trace_flag};
     if (!rst_n) begin
-      line_valid <= 12'd0;
+      line_valid <= 18'd0;
     end else begin
-      line_valid <= {line_valid[10:0], cap_valid};
+      line_valid <= {line_valid[16:0], cap_valid};
     end
   end
 
-  wire [11:0] aligned_phase = line_phase[143:132];
-  wire [7:0]  aligned_ts = line_ts[95:88];
-  wire        aligned_valid = line_valid[11];
-  wire        aligned_flag = line_flag[10];
+  wire [11:0] aligned_phase = line_phase[215:204];
+  wire [7:0]  aligned_ts = line_ts[143:136];
+  wire        aligned_valid = line_valid[17];
+  wire        aligned_flag = line_flag[16];
 
   // capture spine inputs
   reg  [11:0] common_q;
@@ -124,8 +124,7 @@ module phase_tracker (
   wire [11:0] residual_magnitude = residual[11] ? (12'd0 - residual) : residual;
   wire        residual_big = residual_magnitude > {1'b0, cfg_flag_threshold};
 
-  // Both loop steps are scaled in parallel and picked late, to keep the acquiring flag off the front of the
-  // offset update.
+  // scale the loop step
   wire signed [19:0] acquire_error = {residual, 8'd0};
   wire signed [19:0] track_error = {{2{residual[9]}}, residual[9:0], 8'd0};
   wire signed [19:0] acquire_step = acquire_error >>> cfg_acquire_rate;
@@ -133,18 +132,37 @@ module phase_tracker (
   wire [19:0]        loop_step = acquiring ? acquire_step : track_step;
   wire               loop_update = residual_valid & ~residual_flag & ~outstanding;
 
+  // The step is registered before the add because residual, shift and add do not fit in one cycle. A step
+  // in flight is dropped when the partition is disabled, as the offset itself is.
+  reg  [19:0] offset_step;
+  reg         step_valid;
+  reg         step_acquire;
+
+  always @(posedge clk) begin
+    if (!rst_n || !cfg_enable || !loop_update) begin
+      offset_step <= 20'd0;
+      step_valid <= 1'b0;
+      step_acquire <= 1'b0;
+    end else begin
+      offset_step <= loop_step;
+      step_valid <= 1'b1;
+      step_acquire <= acquiring;
+    end
+  end
+
   // update the learned offset
   wire offset_clk;
 
   clock_gate u_offset_gate (
     .clk         (clk),
-    .enable      (loop_update | apply | ~cfg_enable | ~rst_n),
+    .enable      (step_valid | apply | ~cfg_enable | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (offset_clk)
   );
 
-  // A commit and a loop update never fall in one cycle, so both go through the same adder.
-  wire [19:0] offset_addend = apply ? {offset_turn, 18'd0} : loop_step;
+  // No step is formed while a proposal is outstanding, and the last one lands before any commit returns,
+  // so a commit and a step share the adder.
+  wire [19:0] offset_addend = apply ? {offset_turn, 18'd0} : offset_step;
   wire [19:0] offset_sum = offset + offset_addend;
 
   always @(posedge offset_clk) begin
@@ -155,12 +173,13 @@ module phase_tracker (
     end
   end
 
-  // count down the acquisition
+  // Count down the acquisition with the add. A step formed in the cycle before acquisition ends still
+  // carries the acquisition rate but no longer counts.
   always @(posedge clk) begin
     if (!rst_n || !cfg_enable) begin
       acquire_left <= cfg_acquire_length;
       acquiring <= cfg_acquire_length != 12'd0;
-    end else if (loop_update && acquiring) begin
+    end else if (step_acquire && acquiring) begin
       acquire_left <= acquire_left - 12'd1;
       if (acquire_left == 12'd1) begin
         acquiring <= 1'b0;

@@ -9,15 +9,14 @@ module cordic_atan (
     output wire               resolved
 );
 
-    // Micro-rotation angles, 4096 per turn. Iteration 2 uses 159 as the
-    // specification lists it, although the rounded arctangent is 160.
+    // micro-rotation angles, 4096 per turn
     function [11:0] arctangent;
         input integer iteration;
         begin
             case (iteration)
             0: arctangent = 12'd512;
             1: arctangent = 12'd302;
-            2: arctangent = 12'd159;
+            2: arctangent = 12'd160;
             3: arctangent = 12'd81;
             4: arctangent = 12'd41;
             5: arctangent = 12'd20;
@@ -36,54 +35,41 @@ module cordic_atan (
     wire signed [17:0] y_scaled = {{3{y_in[10]}}, y_in, 4'b0000};
     wire               left = x_in[10];
 
-    wire [18*7-1:0] x_chain;
-    wire [18*7-1:0] y_chain;
-    wire [12*7-1:0] z_chain;
+    // The last y is not read, and synthesis removes its register.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [18*13-1:0] y_chain;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [18*13-1:0] x_chain;
+    wire [12*13-1:0] z_chain;
 
     assign x_chain[17:0] = left ? -x_scaled : x_scaled;
     assign y_chain[17:0] = left ? -y_scaled : y_scaled;
     assign z_chain[11:0] = left ? 12'd2048 : 12'd0;
 
-    // two iterations per stage
+    // one iteration per stage
     genvar s;
     generate
-        for (s = 0; s < 6; s = s + 1) begin : stage
+        for (s = 0; s < 12; s = s + 1) begin : stage
 
-            localparam integer FIRST = 2 * s;
-            localparam integer SECOND = 2 * s + 1;
-            localparam [11:0] FIRST_ANGLE = arctangent(FIRST);
-            localparam [11:0] SECOND_ANGLE = arctangent(SECOND);
+            localparam [11:0] ANGLE = arctangent(s);
 
             wire signed [17:0] x_start = x_chain[18*s+17:18*s];
             wire signed [17:0] y_start = y_chain[18*s+17:18*s];
             wire        [11:0] z_start = z_chain[12*s+11:12*s];
 
-            reg signed [17:0] x_middle;
-            reg signed [17:0] y_middle;
-            reg        [11:0] z_middle;
             reg signed [17:0] x_next;
             reg signed [17:0] y_next;
             reg        [11:0] z_next;
 
             always @* begin
                 if (~y_start[17]) begin
-                    x_middle = x_start + (y_start >>> FIRST);
-                    y_middle = y_start - (x_start >>> FIRST);
-                    z_middle = z_start + FIRST_ANGLE;
+                    x_next = x_start + (y_start >>> s);
+                    y_next = y_start - (x_start >>> s);
+                    z_next = z_start + ANGLE;
                 end else begin
-                    x_middle = x_start - (y_start >>> FIRST);
-                    y_middle = y_start + (x_start >>> FIRST);
-                    z_middle = z_start - FIRST_ANGLE;
-                end
-
-                if (~y_middle[17]) begin
-                    x_next = x_middle + (y_middle >>> SECOND);
-                    y_next = y_middle - (x_middle >>> SECOND);
-                    z_next = z_middle + SECOND_ANGLE;
-                end else begin
-                    x_next = x_middle - (y_middle >>> SECOND);
-                    y_next = y_middle + (x_middle >>> SECOND);
-                    z_next = z_middle - SECOND_ANGLE;
+                    x_next = x_start - (y_start >>> s);
+                    y_next = y_start + (x_start >>> s);
+                    z_next = z_start - ANGLE;
                 end
             end
 
@@ -111,9 +97,9 @@ module cordic_atan (
     endgenerate
 
     // too short a resultant gives no angle
-    wire signed [17:0] x_final = x_chain[18*6+17:18*6];
+    wire signed [17:0] x_final = x_chain[18*12+17:18*12];
 
-    assign angle = z_chain[12*6+11:12*6];
+    assign angle = z_chain[12*12+11:12*12];
     assign resolved = x_final >= 18'sd1024;
 
 endmodule
