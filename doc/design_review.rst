@@ -151,6 +151,30 @@ Second review
      - Fixed. Late means strictly behind the word being read, and a start equal to it is applied by the bypass.
      - ``+case=bubbles``, ``murphi/correction_table.m`` (mutant table_no_bypass)
 
+Pipeline for timing
+-------------------
+
+Trial timing of the partition and the common phase showed two paths that do not fit the 0.941 ns period at the slow
+corner. The pipeline was cut again and reviewed like the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Two CORDIC iterations per cycle take about 1.3 ns at SS with RVT cells. The offset update (residual, shift and
+       20-bit add in one cycle) is 40 ps short with ideal clocks.
+     - high
+     - One CORDIC iteration per cycle, so the common phase is registered at edge 18, and a step register
+       ``offset_step`` before the offset add. The residual and everything after it move six edges later. Trace to
+       applied commit grows from 19 to 25 cycles (limit 28), and the late boundary moves to g ≤ 105.
+     - ``+case=bubbles`` (FIGURE commit_latency_cycles 25), ``runs/partition_place.rst``
+
 Faults found in the specification
 ---------------------------------
 
@@ -175,8 +199,8 @@ These were found while the specification was written and while the Murphi models
        commit then puts the partition's slip into its offset. At share 4/8 this happens whenever the other half of
        the window is in quadrant 0.
      - medium
-     - Open. ``cfg_share`` is limited to 0 and 5 to 7, where q is always the level. The other fix is to store the level
-       in the proposal.
+     - ``cfg_share`` values 1 to 4 are not supported, and software uses 0 or 5 to 7. There q is a strict majority of
+       the window and therefore the level. Storing the level in the proposal would be the other fix.
      - ``murphi/commit_messages.m`` with ``cfg_share`` = 4 (mutant messages_share_half). No bench run.
    * - F3
      - A proposal decided in the cycle in which its start word is read stored the start as not expired. The commit was
@@ -198,13 +222,13 @@ These were found while the specification was written and while the Murphi models
      - An APB access whose SETUP phase falls in the two ``pclk`` cycles after ``presetn`` rises, while the ``pclk`` logic
        is still held by its synchronizer, is not seen, and its ACCESS phase waits forever.
      - high
-     - The bridge starts an access on an ACCESS phase whose SETUP it missed, with ``apb_pready`` low until it leaves
-       reset. Open until the bridge does so.
+     - An ACCESS phase whose SETUP phase the bridge missed ends with ``apb_pslverr`` once the bridge leaves reset, so
+       the master is released and retries.
      - ``+test=resets`` (access in the first cycle after each reset ends)
    * - F7
      - The minimum ``rst_n`` length was given as 24 ns and as 22 ``clk`` cycles, but 22 cycles are 20.7 ns.
      - low
-     - 20.7 ns is what the crossing needs, and 24 ns (six ``pclk`` cycles) is the minimum.
+     - 20.7 ns is what the crossing needs, and 24 ns (six ``pclk`` cycles, 26 ``clk`` cycles) is the minimum.
      - ``+test=resets`` at 24 ns
    * - F8
      - The first die estimate of 646 um is 8 um taller than its parts (4 + 4 · 150 + 3 · 10 + 4 = 638 um).

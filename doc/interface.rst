@@ -29,7 +29,7 @@ Top level
      - in
      - 1
      - async
-     - Reset of all ``clk`` logic, at least 24 ns low
+     - Reset of all ``clk`` logic, at least 24 ns (26 ``clk`` cycles) low
    * - ``pclk``
      - in
      - 1
@@ -39,7 +39,7 @@ Top level
      - in
      - 1
      - async
-     - Reset of all ``pclk`` logic, at least 3 ``pclk`` cycles low
+     - Reset of all ``pclk`` logic, at least 12 ns (3 ``pclk`` cycles) low
    * - ``cr<k>_symbols``
      - in
      - 384
@@ -116,9 +116,8 @@ Top level
      -
      - Chains 6k to 6k+5 belong to ``partition_k``, 48 to 50 to the top's ``clk`` flops, 51 to its ``pclk`` flops
 
-After ``rst_n`` and ``presetn`` have acted, no output is unknown. ``dm<k>_valid``, ``apb_pready``, ``apb_pslverr``,
-``apb_prdata`` and ``irq`` are 0, and ``scan_out`` is 0 in the RTL. ``dm<k>_symbols`` is unspecified until the first
-valid word leaves.
+After ``rst_n`` and ``presetn`` have acted, no output is unknown. ``dm<k>_symbols``, ``dm<k>_valid``, ``apb_pready``,
+``apb_pslverr``, ``apb_prdata`` and ``irq`` are 0, and ``scan_out`` is 0 in the RTL.
 
 The symbol ports of the top connect straight to the partitions, so the top's symbol latency is also 133 cycles. The
 eight inputs are word-aligned: a cycle carries the same symbol time on every subcarrier, and each subcarrier has its own
@@ -165,7 +164,7 @@ use, and its spine outputs come straight from registers. The timing column refer
    * - ``common_phase``
      - in
      - 24
-     - {Y, X} common phase of the same word, expected at the port in cycle 12
+     - {Y, X} common phase of the same word, expected at the port in cycle 18
    * - ``common_valid``
      - in
      - 2
@@ -173,7 +172,7 @@ use, and its spine outputs come straight from registers. The timing column refer
    * - ``proposal_valid``
      - out
      - 2
-     - One-cycle pulse per polarization, registered at edge 17
+     - One-cycle pulse per polarization, registered at edge 23
    * - ``proposal_quadrant``
      - out
      - 4
@@ -197,7 +196,7 @@ use, and its spine outputs come straight from registers. The timing column refer
    * - ``cfg_share``
      - in
      - 3
-     - Threshold count W · ``cfg_share`` / 8, 0 means W
+     - Threshold count W · ``cfg_share`` / 8, 0 means W. Values 1 to 4 are not supported.
    * - ``cfg_offset_rate``
      - in
      - 4
@@ -227,9 +226,18 @@ use, and its spine outputs come straight from registers. The timing column refer
      - 6, 6
      - Six chains. ``scan_out`` is tied low in the RTL and driven after scan insertion.
 
-After reset ``dm_valid``, ``proposal_valid``, ``proposal_quadrant`` and ``event_late`` are 0 and ``trace_flag`` is 1,
-because the capture register holds no valid word. ``trace_phase`` and ``dm_symbols`` are unspecified until the first
-valid word reaches them.
+After reset ``dm_symbols``, ``dm_valid``, ``proposal_valid``, ``proposal_quadrant`` and ``event_late`` are 0 and
+``trace_flag`` is 1, because the capture register holds no valid word. ``dm_symbols`` reads 0 because the reset opens
+the clock gates of the symbol registers and clears them all. ``trace_phase`` is unspecified until the first valid word
+reaches it.
+
+The ``cfg_*`` capture registers inside the partition have no reset. They follow the ports one cycle later, also while
+the partition is in reset. The top drives the ``cfg_*`` ports from its own spine register, which adds one more cycle,
+so a partition acts on a register write two cycles after the register changes.
+
+While ``cfg_enable`` is 0 the partition keeps passing words, and its correction table and running rotation are kept, so
+the words keep the rotation of the slips already committed. A partition must stay disabled for at least four ``clk``
+cycles, so that a commit still on its way is ignored. Two APB writes of CTRL are always further apart than that.
 
 The parameter ``TABLE_DEPTH`` (default 8, range 4 to 16) sets the correction table size of each polarization. The top
 instantiates all partitions with the default.
@@ -274,8 +282,9 @@ on ``pclk``.
      - Supply, 1.2 mA from VDD
 
 The same timing holds at the SS, TT and FF corners. The behavioural model answers a start while ``enable`` is high with
-a ``ready`` pulse 8 ``pclk`` cycles later. Its temperature code is 400 for the first conversion after the model starts
-and goes up by one with each conversion, modulo 1024.
+a ``ready`` pulse 8 ``pclk`` cycles later. Its temperature code is 400 for the first conversion after ``enable`` rises
+and goes up by one with each conversion, modulo 1024. The model has no reset pin, so it clears its conversion count
+while ``enable`` is low. A gate-level run that starts from random state then also reads 400 first.
 
 Registers
 ---------
@@ -300,8 +309,8 @@ The registers are on APB with a 12-bit byte address and 32-bit data. Bits not li
      - CONFIG
      - RW
      - 0x01002661
-     - [1:0] window, W = 8 << value (1). [6:4] share (6). [11:8] offset rate (6). [15:12] acquire rate (2).
-       [27:16] acquire length (256).
+     - [1:0] window, W = 8 << value (1). [6:4] share (6), values 1 to 4 not supported. [11:8] offset rate (6).
+       [15:12] acquire rate (2). [27:16] acquire length (256).
    * - 0x008
      - FLAG
      - RW
@@ -311,7 +320,8 @@ The registers are on APB with a 12-bit byte address and 32-bit data. Bits not li
      - IRQ_STATUS
      - RW1C
      - 0x00000000
-     - [7:0] bit k is set when LATE_k increments. Writing 1 clears the bit.
+     - [7:0] bit k is set when LATE_k increments, so not while LATE_k is saturated. Writing 1 clears the bit, and a new
+       event in the same cycle wins.
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -345,8 +355,9 @@ by ``presetn`` only. The counters are cleared only by ``rst_n``. Both polarizati
 You change CONFIG and FLAG only while CTRL is 0. ``cfg_share`` must be 0 or 5 to 7 (see Known limitations in the
 specification).
 
-MON_STATUS[0] is cleared when a conversion starts and set when the monitor's ``ready`` pulses, and the temperature is
-captured with it. A write of MON_CTRL also writes the enable, so you start a conversion by writing 0x3.
+MON_STATUS[0] is cleared by every write of MON_CTRL with [1] = 1, also while the monitor is disabled. It is set when
+the monitor's ``ready`` pulses, and the temperature is captured with it. A write of MON_CTRL also writes the enable, so
+you start a conversion by writing 0x3.
 
 APB transfers
 ~~~~~~~~~~~~~
@@ -361,10 +372,10 @@ An access is a SETUP phase followed by ACCESS phases until ``apb_pready`` is 1.
      - Completion
    * - MON_CTRL, MON_STATUS
      - In the first ACCESS phase, ``apb_pslverr`` = 0
-   * - Unmapped address, or ``apb_paddr[1:0]`` ≠ 0
+   * - Unmapped or unaligned address (``apb_paddr[1:0]`` ≠ 0)
      - In the first ACCESS phase, ``apb_pslverr`` = 1, read data 0, write ignored
-   * - Write to a read-only register
-     - Completes like a read of that register, with ``apb_pslverr`` = 0. The write is ignored.
+   * - Write to a read-only register (COMMITTED_k, LATE_k, MON_STATUS)
+     - Completes like a write to a writable register, with ``apb_pslverr`` = 0 and read data 0. The write is ignored.
    * - CTRL to LATE_k
      - After wait states, within 10 ``pclk`` cycles of the first ACCESS phase when no reset intervenes.
        The exact count depends on the phase between the clocks.
@@ -378,7 +389,8 @@ acknowledge has fallen.
 
 ``presetn`` is the APB bus reset. A transfer in progress when it asserts is abandoned, and the master starts again with a
 SETUP phase after it. ``apb_pready`` is 0 while the ``pclk`` logic is in reset, which lasts two ``pclk`` cycles after
-``presetn`` rises.
+``presetn`` rises. The bridge does not see a SETUP phase in that time, so an access whose SETUP phase falls in the
+release ends with ``apb_pslverr`` = 1 in its first ACCESS phase after the ``pclk`` logic leaves reset.
 
 ``irq`` follows IRQ_STATUS and IRQ_ENABLE within one ``clk`` cycle and four ``pclk`` cycles.
 
@@ -440,10 +452,12 @@ order is free.
        ``apb_pslverr`` = 1. One that starts 5 or more ``pclk`` cycles after completes normally, and either outcome is
        allowed in between. Accesses to the monitor registers are not affected.
    * - ``presetn`` asserts during a ``clk`` register access
-     - The access is abandoned. A write whose request reached the ``clk`` side is performed once, with the address and
-       data it was raised with, and otherwise not at all. No acknowledge is left over for the next access.
-   * - An access starts in the first cycle after ``presetn`` rises
-     - ``apb_pready`` stays 0 until the ``pclk`` logic leaves reset, then the access completes normally
+     - The access is abandoned on the APB side. A write whose request was already raised may still be performed once
+       on the ``clk`` side, with the address and data it was raised with, and is otherwise not performed. No
+       acknowledge is left over for the next access.
+   * - An access whose SETUP phase falls in the release of ``presetn``
+     - ``apb_pready`` stays 0 until the ``pclk`` logic leaves reset. The access then ends with ``apb_pslverr`` = 1 and
+       read data 0, and a write is not performed.
    * - MON_CTRL written with [1] = 1 and [0] = 0
      - The monitor is disabled, no conversion runs, and MON_STATUS[0] is cleared
    * - A start and the monitor's ``ready`` in one ``pclk`` cycle

@@ -15,8 +15,8 @@ also holds the APB registers and the thermal monitor. Ports and registers are sp
 (``doc/design_review.rst``).
 
 All numbers in this document are bit- and cycle-exact unless they are marked as planned or as an estimate. Apart from
-the state counts of the Murphi models, no figure in it has been measured yet. Where a figure will be measured, the bench
-run or run record that measures it is named.
+the state counts of the Murphi models and the commit latency of ``+case=bubbles``, no figure in it has been measured
+yet. Where a figure will be measured, the bench run or run record that measures it is named.
 
 Operation
 ---------
@@ -120,7 +120,8 @@ Six SRAMs hold the word. SRAM m holds bits [64m+63:64m]. The read address is the
 ports of an SRAM never meet on one address. The valid bit of each word travels in a 128-entry register array that is
 addressed like the SRAMs and is reset to 0. For that reason ``dm_valid`` stays low for the first 133 cycles after
 reset. The stage registers are clock-gated by the stage's valid bit, so while ``dm_valid`` is low, ``dm_symbols`` holds
-its previous value. ``dm_symbols`` is unspecified until the first valid word leaves after reset.
+its previous value. The reset also opens every clock gate, so all symbol registers are cleared and ``dm_symbols`` reads
+0 until the first valid word leaves after reset.
 
 Phase tracker
 -------------
@@ -130,7 +131,7 @@ Each partition has one tracker per polarization. Its state is ``committed`` (2 b
 proposal registers and the window. All are reset to 0 except ``acq_left`` and ``acquiring``, which are described
 under Learned offset and acquisition.
 
-A delay line carries {phase, valid, flag, timestamp} of each sample from the capture register to edge 13, where the
+A delay line carries {phase, valid, flag, timestamp} of each sample from the capture register to edge 19, where the
 common phase for the same word returns. The delay line advances each cycle and is not clock-gated, so bubbles keep
 their place in it.
 
@@ -149,13 +150,13 @@ because every later use of it is modulo one turn.
 Residual, quadrant and fold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The common phase of the word is in the partition's capture register at edge 13 (``common_q``, ``common_valid_q``). At
-edge 14 the residual register takes, for the sample at the end of the delay line::
+The common phase of the word is in the partition's capture register at edge 19 (``common_q``, ``common_valid_q``). At
+edge 20 the residual register takes, for the sample at the end of the delay line::
 
     e = signed12((phase - {committed, 10'b0} - offset[19:8] - common_q) mod 4096)
     res_valid = valid & common_valid_q & cfg_enable & ~drop
 
-with ``committed`` and ``offset`` as they stand in cycle 13. Samples still in flight when a commit is applied are
+with ``committed`` and ``offset`` as they stand in cycle 19. Samples still in flight when a commit is applied are
 therefore already corrected when they return. ``drop`` is 1 in the cycle in which a commit is applied, and the residual
 formed in that cycle is not used. The residual register also carries the sample's trace flag and timestamp.
 
@@ -167,24 +168,35 @@ Each residual has a quadrant and a folded value::
 A residual of +512 is in quadrant 1, -512 is in quadrant 0, and +2048 and -2048 are both in quadrant 2. The folded
 value lies in -512 to 511.
 
-``last_residual_big`` is updated in the cycle after edge 14 for each sample with ``res_valid``. It is set when
-``|e| > cfg_flag_threshold``, where ``|-2048|`` is 2048. It is cleared while the partition is disabled.
+``last_residual_big`` is updated at edge 21, one edge after the residual register, for each sample with
+``res_valid``. It is set when ``|e| > cfg_flag_threshold``, where ``|-2048|`` is 2048. It is cleared while the
+partition is disabled.
 
 Learned offset and acquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The offset is updated at edge 15 for each sample with ``res_valid`` whose carried trace flag is 0, and only while
-``outstanding`` is 0. The shift ``>>>`` is arithmetic (floor)::
+The offset loop takes two edges, because the residual, the shift and a 20-bit add do not fit in one cycle. At edge
+21 the step register ``offset_step`` takes the step of a sample with ``res_valid`` whose carried trace flag is 0, and 0
+for any other sample or while ``outstanding`` is 1. The shift ``>>>`` is arithmetic (floor)::
 
-    acquiring:  offset <= offset + ((sext20(e) << 8) >>> cfg_acquire_rate)
-                acq_left <= acq_left - 1
-    tracking:   offset <= offset + ((sext20(f(e)) << 8) >>> cfg_offset_rate)
+    acquiring:  offset_step <= (sext20(e) << 8) >>> cfg_acquire_rate
+    tracking:   offset_step <= (sext20(f(e)) << 8) >>> cfg_offset_rate
+
+``outstanding``, ``acquiring`` and the rates are taken as they stand in cycle 20, in which the step is formed.
+At edge 22 the step is added with ``offset <= offset + offset_step``. An acquisition step also decrements ``acq_left``
+at edge 22, and ``acquiring`` clears at the edge at which ``acq_left`` reaches 0. A step formed in the cycle before
+acquisition ends still carries the acquisition rate, but it is not counted. A step in flight is dropped when the
+partition is disabled.
+
+A commit adds v · 1024 to the offset at its own edge (see Vote and commit). A step and a commit never land on the same
+edge, because the step is 0 while a proposal is outstanding, and the last step formed before the decision is added at
+edge 23, four edges before the commit.
 
 During acquisition the loop is driven by the full residual, so a static offset anywhere within ±180 degrees is
 learned. Folding to the sample's own quadrant starts only after acquisition, so that a slip is not absorbed into the
 offset. At reset and in each cycle in which ``cfg_enable`` is 0, ``acq_left`` is loaded with ``cfg_acquire_length``
-and ``acquiring`` is set, so acquisition runs again each time the partition is enabled. ``acquiring`` clears at the edge at which ``acq_left``
-reaches 0. With ``cfg_acquire_length`` = 0 the partition does not acquire.
+and ``acquiring`` is set, so acquisition runs again each time the partition is enabled. The partition does not
+acquire when ``cfg_acquire_length`` is 0.
 
 With the reset values (acquire rate 2, offset rate 6, length 256) each acquisition step removes a quarter of the
 residual and each tracking step 1/64 of the folded residual.
@@ -193,10 +205,10 @@ Window and counts
 ~~~~~~~~~~~~~~~~~
 
 The window is a shift register of 64 entries {quadrant[1:0], ts[7:0], expired}, newest first, with a fill count of 0
-to 64. A sample with ``res_valid`` enters at edge 15 if the partition is not acquiring. Only entries 0 to W-1 take part,
-where W = 8 << ``cfg_window`` (8, 16, 32 or 64). The window is emptied at reset, while the partition is disabled or
-acquiring, and at the edge at which a commit is applied. At that edge the emptying wins over the sample that enters,
-because its residual was formed before the commit.
+to 64. A sample with ``res_valid`` enters at edge 21, one edge after its residual, if the partition is not acquiring.
+Only entries 0 to W-1 take part, where W = 8 << ``cfg_window`` (8, 16, 32 or 64). The window is emptied at reset,
+while the partition is disabled or acquiring, and at the edge at which a commit is applied. At that edge the emptying
+wins over the sample that enters, because its residual was formed before the commit.
 
 In each cycle, a window entry whose timestamp equals R(c) gets its expired bit set at the next edge, and the bit then
 stays set. An entry is therefore expired once its word has passed the read register.
@@ -213,6 +225,8 @@ After each edge at which a sample entered the window, the partition proposes whe
     ~acquiring & cfg_enable & ~outstanding & entries_free & fill >= W & q != 0 & c[q] >= threshold
 
 where q is the quadrant of the newest sample and threshold = W * ``cfg_share`` / 8 (``cfg_share`` = 0 means W).
+``cfg_share`` values 1 to 4 are not supported, and you use 0 or 5 to 7. Only then is q a strict majority of the window
+and therefore the level that the top votes on (see Known limitations).
 
 The start of the slip is estimated with a running count over the W window entries, from the oldest (i = 1) to the
 newest (i = W)::
@@ -226,12 +240,16 @@ move the start. For example, with W = 8, q = 1 and quadrants 0 0 0 1 0 1 1 1 fro
 -3, -2, -3, -2, -1 for i = 0 to 7, the first minimum is at m = 3, and the start is entry 4, the first sample in
 quadrant 1.
 
-The decision register at edge 16 sets ``outstanding`` and stores q, the start timestamp and its expired bit. The
+The decision register at edge 22 sets ``outstanding`` and stores q, the start timestamp and its expired bit. The
 expired bit is stored together with the update of that cycle, so a start whose word is in the read register in the
 decision cycle is stored as expired. Otherwise its commit would be inserted behind the read pointer and would retire a
 full timestamp turn later on the wrong word. The stored start keeps updating its expired bit like a window entry until
-the commit arrives. ``proposal_valid`` pulses at edge 17. ``proposal_quadrant`` is a level that is updated each cycle.
-At edge n+2 it carries the level of the window after edge n.
+the cycle in which the commit is applied. The start search may take more than one cycle after the decision, but the
+start timestamp, which the partition passes to the table as ``commit_start``, must be final at least two cycles before
+the apply cycle (by edge 24), because the table compares it with the timestamp of the word two cycles ahead of the read
+register. The expired bit must still account for every read since the decision cycle.
+``proposal_valid`` pulses at edge 23. ``proposal_quadrant`` is a level that is updated each cycle. At edge n+2 it
+carries the level of the window after edge n.
 
 Common phase
 ------------
@@ -250,9 +268,9 @@ The top computes one common phase per polarization from the eight traces of a wo
      - Lookup of (c, s) for each partition, (0, 0) for a flagged trace.
    * - 5
      - Sums X = Σ c\ :sub:`k` and Y = Σ s\ :sub:`k`, 11-bit signed.
-   * - 6 to 11
-     - CORDIC vectoring, two iterations per cycle.
-   * - 12
+   * - 6 to 17
+     - CORDIC vectoring, one iteration per cycle. Iteration i is registered at edge 6 + i.
+   * - 18
      - Output register ``common_phase``, ``common_valid``, which feeds all eight partitions.
 
 For an angle a (12 bits), qa = a[11:10] and f = a[9:4]. The table holds C[f] = round(127 · cos(2π(16f + 8)/4096)) and
@@ -265,8 +283,8 @@ Iteration i (0 to 11) is::
     if y >= 0:  x' = x + (y >>> i),  y' = y - (x >>> i),  z' = z + A[i]
     else:       x' = x - (y >>> i),  y' = y + (x >>> i),  z' = z - A[i]
 
-with x and y 18-bit signed, z 12-bit modulo 4096, and A = [512, 302, 159, 81, 41, 20, 10, 5, 3, 1, 1, 0]
-(round(2048/π · atan(2\ :sup:`-i`))). At edge 12, if the final x is at least 1024, ``common_phase <= z`` and
+with x and y 18-bit signed, z 12-bit modulo 4096, and A = [512, 302, 160, 81, 41, 20, 10, 5, 3, 1, 1, 0]
+(round(2048/π · atan(2\ :sup:`-i`))). At edge 18, if the final x is at least 1024, ``common_phase <= z`` and
 ``common_valid <= 1``. Otherwise the last ``common_phase`` is held and ``common_valid <= 0``. The reset value of both is 0.
 
 The CORDIC gain is about 1.647, so the threshold of 1024 on x corresponds to a resultant of 1024 / (16 · 1.647) = 39
@@ -276,15 +294,15 @@ common phase. Samples whose common phase is not valid are skipped by the window,
 Vote and commit
 ---------------
 
-At edge 18 the top captures ``proposal_valid`` and ``proposal_quadrant`` of all eight partitions. The vote v of a
+At edge 24 the top captures ``proposal_valid`` and ``proposal_quadrant`` of all eight partitions. The vote v of a
 polarization is the bitwise majority of the eight captured levels. Bit b of v is 1 when five or more levels have bit b
 set. A disabled partition shows level 0 and takes part in the vote with it.
 
-At edge 19, for each partition k with a captured proposal, the top sets ``commit_valid`` and
+At edge 25, for each partition k with a captured proposal, the top sets ``commit_valid`` and
 ``commit_quadrant = (q_k - v) mod 4``, where q\ :sub:`k` is k's captured level. The other partitions get
 ``commit_valid`` = 0 and ``commit_quadrant`` = 0.
 
-The partition captures the commit at edge 20 and applies it in cycle 20, so that it takes effect at edge 21. A commit is
+The partition captures the commit at edge 26 and applies it in cycle 26, so that it takes effect at edge 27. A commit is
 ignored when no proposal is outstanding or the partition is disabled. With d the commit quadrant and q the stored
 proposal quadrant, v = (q - d) mod 4 and::
 
@@ -336,18 +354,25 @@ Applied or late
 ~~~~~~~~~~~~~~~
 
 Let s be the port cycle of the slip's start word and t the port cycle of the sample that completes the proposal, with
-g = t - s. The commit is applied in cycle t + 20, and the start word is in the read register in cycle s + 131, so the
-slip is applied when g ≤ 111 and late when g ≥ 112. A clean slip completes its proposal with the threshold count of
-samples in q, at most W = 64 valid samples, so g ≤ 63 when there are no bubbles. This leaves 48 words of bubbles or
-noise inside the slip before the slip becomes late. In general, if g\ :sub:`max` is the largest g at which a slip is
-still applied, the trace-to-commit latency is 130 - g\ :sub:`max` cycles. The bench finds the boundary from the probe
-slips of ``+case=bubbles`` and derives FIGURE commit_latency_cycles from it (planned).
+g = t - s. The commit is applied in cycle t + 26, and the start word is in the read register in cycle s + 131, so the
+slip is applied when t + 26 ≤ s + 131, that is g ≤ 105, and late when g ≥ 106. At g = 105 the commit meets its start
+word in the read register and is applied by the bypass. A clean slip completes its proposal with the threshold count
+of samples in q, at most W = 64 valid samples, so g ≤ 63 when there are no bubbles. This leaves 42 words of bubbles or
+noise inside the slip before the slip becomes late.
+
+The detection budget has margin at every window size. A word is held in the SRAM for 127 cycles. At W = 64, detection
+takes up to 64 samples after the start, 3 cycles of input and trace, and the 25 cycles from trace to applied commit,
+which is 64 + 3 + 25 = 92 cycles.
+
+If g\ :sub:`max` is the largest g at which a slip is still applied and L is the symbol latency, the trace-to-commit
+latency is n = (L - 3) - g\ :sub:`max` cycles, which is 130 - 105 = 25. The bench finds the boundary from the probe
+slips of ``+case=bubbles``, which span g = 100 to 107, and derives FIGURE commit_latency_cycles from it.
 
 Latencies
 ---------
 
 The trace-to-commit path is counted from the trace register of the sample that completes a proposal (edge 2) to the
-edge at which its commit takes effect (edge 21).
+edge at which its commit takes effect (edge 27).
 
 .. list-table::
    :header-rows: 1
@@ -371,37 +396,37 @@ edge at which its commit takes effect (edge 21).
    * - 5
      - top
      - Vector sums
-   * - 6 to 11
+   * - 6 to 17
      - top
-     - CORDIC, iterations 2n-12 and 2n-11 at edge n
-   * - 12
-     - top
-     - ``common_phase``, ``common_valid``
-   * - 13
-     - partition
-     - Common phase capture ``common_q``
-   * - 14
-     - partition
-     - Residual register
-   * - 15
-     - partition
-     - Window entry and offset update
-   * - 16
-     - partition
-     - Decision register (``outstanding``, q, start)
-   * - 17
-     - partition
-     - ``proposal_valid``, ``proposal_quadrant``
+     - CORDIC, iteration n - 6 at edge n
    * - 18
      - top
-     - Proposal capture
+     - ``common_phase``, ``common_valid``
    * - 19
-     - top
-     - ``commit_valid``, ``commit_quadrant``
+     - partition
+     - Common phase capture ``common_q``
    * - 20
      - partition
-     - Commit capture
+     - Residual register
    * - 21
+     - partition
+     - Window entry, ``offset_step``, ``last_residual_big``
+   * - 22
+     - partition
+     - Decision register (``outstanding``, q, start) and offset add
+   * - 23
+     - partition
+     - ``proposal_valid``, ``proposal_quadrant``
+   * - 24
+     - top
+     - Proposal capture
+   * - 25
+     - top
+     - ``commit_valid``, ``commit_quadrant``
+   * - 26
+     - partition
+     - Commit capture
+   * - 27
      - partition
      - Commit takes effect (``committed``, offset, table, bypass, ``event_late``)
 
@@ -418,9 +443,9 @@ edge at which its commit takes effect (edge 21).
      - 136
      - ``+case=workload`` (planned)
    * - Trace to applied commit
-     - 19
+     - 25
      - 28
-     - ``+case=bubbles`` (planned)
+     - ``+case=bubbles``
    * - Throughput, words per partition per cycle
      - 1
      - at least 1
@@ -431,11 +456,13 @@ A spine signal has one register at each end, so each crossing of the spine takes
 Disabling a partition
 ---------------------
 
-``cfg_enable`` comes from CTRL[k]. While it is 0, ``committed``, ``offset``, the window, ``outstanding``, the proposal
-registers and ``last_residual_big`` are held at their reset values, the traces are flagged and commits are ignored. The
-symbol path, the table and the running rotation keep working, so the words keep the rotation of the slips already
-committed. When the partition is enabled again, it acquires its offset again, and a slip that happened while it was
-disabled is absorbed into the offset. You change CONFIG and FLAG only while all partitions are disabled.
+``cfg_enable`` comes from CTRL[k]. The top's spine register and the partition's capture register each add one cycle, so
+the partition's logic sees a change of CTRL two cycles after the register changes. While ``cfg_enable`` is 0,
+``committed``, ``offset``, the window, ``outstanding``, the proposal registers and ``last_residual_big`` are held at
+their reset values, the traces are flagged and commits are ignored. The symbol path, the table and the running rotation
+keep working, so the words keep the rotation of the slips already committed. When the partition is enabled again, it
+acquires its offset again, and a slip that happened while it was disabled is absorbed into the offset. You change CONFIG
+and FLAG only while all partitions are disabled.
 
 A partition must stay disabled for at least four ``clk`` cycles, so that a commit still on its way when the partition is
 disabled reaches it while it is disabled and is ignored. Two APB writes of CTRL are always further apart than that,
@@ -521,7 +548,7 @@ hold ``in_reset`` long enough for the ``pclk`` side to see it and end a pending 
    * - Total
      - 20.7 ns (22 clk)
    * - Minimum, rounded up to whole ``pclk`` cycles
-     - 24 ns (6 pclk)
+     - 24 ns (6 pclk, 26 clk)
 
 ``presetn`` must be low for at least 3 ``pclk`` cycles (12 ns). The first ``pclk`` edge inside the pulse resets the
 ``pclk`` logic and drops the request. The ``clk`` side sees the request low through its two-stage synchronizer and drops
@@ -755,14 +782,15 @@ Known limitations
   the words of partitions 0 to 2 stay 90 degrees off. Sending v to all partitions with the commit does not help,
   because the circular mean absorbs an offset change that is applied to all partitions and only the samples in flight
   move. The case is open.
-- ``cfg_share`` must be 0 or 5 to 7, so that the proposed quadrant holds more than half the window and is the level.
-  With 4 or less, the level can differ from the proposed quadrant, and the commit then puts the partition's slip into
-  the offset instead of the table. With share 4/8 this happens whenever the other half of the window is in quadrant 0,
-  and the slip is not corrected. The message model fails in this case (``make model-mutants``, messages_share_half).
+- ``cfg_share`` values 1 to 4 are not supported. It must be 0 or 5 to 7, so that the proposed quadrant holds more than
+  half the window and is the level. With 4 or less, the level can differ from the proposed quadrant, and the commit then
+  puts the partition's slip into the offset instead of the table. With share 4/8 this happens whenever the other half of
+  the window is in quadrant 0, and the slip is not corrected. The message model fails in this case
+  (``make model-mutants``, messages_share_half).
 - Samples in q ahead of the slip's run can tie with the true start in the running count, and since the first minimum
   is taken the start moves to the earlier one. With W = 8, q = 1 and quadrants 0 0 1 0 1 1 1 1, the start is the third
   sample instead of the fifth.
-- A slip whose proposal completes more than 111 words after its start word is late and is not applied. Long bubble
+- A slip whose proposal completes more than 105 words after its start word is late and is not applied. Long bubble
   runs inside the slip at W = 64 can cause this.
 - A slip shared by five to seven subcarriers at once is outside what the vote resolves. This outcome has not been
   simulated.
