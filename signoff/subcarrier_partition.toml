@@ -42,6 +42,15 @@ output_ns = [0.0, 0.565]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Scan shift: half the 10 ns period outside on every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

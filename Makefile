@@ -1,0 +1,106 @@
+# KANTELE-CSD build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+LEVEL ?= subcarrier_partition
+include flow/settings.mk
+-include flow/$(LEVEL).mk
+
+BUILD    = build/$(LEVEL)
+LOGS     = $(BUILD)/logs
+REPORTS  = $(BUILD)/reports
+STAMPS   = $(BUILD)/stamps
+SCRIPTS  = flow/scripts
+SDC_FUNC = flow/sdc/$(LEVEL).func.sdc
+SDC_SHIFT = flow/sdc/$(LEVEL).shift.sdc
+DESIGN_JSON = designs/$(LEVEL).json
+
+# RTL as the design description lists it, less the simulation views
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('$(DESIGN_JSON)'))['files'] if not f.startswith('views/')))" 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(wildcard rtl/partition/*.v rtl/lib/*.v)
+endif
+
+export DESIGN = $(LEVEL)
+export RESULTS_DIR = $(BUILD)
+export REPORTS_DIR = $(REPORTS)
+export RTL_FILES SDC_FUNC SDC_SHIFT THREADS PLATFORM_DIR
+export $(SYNTH_SETTINGS) SYNTH_LIBS SYNTH_SEQ_LIB SRAM_NAME SRAM_LIB
+export LEFS TIMING_LIBS
+export $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS) $(DPLACE_SETTINGS)
+
+YOSYS    = TMPDIR=/tmp yosys
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# Rewrite a stage's checksum only when its inputs' content or settings change
+# $(1): input files, $(2): names of settings
+define checksum
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: all synth floorplan pdn scan place dplace check_floorplan clean FORCE
+all: dplace
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/2_pdn.odb
+scan: $(BUILD)/2_scan.odb
+place: $(BUILD)/3_place.odb
+dplace: $(BUILD)/3_dplace.odb
+
+# Synthesis
+$(STAMPS)/synth.sum: $(RTL_FILES) $(SCRIPTS)/synth.tcl FORCE
+	$(call checksum,$(RTL_FILES) $(SCRIPTS)/synth.tcl,$(SYNTH_SETTINGS) RTL_FILES)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(YOSYS) -q -l $(LOGS)/1_synth.log -c $(SCRIPTS)/synth.tcl
+	@tail -n 40 $(REPORTS)/synth_stat.txt
+
+# Floorplan, macros, pins, taps
+$(STAMPS)/floorplan.sum: $(BUILD)/1_synth.v $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/load.tcl FORCE
+	$(call checksum,$(BUILD)/1_synth.v $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/load.tcl,$(FLOORPLAN_SETTINGS))
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(OPENROAD) $(SCRIPTS)/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+# Power grid
+$(STAMPS)/pdn.sum: $(BUILD)/2_floorplan.odb $(SCRIPTS)/pdn.tcl FORCE
+	$(call checksum,$(BUILD)/2_floorplan.odb $(SCRIPTS)/pdn.tcl,$(PDN_SETTINGS))
+
+$(BUILD)/2_pdn.odb: $(STAMPS)/pdn.sum
+	$(OPENROAD) $(SCRIPTS)/pdn.tcl 2>&1 | tee $(LOGS)/2_pdn.log
+
+# Scan flops
+$(STAMPS)/scan.sum: $(BUILD)/2_pdn.odb $(SCRIPTS)/scan.tcl FORCE
+	$(call checksum,$(BUILD)/2_pdn.odb $(SCRIPTS)/scan.tcl,$(SCAN_SETTINGS))
+
+$(BUILD)/2_scan.odb: $(STAMPS)/scan.sum
+	$(OPENROAD) $(SCRIPTS)/scan.tcl 2>&1 | tee $(LOGS)/2_scan.log
+
+# Global placement
+$(STAMPS)/place.sum: $(BUILD)/2_scan.odb $(SCRIPTS)/place.tcl $(SDC_FUNC) FORCE
+	$(call checksum,$(BUILD)/2_scan.odb $(SCRIPTS)/place.tcl $(SDC_FUNC),$(PLACE_SETTINGS))
+
+$(BUILD)/3_place.odb: $(STAMPS)/place.sum
+	$(OPENROAD) $(SCRIPTS)/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+# Port buffers, repair and detailed placement
+$(STAMPS)/dplace.sum: $(BUILD)/3_place.odb $(SCRIPTS)/dplace.tcl $(SDC_FUNC) FORCE
+	$(call checksum,$(BUILD)/3_place.odb $(SCRIPTS)/dplace.tcl $(SDC_FUNC),$(DPLACE_SETTINGS))
+
+$(BUILD)/3_dplace.odb: $(STAMPS)/dplace.sum
+	$(OPENROAD) $(SCRIPTS)/dplace.tcl 2>&1 | tee $(LOGS)/3_dplace.log
+
+# Floorplan and scan targets on the placed design
+check_floorplan: $(BUILD)/3_dplace.odb
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/3_dplace.odb
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

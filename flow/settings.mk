@@ -1,0 +1,89 @@
+# Flow settings by stage
+
+# Platform
+PLATFORM_DIR    ?= /opt/orfs/flow/platforms/asap7
+LIB_DIR          = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SRAM_NAME        = fakeregfile_128x64
+SRAM_LEF         = $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
+SRAM_LIB         = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_NAME).lib
+THREADS         ?= 4
+
+# Liberty at the slow corner for one threshold flavour (R, L or SL)
+slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)VT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib
+cell_lef  = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(1)_1x_220121a.lef
+
+# Synthesis
+# The first flavour gives the flops. SLVT is kept for repair because of the 25% cap.
+SYNTH_VT        ?= R L
+SYNTH_LIBS       = $(foreach vt,$(SYNTH_VT),$(call slow_libs,$(vt)))
+SYNTH_SEQ_LIB    = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+# DFFHQx4 has no scan twin, and plain flops other than DFFHQNx1 would need their own scan swap
+SYNTH_DONT_USE  ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DHL* DLL* ASYNC*
+# Map carry chains as Kogge-Stone trees and leave the kit's full adders unused. With the default
+# ripple carry, make dplace left the tracker's offset loop 220 ps short of the clock.
+SYNTH_ADDER_MAP ?=
+SYNTH_EXTRA_MAP ?= +/choices/kogge-stone.v
+SYNTH_NOABC     ?= 1
+SYNTH_DELAY_PS  ?= 941
+SYNTH_TIE_HIGH   = TIEHIx1_ASAP7_75t_R H
+SYNTH_TIE_LOW    = TIELOx1_ASAP7_75t_R L
+SYNTH_DRIVER     = BUFx2_ASAP7_75t_R
+SYNTH_LOAD_FF    = 3.9
+SYNTH_SETTINGS   = SYNTH_VT SYNTH_DONT_USE SYNTH_ADDER_MAP SYNTH_EXTRA_MAP SYNTH_NOABC SYNTH_DELAY_PS SYNTH_TIE_HIGH \
+                   SYNTH_TIE_LOW SYNTH_DRIVER SYNTH_LOAD_FF
+
+# Timing views for the OpenROAD stages
+PLACE_VT        ?= R L SL
+TIMING_LIBS      = $(foreach vt,$(PLACE_VT),$(call slow_libs,$(vt))) $(SRAM_LIB)
+CELL_LEFS        = $(foreach vt,$(PLACE_VT),$(call cell_lef,$(vt)))
+LEFS             = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+
+# Floorplan
+SITE             = asap7sc7p5t
+FIRST_OUTLINE    = 60 150
+UTILIZATION     ?= 0.53
+ASPECT          ?= 2.5
+CORE_MARGIN     ?= 1.08
+# Area that repair adds after the floorplan, as a share of the placed cell area
+REPAIR_GROWTH   ?= 0.0
+SRAM_CHANNEL    ?= 9.0
+SRAM_HALO       ?= 2.0 1.0
+TAP_CELL         = TAPCELL_ASAP7_75t_R
+TAP_DISTANCE    ?= 25
+SYMBOL_PIN_PITCH = 0.144
+SPINE_PIN_PITCH ?= 0.48
+PIN_LAYER        = M4
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M5
+FLOORPLAN_SETTINGS = FIRST_OUTLINE UTILIZATION ASPECT CORE_MARGIN REPAIR_GROWTH SRAM_CHANNEL SRAM_HALO TAP_CELL TAP_DISTANCE \
+                     SYMBOL_PIN_PITCH SPINE_PIN_PITCH PIN_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                     PLACE_VT SITE
+
+# Power grid
+PDN_RAIL_WIDTH   = 0.018
+PDN_STRIPE_WIDTH = 0.12
+PDN_STRIPE_SPACING = 0.072
+PDN_STRIPE_PITCH ?= 2.976
+PDN_STRIPE_OFFSET ?= 1.5
+PDN_SETTINGS     = PDN_RAIL_WIDTH PDN_STRIPE_WIDTH PDN_STRIPE_SPACING PDN_STRIPE_PITCH PDN_STRIPE_OFFSET
+
+# Scan
+SCAN_FLOP        = SDFHx1_ASAP7_75t_R
+SCAN_PLAIN_FLOPS = DFFHQNx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R
+SCAN_CHAINS      = 6
+SCAN_SETTINGS    = SCAN_FLOP SCAN_PLAIN_FLOPS SCAN_CHAINS
+
+# Placement
+KEEPOUT_SIZE     = 10 30
+PLACE_DENSITY   ?= 0.62
+PLACE_TIMING    ?= 1
+PLACE_ROUTABILITY ?= 0
+PLACE_SETTINGS   = PLACE_DENSITY PLACE_TIMING PLACE_ROUTABILITY KEEPOUT_SIZE
+PORT_BUFFER      = BUFx2_ASAP7_75t_R
+REPAIR_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+DPLACE_SETTINGS  = PORT_BUFFER REPAIR_DONT_USE
