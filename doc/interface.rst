@@ -3,7 +3,7 @@ KANTELE-CSD interface
 
 This document gives what you see at the ports of the top level ``kantele_csd`` and of the partition
 ``subcarrier_partition``, and at the APB registers. The algorithms behind the outputs are in *KANTELE-CSD
-specification* (``doc/specification.rst``), which also defines the cycle numbering used here. A word is at the partition
+specification*, which also defines the cycle numbering used here. A word is at the partition
 input ports during cycle 0 and is captured at edge 1, and cycle n lies between edges n and n+1 of ``clk``.
 
 All resets are active low. An output named "registered" comes straight from a register.

@@ -10,9 +10,7 @@ back as they leave. Slips that all subcarriers share are left to the upstream pi
 The design has two levels. The hardened partition ``subcarrier_partition`` (instances ``partition_0`` to ``partition_7``,
 partition k serves subcarrier k) buffers and rotates the symbols, tracks the phase of its subcarrier and proposes slips.
 The top level ``kantele_csd`` forms the common phase of all subcarriers, votes on each proposal and returns a commit. It
-also holds the APB registers and the thermal monitor. Ports and registers are specified in *KANTELE-CSD interface*
-(``doc/interface.rst``). The findings of the design reviews are kept in *KANTELE-CSD design review*
-(``doc/design_review.rst``).
+also holds the APB registers and the thermal monitor. Ports and registers are specified in *KANTELE-CSD interface*. The findings of the design reviews are kept in *KANTELE-CSD design review*.
 
 All numbers in this document are bit- and cycle-exact unless they are marked as planned or as an estimate. Apart from
 the state counts of the Murphi models and the commit latency of ``+case=bubbles``, no figure in it has been measured

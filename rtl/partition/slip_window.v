@@ -48,10 +48,12 @@ module slip_window (
     .gated_clk   (window_clk)
   );
 
-  // Agreement with the newest quadrant is worked out as a sample enters, to keep the compare and its fanout
-  // out of the start search.
-  reg  [63:0] entry_agrees;
-  wire [63:1] agrees_next;
+  // The start search begins as a sample enters. Pairs and groups of four of the shifted window are scored
+  // against the entering quadrant here, and each group keeps which of its entries is its candidate, so the
+  // timestamp and expired bit are fetched one cycle later.
+  wire [63:0] agrees_next;
+
+  assign agrees_next[0] = 1'b1;
 
   generate
     for (k = 1; k < 64; k = k + 1) begin : agreement
@@ -59,10 +61,72 @@ module slip_window (
     end
   endgenerate
 
+  // Each node of the search covers a run of entries and holds their sum (total), the best running sum
+  // counted from its newest entry (best), best minus total (gap), and which entry is the oldest to reach the
+  // best sum. An older node wins when its best reaches the newer node's gap, so the comparison runs beside
+  // the additions. The end nodes of each level leave some fields unread, and synthesis removes that logic.
+  /* verilator lint_off UNUSEDSIGNAL */
+
+  // score pairs of entries
+  wire [95:0] pair_total;
+  wire [95:0] pair_best;
+  wire [31:0] pair_gap;
+  wire [31:0] pair_pick;
+
+  generate
+    for (k = 0; k < 32; k = k + 1) begin : pair
+      wire newer_agrees = agrees_next[2*k];
+      wire older_agrees = agrees_next[2*k + 1];
+
+      assign pair_total[3*k +: 3] = (newer_agrees && older_agrees) ? 3'd2 :
+                                    (!newer_agrees && !older_agrees) ? 3'b110 : 3'd0;
+      assign pair_best[3*k +: 3] = older_agrees ? (newer_agrees ? 3'd2 : 3'd0) :
+                                   (newer_agrees ? 3'd1 : 3'b111);
+      assign pair_gap[k] = ~older_agrees;
+      assign pair_pick[k] = older_agrees;
+    end
+  endgenerate
+
+  // merge pairs into groups of four
+  wire [63:0] quad_total;
+  wire [63:0] quad_best;
+  wire [31:0] quad_gap;
+  wire [31:0] quad_pick;
+
+  generate
+    for (k = 0; k < 16; k = k + 1) begin : quad
+      wire signed [3:0] newer_total = {pair_total[6*k + 2], pair_total[6*k +: 3]};
+      wire signed [3:0] newer_best = {pair_best[6*k + 2], pair_best[6*k +: 3]};
+      wire signed [3:0] newer_gap = {3'd0, pair_gap[2*k]};
+      wire signed [3:0] older_total = {pair_total[6*k + 5], pair_total[6*k + 3 +: 3]};
+      wire signed [3:0] older_best = {pair_best[6*k + 5], pair_best[6*k + 3 +: 3]};
+      wire signed [3:0] older_gap = {3'd0, pair_gap[2*k + 1]};
+      wire              take_older = older_best >= newer_gap;
+      wire signed [3:0] reach = newer_total + older_best;
+      wire signed [3:0] shortfall = newer_gap - older_total;
+
+      assign quad_total[4*k +: 4] = newer_total + older_total;
+      assign quad_best[4*k +: 4] = take_older ? reach : newer_best;
+      assign quad_gap[2*k +: 2] = take_older ? older_gap[1:0] : shortfall[1:0];
+      assign quad_pick[2*k +: 2] = take_older ? {1'b1, pair_pick[2*k + 1]} : {1'b0, pair_pick[2*k]};
+    end
+  endgenerate
+
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // shift the window
+  reg [63:0] window_quad_total;
+  reg [63:0] window_quad_best;
+  reg [31:0] window_quad_gap;
+  reg [31:0] window_quad_pick;
+
   always @(posedge window_clk) begin
     entry_quadrant <= {entry_quadrant[125:0], sample_quadrant};
     entry_ts <= {entry_ts[503:0], sample_ts};
-    entry_agrees <= {agrees_next, 1'b1};
+    window_quad_total <= quad_total;
+    window_quad_best <= quad_best;
+    window_quad_gap <= quad_gap;
+    window_quad_pick <= quad_pick;
   end
 
   // mark entries whose word is in the read register
@@ -190,79 +254,27 @@ module slip_window (
     end
   end
 
-  // Each node of the start search covers a run of entries and holds their sum (total), the best running sum
-  // counted from its newest entry (best), best minus total (gap), and the timestamp and expired bit of the oldest
-  // entry that reaches the best sum. An older node wins when its best reaches the newer node's gap, so the
-  // comparison runs beside the additions. The end nodes of each level leave some fields unread, and synthesis
-  // removes that logic.
   /* verilator lint_off UNUSEDSIGNAL */
 
-  // score pairs of entries
-  wire [95:0]  pair_total;
-  wire [95:0]  pair_best;
-  wire [31:0]  pair_gap;
-  wire [287:0] pair_data;
-
-  generate
-    for (k = 0; k < 32; k = k + 1) begin : pair
-      wire newer_agrees = entry_agrees[2*k];
-      wire older_agrees = entry_agrees[2*k + 1];
-
-      assign pair_total[3*k +: 3] = (newer_agrees && older_agrees) ? 3'd2 :
-                                    (!newer_agrees && !older_agrees) ? 3'b110 : 3'd0;
-      assign pair_best[3*k +: 3] = older_agrees ? (newer_agrees ? 3'd2 : 3'd0) :
-                                   (newer_agrees ? 3'd1 : 3'b111);
-      assign pair_gap[k] = ~older_agrees;
-      assign pair_data[9*k +: 9] = older_agrees ? {entry_ts[16*k + 8 +: 8], aged[2*k + 1]} :
-                                                  {entry_ts[16*k +: 8], aged[2*k]};
-    end
-  endgenerate
-
-  // merge pairs into groups of four
-  wire [63:0] quad_total;
-  wire [63:0] quad_best;
-  wire [31:0] quad_gap;
+  // fetch the candidate of each group of four
   wire [143:0] quad_data;
 
   generate
-    for (k = 0; k < 16; k = k + 1) begin : quad
-      wire signed [3:0] newer_total = {pair_total[6*k + 2], pair_total[6*k +: 3]};
-      wire signed [3:0] newer_best = {pair_best[6*k + 2], pair_best[6*k +: 3]};
-      wire signed [3:0] newer_gap = {3'd0, pair_gap[2*k +: 1]};
-      wire signed [3:0] older_total = {pair_total[6*k + 5], pair_total[6*k + 3 +: 3]};
-      wire signed [3:0] older_best = {pair_best[6*k + 5], pair_best[6*k + 3 +: 3]};
-      wire signed [3:0] older_gap = {3'd0, pair_gap[2*k + 1 +: 1]};
-      wire                 take_older = older_best >= newer_gap;
-      wire signed [3:0] reach = newer_total + older_best;
-      wire signed [3:0] shortfall = newer_gap - older_total;
+    for (k = 0; k < 16; k = k + 1) begin : fetch
+      reg [8:0] candidate;
 
-      assign quad_total[4*k +: 4] = newer_total + older_total;
-      assign quad_best[4*k +: 4] = take_older ? reach : newer_best;
-      assign quad_gap[2*k +: 2] = take_older ? older_gap[1:0] : shortfall[1:0];
-      assign quad_data[9*k +: 9] = take_older ? pair_data[18*k + 9 +: 9] : pair_data[18*k +: 9];
+      always @(*) begin
+        case (window_quad_pick[2*k +: 2])
+          2'd0: candidate = {entry_ts[32*k +: 8], aged[4*k]};
+          2'd1: candidate = {entry_ts[32*k + 8 +: 8], aged[4*k + 1]};
+          2'd2: candidate = {entry_ts[32*k + 16 +: 8], aged[4*k + 2]};
+          default: candidate = {entry_ts[32*k + 24 +: 8], aged[4*k + 3]};
+        endcase
+      end
+
+      assign quad_data[9*k +: 9] = candidate;
     end
   endgenerate
-
-  // hold the groups of four for the next cycle
-  reg  [63:0]  held_quad_total;
-  reg  [63:0]  held_quad_best;
-  reg  [31:0]  held_quad_gap;
-  reg  [143:0] held_quad_data;
-  wire         quad_clk;
-
-  clock_gate u_quad_gate (
-    .clk         (clk),
-    .enable      (proposal_ready | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (quad_clk)
-  );
-
-  always @(posedge quad_clk) begin
-    held_quad_total <= quad_total;
-    held_quad_best <= quad_best;
-    held_quad_gap <= quad_gap;
-    held_quad_data <= quad_data;
-  end
 
   // merge into groups of eight
   wire [39:0] octet_total;
@@ -272,20 +284,20 @@ module slip_window (
 
   generate
     for (k = 0; k < 8; k = k + 1) begin : octet
-      wire signed [4:0] newer_total = {held_quad_total[8*k + 3], held_quad_total[8*k +: 4]};
-      wire signed [4:0] newer_best = {held_quad_best[8*k + 3], held_quad_best[8*k +: 4]};
-      wire signed [4:0] newer_gap = {3'd0, held_quad_gap[4*k +: 2]};
-      wire signed [4:0] older_total = {held_quad_total[8*k + 7], held_quad_total[8*k + 4 +: 4]};
-      wire signed [4:0] older_best = {held_quad_best[8*k + 7], held_quad_best[8*k + 4 +: 4]};
-      wire signed [4:0] older_gap = {3'd0, held_quad_gap[4*k + 2 +: 2]};
-      wire                 take_older = older_best >= newer_gap;
+      wire signed [4:0] newer_total = {window_quad_total[8*k + 3], window_quad_total[8*k +: 4]};
+      wire signed [4:0] newer_best = {window_quad_best[8*k + 3], window_quad_best[8*k +: 4]};
+      wire signed [4:0] newer_gap = {3'd0, window_quad_gap[4*k +: 2]};
+      wire signed [4:0] older_total = {window_quad_total[8*k + 7], window_quad_total[8*k + 4 +: 4]};
+      wire signed [4:0] older_best = {window_quad_best[8*k + 7], window_quad_best[8*k + 4 +: 4]};
+      wire signed [4:0] older_gap = {3'd0, window_quad_gap[4*k + 2 +: 2]};
+      wire              take_older = older_best >= newer_gap;
       wire signed [4:0] reach = newer_total + older_best;
       wire signed [4:0] shortfall = newer_gap - older_total;
 
       assign octet_total[5*k +: 5] = newer_total + older_total;
       assign octet_best[5*k +: 5] = take_older ? reach : newer_best;
       assign octet_gap[3*k +: 3] = take_older ? older_gap[2:0] : shortfall[2:0];
-      assign octet_data[9*k +: 9] = take_older ? held_quad_data[18*k + 9 +: 9] : held_quad_data[18*k +: 9];
+      assign octet_data[9*k +: 9] = take_older ? quad_data[18*k + 9 +: 9] : quad_data[18*k +: 9];
     end
   endgenerate
 
@@ -293,7 +305,7 @@ module slip_window (
   wire [23:0] sixteen_total;
   wire [23:0] sixteen_best;
   wire [15:0] sixteen_gap;
-  wire [35:0] sixteen_data;
+  wire [3:0]  sixteen_pick;
 
   generate
     for (k = 0; k < 4; k = k + 1) begin : sixteen
@@ -303,47 +315,31 @@ module slip_window (
       wire signed [5:0] older_total = {octet_total[10*k + 9], octet_total[10*k + 5 +: 5]};
       wire signed [5:0] older_best = {octet_best[10*k + 9], octet_best[10*k + 5 +: 5]};
       wire signed [5:0] older_gap = {3'd0, octet_gap[6*k + 3 +: 3]};
-      wire                 take_older = older_best >= newer_gap;
+      wire              take_older = older_best >= newer_gap;
       wire signed [5:0] reach = newer_total + older_best;
       wire signed [5:0] shortfall = newer_gap - older_total;
 
       assign sixteen_total[6*k +: 6] = newer_total + older_total;
       assign sixteen_best[6*k +: 6] = take_older ? reach : newer_best;
       assign sixteen_gap[4*k +: 4] = take_older ? older_gap[3:0] : shortfall[3:0];
-      assign sixteen_data[9*k +: 9] = take_older ? octet_data[18*k + 9 +: 9] : octet_data[18*k +: 9];
+      assign sixteen_pick[k] = take_older;
     end
   endgenerate
 
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // select the result for the short windows
-  wire [8:0] short_data = (cfg_window == 2'd0) ? octet_data[8:0] : sixteen_data[8:0];
-
-  // age the candidates by one cycle
-  wire [35:0] aged_sixteen_data;
-
-  generate
-    for (k = 0; k < 4; k = k + 1) begin : age_sixteen
-      wire [7:0] candidate_ts = sixteen_data[9*k + 1 +: 8];
-
-      assign aged_sixteen_data[9*k +: 9] = {candidate_ts, sixteen_data[9*k] | (candidate_ts == read_ts)};
-    end
-  endgenerate
-
-  wire [8:0] aged_short_data = {short_data[8:1], short_data[0] | (short_data[8:1] == read_ts)};
-
-  // hold the groups of sixteen for the next cycle
+  // Hold the groups of sixteen for the next cycle. Their candidates are picked from the groups of eight in
+  // that cycle, which keeps the wide select off the end of this one.
   reg  [23:0] held_sixteen_total;
   reg  [23:0] held_sixteen_best;
   reg  [15:0] held_sixteen_gap;
-  reg  [35:0] held_sixteen_data;
-  reg  [8:0]  held_short_data;
-  reg         searched;
+  reg  [3:0]  held_sixteen_pick;
+  reg  [71:0] held_octet_data;
   wire        sixteen_clk;
 
   clock_gate u_sixteen_gate (
     .clk         (clk),
-    .enable      (propose | ~rst_n),
+    .enable      (proposal_ready | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (sixteen_clk)
   );
@@ -352,24 +348,25 @@ module slip_window (
     held_sixteen_total <= sixteen_total;
     held_sixteen_best <= sixteen_best;
     held_sixteen_gap <= sixteen_gap;
-    held_sixteen_data <= aged_sixteen_data;
-    held_short_data <= aged_short_data;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      searched <= 1'b0;
-    end else begin
-      searched <= propose;
-    end
+    held_sixteen_pick <= sixteen_pick;
+    held_octet_data <= octet_data;
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
 
+  // pick the candidates of the groups of sixteen
+  wire [35:0] sixteen_data;
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : sixteen_fetch
+      assign sixteen_data[9*k +: 9] = held_sixteen_pick[k] ? held_octet_data[18*k + 9 +: 9] : held_octet_data[18*k +: 9];
+    end
+  endgenerate
+
   // merge into halves of the full window
   wire [13:0] half_total;
   wire [13:0] half_best;
-  wire [9:0] half_gap;
+  wire [9:0]  half_gap;
   wire [17:0] half_data;
 
   generate
@@ -380,14 +377,14 @@ module slip_window (
       wire signed [6:0] older_total = {held_sixteen_total[12*k + 11], held_sixteen_total[12*k + 6 +: 6]};
       wire signed [6:0] older_best = {held_sixteen_best[12*k + 11], held_sixteen_best[12*k + 6 +: 6]};
       wire signed [6:0] older_gap = {3'd0, held_sixteen_gap[8*k + 4 +: 4]};
-      wire                 take_older = older_best >= newer_gap;
+      wire              take_older = older_best >= newer_gap;
       wire signed [6:0] reach = newer_total + older_best;
       wire signed [6:0] shortfall = newer_gap - older_total;
 
       assign half_total[7*k +: 7] = newer_total + older_total;
       assign half_best[7*k +: 7] = take_older ? reach : newer_best;
       assign half_gap[5*k +: 5] = take_older ? older_gap[4:0] : shortfall[4:0];
-      assign half_data[9*k +: 9] = take_older ? held_sixteen_data[18*k + 9 +: 9] : held_sixteen_data[18*k +: 9];
+      assign half_data[9*k +: 9] = take_older ? sixteen_data[18*k + 9 +: 9] : sixteen_data[18*k +: 9];
     end
   endgenerate
 
@@ -401,24 +398,60 @@ module slip_window (
 
   always @(*) begin
     case (cfg_window)
-      2'd0: found_data = held_short_data;
-      2'd1: found_data = held_short_data;
+      2'd0: found_data = held_octet_data[8:0];
+      2'd1: found_data = sixteen_data[8:0];
       2'd2: found_data = half_data[8:0];
       default: found_data = full_data;
     endcase
   end
 
-  // store the start and keep aging it
-  wire [7:0] next_start_ts = searched ? found_data[8:1] : start_ts;
-  wire       next_start_expired = searched ? found_data[0] : start_expired;
+  // hold the found start for the next cycle
+  reg  [7:0] found_ts;
+  reg        found_expired;
+  reg        searched;
+  wire       found_clk;
 
+  clock_gate u_found_gate (
+    .clk         (clk),
+    .enable      (propose | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (found_clk)
+  );
+
+  always @(posedge found_clk) begin
+    found_ts <= found_data[8:1];
+    found_expired <= found_data[0];
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      searched <= 1'b0;
+    end else begin
+      searched <= propose;
+    end
+  end
+
+  // The found expired bit covers the read timestamps up to the cycle in which the proposal was decided. The
+  // two read timestamps after it are compared with the registered start, which keeps the compare out of the
+  // search.
+  reg  [7:0] last_read_ts;
+
+  always @(posedge clk) begin
+    last_read_ts <= read_ts;
+  end
+
+  wire found_aged = found_expired | (found_ts == last_read_ts) | (found_ts == read_ts);
+
+  // store the start and keep aging it
   always @(posedge clk) begin
     if (!rst_n) begin
       start_ts <= 8'd0;
       start_expired <= 1'b0;
+    end else if (searched) begin
+      start_ts <= found_ts;
+      start_expired <= found_aged;
     end else begin
-      start_ts <= next_start_ts;
-      start_expired <= next_start_expired | (next_start_ts == read_ts);
+      start_expired <= start_expired | (start_ts == read_ts);
     end
   end
 
