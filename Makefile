@@ -41,7 +41,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn scan place dplace check_floorplan clean FORCE
+.PHONY: check check_place all synth floorplan pdn scan place dplace check_floorplan clean FORCE
 all: dplace
 
 synth: $(BUILD)/1_synth.v
@@ -97,10 +97,35 @@ $(BUILD)/3_dplace.odb: $(STAMPS)/dplace.sum
 	$(OPENROAD) $(SCRIPTS)/dplace.tcl 2>&1 | tee $(LOGS)/3_dplace.log
 
 # Floorplan and scan targets on the placed design
-check_floorplan: $(BUILD)/3_dplace.odb
-	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/3_dplace.odb
+CHECK_FLOORPLAN_DB ?= 3_dplace.odb
+check_floorplan: $(BUILD)/$(CHECK_FLOORPLAN_DB)
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/$(CHECK_FLOORPLAN_DB)
+
+# Constraints, macros and supplies on the globally placed design
+check_place: $(BUILD)/3_place.odb
+	CHECK_DB=3_place.odb $(OPENROAD) $(SCRIPTS)/check_place.tcl 2>&1 | tee $(LOGS)/check_place.log
+	scripts/check_place_log.sh $(LOGS)/check_place.log
+
+# Murphi models, outside CI
+include murphi/model.mk
+
+# Continuous integration: models and views, function at both levels, the partition through global placement,
+# the early sign-off of both levels and the floorplan targets
+SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
+check:
+	python3 tests/model/test_model.py
+	python3 tests/views/check_monitor_views.py
+	signoff lock
+	signoff run signoff/subcarrier_partition.toml --only $(SIGNOFF_FUNCTION) --out build/ci/partition_function
+	signoff run signoff/kantele_csd.toml --only $(SIGNOFF_FUNCTION) --out build/ci/top_function
+	$(MAKE) LEVEL=subcarrier_partition place check_place
+	$(MAKE) LEVEL=subcarrier_partition check_floorplan CHECK_FLOORPLAN_DB=3_place.odb
+	signoff run signoff/subcarrier_partition.toml --early build/subcarrier_partition/3_place.odb --out build/ci/partition_early
+	$(MAKE) top_synth
+	signoff run signoff/kantele_csd.toml --early build/kantele_csd/1_synth.v --out build/ci/top_early
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+include flow/top.mk

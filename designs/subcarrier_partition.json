@@ -34,7 +34,7 @@
    "rtl/top/apb_bridge.v",
    "rtl/top/csr.v",
    "rtl/top/monitor_if.v",
-   "rtl/top/thermal_monitor.v",
+   "views/thermal_monitor_model.v",
    "rtl/top/kantele_csd.v",
    "tb/kantele_csd_tb.sv"
   ],

@@ -27,8 +27,12 @@ foreach port {scan_en test_mode} {
   }
 }
 
-# repair slew, capacitance and fanout, then setup, then legalize
+# repair slew, capacitance and fanout, then legalize
 repair_design
+detailed_placement
+
+# repair setup on the legal placement, since legalization moves cells by up to 15 um beside the macros
+estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 optimize_mirroring
@@ -59,5 +63,8 @@ report_tns
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format end > [file join $reports dplace_endpoints.txt]
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > [file join $reports dplace_worst_path.txt]
+
+# connect the supplies of the buffers added here
+global_connect
 
 write_db [file join $results 3_dplace.odb]

@@ -64,4 +64,7 @@ close $report
 report_worst_slack -max
 report_tns
 
+# connect the supplies of the buffers added here
+global_connect
+
 write_db [file join $results 3_place.odb]
