@@ -106,6 +106,11 @@ check_place: $(BUILD)/3_place.odb
 	CHECK_DB=3_place.odb $(OPENROAD) $(SCRIPTS)/check_place.tcl 2>&1 | tee $(LOGS)/check_place.log
 	scripts/check_place_log.sh $(LOGS)/check_place.log
 
+# Layout picture of the placed level for the documents
+picture: $(BUILD)/3_dplace.odb
+	PICTURE_DB=$(BUILD)/3_dplace.odb PICTURE_DEF=$(BUILD)/3_dplace.def openroad -no_init -no_splash -exit $(SCRIPTS)/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/3_dplace.def doc/images/$(LEVEL)_placed.png $(LEFS)
+
 # Murphi models, outside CI
 include murphi/model.mk
 

@@ -1,0 +1,3 @@
+# DEF of a stage for the layout picture
+read_db $::env(PICTURE_DB)
+write_def $::env(PICTURE_DEF)
