@@ -499,9 +499,24 @@ module kantele_csd_tb;
   // inputs, one cycle
   function automatic logic [383:0] next_word(input int k);
     logic [383:0] word;
+    logic [31:0] draw [6];
+    logic [31:0] low_i;
+    logic [31:0] low_q;
     for (int w = 0; w < 12; w++) begin
       symbol_state[k] = next_random(symbol_state[k]);
       word[32*w +: 32] = symbol_state[k];
+    end
+
+    // Put -32 into about one I and one Q in eight, because only a negated -32 shows the saturation.
+    for (int d = 0; d < 6; d++) begin
+      symbol_state[k] = next_random(symbol_state[k]);
+      draw[d] = symbol_state[k];
+    end
+    low_i = draw[0] & draw[1] & draw[2];
+    low_q = draw[3] & draw[4] & draw[5];
+    for (int j = 0; j < 32; j++) begin
+      if (low_i[j]) word[12*j + 6 +: 6] = 6'b100000;
+      if (low_q[j]) word[12*j +: 6] = 6'b100000;
     end
     return word;
   endfunction
@@ -522,8 +537,8 @@ module kantele_csd_tb;
         DRIVE_CASE: begin
           valid = stimulus[n][192 + k];
           cr_phase[k] = stimulus[n][24*k +: 24];
-          rotation_x = expected_rotation[n][4*k +: 2];
-          rotation_y = expected_rotation[n][4*k + 2 +: 2];
+          rotation_x = expected_rotation[n][4*k +: 2] + base_rotation_x[k];
+          rotation_y = expected_rotation[n][4*k + 2 +: 2] + base_rotation_y[k];
           if (valid) push_word(k, word, n, 1'b1, rotation_x, rotation_y);
         end
         DRIVE_STEADY: begin
@@ -730,14 +745,14 @@ module kantele_csd_tb;
              error_count);
   endtask
 
-  task automatic check_counters(input string label);
+  task automatic check_counters(input string label, input int runs = 1);
     logic [31:0] read_data;
     bit error;
     logic [7:0] late_seen;
     late_seen = '0;
     for (int k = 0; k < PARTITIONS; k++) begin
-      apb_expect(ADDR_COMMITTED + 12'(8 * k), {16'd0, expected_counts[k]}, label);
-      apb_expect(ADDR_LATE + 12'(8 * k), {16'd0, expected_counts[8 + k]}, label);
+      apb_expect(ADDR_COMMITTED + 12'(8 * k), {16'd0, counter_after(expected_counts[k], runs)}, label);
+      apb_expect(ADDR_LATE + 12'(8 * k), {16'd0, counter_after(expected_counts[8 + k], runs)}, label);
       late_seen[k] = expected_counts[8 + k] != 16'd0;
     end
     apb_expect(ADDR_IRQ_STATUS, {24'd0, late_seen}, label);
@@ -752,6 +767,14 @@ module kantele_csd_tb;
              expected_counts[8], expected_counts[9], expected_counts[10], expected_counts[11],
              expected_counts[12], expected_counts[13], expected_counts[14], expected_counts[15]);
   endtask
+
+  // counter value after the same case has run several times
+  function automatic logic [15:0] counter_after(input logic [15:0] count, input int runs);
+    int total;
+    total = int'(count) * runs;
+    if (total > 16'hFFFF) return 16'hFFFF;
+    return 16'(total);
+  endfunction
 
   function automatic void print_figures(input bit throughput);
     int outputs;
@@ -842,10 +865,11 @@ module kantele_csd_tb;
     end
   endtask
 
-  function automatic void set_base_rotation_from_case();
+  // add the rotation that the case leaves in the running rotation registers
+  function automatic void add_base_rotation_from_case();
     for (int k = 0; k < PARTITIONS; k++) begin
-      base_rotation_x[k] = expected_rotation[case_length - 1][4*k +: 2];
-      base_rotation_y[k] = expected_rotation[case_length - 1][4*k + 2 +: 2];
+      base_rotation_x[k] += expected_rotation[case_length - 1][4*k +: 2];
+      base_rotation_y[k] += expected_rotation[case_length - 1][4*k + 2 +: 2];
     end
   endfunction
 
@@ -1083,12 +1107,22 @@ module kantele_csd_tb;
     run_case();
     check_counters({"case ", case_name});
 
+    // Disable and enable every partition, then run the case again. The trackers start from their reset
+    // state, but the running rotations keep what the first pass left.
+    $display("case %s again after disabling the partitions", case_name);
+    apb_write(ADDR_CTRL, '0);
+    wait_clk(200);
+    add_base_rotation_from_case();
+    configure_case();
+    run_case();
+    check_counters({"case ", case_name, " after disable and enable"}, 2);
+
     // presetn alone in steady traffic
     $display("presetn alone in traffic");
     apb_write(ADDR_CTRL, '0);
     apb_write(ADDR_MON_CTRL, 32'h0000_0001);
     read_clk_registers();
-    set_base_rotation_from_case();
+    add_base_rotation_from_case();
     set_drive(DRIVE_STEADY);
     wait_clk(200);
     fork
@@ -1288,7 +1322,7 @@ module kantele_csd_tb;
     if (finished) begin
       known = 1'b1;
     end else if (test_name == "resets") begin
-      start_watchdog(2 * case_length + 40000);
+      start_watchdog(3 * case_length + 40000);
       // both resets together at their minimum lengths, from whatever state the design starts in
       rst_n = 1'b1;
       presetn = 1'b1;
