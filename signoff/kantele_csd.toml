@@ -46,6 +46,16 @@ scheme = "qualified"
 from = ["*u_apb_bridge*"]
 reason = "address, write data and read data are held stable while the synchronized request or acknowledge qualifies them"
 
+# Clock, reset, test and scan ports in the functional mode: scan ports are held by case analysis there, and the
+# resets are asynchronous and bounded by their maximum delay
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # Scan shift: half the 10 ns period outside on every port
 [[timing.port]]
 name = "*"

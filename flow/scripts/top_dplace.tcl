@@ -31,6 +31,11 @@ foreach port {scan_en test_mode} {
 # repair slew, capacitance and fanout, then legalize
 repair_design
 detailed_placement
+
+# repair setup on the legal placement: the vote and the CORDIC span the spine
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 optimize_mirroring
 detailed_placement
 check_placement -verbose
