@@ -4,6 +4,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 LEVEL ?= subcarrier_partition
+ifeq ($(LEVEL),kantele_csd)
+$(error the top level is built by the top_* targets of flow/top.mk)
+endif
 include flow/settings.mk
 -include flow/$(LEVEL).mk
 
@@ -107,9 +110,12 @@ check_place: $(BUILD)/3_place.odb
 	scripts/check_place_log.sh $(LOGS)/check_place.log
 
 # Layout picture of the placed level for the documents
-picture: $(BUILD)/3_dplace.odb
-	PICTURE_DB=$(BUILD)/3_dplace.odb PICTURE_DEF=$(BUILD)/3_dplace.def openroad -no_init -no_splash -exit $(SCRIPTS)/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/3_dplace.def doc/images/$(LEVEL)_placed.png $(LEFS)
+PICTURE_LEVEL ?= $(LEVEL)
+PICTURE_LEFS ?= $(LEFS) $(wildcard build/subcarrier_partition/subcarrier_partition.lef views/thermal_monitor.lef)
+picture:
+	PICTURE_DB=build/$(PICTURE_LEVEL)/3_dplace.odb PICTURE_DEF=build/$(PICTURE_LEVEL)/3_dplace.def \
+	  openroad -no_init -no_splash -exit $(SCRIPTS)/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/$(PICTURE_LEVEL)/3_dplace.def doc/images/$(PICTURE_LEVEL)_placed.png $(PICTURE_LEFS)
 
 # Murphi models, outside CI
 include murphi/model.mk

@@ -44,7 +44,7 @@ has reached yet.
      - `partition_place.rst`_
    * - P3
      - subcarrier_partition
-     - this commit
+     - f2ade56
      - detailed placement
      - +1.7
      - 0.0
@@ -54,4 +54,28 @@ has reached yet.
      - 21,641, 3,472
      - `partition_place.rst`_
 
+   * - T1
+     - kantele_csd
+     - b2f7778
+     - detailed placement
+     - -442.9
+     - -26,800
+     - +47.0
+     - not routed
+     - not routed
+     - 24,052, 2,936
+     - `top_place.rst`_
+   * - T2
+     - kantele_csd
+     - 3be510b
+     - detailed placement
+     - -36.9
+     - -1,148.9
+     - +47.0
+     - not routed
+     - not routed
+     - 24,070, 2,839
+     - `top_place.rst`_
+
 .. _partition_place.rst: partition_place.rst
+.. _top_place.rst: top_place.rst
