@@ -71,7 +71,8 @@ Architecture review
      - medium
      - A proposal is raised only while the table has a free entry, so a commit never finds it full. An assertion covers
        the case.
-     - ``+case=table_full`` (depth 8), ``murphi/correction_table.m`` (depth 3)
+     - ``+case=table_full`` (depth 8, every polarization reaches 7 entries, see F10), the model's own test at depth 4,
+       ``murphi/correction_table.m`` (depth 3)
    * - R9
      - Counters on ``pclk`` sampled one-cycle ``clk`` pulses and missed most of them. Configuration on ``pclk`` was
        changed under traffic by ``presetn`` alone.
@@ -234,7 +235,7 @@ These were found while the specification was written and while the Murphi models
      - The first die estimate of 646 um is 8 um taller than its parts (4 + 4 · 150 + 3 · 10 + 4 = 638 um).
      - low
      - The floorplan computes the die from the partition's abstract. 646 um is kept as the first estimate.
-     - Top floorplan stage (planned)
+     - Top floorplan stage, run T2 (die 182.3 x 675.5 um from the placed partition)
    * - F9
      - Samples in q ahead of the slip's run can tie with the true start in the running count, and the first minimum then
        moves the start to the earlier one. With W = 8, q = 1 and quadrants 0 0 1 0 1 1 1 1, the start is the third
@@ -242,3 +243,12 @@ These were found while the specification was written and while the Murphi models
      - low
      - None. A change of the rule needs its own review.
      - Not covered
+   * - F10
+     - At depth 8 the table cannot fill: at W = 8 one polarization commits at most once every 15 words, and an entry
+       lives at most 99 cycles, so at most 7 entries are in use. At depth 4 the table does fill, and slips whose
+       proposals are held back while it is full can be lost without a late event (a model test with slips 15 words
+       apart left 30 valid words unrotated).
+     - medium
+     - Open. Depth 8 is kept, which leaves the case out of reach. The rule for a held-back slip needs its own review.
+     - Model test at depth 4 (``tests/model/test_model.py``); the bench cannot build depth 4 because it may not override
+       parameters
