@@ -73,8 +73,11 @@ The run is repeatable: two runs of P3 from the same inputs gave the same figures
 
 The floorplan check (``make check_floorplan``) passes on P3: utilization 52.85%, 794 symbol pins at 0.144 um on M4
 over 114.19 um, six SRAMs in back-to-back pairs (west R0, east MY), both keep-outs, 5,276 scan flops, six chains of at
-most 880 flops. The placed-design check (``make check_place``) first found 705 placement buffers with no supply
-connection, which led to a ``global_connect`` after every stage that adds cells.
+most 880 flops. The same check fails, with exit code 1, on the floorplan database (utilization 48.4%, no keep-outs,
+no scan flops) and on a copy of P3 with one SRAM turned to R0 and one symbol pin moved (orientation and pitch flagged).
+The placed-design check (``make check_place``) first found 705 placement buffers with no supply
+connection, which led to a ``global_connect`` after every stage that adds cells. It also fails on a constraint file
+that names a port the design lacks (``STA-0366``).
 
 Not checked: clock tree, routing, hold at FF, extracted parasitics, SLVT share (repair may use SLVT cells; the share has
 not been counted).
