@@ -117,6 +117,11 @@ picture:
 	  openroad -no_init -no_splash -exit $(SCRIPTS)/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/$(PICTURE_LEVEL)/3_dplace.def doc/images/$(PICTURE_LEVEL)_placed.png $(PICTURE_LEFS)
 
+# SLVT share of the placed cells of both levels
+vt_share:
+	VT_DB=build/subcarrier_partition/3_dplace.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl
+	VT_DB=build/kantele_csd/3_dplace.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl
+
 # Murphi models, outside CI
 include murphi/model.mk
 
