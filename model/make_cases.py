@@ -187,6 +187,42 @@ class Scenario:
                     place(k, p, first_word + length * j + spacing * k, depth, sign)
         return first_word + length * len(depths)
 
+    def spiked_rounds(self, first_word, rounds, length, seed, before, after):
+        # Slip every polarization with random spikes around the start: spikes before it agree with the new
+        # quadrant and spikes after it disagree, so the start search meets every kind of node on its path.
+        rng = random.Random(seed)
+        (before_last, before_share), (after_last, after_share) = before, after
+        for j in range(rounds):
+            for k in range(PARTITIONS):
+                for p in range(2):
+                    sign = rng.choice([1, -1, 2])
+                    word = first_word + length * j + (length // PARTITIONS) * k + 3 * p
+                    self.slip(k, p, word, sign, exact=False)
+                    for offset in range(1, before_last + 1):
+                        if rng.random() < before_share:
+                            self.spikes[(k, p, word - offset)] = 1024 * sign
+                    for offset in range(1, after_last + 1):
+                        if rng.random() < after_share:
+                            self.spikes[(k, p, word + offset)] = -1024 * sign
+        return first_word + length * rounds
+
+    def sparse_depth_rounds(self, first_word, depths, stride, length):
+        # Keep one word in `stride` valid around each slip, so that a start deep in the window has left the
+        # read register before the proposal and the commit must be late.
+        shallow = self.config.threshold - 1
+        for j, depth in enumerate(depths):
+            for k in range(PARTITIONS):
+                word = first_word + length * j + (length // PARTITIONS) * k
+                for n in range(word - stride * self.config.window, word + stride * (depth + 8)):
+                    if (n - word) % stride:
+                        self.valid[n][k] = 0
+                for p in range(2):
+                    sign = 1 if (j + k + p) % 2 == 0 else -1
+                    self.slip(k, p, word, sign, exact=False)
+                    for i in range(depth - shallow):
+                        self.spikes[(k, p, word + stride * (3 + 2 * i))] = -1024 * sign
+        return first_word + length * len(depths)
+
     def truth(self, partition, pol, n):
         return self.slip_total(partition, pol, n) & 3
 
@@ -330,19 +366,27 @@ def workload():
 
 def slip90(name, window, share, seed, acquire_length=256):
     config = Config.fields(window=window, share=share, acquire_length=acquire_length)
-    scenario = Scenario(name, 2400, config, seed)
+    length = 160 if window == 0 else 200
+    scenario = Scenario(name, 2700 + 20 * length, config, seed)
     for i, (k, p) in enumerate(every_polarization()):
         sign = 1 if (i + window) % 2 == 0 else -1
         scenario.slip(k, p, 420 + 55 * i + 3 * window, sign)
         scenario.slip(k, p, 1320 + 55 * i - 3 * window, -sign)
     if acquire_length:
         scenario.slip_at_acquisition_end([(1, 1), (5, 0)])
+
+    # move the start over the shallow part of the window
+    scenario.checked_words = 2400
+    if window == 0:
+        scenario.spiked_rounds(2500, 20, length, seed + 10, (6, 0.3), (7, 0.2))
+    else:
+        scenario.spiked_rounds(2500, 20, length, seed + 10, (10, 0.4), (14, 0.2))
     scenario.checks = [one_commit_per_slip(scenario), ("every valid word correct", matches_truth)]
     return scenario
 
 
 def slip180():
-    scenario = Scenario("slip180", 14900, Config.fields(window=3, share=5, flag_threshold=FLAG_180), 303)
+    scenario = Scenario("slip180", 21300, Config.fields(window=3, share=5, flag_threshold=FLAG_180), 303)
     scenario.noisy(0, 2000, 150.0, partitions=[5])
     for i, (k, p) in enumerate(every_polarization()):
         scenario.slip(k, p, 420 + 90 * i, 2 if i % 2 == 0 else -2, exact=(k != 5))
@@ -358,6 +402,12 @@ def slip180():
     # find the start at every depth from 16 to 47 on every polarization
     tied = scenario.depth_rounds(5500, list(range(16, 48)), 25, 200)
     scenario.depth_rounds(tied, list(range(18, 40)), 25, 120, scenario.slip_with_tie)
+
+    # agreeing spikes before the start leave a second, lower peak in the older half of the window
+    spiked = scenario.spiked_rounds(14600, 10, 320, 21, (40, 0.35), (30, 0.05))
+
+    # put the start more than 51 entries deep, where it has already left the read register
+    scenario.sparse_depth_rounds(spiked, [52, 58], 3, 1600)
     scenario.checks = [one_commit_per_slip(scenario)]
     return scenario
 
@@ -461,7 +511,7 @@ def bubbles():
 
 
 def offsets():
-    scenario = Scenario("offsets", 8200, Config.fields(window=2, share=5), 505)
+    scenario = Scenario("offsets", 11300, Config.fields(window=2, share=5), 505)
     spread = [-170, -130, -75, -20, 30, 100, 140, 170]
     near = [12, -18, 5, -7, 20, 100, -15, 3]
     for k in range(PARTITIONS):
@@ -478,6 +528,9 @@ def offsets():
 
     # find the start at every depth from 8 to 31 on every polarization
     scenario.depth_rounds(5200, list(range(8, 32)), 12, 120)
+
+    # move the start over the newer half of the window
+    scenario.spiked_rounds(8200, 12, 240, 32, (20, 0.45), (12, 0.2))
 
     def common_valid(result):
         history = result["top"].common_history
@@ -516,7 +569,7 @@ def table_full():
 
 
 def noise_start():
-    scenario = Scenario("noise_start", 7000, Config.fields(window=3, share=6), 707)
+    scenario = Scenario("noise_start", 9800, Config.fields(window=3, share=6), 707)
     scenario.slip(1, 0, 600, 1)
     scenario.spikes[(1, 0, 601)] = -1024
     scenario.slip(4, 1, 1000, -1)
@@ -546,6 +599,9 @@ def noise_start():
     for i, (k, p) in enumerate(every_polarization()):
         scenario.slip(k, p, 5100 + 100 * i, [2, 1, -1][i % 3], exact=False)
     scenario.slip_at_acquisition_end([(1, 0), (5, 1)])
+
+    # fill the whole window before the start with spikes, so that its oldest pairs take part
+    scenario.spiked_rounds(7000, 8, 320, 43, (60, 0.5), (20, 0.1))
     scenario.checks = [one_commit_per_slip(scenario)]
     return scenario
 
@@ -568,7 +624,7 @@ def vote_split():
 CASES = {
     "workload": workload,
     "slip90": lambda: slip90("slip90", 0, 5, 201),
-    "slip90_w16": lambda: slip90("slip90_w16", 1, 7, 202, acquire_length=0),
+    "slip90_w16": lambda: slip90("slip90_w16", 1, 5, 202, acquire_length=0),
     "slip180": slip180,
     "bubbles": bubbles,
     "offsets": offsets,

@@ -4,7 +4,7 @@
 module kantele_csd_tb;
 
   localparam int PARTITIONS = 8;
-  localparam int MAX_WORDS = 16384;
+  localparam int MAX_WORDS = 32768;
   localparam int RING = 256;
   localparam int MAX_ERRORS = 5;
   localparam int GRACE_CYCLES = 8;
