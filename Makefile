@@ -44,7 +44,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: check check_place all synth floorplan pdn scan place dplace check_floorplan clean FORCE
+.PHONY: check check_place check_top_floorplan vt_share picture all synth floorplan pdn scan place dplace check_floorplan clean FORCE
 all: dplace
 
 synth: $(BUILD)/1_synth.v
@@ -121,6 +121,10 @@ picture:
 vt_share:
 	VT_DB=build/subcarrier_partition/3_dplace.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl
 	VT_DB=build/kantele_csd/3_dplace.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl
+
+# Top floorplan rules on the placed top: pairs, channels, monitor halo and clock-buffer zone, routing layers
+check_top_floorplan:
+	openroad -no_init -no_splash -exit -python scripts/check_top_floorplan.py build/kantele_csd/3_dplace.odb
 
 # Murphi models, outside CI
 include murphi/model.mk

@@ -71,4 +71,10 @@ T2 is within the trial's aim of 5% of the period (-47 ps). The remaining misses 
 sums. Placed cells include 6,352 symbol port buffers, one for each symbol port. The top's own logic is 15,389 cells after
 synthesis, against a plan of 15,000.
 
+The top floorplan check (``make check_top_floorplan``) passes on T2: eight partitions, even ones R0 on the west and odd
+ones MY on the east, channels of 9.996 to 10.044 um (limit 12), the monitor inside the spine, no cell within 6 um of it,
+no clock buffer within 20 um, signals up to M7. It fails on a copy of T2 with ``partition_3`` turned to R0 and moved
+5 um south (orientation and a 15.0 um channel flagged). No clock tree exists yet, so the clock-buffer rule has nothing
+to judge.
+
 Not checked: clock trees, routing, hold at FF, IR drop, views of a routed partition.
