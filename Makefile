@@ -44,7 +44,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: check check_place check_top_floorplan vt_share picture all synth floorplan pdn scan place dplace check_floorplan clean FORCE
+.PHONY: check check_place check_top_floorplan four_state vt_share picture all synth floorplan pdn scan place dplace check_floorplan clean FORCE
 all: dplace
 
 synth: $(BUILD)/1_synth.v
@@ -126,6 +126,10 @@ vt_share:
 check_top_floorplan:
 	openroad -no_init -no_splash -exit -python scripts/check_top_floorplan.py build/kantele_csd/3_dplace.odb
 
+# Four-state reset simulation of the top in Icarus
+four_state:
+	tests/reset/run_four_state.sh
+
 # Murphi models, outside CI
 include murphi/model.mk
 
@@ -135,6 +139,7 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 check:
 	python3 tests/model/test_model.py
 	python3 tests/views/check_monitor_views.py
+	tests/reset/run_four_state.sh
 	signoff lock
 	signoff run signoff/subcarrier_partition.toml --only $(SIGNOFF_FUNCTION) --out build/ci/partition_function
 	signoff run signoff/kantele_csd.toml --only $(SIGNOFF_FUNCTION) --out build/ci/top_function

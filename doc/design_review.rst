@@ -229,7 +229,7 @@ These were found while the specification was written and while the Murphi models
    * - F7
      - The minimum ``rst_n`` length was given as 24 ns and as 22 ``clk`` cycles, but 22 cycles are 20.7 ns.
      - low
-     - 20.7 ns is what the crossing needs, and 24 ns (six ``pclk`` cycles, 26 ``clk`` cycles) is the minimum.
+     - 20.7 ns is what the crossing needs, and 24 ns (six ``pclk`` cycles, 25 rising ``clk`` edges) is the minimum.
      - ``+test=resets`` at 24 ns
    * - F8
      - The first die estimate of 646 um is 8 um taller than its parts (4 + 4 · 150 + 3 · 10 + 4 = 638 um).

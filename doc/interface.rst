@@ -29,7 +29,7 @@ Top level
      - in
      - 1
      - async
-     - Reset of all ``clk`` logic, at least 24 ns (26 ``clk`` cycles) low
+     - Reset of all ``clk`` logic, at least 24 ns (25 rising ``clk`` edges) low
    * - ``pclk``
      - in
      - 1

@@ -546,7 +546,7 @@ hold ``in_reset`` long enough for the ``pclk`` side to see it and end a pending 
    * - Total
      - 20.7 ns (22 clk)
    * - Minimum, rounded up to whole ``pclk`` cycles
-     - 24 ns (6 pclk, 26 clk)
+     - 24 ns (6 pclk, 25 clk edges)
 
 ``presetn`` must be low for at least 3 ``pclk`` cycles (12 ns). The first ``pclk`` edge inside the pulse resets the
 ``pclk`` logic and drops the request. The ``clk`` side sees the request low through its two-stage synchronizer and drops
