@@ -102,7 +102,9 @@ PLACE_ROUTABILITY ?= 0
 PLACE_SETTINGS   = PLACE_DENSITY PLACE_TIMING PLACE_ROUTABILITY KEEPOUT_SIZE
 PORT_BUFFER      = BUFx2_ASAP7_75t_R
 REPAIR_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-DPLACE_SETTINGS  = PORT_BUFFER REPAIR_DONT_USE
+# Tie cells stand this far (um) from the pin they hold, one for each pin
+TIE_SEPARATION  ?= 1
+DPLACE_SETTINGS  = PORT_BUFFER REPAIR_DONT_USE TIE_SEPARATION
 
 # Clock tree
 # Clock wires are estimated on M5, whose resistance is a third of the platform's default clock wire.

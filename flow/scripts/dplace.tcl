@@ -27,6 +27,40 @@ foreach port {scan_en test_mode} {
   }
 }
 
+# One tie cell per load pin
+# Synthesis gives each constant one tie cell. The SRAMs' write masks made one net of 384 pins along the
+# six pin edges, whose wiring shorted to an SRAM's VSS pin in detailed routing. Tie nets that drive a
+# port are left to the scan stitching, which removes them.
+set tie_ports {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] > 2} {
+      set lib_cell [get_lib_cells */[$master getName]]
+      lappend tie_ports "[get_name [get_property $lib_cell library]]/[$master getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+foreach tie_port [lsort -unique $tie_ports] {
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie_port
+}
+# the original tie cells are left without loads
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1 \
+        && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      break
+    }
+  }
+}
+
 # Repair slew, capacitance and fanout, then legalize
 # The scan enable drives every scan flop. Under case analysis repair_design leaves its net alone, so the
 # test inputs are released while their nets are buffered and held again afterwards.
