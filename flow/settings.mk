@@ -122,8 +122,12 @@ SETUP_MARGIN_PS ?= 5
 HOLD_CELLS      ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Clock nets are routed on M4 and M5, the layers that the clock tree's wire estimate assumes
 CLOCK_ROUTING_LAYERS ?= M4-M5
+# Leaves are split until the worst clock-pin slew, estimated from placement at the slow corner, is under this.
+# The limit is 60 ps at the typical corner. On the routed leaves of run P4 the slow corner read 1.38 to 1.40
+# times the typical, so 83 ps; the target leaves room for the routed wire's detours.
+CTS_LEAF_SLEW_PS ?= 65
 CTS_SETTINGS     = CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN_PS \
-                   SETUP_MARGIN_PS REPAIR_DONT_USE HOLD_CELLS
+                   SETUP_MARGIN_PS REPAIR_DONT_USE HOLD_CELLS CTS_LEAF_SLEW_PS
 
 # Routing
 # Share of each layer's tracks that global routing leaves to the detailed router

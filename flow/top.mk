@@ -76,19 +76,23 @@ TOP_TRUNK_BUFFER ?= BUFx24_ASAP7_75t_SL
 TOP_TRUNK_LAYERS ?= M6-M7
 TOP_CTS_BUFFERS  ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 TOP_CLOCK_WIRE_LAYER ?= M5
-TOP_CTS_CLUSTER_SIZE ?= 20
-TOP_CTS_CLUSTER_DIAMETER ?= 30
+# Leaves of 20 sinks within 30 um gave 60 to 133 ps of clock-pin slew at the typical corner in run T4 (limit 60),
+# where the partition's leaves of 10 within 20 um stayed under 68; the leaf split (CTS_LEAF_SLEW_PS) does the rest.
+TOP_CTS_CLUSTER_SIZE ?= 10
+TOP_CTS_CLUSTER_DIAMETER ?= 20
 TOP_SETUP_MARGIN_PS ?= 5
 TOP_HOLD_MARGIN_PS ?= 10
 TOP_CTS_SETTINGS = TOP_TRUNK_BUFFER TOP_TRUNK_LAYERS TOP_CTS_BUFFERS TOP_CLOCK_WIRE_LAYER TOP_CTS_CLUSTER_SIZE \
-                   TOP_CTS_CLUSTER_DIAMETER TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS REPAIR_DONT_USE
+                   TOP_CTS_CLUSTER_DIAMETER TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS REPAIR_DONT_USE CTS_LEAF_SLEW_PS
 MONITOR_FAST_LIB  = views/thermal_monitor_ff.lib
 PARTITION_FAST_LIB ?= $(PARTITION_BUILD)/$(PARTITION)_fast.lib
 
 # Top routing
 # Share of each layer's tracks that global routing holds back for the detailed router
 TOP_ROUTE_ADJUSTMENT ?= M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2
-TOP_GRT_SETTINGS = TOP_ROUTE_ADJUSTMENT TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_TRUNK_LAYERS TOP_CLOCK_WIRE_LAYER \
+# Percent of slew and capacitance that the repair at global routing keeps in hand for the routed wire
+TOP_SLEW_MARGIN ?= 20
+TOP_GRT_SETTINGS = TOP_SLEW_MARGIN TOP_ROUTE_ADJUSTMENT TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_TRUNK_LAYERS TOP_CLOCK_WIRE_LAYER \
                    TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS REPAIR_DONT_USE
 TOP_ROUTE_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER
 
@@ -193,9 +197,11 @@ $(BUILD)/3_chains.odb: $(STAMPS)/chains.sum
 	$(OPENROAD) $(SCRIPTS)/top_chains.tcl 2>&1 | tee $(LOGS)/3_chains.log
 
 # Clock trunk and trees, repair at both corners
-$(STAMPS)/cts.sum: $(BUILD)/3_chains.odb $(SCRIPTS)/top_cts.tcl $(SCRIPTS)/top_load.tcl $(SDC_FUNC) $(PARTITION_LIB) \
+$(STAMPS)/cts.sum: $(BUILD)/3_chains.odb $(SCRIPTS)/top_cts.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/top_load.tcl \
+                   $(SDC_FUNC) $(PARTITION_LIB) \
                    $(PARTITION_FAST_LIB) FORCE
-	$(call checksum,$(BUILD)/3_chains.odb $(SCRIPTS)/top_cts.tcl $(SCRIPTS)/top_load.tcl $(SDC_FUNC) $(PARTITION_LIB) \
+	$(call checksum,$(BUILD)/3_chains.odb $(SCRIPTS)/top_cts.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/top_load.tcl \
+	  $(SDC_FUNC) $(PARTITION_LIB) \
 	  $(PARTITION_FAST_LIB) $(MONITOR_LIB) $(MONITOR_FAST_LIB),$(TOP_CTS_SETTINGS))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum

@@ -46,6 +46,12 @@ scheme = "qualified"
 from = ["*u_apb_bridge*"]
 reason = "address, write data and read data are held stable while the synchronized request or acknowledge qualifies them"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "the chain inputs reach only the scan flops' scan input, which scan_en = 0 deselects in the functional mode; the chains' setup is timed in the shift mode and their hold in both"
+
 # Clock, reset, test and scan ports in the functional mode: scan ports are held by case analysis there, and the
 # resets are asynchronous and bounded by their maximum delay
 [[timing.port]]

@@ -141,6 +141,10 @@ foreach iterm $sram_pins {
     [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# Split the leaves whose clock-pin slew would pass the limit
+source [file join [file dirname [info script]] clock_leaves.tcl]
+repair_clock_leaves $::env(CTS_BUFFERS) $::env(CTS_LEAF_SLEW_PS) 3
+
 # legalize the clock buffers
 estimate_parasitics -placement
 detailed_placement

@@ -26,8 +26,12 @@ puts "Global route: took [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 puts "Global route: before repair, setup [format %.1f [sta::worst_slack -max]] ps,\
 hold [format %.1f [sta::worst_slack -min]] ps"
+# The incremental routing starts ahead of the repair, so that it reroutes every net the repair touches. Run T4
+# started it afterwards: nets changed by the repair kept their old guides, and six of them came out of detailed
+# routing with 340 to 540 ps of slew (limit 320). The slew margin covers the rest of the routed wire's detours.
 set start [clock seconds]
-repair_design
+global_route -start_incremental
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)
 puts "Global route: repair took [expr {[clock seconds] - $start}] s"
@@ -36,7 +40,6 @@ puts "Global route: repair took [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file [file join $reports congestion_repair.rpt]
 estimate_parasitics -global_routing
 

@@ -13,6 +13,10 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 set_case_analysis 1 [get_ports scan_en]
 # Test mode is high in every test mode, so both reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports test_mode]
+# The resets stay released for the whole shift, since asserting either would clear the chains' flops. With the
+# synchronizers bypassed they would otherwise be timed as data against the first synchronizer stage's clock, which
+# arrives later than the mean that the port budgets count from.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -50,7 +54,6 @@ set_output_delay {*}$apb_outside -max 5000 [get_ports {scan_out[51]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[51]}]
 
 # Other clk ports, half the shift period on the far side
-# The resets reach the logic through the test-mode bypass, so they are timed as data here.
 set clk_inputs [get_ports {rst_n cr*}]
 set_input_delay {*}$outside -max 5000 $clk_inputs
 set_input_delay {*}$outside -min 0 $clk_inputs
