@@ -113,6 +113,8 @@ DPLACE_SETTINGS  = PORT_BUFFER REPAIR_DONT_USE TIE_SEPARATION
 # Leaves of 10 sinks within 20 um keep the clock-pin slew under 60 ps.
 CTS_BUFFERS     ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_SL
+# Each SRAM's two clock pins (25 fF each) get a buffer of their own
+CTS_SRAM_BUFFER ?= BUFx12_ASAP7_75t_SL
 CTS_WIRE_LAYER  ?= M5
 CTS_CLUSTER_SIZE ?= 10
 CTS_CLUSTER_DIAMETER ?= 20
@@ -127,7 +129,7 @@ CLOCK_ROUTING_LAYERS ?= M4-M5
 # times the typical, so 83 ps; the target leaves room for the routed wire's detours.
 CTS_LEAF_SLEW_PS ?= 65
 CTS_SETTINGS     = CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN_PS \
-                   SETUP_MARGIN_PS REPAIR_DONT_USE HOLD_CELLS CTS_LEAF_SLEW_PS
+                   SETUP_MARGIN_PS REPAIR_DONT_USE HOLD_CELLS CTS_LEAF_SLEW_PS CTS_SRAM_BUFFER
 
 # Routing
 # Share of each layer's tracks that global routing leaves to the detailed router

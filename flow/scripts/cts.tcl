@@ -84,8 +84,10 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: $moved buffers moved off the SRAMs toward their loads"
 
-# Hang each SRAM clock pin on the nearest ungated leaf buffer that drives flops directly
-# A leaf qualifies only if buffers alone lead back to the clock port, since the SRAMs are never gated.
+# Give each SRAM a clock buffer of its own at the depth of the nearest ungated leaf
+# A leaf qualifies only if buffers alone lead back to the clock port, since the SRAMs are never gated. Each SRAM's
+# two clock pins load 50 fF, as much as a hundred flops, so on a register leaf they pushed its flops' clock-pin slew
+# to 90 ps in run P4 (limit 60). The buffer takes the leaf's input, so the SRAM is clocked at the leaf's depth.
 proc ungated {inst clock_net} {
   while {1} {
     set input [[$inst findITerm A] getNet]
@@ -111,34 +113,52 @@ foreach inst [$block getInsts] {
   set output [[$inst findITerm Y] getNet]
   if {$output eq "NULL" || ![ungated $inst $clock_net]} continue
   set flops 0
+  set branch 0
   foreach iterm [$output getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+    if {![$iterm isInputSignal]} continue
+    set load [[$iterm getInst] getMaster]
+    if {[$load getName] in $::env(CTS_BUFFERS)} {
+      set branch 1
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$load isSequential]} {
       incr flops
     }
   }
-  if {$flops > 0} {
+  if {$flops > 0 && !$branch} {
     set box [$inst getBBox]
-    lappend leaves [list $output [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend leaves [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
 if {[llength $sram_pins] && ![llength $leaves]} {
   error "Clock tree: no leaf buffer found for the SRAM clock pins"
 }
+set sram_buffer_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+set sram_nets [dict create]
 foreach iterm $sram_pins {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  set sram [$iterm getInst]
+  if {![dict exists $sram_nets [$sram getName]]} {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf leaf_inst lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf_inst
+        set best_distance $distance
+      }
     }
+    set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_[llength [dict keys $sram_nets]]]
+    set net [odb::dbNet_create $block clknet_sram_[llength [dict keys $sram_nets]]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    dict set sram_nets [$sram getName] $net
+    puts [format "Clock tree: %s clocked by %s, fed like leaf %s %.1f um away" [$sram getName] [$buffer getName] \
+      [$best getName] [expr {$best_distance / double($dbu)}]]
   }
-  $iterm connect $best
-  puts [format "Clock tree: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {$best_distance / double($dbu)}]]
+  $iterm connect [dict get $sram_nets [$sram getName]]
 }
 
 # Split the leaves whose clock-pin slew would pass the limit
