@@ -238,13 +238,19 @@ own_checks:
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; echo "Own checks passed"
 
 # Both levels from a clean checkout to GDS, the sign-off of each and the own checks
-# A level whose sign-off is open or failing does not stop the rest, so one run shows all the remaining work.
+# A level whose sign-off is open or failing does not stop the rest, so one run shows all the remaining work. The
+# partition's sign-off runs while the top is built on its views; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory LEVEL=subcarrier_partition final views || exit 1; \
-	signoff run signoff/subcarrier_partition.toml || failed="$$failed subcarrier_partition"; \
-	$(MAKE) --no-print-directory top_final || exit 1; \
-	signoff run signoff/kantele_csd.toml || failed="$$failed kantele_csd"; \
+	mkdir -p build/logs; \
+	signoff run signoff/subcarrier_partition.toml $(SIGNOFF_FLAGS) > build/logs/signoff_partition.log 2>&1 & \
+	partition_run=$$!; \
+	$(MAKE) --no-print-directory top_final || { wait $$partition_run; exit 1; }; \
+	wait $$partition_run || failed="$$failed subcarrier_partition"; \
+	cat build/logs/signoff_partition.log; \
+	signoff run signoff/kantele_csd.toml $(SIGNOFF_FLAGS) || failed="$$failed kantele_csd"; \
 	$(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: done"
 

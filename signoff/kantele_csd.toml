@@ -1,5 +1,7 @@
 include = ["signoff/kantele_csd.limits.toml", "signoff/kantele_csd.bumps.toml"]
 design = "designs/kantele_csd.json"
+# The top's layout checks read both levels flat: 259 windows of DRC took over 50 minutes in run T4
+patience = 3
 
 [files]
 synth = "build/kantele_csd/1_synth.v"
