@@ -1,12 +1,13 @@
-# Clock leaves: sinks off branch nets, and leaves split until their sinks' slew meets a target
+# Clock leaves: sinks off branch nets, and tree nets split until their sinks' slew meets a target
 #
 # The tree builder leaves some flops on nets that also drive tree buffers, where the wire is long and the slew
-# high, and its leaf clusters can come out with more wire than their buffer drives within the clock-pin slew
-# limit. repair_clock_leaves moves each such flop to the nearest leaf below its net, then splits every leaf whose
-# worst sink slew, estimated from placement at the slow corner, is above the target: a second buffer of the same
-# cell, fed from the same net, takes the half of the sinks on one side. Both halves keep the leaf's depth in the
-# tree. Blocks (SRAMs, partitions) stay on the original buffer, and fixed buffers (a pre-placed trunk) are left
-# alone. The caller legalizes afterwards.
+# high, and some of its nets come out with more wire than their buffer drives within the clock-pin slew limit.
+# repair_clock_leaves moves each such flop to the nearest leaf below its net, then splits every tree net whose worst
+# sink slew, estimated from placement at the slow corner, is above the target while its own buffer's input is not
+# (a net whose input is already slow is left until its parent has been split): a second buffer of the same cell,
+# fed from the same net, takes the half of the sinks on one side. Both halves keep their depth in the tree. Blocks
+# (SRAMs, partitions) stay on the original buffer, and fixed buffers (a pre-placed trunk) are left alone. The caller
+# legalizes afterwards.
 #
 # buffers: the tree's buffer cells; target_ps: worst sink slew allowed; rounds: split rounds at most
 
@@ -95,7 +96,7 @@ proc repair_clock_leaves {buffers target_ps rounds} {
   }
   puts "Clock leaves: $moved flops moved from branch nets to leaves"
 
-  # split the leaves whose worst sink slew is over the target
+  # split the tree nets whose worst sink slew is over the target, parents before children
   set split 0
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
@@ -104,13 +105,15 @@ proc repair_clock_leaves {buffers target_ps rounds} {
       set driver [clock_leaf_driver $net $buffers]
       if {$driver eq ""} continue
       lassign [clock_leaf_sinks $net] flops children blocks
-      if {[llength $children] || [llength $flops] < 2} continue
+      set sinks [concat $flops $children]
+      if {[llength $sinks] < 2} continue
       set slew [clock_leaf_worst_slew $net]
-      if {$slew > $target_ps} {
-        lappend over [list $net $driver $flops $slew]
-      }
+      if {$slew <= $target_ps} continue
+      set input_slew [get_property [get_pins [$driver getName]/A] slew_max]
+      if {$input_slew > $target_ps} continue
+      lappend over [list $net $driver $sinks $slew]
     }
-    puts "Clock leaves: round $round, [llength $over] leaves over [format %.0f $target_ps] ps"
+    puts "Clock leaves: round $round, [llength $over] nets over [format %.0f $target_ps] ps at a sound input"
     if {![llength $over]} break
     foreach item $over {
       lassign $item net driver flops slew
@@ -167,5 +170,5 @@ proc repair_clock_leaves {buffers target_ps rounds} {
       incr left
     }
   }
-  puts "Clock leaves: $split leaves split, $left nets still over [format %.0f $target_ps] ps"
+  puts "Clock leaves: $split nets split, $left nets still over [format %.0f $target_ps] ps"
 }

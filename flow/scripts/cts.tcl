@@ -163,7 +163,7 @@ foreach iterm $sram_pins {
 
 # Split the leaves whose clock-pin slew would pass the limit
 source [file join [file dirname [info script]] clock_leaves.tcl]
-repair_clock_leaves $::env(CTS_BUFFERS) $::env(CTS_LEAF_SLEW_PS) 3
+repair_clock_leaves $::env(CTS_BUFFERS) $::env(CTS_LEAF_SLEW_PS) 4
 
 # legalize the clock buffers
 estimate_parasitics -placement
