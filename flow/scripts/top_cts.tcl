@@ -178,7 +178,7 @@ puts "Clock tree: [expr {$round}] delay stages added"
 # Split the leaves whose clock-pin slew would pass the limit
 # The tree builder's root and fanout buffers are the trunk's cell; the trunk itself is fixed and left alone.
 source [file join [file dirname [info script]] clock_leaves.tcl]
-repair_clock_leaves [concat $::env(TOP_CTS_BUFFERS) $::env(TOP_TRUNK_BUFFER)] $::env(CTS_LEAF_SLEW_PS) 4
+repair_clock_leaves [concat $::env(TOP_CTS_BUFFERS) $::env(TOP_TRUNK_BUFFER)] $::env(CTS_LEAF_SLEW_PS) 6
 report_clock_skew
 detailed_placement
 
