@@ -112,6 +112,38 @@ clock_tree_synthesis -clk_nets [concat $tap_nets pclk] -buf_list $::env(TOP_CTS_
   -root_buf $::env(TOP_TRUNK_BUFFER) -sink_clustering_enable \
   -sink_clustering_size $::env(TOP_CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets
+
+# Bring the tree's buffers back into the spine
+# The tree builder puts branch points at the centres of its regions, many of them over a partition, and the
+# legalizer then moved such a buffer to the die's edge or the partition's far side: in one trial, a branch below
+# pair 1's tap crossed the 65 um partition four times and its flops came out 190 ps apart. Each buffer outside the
+# spine goes to the centre of its loads, kept inside the spine.
+set tree_buffers [concat $::env(TOP_CTS_BUFFERS) $::env(TOP_TRUNK_BUFFER)]
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ni $tree_buffers || [$inst getPlacementStatus] eq "FIRM"} continue
+  lassign [$inst getLocation] x y
+  set width [$master getWidth]
+  if {[um $x] >= $spine_x0 && [um [expr {$x + $width}]] <= $spine_x1} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set sx 0.0
+  set sy 0.0
+  set count 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found load_x load_y
+    set sx [expr {$sx + $load_x}]
+    set sy [expr {$sy + $load_y}]
+    incr count
+  }
+  if {$count == 0} continue
+  set new_x [expr {min(max($sx / $count, ($spine_x0 + 1.0) * $dbu), ($spine_x1 - 1.0) * $dbu - $width)}]
+  $inst setLocation [expr {round($new_x)}] [expr {round($sy / $count)}]
+  incr moved
+}
+puts "Clock tree: $moved tree buffers moved into the spine"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
