@@ -83,3 +83,62 @@ them, and they are listed as open. The partition's timing view gives 265 ps of c
 are 880, 879, 879, 880, 879 and 879 flops long, with 8,320 um of stitching.
 
 Not done in this pass: an ECO for the three shorts and for the 51 clock pins whose slew is above 60 ps at TT.
+
+Run P5: shorts, clock-pin slew and sign-off
+===========================================
+
+Run P5 rebuilt ``subcarrier_partition`` from RTL to GDS and views in a clean clone (commits d25d65b to 68cb2a5, 10
+and 12 threads; the stages before the clock tree come from d25d65b, which later commits did not change), as the
+first part of ``make signoff``. Three changes came from run P4's misses.
+
+One tie cell per write-mask pin
+-------------------------------
+
+Synthesis gives each constant one tie cell. The six SRAMs' write masks were one net of 384 pins, driven by a single
+``TIEHIx1`` and wired along all six pin edges; its wiring made two of P4's shorts (``_17924_`` to ``VSS`` and to
+``u_buffer.ram[1]``) and crowded the pins of the third. ``dplace.tcl`` now runs ``repair_tie_fanout`` on every tie
+net that drives no port (384 tie cells, each 1 um from its pin). Detailed routing ended with no violation, and the
+sign-off's routing and lvs checks pass.
+
+A clock buffer for each SRAM
+----------------------------
+
+P4's 51 clock pins over 60 ps (worst 89.7 ps at TT) sat on the five register leaves that also carried an SRAM's two
+clock pins, 25 fF each in the SRAM's Liberty, and on one branch net with a flop on it. Each SRAM now gets a buffer
+of its own (``BUFx12`` SLVT) fed from the input of the nearest ungated leaf, so that it is clocked at the leaf's
+depth, and ``clock_leaves.tcl`` moves flops off branch nets onto a leaf below. It then splits any tree net whose sink
+slew, estimated from placement at SS, is over 65 ps while its own buffer's input is under it; here three branch nets
+were split.
+
+Result
+------
+
+======================== ============ ============ ============
+Stage (SS setup, hold)    WNS (ps)     TNS (ps)     Hold (ps)
+======================== ============ ============ ============
+Clock tree                +5.6         0            +9.1
+Global route, repaired    -17.4        -69.1        -9.5
+Extracted, final          +20.8        0            +2.4
+======================== ============ ============ ============
+
+The sign-off's figures (``build/signoff/subcarrier_partition/report.json``):
+
+=========================== ================= ================= ==============
+Figure                      Run P4            Run P5            Limit
+=========================== ================= ================= ==============
+Clock-pin slew at TT        89.7 ps, 51 over  22.9 ps           60 ps
+Port-register skew at FF    48.1 ps           24.4 ps           47.05 ps
+Clock skew                  70.7 ps           44.6 ps           not a limit
+Clock latency at SS         257.8 ps          264.0 ps
+Router violations           3                 0                 0
+Setup at SS, hold at FF     +18.4, +5.4 ps    +20.8, +2.4 ps    0
+IR drop                     0.27%             0.38%             0.4%
+Power                       62.8 mW           62.8 mW
+Placed cells                24,681            24,830
+Utilization (routed)        57.0%             57.0%             53% at sizing
+=========================== ================= ================= ==============
+
+The first sign-off of the run failed only on the pending rows for routing, lvs, clocks and record, under which
+nothing failed any more. With those rows removed, the sign-off was run again on the same build with ``--record``:
+SIGNOFF PASS, with 26 checks passed and runs/signoff.csv written. The DRC ran on 36 of the 112 windows of 10 um, as
+the command draws them. The IR drop has 0.02% of margin, and hold at FF 2.4 ps.

@@ -89,6 +89,17 @@ router's.
      - 3
      - 24,681, 3,884
      - `partition_route.rst`_
+   * - P5
+     - subcarrier_partition
+     - d25d65b to 68cb2a5
+     - GDS, sign-off PASS
+     - +20.8
+     - 0.0
+     - +2.4
+     - 0
+     - 0
+     - 24,830, 3,880
+     - `partition_route.rst`_
    * - T4
      - kantele_csd
      - c7453dd (scripts 362c6e8)
