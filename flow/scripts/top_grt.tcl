@@ -40,7 +40,15 @@ puts "Global route: repair took [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file [file join $reports congestion_repair.rpt]
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports congestion_repair.rpt]
+
+# Route the whole top again
+# The incremental pass runs no extra iterations to remove overflow, and in one run it ended with congestion
+# (GRT-0116) around the repair's buffers. A full pass gives every net new guides without overflow (8.5 minutes).
+set start [clock seconds]
+global_route -guide_file [file join $results route.guide] -congestion_iterations 100 \
+  -congestion_report_file [file join $reports congestion_final.rpt] -verbose
+puts "Global route: second pass took [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 
 # Check antennas
