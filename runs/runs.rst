@@ -111,6 +111,17 @@ router's.
      - 0
      - 26,249, not measured
      - `top_route.rst`_
+   * - T5
+     - kantele_csd
+     - bf342c4
+     - GDS, sign-off
+     - -1.4
+     - -1.4
+     - +4.6
+     - 0
+     - 0
+     - 25,226, 3,069
+     - `top_route.rst`_
 
 .. _partition_place.rst: partition_place.rst
 .. _partition_route.rst: partition_route.rst

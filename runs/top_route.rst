@@ -92,3 +92,72 @@ netlist, reported chain 0 of the partition as 587 stages long against the report
 447 against 671. The flat timing script failed on a missing SPEF, on a SPEF cut to half its nets, and on the limits.
 The monitor drop script failed on the partition's IR result, which has no pin of ``u_thermal_monitor``, and with its
 limit set to 0.01% on a cell whose drop is 0.020%.
+
+Run T5: clock leaves, port buses and the second pass
+====================================================
+
+Run T5 built ``kantele_csd`` from synthesis to GDS on the views of run P5, in the same clean clone, as part of
+``make signoff`` (commit bf342c4, 8 threads). Its changes against run T4:
+
+- Synthesis keeps the port buses (``splitnets`` without ``-ports``), so the final netlist has the RTL's ports.
+- Tree buffers that the legalizer had left beside or beyond a partition move back into the spine, to the centre of
+  their loads (67 buffers). In a trial on run T4's placement, one branch below pair 1's tap had crossed the 65 um
+  partition four times, and the spine's flops came out 190 ps apart in the tree's estimate.
+- Leaves of 10 sinks within 20 um (T4: 20 within 30 um, whose clock pins reached 60 to 133 ps at TT after routing),
+  and the tree nets split, parents first, until their sinks' slew is under 65 ps at SS in the placement estimate
+  (41 nets split).
+- The repair at global routing runs inside the incremental routing, so that the nets it changes are routed again
+  (T4's six slew misses of 340 to 540 ps sat on nets that kept their old guides), with 20% of slew and capacitance
+  margin. Its incremental pass ended congested (GRT-0116) in the first attempt of this run, so the stage now routes
+  the whole top globally once more after the repair (0 overflow, 703 s).
+- Shift mode: the resets are held released (case analysis), as the shift protocol requires.
+- The chain inputs are listed as a static crossing in the functional mode.
+
+In the tree's estimate at SS the spine's 2,016 clk flops were clocked at 583 to 653 ps (skew 69 ps), against 577
+to 736 ps (159 ps) in run T4; 20 delay stages levelled the groups to 610 to 649 ps.
+
+An ECO stage on the routed top was tried on run T4's database and dropped: extraction and the hold repair worked (18
+hold buffers, 34 nets to route again), but the setup repair stopped on a net whose guides no longer matched its
+pins (RSZ-0074), and the detailed router then routed the whole top again (129,407 violations at 20% of its first
+pass, 13 GB) instead of the changed nets. It was stopped after six minutes of that pass.
+
+======================== ============ ============ ============ =========
+Stage                     Setup (ps)   TNS (ps)     Hold (ps)    Overflow
+======================== ============ ============ ============ =========
+Clock tree (estimate)     -35.5        -63.8        +10.0        not routed
+Global route              -18.0        -85.7        +7.9         0
+Final, flow's report      -1.4         -1.4         +4.6         0
+Sign-off, extracted       -1.4         -1.4         +4.6         0
+======================== ============ ============ ============ =========
+
+Detailed routing ended with no violation. The sign-off of run T5 (first run of ``make signoff``):
+
+- Pass: size, placement, structure, design, parasitics, equiv, corners, bench, coverage, grid, macros, routing,
+  mutants, lvs, exceptions, constrained, sdc, goals, and, on the rows that had stood for them since run T4, gatesim,
+  power (519.8 mW, each partition counted at the 62.8 mW of its own run), rtl, crossings, drc (259 of the 1,292
+  windows, as the command draws them), levels and record. Those seven failed only because their pending rows had
+  nothing left under them; the rows were removed and the sign-off run again on the same build with ``--record``.
+- Open: setup -1.4 ps at SS on one endpoint (``cfg_acquire_length_q[10]`` to ``partition_7``); slew 324 and 323 ps
+  on two pins (limit 320); clock-pin slew 94.8 ps at TT on 25 of 2,111 pins, worst at ``u_monitor_if.start_q_reg``
+  beside the monitor's clock-buffer zone; static drop 5.46% (VDD) and 6.36% (VSS) at ``partition_3``, against 1.6%.
+
+Own checks of runs P5 and T5 (``make own_checks`` inside ``make signoff``):
+
+=============================== ======================================================================= ========
+Check                           Result                                                                   Verdict
+=============================== ======================================================================= ========
+``make final_floorplan``         utilization 56.98% routed (target 53%), every other rule passes          fail
+``make final_top_floorplan``     channels 10.0 um, monitor halo and 20 um clock-buffer zone clear, M7     pass
+``make final_vt_share``          SLVT 3.2% of the partition's cells, 5.8% of the top's                   pass
+``make scan_shift``              6 partition chains and 52 top chains shift                              pass
+``make flat_timing``, SS         setup -137.6 ps, hold +38.1 ps, insertion 600.6 ps, skew 126.6 ps       fail
+``make flat_timing``, TT         setup +89.5 ps, hold +19.7 ps, insertion 489.2 ps, skew 100.7 ps        fail
+``make flat_timing``, FF         setup +233.1 ps, hold +2.8 ps, insertion 430.0 ps, skew 85.2 ps         pass
+``make monitor_ir``              1.542% on VSS, 0.875% on VDD at the monitor's pins (limit 1%)           fail
+``make four_state``              758 checks over 600 cycles after reset, no unknown control output       pass
+=============================== ======================================================================= ========
+
+Against run T4, flat insertion fell from 631.0 to 600.6 ps and skew from 127.6 to 126.6 ps at SS; the flat setup
+miss grew from -85.6 to -137.6 ps, on the same kind of path: a spine configuration register
+(``cfg_acquire_rate_q[3]``) into ``partition_7``'s register at the south end of the spine. The latest flat sink is an SRAM clock pin of ``partition_3`` and the earliest the spine's
+``trace_flag_q[12]_reg``. Neither the IR drop at the top nor the flat setup path was analysed further in this pass.
