@@ -760,7 +760,7 @@ partition clock pins, with the top's own flops balanced to the partitions' flops
 about 50 ps against run T4, and the partition's tree about 35 ps of spread, for the design to meet 595 ps and 100 ps.
 
 The second trees (runs P5 and T5) give each SRAM a clock buffer of its own, split tree nets until their sinks'
-slew meets 60 ps at TT, and keep the top's tree buffers in the spine. The partition's tree then had 44.6 ps of skew
+slew, estimated from placement at SS, is under 65 ps, and keep the top's tree buffers in the spine. The partition's tree then had 44.6 ps of skew
 (70.7 ps in run P4) and 22.9 ps of worst clock-pin slew at TT, and flat timing read 600.6 ps of insertion and
 126.6 ps of skew at SS, 100.7 ps at TT and 85.2 ps at FF. The latest sink is an SRAM clock pin of ``partition_3``,
 the earliest a flop of the spine. The split stays as set above, and both limits are still missed.
