@@ -136,7 +136,8 @@ Detailed routing ended with no violation. The sign-off of run T5 (first run of `
   mutants, lvs, exceptions, constrained, sdc, goals, and, on the rows that had stood for them since run T4, gatesim,
   power (519.8 mW, each partition counted at the 62.8 mW of its own run), rtl, crossings, drc (259 of the 1,292
   windows, as the command draws them), levels and record. Those seven failed only because their pending rows had
-  nothing left under them; the rows were removed and the sign-off run again on the same build with ``--record``.
+  nothing left under them; the rows were removed and the sign-off run again on the same build with ``--record``:
+  SIGNOFF OPEN, 24 checks passed, open ir, slack, clocks and electrical.
 - Open: setup -1.4 ps at SS on one endpoint (``cfg_acquire_length_q[10]`` to ``partition_7``); slew 324 and 323 ps
   on two pins (limit 320); clock-pin slew 94.8 ps at TT on 25 of 2,111 pins, worst at ``u_monitor_if.start_q_reg``
   beside the monitor's clock-buffer zone; static drop 5.46% (VDD) and 6.36% (VSS) at ``partition_3``, against 1.6%.
