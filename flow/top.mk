@@ -65,6 +65,9 @@ TOP_PLACE_DENSITY ?= 0.60
 TOP_PLACE_SETTINGS = TOP_PLACE_DENSITY PLACE_TIMING
 # Distance (um) from the median of the pclk registers beyond which a pclk register is moved back to it
 TOP_PCLK_REACH ?= 60
+# A register feeding this many partitions or more goes to their centre, given this much input slack (ps)
+TOP_BROADCAST_PARTITIONS ?= 4
+TOP_BROADCAST_SLACK_PS ?= 200
 
 # Longest wire (um) that the top's repairs leave between buffers
 # At 80 um a BUFx5 into M3 (36 ohm/um) gives about 20 ps of Elmore delay and keeps the far-end slew near 50 ps.
@@ -133,7 +136,7 @@ export RESULTS_DIR = $(BUILD)
 export REPORTS_DIR = $(REPORTS)
 export TOP_RTL_FILES BLACKBOX_FILES SDC_FUNC SDC_SHIFT THREADS PLATFORM_DIR PARTITION
 export $(SYNTH_SETTINGS) SYNTH_LIBS SYNTH_SEQ_LIB SRAM_LIB
-export TOP_PCLK_REACH TOP_MAX_WIRE_LENGTH $(TOP_FLOORPLAN_SETTINGS) MONITOR_HALO $(PDN_SETTINGS) $(SCAN_SETTINGS) $(TOP_PLACE_SETTINGS) PORT_BUFFER REPAIR_DONT_USE
+export TOP_PCLK_REACH TOP_BROADCAST_PARTITIONS TOP_BROADCAST_SLACK_PS TOP_MAX_WIRE_LENGTH $(TOP_FLOORPLAN_SETTINGS) MONITOR_HALO $(PDN_SETTINGS) $(SCAN_SETTINGS) $(TOP_PLACE_SETTINGS) PORT_BUFFER REPAIR_DONT_USE
 export $(TOP_CHAINS_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_GRT_SETTINGS) $(TOP_ECO_SETTINGS) $(TOP_FINAL_SETTINGS) MONITOR_CLOCK_ZONE PARTITION_LIB
 export TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF) $(MONITOR_LEF)
 export TOP_FAST_LIBS = $(foreach vt,$(PLACE_VT),$(call corner_libs,$(vt),FF)) $(PARTITION_FAST_LIB) $(MONITOR_FAST_LIB)
@@ -206,7 +209,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sum
 
 # Port buffers, repair, detailed placement and timing
 $(STAMPS)/dplace.sum: $(BUILD)/3_place.odb $(SCRIPTS)/top_dplace.tcl $(SDC_FUNC) $(PARTITION_LIB) FORCE
-	$(call checksum,$(BUILD)/3_place.odb $(SCRIPTS)/top_dplace.tcl $(SDC_FUNC) $(PARTITION_LIB) $(MONITOR_LIB),PORT_BUFFER REPAIR_DONT_USE TOP_PCLK_REACH TOP_MAX_WIRE_LENGTH)
+	$(call checksum,$(BUILD)/3_place.odb $(SCRIPTS)/top_dplace.tcl $(SDC_FUNC) $(PARTITION_LIB) $(MONITOR_LIB),PORT_BUFFER REPAIR_DONT_USE TOP_PCLK_REACH TOP_BROADCAST_PARTITIONS TOP_BROADCAST_SLACK_PS TOP_MAX_WIRE_LENGTH)
 
 $(BUILD)/3_dplace.odb: $(STAMPS)/dplace.sum
 	$(OPENROAD) $(SCRIPTS)/top_dplace.tcl 2>&1 | tee $(LOGS)/3_dplace.log

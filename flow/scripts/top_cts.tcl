@@ -76,6 +76,45 @@ lappend trunk \
 puts [format "Clock tree: feed %.1f um in %d segments, branches %.1f um, jog %.1f um" \
   $feed_length $segments [expr {$south_length}] $jog]
 
+# Lay out the monitor's pclk feed
+# In run T10 the tree builder fed the monitor's clock pin, 320 um south of the pclk port, from the port net itself:
+# one wire to a stack of five repair buffers at y = 373 um, with 344 to 412 ps of slew at SS on the port net (the
+# limit is 320). The port now drives two buffers beside it: pclk_root for the tree of the pclk registers, and the
+# first of a repeated line of TOP_TRUNK_BUFFER, spaced as the clk trunk's feed, that runs down the spine to the edge
+# of the monitor's zone, where its last buffer drives the monitor's clock pin.
+set pclk_box [[$block findBTerm pclk] getBBox]
+set pclk_x [expr {[um [$pclk_box xMin]] + 1.0}]
+set monitor_clock_pin ""
+foreach iterm [[$block findNet pclk] getITerms] {
+  if {[[$iterm getInst] getName] eq "u_thermal_monitor"} {
+    set monitor_clock_pin $iterm
+  }
+}
+if {$monitor_clock_pin eq ""} {
+  error "Clock tree: pclk reaches no clock pin of u_thermal_monitor"
+}
+lassign [$monitor_clock_pin getAvgXY] found pin_x pin_y
+set pin_x [um $pin_x]
+set pin_y [um $pin_y]
+if {$pin_y < $zone_y1 - $::env(MONITOR_CLOCK_ZONE)} {
+  error "Clock tree: the monitor's clock pin at y = $pin_y um is not on its north edge"
+}
+set end_x [expr {$pin_x + 3.0}]
+set end_y [expr {$zone_y1 + 1.0}]
+set pclk_length [expr {abs($end_x - $pclk_x) + ($margin_y - $end_y)}]
+set pclk_segments [expr {int(ceil($pclk_length / $::env(TOP_TRUNK_SPACING)))}]
+lappend trunk pclk_root pclk $pclk_x $margin_y
+lappend trunk pclk_feed_0 pclk $pclk_x [expr {$margin_y - 1.5}]
+set pclk_driver pclk_feed_0
+for {set segment 1} {$segment <= $pclk_segments} {incr segment} {
+  set distance [expr {$pclk_length * $segment / $pclk_segments}]
+  set y [expr {max($margin_y - $distance, $end_y)}]
+  set x [expr {$segment == $pclk_segments ? $end_x : $pclk_x}]
+  lappend trunk pclk_feed_$segment $pclk_driver $x $y
+  set pclk_driver pclk_feed_$segment
+}
+puts [format "Clock tree: pclk feed to the monitor %.1f um in %d segments" $pclk_length $pclk_segments]
+
 # Sort the spine's flops to the pair nearest in height
 set clk_net [$block findNet clk]
 set sinks [$clk_net getITerms]
@@ -111,7 +150,7 @@ foreach {name driver x y} $trunk {
   set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
-  [$inst findITerm A] connect [$block findNet [expr {$driver eq "clk" ? "clk" : "${driver}_out"}]]
+  [$inst findITerm A] connect [$block findNet [expr {$driver in {clk pclk} ? $driver : "${driver}_out"}]]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
 }
@@ -133,6 +172,19 @@ foreach pair {0 1 2 3} {
   }
 }
 puts "Clock tree: flops by pair $flop_loads"
+set pclk_loads 0
+foreach iterm [[$block findNet pclk] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match pclk_* [$inst getName]]} continue
+  $iterm disconnect
+  if {$iterm eq $monitor_clock_pin} {
+    $iterm connect [$block findNet ${pclk_driver}_out]
+  } else {
+    $iterm connect [$block findNet pclk_root_out]
+    incr pclk_loads
+  }
+}
+puts "Clock tree: $pclk_loads pclk registers on pclk_root, the monitor on $pclk_driver"
 
 # Legalize the trunk and fix it in place
 # The legalizer moves only the new buffers, because every other cell is already legal.
@@ -150,14 +202,14 @@ foreach {name driver x y} $trunk {
 # multiple of the minimum (M6.W.3 and M7.W.3 on the double-width trunk of run T8), so the rule takes three times it.
 create_ndr -name clock_trunk -width {M6 0.096 M7 0.096} -spacing {M6 0.064 M7 0.064}
 foreach {name driver x y} $trunk {
-  if {[string match clk_flops_* $name]} continue
+  if {[string match clk_flops_* $name] || $name in [list pclk_root $pclk_driver]} continue
   assign_ndr -ndr clock_trunk -net ${name}_out
 }
 assign_ndr -ndr clock_trunk -net clk
 
-# Build the balanced trees below the flop taps, and the pclk tree
+# Build the balanced trees below the flop taps, and the pclk registers' tree
 set tap_nets [lmap pair {0 1 2 3} {string cat clk_flops_ $pair _out}]
-clock_tree_synthesis -clk_nets [concat $tap_nets pclk] -buf_list $::env(TOP_CTS_BUFFERS) \
+clock_tree_synthesis -clk_nets [concat $tap_nets pclk_root_out] -buf_list $::env(TOP_CTS_BUFFERS) \
   -root_buf $::env(TOP_TRUNK_BUFFER) -sink_clustering_enable \
   -sink_clustering_size $::env(TOP_CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets

@@ -53,6 +53,93 @@ foreach inst $registers {
   $inst setLocation $median_x $median_y
 }
 
+# Place the broadcast registers among the partitions they feed
+# Global placement sees the same length for a net that spans the spine wherever its driver stands inside that span,
+# so a register that feeds every partition settles beside its source. In runs P7 and T10 the configuration registers
+# stood at the north end (cfg_flag_threshold_q[4] at y = 584 um) and reached partition_7's pins near y = 70 um
+# through ten buffers (551 ps at SS), the worst path of flat timing (-11.3 ps). A register whose output, through
+# buffers and inverters, reaches TOP_BROADCAST_PARTITIONS partitions or more goes with those inverters to the centre
+# of the pins it reaches, if its input has TOP_BROADCAST_SLACK_PS of setup slack here to cover the longer wire from
+# its source. The buffers of its output tree, placed for the old position, are removed, and the repair below
+# buffers both wires again.
+proc broadcast_tree {inst} {
+  set cells {}
+  set pins {}
+  set front [list $inst]
+  while {[llength $front]} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {![$load isInputSignal]} continue
+          set load_inst [$load getInst]
+          set master [$load_inst getMaster]
+          if {[$master isBlock]} {
+            lappend pins $load
+          } elseif {[regexp {^(BUF|INV)} [$master getName]] && $load_inst ni $cells} {
+            lappend cells $load_inst
+            lappend next $load_inst
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [list $cells $pins]
+}
+set moves {}
+foreach register [all_registers -cells] {
+  set inst [sta::sta_to_db_inst $register]
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [broadcast_tree $inst] cells pins
+  set partitions [lsort -unique [lmap pin $pins {[$pin getInst] getName}]]
+  if {[llength $partitions] < $::env(TOP_BROADCAST_PARTITIONS)} continue
+  set data_pin [get_pins -quiet [get_full_name $register]/D]
+  if {[llength $data_pin] != 1} continue
+  set input_slack [get_property $data_pin slack_max]
+  if {$input_slack < $::env(TOP_BROADCAST_SLACK_PS)} {
+    puts [format "Dplace: %s feeds %d partitions and stays, input slack %.1f ps" [$inst getName] \
+      [llength $partitions] $input_slack]
+    continue
+  }
+  set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
+  set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
+  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  lappend moves [list $inst $cells $x $y [llength $partitions]]
+}
+set removed {}
+foreach move $moves {
+  lassign $move inst cells x y count
+  set buffers [lmap cell $cells {
+    if {![string match BUF* [[$cell getMaster] getName]]} continue
+    set cell
+  }]
+  set inverters [lmap cell $cells {
+    if {![string match INV* [[$cell getMaster] getName]]} continue
+    set cell
+  }]
+  lassign [$inst getLocation] old_x old_y
+  foreach cell [concat [list $inst] $inverters] {
+    $cell setLocation $x $y
+  }
+  foreach buffer $buffers {
+    if {[$buffer getName] ni $removed} {
+      lappend removed [$buffer getName]
+    }
+  }
+  puts [format "Dplace: %s feeds %d partitions, moved with %d inverters from (%.1f, %.1f) to (%.1f, %.1f)" \
+    [$inst getName] $count [llength $inverters] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+if {[llength $removed]} {
+  remove_buffers [get_cells $removed]
+}
+puts "Dplace: [llength $moves] broadcast registers moved, [llength $removed] buffers of their trees removed"
+detailed_placement
+estimate_parasitics -placement
+
 # Repair slew, capacitance and fanout, then legalize
 # Under case analysis repair_design leaves the scan enable's net alone, so the test inputs are released while
 # their nets are buffered and held again afterwards.

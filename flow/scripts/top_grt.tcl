@@ -15,38 +15,47 @@ set_dont_use $::env(REPAIR_DONT_USE)
 # The partition's view limits its data inputs to 80 ps of transition, and the estimate used by the repair below keeps
 # a wire's input slew at its far end. In run T8 six cfg pins of partitions 6 and 7 reached 192 ps after extraction
 # with 0.08 ns in the estimate. Each input pin farther than TOP_PIN_REACH from its driver gets a buffer of its own
-# beside it, so that the last wire is short.
+# beside it, so that the last wire is short. The repair rounds below buffer nets again, so every round ends with
+# this pass: in run T10 a repair moved the driver of partition_4's cfg_acquire_rate[0] 60 um away after the pass,
+# and the pin read 140.7 ps at SS.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set centre_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set reach [expr {$::env(TOP_PIN_REACH) * $dbu}]
 set pin_buffers 0
-foreach partition [partition_instances $block] {
-  foreach iterm [$partition getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[[$iterm getMTerm] getName] in {clk scan_en test_mode}} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $reach} continue
-    set step [expr {$pin_x < $centre_x ? 1.5 : -1.5}]
-    set name pin_buffer_$pin_buffers
-    insert_buffer -buffer_cell $::env(TOP_PIN_BUFFER) \
-      -load_pins [get_pins [$partition getName]/[[$iterm getMTerm] getName]] \
-      -location [list [expr {$pin_x / double($dbu) + $step}] [expr {$pin_y / double($dbu)}]] \
-      -buffer_name $name -net_name ${name}_net
-    incr pin_buffers
+proc buffer_far_pins {} {
+  global block dbu centre_x reach pin_buffers
+  set added 0
+  foreach partition [partition_instances $block] {
+    foreach iterm [$partition getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[[$iterm getMTerm] getName] in {clk scan_en test_mode}} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set box [$iterm getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $reach} continue
+      set step [expr {$pin_x < $centre_x ? 1.5 : -1.5}]
+      set name pin_buffer_$pin_buffers
+      insert_buffer -buffer_cell $::env(TOP_PIN_BUFFER) \
+        -load_pins [get_pins [$partition getName]/[[$iterm getMTerm] getName]] \
+        -location [list [expr {$pin_x / double($dbu) + $step}] [expr {$pin_y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+      incr pin_buffers
+      incr added
+    }
   }
+  return $added
 }
+set added [buffer_far_pins]
 detailed_placement
 check_placement -verbose
 global_connect
-puts "Global route: $pin_buffers partition input pins buffered"
+puts "Global route: $added partition input pins buffered"
 
 # Route signals on M2 to M7, the clock trunk on M6 and M7
 # Supplies alone use M8 and M9. The trunk's range holds for every clock net above the leaf nets.
@@ -77,7 +86,8 @@ hold [format %.1f [sta::worst_slack -min]] ps"
   puts "Global route: round $round repair took [expr {[clock seconds] - $start}] s, setup\
 [format %.1f [sta::worst_slack -max]] ps on this pass's parasitics"
 
-  # Legalize the repair buffers
+  # Buffer the partition inputs whose drivers the repair moved away, and legalize the new buffers
+  puts "Global route: round $round, [buffer_far_pins] more partition input pins buffered"
   detailed_placement
   check_placement -verbose
   global_connect
