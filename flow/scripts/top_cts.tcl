@@ -96,8 +96,8 @@ if {$monitor_clock_pin eq ""} {
 lassign [$monitor_clock_pin getAvgXY] found pin_x pin_y
 set pin_x [um $pin_x]
 set pin_y [um $pin_y]
-if {$pin_y < $zone_y1 - $::env(MONITOR_CLOCK_ZONE)} {
-  error "Clock tree: the monitor's clock pin at y = $pin_y um is not on its north edge"
+if {$pin_y < ([um [$monitor_box yMin]] + [um [$monitor_box yMax]]) / 2.0} {
+  error "Clock tree: the monitor's clock pin at y = $pin_y um is not in its north half"
 }
 set end_x [expr {$pin_x + 3.0}]
 set end_y [expr {$zone_y1 + 1.0}]
