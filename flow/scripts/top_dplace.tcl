@@ -58,13 +58,16 @@ foreach inst $registers {
 # so a register that feeds every partition settles beside its source. In runs P7 and T10 the configuration registers
 # stood at the north end (cfg_flag_threshold_q[4] at y = 584 um) and reached partition_7's pins near y = 70 um
 # through ten buffers (551 ps at SS), the worst path of flat timing (-11.3 ps). A register whose output, through
-# buffers and inverters, reaches TOP_BROADCAST_PARTITIONS partitions or more goes with those inverters to the centre
-# of the pins it reaches, if its input has TOP_BROADCAST_SLACK_PS of setup slack here to cover the longer wire from
-# its source. The buffers of its output tree, placed for the old position, are removed, and the repair below
-# buffers both wires again.
+# buffers and inverters, reaches TOP_BROADCAST_PARTITIONS partitions or more and nothing else goes with those
+# inverters to the centre of the pins it reaches, if its input has TOP_BROADCAST_SLACK_PS of setup slack here to
+# cover the longer wire from its source. The buffers of its output tree, placed for the old position, are removed,
+# and the repair below buffers both wires again. A register that also feeds the top's own logic stays: in one
+# trial the reset register, whose tree of 500 buffers reaches every spine flop, came back from the repair as a
+# chain of 30 buffers in series (-221 ps).
 proc broadcast_tree {inst} {
   set cells {}
   set pins {}
+  set others 0
   set front [list $inst]
   while {[llength $front]} {
     set next {}
@@ -75,9 +78,14 @@ proc broadcast_tree {inst} {
           if {![$load isInputSignal]} continue
           set load_inst [$load getInst]
           set master [$load_inst getMaster]
-          if {[$master isBlock]} {
+          if {$load_inst eq $inst} {
+            # the register's own scan input, joined to its output until the chains are stitched
+            continue
+          } elseif {[$master isBlock]} {
             lappend pins $load
-          } elseif {[regexp {^(BUF|INV)} [$master getName]] && $load_inst ni $cells} {
+          } elseif {![regexp {^(BUF|INV)} [$master getName]]} {
+            incr others
+          } elseif {$load_inst ni $cells} {
             lappend cells $load_inst
             lappend next $load_inst
           }
@@ -86,15 +94,20 @@ proc broadcast_tree {inst} {
     }
     set front $next
   }
-  return [list $cells $pins]
+  return [list $cells $pins $others]
 }
 set moves {}
 foreach register [all_registers -cells] {
   set inst [sta::sta_to_db_inst $register]
   if {[[$inst getMaster] isBlock]} continue
-  lassign [broadcast_tree $inst] cells pins
+  lassign [broadcast_tree $inst] cells pins others
   set partitions [lsort -unique [lmap pin $pins {[$pin getInst] getName}]]
   if {[llength $partitions] < $::env(TOP_BROADCAST_PARTITIONS)} continue
+  if {$others > 0} {
+    puts [format "Dplace: %s feeds %d partitions and stays, with %d loads of its own logic" [$inst getName] \
+      [llength $partitions] $others]
+    continue
+  }
   set data_pin [get_pins -quiet [get_full_name $register]/D]
   if {[llength $data_pin] != 1} continue
   set input_slack [get_property $data_pin slack_max]
