@@ -146,8 +146,20 @@ foreach move $moves {
     [$inst getName] $count [llength $inverters] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+# remove_buffers strips every buffer of the design when a name does not match, so the count is checked
+proc buffer_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]]} { incr count }
+  }
+  return $count
+}
 if {[llength $removed]} {
-  remove_buffers [get_cells $removed]
+  set buffers_before [buffer_count]
+  remove_buffers {*}$removed
+  if {$buffers_before - [buffer_count] != [llength $removed]} {
+    error "Dplace: [expr {$buffers_before - [buffer_count]}] buffers removed, [llength $removed] meant"
+  }
 }
 puts "Dplace: [llength $moves] broadcast registers moved, [llength $removed] buffers of their trees removed"
 detailed_placement
