@@ -4,7 +4,7 @@
 # mix with the partition's. Run as 'make top_dplace' or 'make -f flow/top.mk TOP_FLOW=1 top_dplace'.
 
 TOP_TARGETS = top_synth top_floorplan top_pdn top_scan top_place top_dplace top_chains top_cts top_grt top_route \
-              top_eco top_final top_early top_clean
+              top_eco top_eco_route top_final top_early top_clean
 
 ifndef TOP_FLOW
 
@@ -167,6 +167,7 @@ top_cts: $(BUILD)/4_cts.odb
 top_grt: $(BUILD)/5_grt.odb
 top_route: $(BUILD)/5_route.odb
 top_eco: $(BUILD)/5_eco.odb
+top_eco_route: $(BUILD)/5_eco_route.odb
 top_final: $(BUILD)/6_final.gds
 
 # Synthesis, partitions and monitor as black boxes
@@ -256,8 +257,15 @@ $(STAMPS)/eco.sum: $(BUILD)/5_route.odb $(BUILD)/5_eco_input.spef $(SCRIPTS)/top
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.sum
 	$(OPENROAD) $(SCRIPTS)/top_eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
 # Fill, netlist, DEF and parasitics
-$(STAMPS)/final.sum: $(BUILD)/5_eco.odb $(SCRIPTS)/top_final.tcl FORCE
-	$(call checksum,$(BUILD)/5_eco.odb $(SCRIPTS)/top_final.tcl,$(TOP_FINAL_SETTINGS))
+# ECO with routing: buffers for what the swaps leave of slew, capacitance and hold misses
+TOP_ECO_ROUTE_SETTINGS = TOP_CLOCK_WIRE_LAYERS REPAIR_DONT_USE TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_TRUNK_LAYERS \
+                         TOP_ROUTE_ADJUSTMENT TOP_TRUNK_SPACING
+$(STAMPS)/eco_route.sum: $(BUILD)/5_eco.odb $(BUILD)/5_eco_input.spef $(SCRIPTS)/top_eco_route.tcl $(SDC_FUNC) FORCE
+	$(call checksum,$(BUILD)/5_eco.odb $(BUILD)/5_eco_input.spef $(SCRIPTS)/top_eco_route.tcl $(SDC_FUNC),$(TOP_ECO_ROUTE_SETTINGS))
+$(BUILD)/5_eco_route.odb: $(STAMPS)/eco_route.sum
+	$(OPENROAD) $(SCRIPTS)/top_eco_route.tcl 2>&1 | tee $(LOGS)/5_eco_route.log
+$(STAMPS)/final.sum: $(BUILD)/5_eco_route.odb $(SCRIPTS)/top_final.tcl FORCE
+	$(call checksum,$(BUILD)/5_eco_route.odb $(SCRIPTS)/top_final.tcl,$(TOP_FINAL_SETTINGS))
 
 $(BUILD)/6_final.def: $(STAMPS)/final.sum
 	$(OPENROAD) $(SCRIPTS)/top_final.tcl 2>&1 | tee $(LOGS)/6_final.log

@@ -55,7 +55,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 # The tree's root net from a clock port is repaired as a clock net: in run T10 the pclk port fed a buffer 320 um away.
 repair_clock_nets -max_wire_length $::env(TOP_TRUNK_SPACING)
-repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
+# No wire-length limit here: the extracted wires show each net's real slew, and every buffer costs a net to route.
+repair_design
 if {[expr {1e12 * [sta::worst_slack_scene $fast min]}] < 0.0} {
   repair_timing -hold -hold_margin 0
 }

@@ -1,5 +1,5 @@
 # Top final views
-set input_db 5_eco.odb
+set input_db 5_eco_route.odb
 set corners 1
 source [file join [file dirname [info script]] top_load.tcl]
 
