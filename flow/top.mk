@@ -210,7 +210,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sum
 
 # Port buffers, repair, detailed placement and timing
 $(STAMPS)/dplace.sum: $(BUILD)/3_place.odb $(SCRIPTS)/top_dplace.tcl $(SDC_FUNC) $(PARTITION_LIB) FORCE
-	$(call checksum,$(BUILD)/3_place.odb $(SCRIPTS)/top_dplace.tcl $(SDC_FUNC) $(PARTITION_LIB) $(MONITOR_LIB),PORT_BUFFER REPAIR_DONT_USE TOP_PCLK_REACH TOP_BROADCAST_PARTITIONS TOP_BROADCAST_SLACK_PS TOP_MAX_WIRE_LENGTH)
+	$(call checksum,$(BUILD)/3_place.odb $(SCRIPTS)/top_dplace.tcl $(SDC_FUNC) $(PARTITION_LIB) $(MONITOR_LIB),PORT_BUFFER REPAIR_DONT_USE TOP_PCLK_REACH TOP_BROADCAST_PARTITIONS TOP_BROADCAST_SLACK_PS TOP_MAX_WIRE_LENGTH MONITOR_CLOCK_ZONE)
 
 $(BUILD)/3_dplace.odb: $(STAMPS)/dplace.sum
 	$(OPENROAD) $(SCRIPTS)/top_dplace.tcl 2>&1 | tee $(LOGS)/3_dplace.log

@@ -56,7 +56,10 @@ global_route -start_incremental
 # The tree's root net from a clock port is repaired as a clock net: in run T10 the pclk port fed a buffer 320 um away.
 repair_clock_nets -max_wire_length $::env(TOP_TRUNK_SPACING)
 # No wire-length limit here: the extracted wires show each net's real slew, and every buffer costs a net to route.
+# Under case analysis repair_design leaves the scan enable's net alone, so the test inputs are released meanwhile.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {[expr {1e12 * [sta::worst_slack_scene $fast min]}] < 0.0} {
   repair_timing -hold -hold_margin 0
 }

@@ -81,7 +81,9 @@ for {set round 1} {$round <= $::env(TOP_GRT_REPAIR_ROUNDS)} {incr round} {
 hold [format %.1f [sta::worst_slack -min]] ps"
   set start [clock seconds]
   repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH) -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS)
+  # Removing buffers would bring back wires longer than TOP_MAX_WIRE_LENGTH: in run T11 a 162 um net was left
+  # with 327 ps of slew after extraction once the setup repair had removed 41 buffers.
+  repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN_PS)
   puts "Global route: round $round repair took [expr {[clock seconds] - $start}] s, setup\
 [format %.1f [sta::worst_slack -max]] ps on this pass's parasitics"
