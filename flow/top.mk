@@ -4,7 +4,7 @@
 # mix with the partition's. Run as 'make top_dplace' or 'make -f flow/top.mk TOP_FLOW=1 top_dplace'.
 
 TOP_TARGETS = top_synth top_floorplan top_pdn top_scan top_place top_dplace top_chains top_cts top_grt top_route \
-              top_eco top_final top_early top_clean
+              top_eco top_eco_route top_final top_early top_clean
 
 ifndef TOP_FLOW
 
@@ -65,6 +65,9 @@ TOP_PLACE_DENSITY ?= 0.60
 TOP_PLACE_SETTINGS = TOP_PLACE_DENSITY PLACE_TIMING
 # Distance (um) from the median of the pclk registers beyond which a pclk register is moved back to it
 TOP_PCLK_REACH ?= 60
+# A register feeding this many partitions or more goes to their centre, given this much input slack (ps)
+TOP_BROADCAST_PARTITIONS ?= 4
+TOP_BROADCAST_SLACK_PS ?= 200
 
 # Longest wire (um) that the top's repairs leave between buffers
 # At 80 um a BUFx5 into M3 (36 ohm/um) gives about 20 ps of Elmore delay and keeps the far-end slew near 50 ps.
@@ -133,7 +136,7 @@ export RESULTS_DIR = $(BUILD)
 export REPORTS_DIR = $(REPORTS)
 export TOP_RTL_FILES BLACKBOX_FILES SDC_FUNC SDC_SHIFT THREADS PLATFORM_DIR PARTITION
 export $(SYNTH_SETTINGS) SYNTH_LIBS SYNTH_SEQ_LIB SRAM_LIB
-export TOP_PCLK_REACH TOP_MAX_WIRE_LENGTH $(TOP_FLOORPLAN_SETTINGS) MONITOR_HALO $(PDN_SETTINGS) $(SCAN_SETTINGS) $(TOP_PLACE_SETTINGS) PORT_BUFFER REPAIR_DONT_USE
+export TOP_PCLK_REACH TOP_BROADCAST_PARTITIONS TOP_BROADCAST_SLACK_PS TOP_MAX_WIRE_LENGTH $(TOP_FLOORPLAN_SETTINGS) MONITOR_HALO $(PDN_SETTINGS) $(SCAN_SETTINGS) $(TOP_PLACE_SETTINGS) PORT_BUFFER REPAIR_DONT_USE
 export $(TOP_CHAINS_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_GRT_SETTINGS) $(TOP_ECO_SETTINGS) $(TOP_FINAL_SETTINGS) MONITOR_CLOCK_ZONE PARTITION_LIB
 export TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF) $(MONITOR_LEF)
 export TOP_FAST_LIBS = $(foreach vt,$(PLACE_VT),$(call corner_libs,$(vt),FF)) $(PARTITION_FAST_LIB) $(MONITOR_FAST_LIB)
@@ -164,6 +167,7 @@ top_cts: $(BUILD)/4_cts.odb
 top_grt: $(BUILD)/5_grt.odb
 top_route: $(BUILD)/5_route.odb
 top_eco: $(BUILD)/5_eco.odb
+top_eco_route: $(BUILD)/5_eco_route.odb
 top_final: $(BUILD)/6_final.gds
 
 # Synthesis, partitions and monitor as black boxes
@@ -206,7 +210,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sum
 
 # Port buffers, repair, detailed placement and timing
 $(STAMPS)/dplace.sum: $(BUILD)/3_place.odb $(SCRIPTS)/top_dplace.tcl $(SDC_FUNC) $(PARTITION_LIB) FORCE
-	$(call checksum,$(BUILD)/3_place.odb $(SCRIPTS)/top_dplace.tcl $(SDC_FUNC) $(PARTITION_LIB) $(MONITOR_LIB),PORT_BUFFER REPAIR_DONT_USE TOP_PCLK_REACH TOP_MAX_WIRE_LENGTH)
+	$(call checksum,$(BUILD)/3_place.odb $(SCRIPTS)/top_dplace.tcl $(SDC_FUNC) $(PARTITION_LIB) $(MONITOR_LIB),PORT_BUFFER REPAIR_DONT_USE TOP_PCLK_REACH TOP_BROADCAST_PARTITIONS TOP_BROADCAST_SLACK_PS TOP_MAX_WIRE_LENGTH MONITOR_CLOCK_ZONE)
 
 $(BUILD)/3_dplace.odb: $(STAMPS)/dplace.sum
 	$(OPENROAD) $(SCRIPTS)/top_dplace.tcl 2>&1 | tee $(LOGS)/3_dplace.log
@@ -253,8 +257,15 @@ $(STAMPS)/eco.sum: $(BUILD)/5_route.odb $(BUILD)/5_eco_input.spef $(SCRIPTS)/top
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.sum
 	$(OPENROAD) $(SCRIPTS)/top_eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
 # Fill, netlist, DEF and parasitics
-$(STAMPS)/final.sum: $(BUILD)/5_eco.odb $(SCRIPTS)/top_final.tcl FORCE
-	$(call checksum,$(BUILD)/5_eco.odb $(SCRIPTS)/top_final.tcl,$(TOP_FINAL_SETTINGS))
+# ECO with routing: buffers for what the swaps leave of slew, capacitance and hold misses
+TOP_ECO_ROUTE_SETTINGS = TOP_CLOCK_WIRE_LAYERS REPAIR_DONT_USE TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_TRUNK_LAYERS \
+                         TOP_ROUTE_ADJUSTMENT TOP_TRUNK_SPACING
+$(STAMPS)/eco_route.sum: $(BUILD)/5_eco.odb $(BUILD)/5_eco_input.spef $(SCRIPTS)/top_eco_route.tcl $(SDC_FUNC) FORCE
+	$(call checksum,$(BUILD)/5_eco.odb $(BUILD)/5_eco_input.spef $(SCRIPTS)/top_eco_route.tcl $(SDC_FUNC),$(TOP_ECO_ROUTE_SETTINGS))
+$(BUILD)/5_eco_route.odb: $(STAMPS)/eco_route.sum
+	$(OPENROAD) $(SCRIPTS)/top_eco_route.tcl 2>&1 | tee $(LOGS)/5_eco_route.log
+$(STAMPS)/final.sum: $(BUILD)/5_eco_route.odb $(SCRIPTS)/top_final.tcl FORCE
+	$(call checksum,$(BUILD)/5_eco_route.odb $(SCRIPTS)/top_final.tcl,$(TOP_FINAL_SETTINGS))
 
 $(BUILD)/6_final.def: $(STAMPS)/final.sum
 	$(OPENROAD) $(SCRIPTS)/top_final.tcl 2>&1 | tee $(LOGS)/6_final.log

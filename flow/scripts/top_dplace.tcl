@@ -53,6 +53,127 @@ foreach inst $registers {
   $inst setLocation $median_x $median_y
 }
 
+# Place the broadcast registers among the partitions they feed
+# Global placement sees the same length for a net that spans the spine wherever its driver stands inside that span,
+# so a register that feeds every partition settles beside its source. In runs P7 and T10 the configuration registers
+# stood at the north end (cfg_flag_threshold_q[4] at y = 584 um) and reached partition_7's pins near y = 70 um
+# through ten buffers (551 ps at SS), the worst path of flat timing (-11.3 ps). A register whose output, through
+# buffers and inverters, reaches TOP_BROADCAST_PARTITIONS partitions or more and nothing else goes with those
+# inverters to the centre of the pins it reaches, if its input has TOP_BROADCAST_SLACK_PS of setup slack here to
+# cover the longer wire from its source. The buffers of its output tree, placed for the old position, are removed,
+# and the repair below buffers both wires again. A register that also feeds the top's own logic stays: in one
+# trial the reset register, whose tree of 500 buffers reaches every spine flop, came back from the repair as a
+# chain of 30 buffers in series (-221 ps).
+proc broadcast_tree {inst} {
+  set cells {}
+  set pins {}
+  set others 0
+  set front [list $inst]
+  while {[llength $front]} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {![$load isInputSignal]} continue
+          set load_inst [$load getInst]
+          set master [$load_inst getMaster]
+          if {$load_inst eq $inst} {
+            # the register's own scan input, joined to its output until the chains are stitched
+            continue
+          } elseif {[$master isBlock]} {
+            lappend pins $load
+          } elseif {![regexp {^(BUF|INV)} [$master getName]]} {
+            incr others
+          } elseif {$load_inst ni $cells} {
+            lappend cells $load_inst
+            lappend next $load_inst
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [list $cells $pins $others]
+}
+# The monitor's clock-buffer zone holds no cells, so a centre inside it moves to the zone's nearer edge, and all such
+# registers to the same edge: in run T11 the legalizer split them across the zone, and the scan enable's net that
+# joined both halves read 413 ps of slew after extraction.
+set monitor_box [[$block findInst u_thermal_monitor] getBBox]
+set zone_y0 [expr {[$monitor_box yMin] - $::env(MONITOR_CLOCK_ZONE) * $dbu}]
+set zone_y1 [expr {[$monitor_box yMax] + $::env(MONITOR_CLOCK_ZONE) * $dbu}]
+set moves {}
+foreach register [all_registers -cells] {
+  set inst [sta::sta_to_db_inst $register]
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [broadcast_tree $inst] cells pins others
+  set partitions [lsort -unique [lmap pin $pins {[$pin getInst] getName}]]
+  if {[llength $partitions] < $::env(TOP_BROADCAST_PARTITIONS)} continue
+  if {$others > 0} {
+    puts [format "Dplace: %s feeds %d partitions and stays, with %d loads of its own logic" [$inst getName] \
+      [llength $partitions] $others]
+    continue
+  }
+  set data_pin [get_pins -quiet [get_full_name $register]/D]
+  if {[llength $data_pin] != 1} continue
+  set input_slack [get_property $data_pin slack_max]
+  if {$input_slack < $::env(TOP_BROADCAST_SLACK_PS)} {
+    puts [format "Dplace: %s feeds %d partitions and stays, input slack %.1f ps" [$inst getName] \
+      [llength $partitions] $input_slack]
+    continue
+  }
+  set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
+  set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
+  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  if {$y > $zone_y0 && $y < $zone_y1} {
+    set y [expr {$y - $zone_y0 < $zone_y1 - $y ? round($zone_y0 - 2 * $dbu) : round($zone_y1 + 2 * $dbu)}]
+  }
+  lappend moves [list $inst $cells $x $y [llength $partitions]]
+}
+set removed {}
+foreach move $moves {
+  lassign $move inst cells x y count
+  set buffers [lmap cell $cells {
+    if {![string match BUF* [[$cell getMaster] getName]]} continue
+    set cell
+  }]
+  set inverters [lmap cell $cells {
+    if {![string match INV* [[$cell getMaster] getName]]} continue
+    set cell
+  }]
+  lassign [$inst getLocation] old_x old_y
+  foreach cell [concat [list $inst] $inverters] {
+    $cell setLocation $x $y
+  }
+  foreach buffer $buffers {
+    if {[$buffer getName] ni $removed} {
+      lappend removed [$buffer getName]
+    }
+  }
+  puts [format "Dplace: %s feeds %d partitions, moved with %d inverters from (%.1f, %.1f) to (%.1f, %.1f)" \
+    [$inst getName] $count [llength $inverters] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+# remove_buffers strips every buffer of the design when a name does not match, so the count is checked
+proc buffer_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]]} { incr count }
+  }
+  return $count
+}
+if {[llength $removed]} {
+  set buffers_before [buffer_count]
+  remove_buffers {*}$removed
+  if {$buffers_before - [buffer_count] != [llength $removed]} {
+    error "Dplace: [expr {$buffers_before - [buffer_count]}] buffers removed, [llength $removed] meant"
+  }
+}
+puts "Dplace: [llength $moves] broadcast registers moved, [llength $removed] buffers of their trees removed"
+detailed_placement
+estimate_parasitics -placement
+
 # Repair slew, capacitance and fanout, then legalize
 # Under case analysis repair_design leaves the scan enable's net alone, so the test inputs are released while
 # their nets are buffered and held again afterwards.
