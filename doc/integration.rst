@@ -140,13 +140,25 @@ of ``partition_7``, and on the worst path flat timing read 152.5 ps less than th
 record *Flat setup into the south pair*). The views of run P7 carry the limit.
 
 The timer's estimate keeps a wire's input slew at its far end and so hides the slew of a long wire. Every repair at
-the top therefore keeps wires under 80 um (``TOP_MAX_WIRE_LENGTH``), and global routing places a buffer beside every
-partition input pin that lies more than 20 um from its driver (``TOP_PIN_REACH``), so that the last wire into the pin is
-short. Run T10 has 288 such buffers.
+the top therefore keeps wires under 80 um (``TOP_MAX_WIRE_LENGTH``), the setup repair at global routing removes no
+buffer, and global routing places a buffer beside every partition input pin that lies more than 20 um from its driver
+(``TOP_PIN_REACH``), so that the last wire into the pin is short, again after each repair round.
 
-After detailed routing an ECO stage works on the routed top. ``top_extract.tcl`` extracts the wires in a session of its
-own, and ``top_eco.tcl`` reads that SPEF into a copy of the routed database, swaps the cells of failing setup paths to
-their SLVT flavour and takes back any swap that breaks hold at FF. In run T10 it swapped 55 cells and cleared setup at
+The partition's views carry its timing derates in their setup and hold values. ``write_timing_model`` writes a view
+without them, so that a top that derates the view's delay arcs does not derate them twice, but no derate at the top
+reaches a timing check. ``make views`` therefore adds to each input's setup and hold values what the derates take
+from that input's slack in the partition alone, with an input delay of 0 ps: at most 24.6 ps at SS and 14.0 ps at FF
+on the partition of run P7. Do not derate the views' check arcs again. With the derates in the views the top's
+sign-off and flat timing agreed within 0.3 ps at SS in run T11, against 9.5 ps without them (run T11b).
+
+After detailed routing two ECO stages work on the routed top. ``top_extract.tcl`` extracts the wires in a session of
+its own, and ``top_eco.tcl`` reads that SPEF into a copy of the routed database, swaps the cells of failing setup paths
+to their SLVT flavour and takes back any swap that breaks hold at FF. ``top_eco_route.tcl`` then reads the same SPEF,
+and if any slew or capacitance miss or hold miss remains, it repairs on the extracted wires (``repair_clock_nets``,
+``repair_design`` with the test inputs released, and hold repair), legalizes the new buffers with every other cell
+held, destroys the wires of the nets whose pins changed, and routes them with an incremental global route and the
+detailed router. Without such misses the database passes through unchanged. The detailed router still sweeps the
+whole die, so a triggered ECO costs about as much as the first detailed route. In run T10 it swapped 55 cells and cleared setup at
 SS, which stood at -13.9 ps (TNS -54.8 ps) before it. SLVT is 3.2% of the partition's cells (run P7) and 6.2% of the
 top's (run T10), against a limit of 25%.
 

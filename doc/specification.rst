@@ -691,6 +691,18 @@ channel between pairs 1 and 2, so it reaches 30 um into partitions 2 and 3 at th
 partitions 4 and 5 at their north inner corners. All eight partitions are one hardened block, so each carries a 10 x 30
 um keep-out at both inner corners.
 
+The spine's configuration registers (``cfg_*_q``) feed the same input of all eight partitions and nothing else, except
+the eight bits of ``cfg_enable_q``, one for each partition. Global placement counts a net's length by its bounding box, which is the same wherever the
+driver stands inside the span of its loads, so it put these registers beside the register file that feeds them, at the
+north end: in runs P7 and T10 the path from ``cfg_flag_threshold_q[4]`` to ``partition_7``, 510 um south, took ten
+buffers and 551 ps at SS. The flow therefore moves every register whose output reaches at least four partitions, through
+buffers and inverters only, to the centre of the partition pins it reaches, provided its input has 200 ps of setup
+slack at that point to cover the longer wire from its source. The buffers of its old output tree are removed and the
+repair builds the tree again from the new place. A centre inside the monitor's zone moves to the zone's nearer edge.
+In run T12 the 36 configuration registers that feed all partitions and both ``common_valid_q`` bits moved, to the
+south edge of the zone, at most about 300 um from any partition pin they drive. The ``common_phase_q`` registers stay, because they also feed the top's own
+logic, and so does the reset register, whose tree reaches every spine flop.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
@@ -720,6 +732,20 @@ data input to 80 ps of transition, so that the top buffers long spine nets. With
 ``partition_7``'s cfg pins, and the first hold buffer behind those pins took 131 ps more than the view assumed
 (``runs/flat_timing.rst``).
 
+The top times each partition by its Liberty view, which OpenSTA's ``write_timing_model`` writes without the
+partition's timing derates, so that a top which derates the view's delay arcs does not derate them twice. The top's 5%
+derate on the clock-to-output arcs then matches the partition's own derated paths, but no derate reaches a setup or
+hold arc, which stands for the derated path from the pin to the register less the derated clock path to it. The view
+flow therefore adds to each input's setup and hold values what the derates take from that input's slack in the
+partition alone, measured with an input delay of 0 ps: at most 24.6 ps at SS and 14.0 ps at FF. In runs P7 and T10,
+before this, the top's sign-off read +7.5 ps on ``partition_7``'s ``cfg_flag_threshold[4]`` where flat timing read
+-11.3 ps, and the top timed with the corrected views read -15.8 ps there.
+
+The top's port budgets count from the mean clock arrival of the top's own flops, and flat timing's from the mean over
+every flop of the die. At FF the partitions' flops are clocked later than the spine's, so the same input delay starts
+22.6 ps later in flat timing than at the top (runs P7 and T10). Hold at the top's ``cr*`` ports into the partitions is
+therefore stricter at the top than in flat timing by that much, and the top's repair meets the stricter figure.
+
 Crossings between ``pclk`` and ``clk`` carry ``set_max_delay`` with a written reason and no false path. The SRAM has
 only a typical timing view, so its delays are derated by 10% either way, and timing figures that rest on it are
 estimates.
@@ -736,6 +762,12 @@ branch's repeater is set 17.7 um sideways in the spine and both branches carry 1
 zone on M7 without a buffer. The trunk nets are routed at three times the minimum width and twice its spacing (rule ``clock_trunk``), because
 the deck bars a width that is an even multiple of the minimum (M6.W.3, M7.W.3), and every
 clock net above the leaves is routed on M6 and M7. The flow estimates clock nets with the RC of M6 and M7.
+
+The ``pclk`` port, at the north edge, drives two buffers beside it: ``pclk_root``, below which the tree builder builds
+the tree of the 95 ``pclk`` flops at the north end, and the first of a repeated line of BUFx12f, spaced as the
+``clk`` trunk's feed, that runs down the spine to the north edge of the monitor's zone, where its last buffer drives the
+monitor's clock pin 21 um away. In run T10 the tree builder had fed that pin, 320 um from the port, from the port net
+itself, and the port net read 344 to 412 ps of slew at SS.
 
 Each pair's tap net also drives a flop tap, below which the tree builder builds the tree of the spine's flops
 nearest that pair. The spine's tree is about 80 ps shorter than the partition's own, so delay stages in front of

@@ -452,3 +452,80 @@ The worst flat path at SS is ``cfg_flag_threshold_q[4]`` into ``partition_7`` (T
 sign-off judges by the partition's view and passes. The view leaves out the derates inside the partition and times
 its inputs with a clean edge (run record *Flat setup into the south pair*). Flat insertion and skew pass at every
 corner.
+
+Runs T11 and T11b: configuration at the centre, pclk feed, views with the partition's derates
+==============================================================================================
+
+Runs P7 and T10 left two items open: four pins over the slew limit at SS, and flat setup at SS (-11.3 ps on
+``cfg_flag_threshold_q[4]`` into ``partition_7``, which the top's own sign-off passed at +7.5 ps). Reading the
+routed database of run T10 gave three causes:
+
+- All four slew misses are one design fault and one flow fault. The ``pclk`` port, at the north edge, fed the
+  monitor's clock pin 320 um to the south from the port net itself: one unbuffered wire to a stack of five repair
+  buffers at y = 373 um (``wire17075`` to ``wire17071``), 344 to 412 ps of slew on the port net. The fourth pin,
+  ``partition_4/cfg_acquire_rate[0]``, had a driver 4 um away when the pin buffers were placed, and a repair round at
+  global routing moved its driver 60 um away.
+- The configuration registers (``cfg_*_q``) stood at the north end, beside the register file that feeds them,
+  because a net's bounding box is the same wherever its driver stands inside the span of its loads. The worst flat
+  path ran 510 um to ``partition_7`` through ten buffers (551 ps at SS).
+- The partition's views leave out its timing derates on the setup and hold arcs (``write_timing_model`` ignores
+  ``set_timing_derate`` by design). On the worst flat path the view's setup value was 30.5 ps where the partition's
+  derated paths give 53.7 ps; the top's sign-off therefore read 18.8 ps more than flat timing.
+
+Fixes, each in the stage where its cause arises:
+
+- ``top_cts.tcl``: ``pclk_root`` beside the port drives the tree of the 95 ``pclk`` flops, and a repeated line of
+  BUFx12f (``pclk_feed_0`` to ``pclk_feed_3``, 320.9 um in three segments) runs down the spine to the north edge of the
+  monitor's zone and drives the monitor's clock pin.
+- ``top_grt.tcl``: the pin-buffer pass runs again after each repair round.
+- ``top_dplace.tcl``: a register whose output reaches four partitions or more through buffers and inverters alone, and
+  whose input has 200 ps of setup slack, moves to the centre of the pins it reaches; its old buffers are removed and
+  the repair buffers the new nets. A first trial that also moved registers with other loads moved the reset register,
+  whose 500-buffer tree came back from the repair as a chain of 30 buffers (-221 ps after detailed placement), and a
+  second stripped every buffer of the design, because ``remove_buffers`` was given a list instead of names; the stage
+  now checks the count it removes.
+- ``views.tcl``: each input's setup and hold values grow by the slack that the derates take from that input in the
+  partition alone, with an input delay of 0 ps (at most 24.6 ps at SS, 14.0 ps at FF, 485 inputs). Timed with these
+  views, run T10's top read -15.8 ps on the worst flat path, 4.5 ps below flat timing's -11.3 ps, and 117 hold misses
+  at FF on the ``cr*`` port inputs (worst -6.6 ps), where flat timing reads +12.8 ps: flat timing counts the port
+  budgets from the mean arrival of every flop of the die, 309.6 ps at FF, and the top from its own flops', 287.0 ps.
+
+Run T11 took all four fixes, run T11b all but the views' fold (side clones at commit 15de4ce, run T11b with the views
+script of commit 9a964c5, on the partition of run P7, 6 threads each, from the top's placement). Both routed with 0 violations (1,807 s and 1,750 s).
+
+========================= ================== ==================
+Stage (SS setup, FF hold)  T11, folded views   T11b, plain views
+========================= ================== ==================
+Detailed placement         -0.3 / +47.7        -1.7 / +47.0
+Clock tree                 -30.0 / +10.0       -29.6 / +10.0
+Global route, pass 3       -17.3 / +17.4       -12.2 / +16.4
+Routed, extracted          -12.5 / +7.9        -9.4 / +9.1
+After the ECO              +2.2 / +7.9         +9.5 / +9.1
+Cells to SLVT              68                  36
+Slew misses at SS          33                  0
+========================= ================== ==================
+
+Flat timing of both (``scripts/flat_timing.sh`` on each build):
+
+========= ============================== ==============================
+Corner    T11: setup, hold, skew (ps)     T11b: setup, hold, skew (ps)
+========= ============================== ==============================
+SS        +1.9, +37.5, 89.9               0.0, +34.8, 95.4
+TT        +208.1, +20.7, 77.1             +201.5, +20.3, 81.0
+FF        +276.0, +2.5, 69.5              +286.6, +2.9, 72.5
+========= ============================== ==============================
+
+Both pass flat timing at every corner, with insertion 543.5 and 541.8 ps at SS. With folded views the top's own
+figure and flat timing's agree within 0.3 ps at SS (+2.2 against +1.9); with plain views the top reads +9.5 ps and
+flat timing 0.0 ps, on ``common_phase_q[17]`` into ``partition_6``, the boundary path that the views misjudge. The
+configuration paths are no longer among the worst: the worst flat path of run T11 runs between two spine registers
+(``proposal_quadrant_q[4]`` to ``commit_quadrant_q[4]``). The ``pclk`` port net and the partition pins show no slew
+miss in either run.
+
+Run T11 brought two new slew misses. The legalizer split the moved registers across the monitor's zone, whose centre
+lay inside it, and the scan enable's net that joins both halves read up to 413.5 ps at 31 flops' SE pins (and 397.1
+ps at the input of its buffer). And a 162 um net (``_16186_`` to ``place6621``) read 327.4 ps after the setup repair at
+global routing had removed 41 buffers in its first round. Fixes for run T12: a centre inside the zone moves to the
+zone's nearer edge, all registers to the same edge, and the setup repair at global routing keeps its buffers
+(``-skip_buffer_removal``). The folded views are kept, since only they let the top's sign-off judge the boundary paths
+as flat timing does.
