@@ -529,3 +529,62 @@ global routing had removed 41 buffers in its first round. Fixes for run T12: a c
 zone's nearer edge, all registers to the same edge, and the setup repair at global routing keeps its buffers
 (``-skip_buffer_removal``). The folded views are kept, since only they let the top's sign-off judge the boundary paths
 as flat timing does.
+
+The routed ECO on run T11's database
+------------------------------------
+
+``top_eco_route.tcl`` was tried on run T11's ECO database (``5_eco.odb`` and its extracted SPEF), in a side session
+with 4 threads. Before: 33 slew misses at SS (31 SE pins up to 413.5 ps, two buffer inputs), setup +2.2 ps, hold
++7.9 ps. ``repair_design`` with the test inputs released found three nets over the limit and put one buffer on each
+(``wire20542`` to ``wire20544``); six nets lost their wires. The incremental global route and the detailed router then
+took 2,380 s, because the router swept the whole die in each iteration, and ended with 0 violations. The stage's own
+estimate, with extracted wires on the kept nets and the placement estimate on the new ones, read 0 misses.
+Extracting the result in a session of its own and timing it again read otherwise:
+
+================================ ============ ============
+Run T11, extracted                Before       After
+================================ ============ ============
+Slew misses at SS                 33           33
+Worst SE pin                      413.5 ps     365.0 ps
+Setup at SS                       +2.2 ps      -17.8 ps
+Hold at FF                        +7.9 ps      +7.8 ps
+================================ ============ ============
+
+The buffers shortened the scan enable's slew by 48 ps, not enough, and the router moved other nets, which cost 20 ps
+of setup and put one partition pin (``common_phase[15]``) over its limit. The stage is kept in the flow, where it
+works only on misses that the threshold swaps leave, but it is not a proven fix: a repair that judges the new nets by
+their routed RC, and a router confined to the changed nets, are still missing. In run T12 it had nothing to repair.
+
+Run T12: the configuration at the zone's edge
+---------------------------------------------
+
+Run T12 is run T11 with the two fixes above (side clone at commit 78825ec on the partition of run P7, folded views, 6
+threads, from the top's detailed placement). The 36 configuration registers that feed all partitions and both
+``common_valid_q`` bits moved to the south edge of the monitor's zone (y = 300.9 um), with 371 buffers of their old
+trees removed.
+
+========================= ============ ============ ============
+Stage (SS setup, FF hold)  Setup (ps)   TNS (ps)     Hold (ps)
+========================= ============ ============ ============
+Detailed placement         -0.3         -0.6         +47.7
+Clock tree                 -30.0        -42.1        +9.9
+Global route, pass 3       -31.1        -224.6       +19.6
+Routed, extracted          -18.4        -54.5        +8.4
+After the ECO (28 swaps)   +0.2         0            +8.4
+========================= ============ ============ ============
+
+Detailed routing took 1,923 s with 0 violations, and the routed ECO found no slew, capacitance or hold miss and passed
+the database through. The top's sign-off (``signoff run`` with its own output folder) passed every check that had
+finished but electrical, which failed only because its pending row had nothing left under it: no pin at SS is over its
+slew limit. Flat timing of runs P7 and T12:
+
+========= ============ ============ ================ ============ ========
+Corner    Setup (ps)   Hold (ps)    Insertion (ps)   Skew (ps)    Result
+========= ============ ============ ================ ============ ========
+SS        +4.8         +38.1        542.1            90.2         pass
+TT        +211.7       +20.7        438.9            77.6         pass
+FF        +287.7       +2.5         384.6            70.1         pass
+========= ============ ============ ================ ============ ========
+
+Both pending rows (the top's electrical check and flat timing) were removed after this run, and the release run
+started from a clean clone.
