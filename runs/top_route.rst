@@ -586,5 +586,6 @@ TT        +211.7       +20.7        438.9            77.6         pass
 FF        +287.7       +2.5         384.6            70.1         pass
 ========= ============ ============ ================ ============ ========
 
-Both pending rows (the top's electrical check and flat timing) were removed after this run, and the release run
-started from a clean clone.
+Both pending rows (the top's electrical check and flat timing) were removed after this run (commit 465e0af). The
+release run below had started from a clean clone of commit 7269637 while run T12 was routing; the removal, which
+touches no build input, was pulled into that clone before its top was signed off.
