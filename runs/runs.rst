@@ -201,6 +201,39 @@ router's.
      - 0
      - 28,092, 3,431
      - `top_route.rst`_
+   * - T11
+     - kantele_csd
+     - 15de4ce (side clone, on P7)
+     - GDS, ECO; flat timing
+     - +2.2 (ECO estimate)
+     - 0.0
+     - +7.9 (ECO estimate)
+     - 0
+     - 0
+     - 29,914, not measured
+     - `top_route.rst`_
+   * - T11b
+     - kantele_csd
+     - 15de4ce with the views of 9a964c5 (side clone, on P7)
+     - GDS, ECO; flat timing
+     - +9.5 (ECO estimate)
+     - 0.0
+     - +9.1 (ECO estimate)
+     - 0
+     - 0
+     - not measured
+     - `top_route.rst`_
+   * - T12
+     - kantele_csd
+     - 78825ec (side clone, on P7)
+     - GDS, ECO, sign-off, flat timing
+     - +0.2
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 30,180, 3,602
+     - `top_route.rst`_
 
 RTL changes after the freeze are recorded apart from the flow runs, in `vote_binding.rst`_ (vote binding and share
 floor, function checks and models only).
