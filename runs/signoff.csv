@@ -2,19 +2,19 @@ name,figure,value
 kantele_csd,bench_commit_latency_cycles,25
 kantele_csd,bench_symbol_latency_cycles,133
 kantele_csd,bench_throughput_words_per_cycle,1
-kantele_csd,cell_area_um2,3431.23
+kantele_csd,cell_area_um2,3601.99
 kantele_csd,core_area_um2,123154
 kantele_csd,die_area_um2,123154
 kantele_csd,excepted_endpoints,408
 kantele_csd,exceptions,17
-kantele_csd,hold_slack_ns,0.002802
+kantele_csd,hold_slack_ns,0.007702
 kantele_csd,max_delays_ns,10.941
 kantele_csd,period_ns,0.941
-kantele_csd,power_mw,519.894
-kantele_csd,setup_slack_ns,0.001538
+kantele_csd,power_mw,520.862
+kantele_csd,setup_slack_ns,0.00021
 kantele_csd,synth_cells,15869
 kantele_csd,timed_endpoints,22495
-kantele_csd,wire_length_um,239312
+kantele_csd,wire_length_um,259709
 subcarrier_partition,bench_commit_latency_cycles,25
 subcarrier_partition,bench_symbol_latency_cycles,133
 subcarrier_partition,bench_throughput_words_per_cycle,1
