@@ -234,6 +234,28 @@ router's.
      - 0
      - 30,180, 3,602
      - `top_route.rst`_
+   * - P8
+     - subcarrier_partition
+     - 7269637 (release 1.1)
+     - GDS, sign-off PASS, release PASS
+     - +20.8
+     - 0.0
+     - +2.4
+     - 0
+     - 0
+     - 21,197 synthesized, 3,880
+     - `top_route.rst`_
+   * - T13
+     - kantele_csd
+     - 7269637 (release 1.1, on P8)
+     - GDS, ECO, sign-off PASS, release
+     - +0.2
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 30,180, 3,602
+     - `top_route.rst`_
 
 RTL changes after the freeze are recorded apart from the flow runs, in `vote_binding.rst`_ (vote binding and share
 floor, function checks and models only).

@@ -589,3 +589,66 @@ FF        +287.7       +2.5         384.6            70.1         pass
 Both pending rows (the top's electrical check and flat timing) were removed after this run (commit 465e0af). The
 release run below had started from a clean clone of commit 7269637 while run T12 was routing; the removal, which
 touches no build input, was pulled into that clone before its top was signed off.
+
+Release 1.1: runs P8 and T13
+============================
+
+Release 1.1 is commit 7269637. A clean clone of it ran ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` from 02:38
+UTC on 2026-12-24, with the partition rebuilt from RTL (run P8) and the top on its views (run T13). Before the top's
+sign-off the clone was brought to commit 465e0af, which empties ``signoff/pending`` and changes no build input. The
+make ended at 05:07 UTC with ``make signoff: done``. Then ``signoff run --release`` ran on each level, each with an
+output folder of its own.
+
+Run P8 reproduced run P7 to the last figure (setup +20.8 ps, hold +2.4 ps, 3,880 um2 of cells, 153,796 um of wire).
+Run T13 reproduced run T12: the same inputs and thread count gave the same slack at every stage.
+
+========================= ============ ============ ============
+Stage (SS setup, FF hold)  Setup (ps)   TNS (ps)     Hold (ps)
+========================= ============ ============ ============
+Clock tree                 -30.0        -42.1        +9.9
+Global route, pass 3       -31.1        -224.6       +19.6
+Routed, extracted          -18.4        -54.5        +8.4
+After the ECO (28 swaps)   +0.2         0            +8.4
+Routed ECO                 nothing to repair
+========================= ============ ============ ============
+
+Detailed routing took 2,101 s and ended with 0 violations.
+
+=============================== ==================================================================================
+Run                             Verdict
+=============================== ==================================================================================
+Partition, ``make signoff``     SIGNOFF PASS, 27 checks (record not applicable with ``--record``)
+Partition, ``--release``        SIGNOFF PASS, 28 checks
+Top, ``make signoff``           SIGNOFF PASS, 28 checks (record not applicable with ``--record``)
+Top, ``--release``              RELEASE_TOP_VERDICT
+=============================== ==================================================================================
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed
+   PASS  electrical   13 of 13 items passed   slew/func/SS: 0 pins over; worst partition_2/test_mode 0.05065 ns (at most 0.08)
+   PASS  ir           drop/VDD 0.80443 % (at most 1.6), drop/VSS 0.77786 %
+   PASS  clocks       slew/func/TT 29.897 ps (at most 60); port_skew/func/SS/pclk 0.0022061 ns (at most 0.2)
+   PASS  drc          3 of 3 items passed (259 of 1,292 windows)
+   PASS  lvs          7 of 7 items passed
+   PASS  power        520.9 mW on the run case=workload, mode func, corner TT
+
+Own checks (``make own_checks`` inside ``make signoff``), all passed: floorplan rules of the partition (placed
+utilization 53.40%, routed 56.98%), the top's floorplan rules (channels 9.996 to 10.044 um, no clock buffer within
+20 um of the monitor), SLVT share (3.2% partition, 5.7% top), scan shift (SCAN SHIFT PASS on both final netlists),
+flat timing, the monitor's drop (0.080% VDD, 0.030% VSS, against 1%) and the four-state reset simulation (758 checks,
+0 failures).
+
+Flat timing of runs P8 and T13:
+
+========= ============ ============ ================ ============ ========
+Corner    Setup (ps)   Hold (ps)    Insertion (ps)   Skew (ps)    Result
+========= ============ ============ ================ ============ ========
+SS        +4.8         +38.1        542.1            90.2         pass
+TT        +211.7       +20.7        438.9            77.6         pass
+FF        +287.7       +2.5         384.6            70.1         pass
+========= ============ ============ ================ ============ ========
+
+The worst flat path at SS is ``common_phase_q[18]`` into ``partition_6``, where the top's sign-off reads +0.2 ps on
+the partition's view: the two analyses agree within 4.6 ps on the boundary paths. The worst flat hold path lies inside
+``partition_3`` (+2.5 ps at FF, against +2.4 ps in the partition alone).
