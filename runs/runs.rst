@@ -236,7 +236,7 @@ router's.
      - `top_route.rst`_
    * - P8
      - subcarrier_partition
-     - 7269637 (release 1.1)
+     - 7269637, 465e0af (release 1.1)
      - GDS, sign-off PASS, release PASS
      - +20.8
      - 0.0
@@ -247,7 +247,7 @@ router's.
      - `top_route.rst`_
    * - T13
      - kantele_csd
-     - 7269637 (release 1.1, on P8)
+     - 7269637, 465e0af (release 1.1, on P8)
      - GDS, ECO, sign-off PASS, release
      - +0.2
      - 0.0

@@ -593,9 +593,10 @@ touches no build input, was pulled into that clone before its top was signed off
 Release 1.1: runs P8 and T13
 ============================
 
-Release 1.1 is commit 7269637. A clean clone of it ran ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` from 02:38
-UTC on 2026-12-24, with the partition rebuilt from RTL (run P8) and the top on its views (run T13). Before the top's
-sign-off the clone was brought to commit 465e0af, which empties ``signoff/pending`` and changes no build input. The
+Release 1.1 is commit 465e0af. A clean clone of commit 7269637, which has the same build inputs, ran ``make signoff
+SIGNOFF_FLAGS=--record THREADS=6`` from 02:38 UTC on 2026-12-24, with the partition rebuilt from RTL (run P8) and the
+top on its views (run T13). Before the top's sign-off the clone was brought to commit 465e0af, which empties
+``signoff/pending`` and changes no build input. The
 make ended at 05:07 UTC with ``make signoff: done``. Then ``signoff run --release`` ran on each level, each with an
 output folder of its own.
 
