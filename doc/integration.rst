@@ -6,13 +6,14 @@ of the hardened partition ``subcarrier_partition`` (``partition_0`` to ``partiti
 and the black-box thermal monitor ``thermal_monitor`` (instance ``u_thermal_monitor``). Its ports and registers are
 given in *KANTELE-CSD interface*, and its function in *KANTELE-CSD specification*.
 
-The block is not signed off. The results below come from the release run, ``make signoff SIGNOFF_FLAGS=--record`` in
-a clean clone of commit 048f4aa, which built the partition as run P7 and the top on it as run T10. Each result names
-its run of the *Run table*. The partition's sign-off passes (SIGNOFF PASS, 27 checks, run P7), and its figures are
-those of the earlier runs P5 and P6. The top's sign-off of run T10 passes 26 checks and meets setup and hold, and leaves
-electrical open on four slew pins. Flat timing of
-both levels misses setup at SS, and every other own check passes. Known limitations lists each open item. A figure
-marked as an estimate comes from placement, from global routing or from a model, and not from the extracted layout.
+The block is signed off at both levels. The results below come from release 1.1, one ``make signoff
+SIGNOFF_FLAGS=--record THREADS=6`` in a clean clone of commit 7269637, which built the partition as run P8 and the top
+on it as run T13. Before the top's sign-off the clone was brought to commit 465e0af, which changes no build input. Each
+result names its run of the *Run table*. The partition's sign-off passes with 27 checks (SIGNOFF PASS, run P8), and
+run P8 reproduced the partition of run P7 exactly. The top's sign-off passes with 28 checks (SIGNOFF PASS, run T13),
+and every own check passes, flat timing of both levels at SS, TT and FF among them. Known limitations lists what was
+not checked. A figure marked as an estimate comes from placement, from global routing or from a model, and not from the
+extracted layout.
 
 Outline and pins
 ----------------
@@ -20,8 +21,8 @@ Outline and pins
 =========================== ======================= ====================== ============== ==========
 Level                       Outline (um)            Signal routing         Supply pins    Run
 =========================== ======================= ====================== ============== ==========
-``kantele_csd``             182.304 x 675.540       M2 to M7               M9             T10
-``subcarrier_partition``    65.016 x 159.300        M2 to M5               M5             P7
+``kantele_csd``             182.304 x 675.540       M2 to M7               M9             T13
+``subcarrier_partition``    65.016 x 159.300        M2 to M5               M5             P8
 =========================== ======================= ====================== ============== ==========
 
 The top's M8 and M9 carry its power mesh and no signals. The top is 123,154 um² against the goal of 125,000 um², and the
@@ -31,9 +32,9 @@ The partitions stand in four mirrored pairs, pair 0 at the north. Even partition
 (R0) and odd ones on the east at x = 113.288 um (MY), so each copy faces its symbol pins to the nearer die edge. The
 pairs' lower edges are at y = 512.256, 342.960, 173.616 and 4.320 um, which leaves a 4 um strip at each die edge and
 channels of 9.996 to 10.044 um between pairs (limit 12 um). The spine between the columns runs from x = 69.016 to
-113.288 um and holds all top logic and the monitor (run T10).
+113.288 um and holds all top logic and the monitor (run T13).
 
-Top pins, run T10:
+Top pins, run T13:
 
 ===================================== ===== ===== ==============================================================
 Ports                                 Edge  Layer Placement
@@ -48,7 +49,7 @@ Ports                                 Edge  Layer Placement
 
 The south edge has no pins. The partition is drawn below as the west copy, and the east copies are its mirror image.
 
-Partition pins, run P7:
+Partition pins, run P8:
 
 ===================================== ===== ===== ==============================================================
 Ports                                 Edge  Layer Placement
@@ -77,33 +78,36 @@ stands 17.7 um north of the pairs' centre, because the zone holds no buffer, so 
 
 The trunk is routed at three times the minimum width with double spacing (rule ``clock_trunk``, 0.096 um wide and
 0.064 um apart on M6 and M7), because the deck bars a width that is an even multiple of the minimum. Run T8, routed at
-double width, left 24 markers of M6.W.3 and 4 of M7.W.3 on its trunk, and run T10 has none in the windows that the
+double width, left 24 markers of M6.W.3 and 4 of M7.W.3 on its trunk, and run T13 has none in the windows that the
 deck drew (see Known limitations). All clock nets above the leaves are on M6 and M7.
 
 Each pair's tap net also drives the tree of the spine flops nearest that pair, and delay stages in front of it bring
 those flops to within 40 ps of the partitions' flops. The top's tree takes each partition clock pin as a sink with the
-clock-tree latency of the partition's slow timing view, 242.0 ps for a rising edge (run P7). The partition's own SLVT
-tree reaches its registers at a mean of 264.0 ps at SS with 44.6 ps of skew (run P7, partition sign-off). In run T10
-the top's tree reached the partition clock pins at 292.9 to 294.2 ps at SS (tree estimate), with 26 delay stages.
-``pclk`` has a separate tree.
+clock-tree latency of the partition's slow timing view, 242.0 ps for a rising edge (run P8). The partition's own SLVT
+tree reaches its registers at a mean of 264.0 ps at SS with 44.6 ps of skew (run P8, partition sign-off). In run T13
+the top's tree reached the partition clock pins at 292.8 to 294.0 ps at SS (tree estimate), with 24 delay stages.
+
+``pclk`` has a tree of its own. Beside the port, ``pclk_root`` drives the tree of the 95 ``pclk`` registers at the
+north end, and a repeated line of BUFx12f (``pclk_feed_0`` to ``pclk_feed_3``, 320.9 um in three segments) runs down
+the spine to the north edge of the monitor's zone, where its last buffer drives the monitor's clock pin (run T13).
 
 The limits hold from the ``clk`` port to any flop or SRAM clock pin, at all corners, with the 5% late derate, as flat
 timing of both levels reports them. The mean arrival at the top's registers is the reference of the port budgets below.
-Flat timing of runs P7 and T10, with the mean arrival from run T10's sign-off:
+Flat timing of runs P8 and T13, with the mean arrival from run T13's sign-off:
 
 ========== ================ ============ ============================== ============
 Corner     Insertion        Skew         Mean arrival, top's registers  Status
 ========== ================ ============ ============================== ============
-SS         544.4 ps         97.5 ps      441.6 ps                       pass
-TT         442.0 ps         83.7 ps      353.3 ps                       pass
-FF         388.1 ps         75.8 ps      307.8 ps                       pass
+SS         542.1 ps         90.2 ps      444.5 ps                       pass
+TT         438.9 ps         77.6 ps      355.3 ps                       pass
+FF         384.6 ps         70.1 ps      309.6 ps                       pass
 Limit      595 ps           100 ps
 ========== ================ ============ ============================== ============
 
-In run T10 the latest sink at SS is an SRAM clock pin of ``partition_4`` (``u_buffer.ram[5]``) and the earliest the
-spine flop ``trace_phase_q[175]`` at 446.9 ps. You must balance your registers on ``cr*`` and ``dm*`` against the mean
-arrival above. The top's sign-off reads 41.1 ps of clock-pin slew at TT (limit 60 ps), and the ``pclk`` port registers
-are within 4.7 ps of their mean at SS (limit 200 ps), both run T10.
+In run T13 the latest sink at SS is an SRAM clock pin of ``partition_5`` (``u_buffer.ram[5]``) and the earliest the
+spine flop ``u_common_phase.polarization[1].partition[6].sin_q[0]`` at 451.8 ps. You must balance your registers on
+``cr*`` and ``dm*`` against the mean arrival above. The top's sign-off reads 29.9 ps of clock-pin slew at TT (limit
+60 ps), and the ``pclk`` port registers are within 2.2 ps of their mean at SS (limit 200 ps), both run T13.
 
 Port budgets
 ------------
@@ -137,7 +141,7 @@ data input to 80 ps (``VIEW_INPUT_MAX_TRANSITION_PS``), and the top's repair kee
 ``cfg_*``, ``common_*`` and ``commit_*`` input of the partition starts with a hold buffer, because its minimum input
 delay is 0 ps, and that buffer slows down most behind a slow edge. Before the limit, run T5 left 410 ps at the cfg pins
 of ``partition_7``, and on the worst path flat timing read 152.5 ps less than the top with the partition's view (run
-record *Flat setup into the south pair*). The views of run P7 carry the limit.
+record *Flat setup into the south pair*). The views of run P8 carry the limit.
 
 The timer's estimate keeps a wire's input slew at its far end and so hides the slew of a long wire. Every repair at
 the top therefore keeps wires under 80 um (``TOP_MAX_WIRE_LENGTH``), the setup repair at global routing removes no
@@ -148,7 +152,7 @@ The partition's views carry its timing derates in their setup and hold values. `
 without them, so that a top that derates the view's delay arcs does not derate them twice, but no derate at the top
 reaches a timing check. ``make views`` therefore adds to each input's setup and hold values what the derates take
 from that input's slack in the partition alone, with an input delay of 0 ps: at most 24.6 ps at SS and 14.0 ps at FF
-on the partition of run P7. Do not derate the views' check arcs again. With the derates in the views the top's
+on the partition of run P8. Do not derate the views' check arcs again. With the derates in the views the top's
 sign-off and flat timing agreed within 0.3 ps at SS in run T11, against 9.5 ps without them (run T11b).
 
 After detailed routing two ECO stages work on the routed top. ``top_extract.tcl`` extracts the wires in a session of
@@ -158,31 +162,32 @@ and if any slew or capacitance miss or hold miss remains, it repairs on the extr
 ``repair_design`` with the test inputs released, and hold repair), legalizes the new buffers with every other cell
 held, destroys the wires of the nets whose pins changed, and routes them with an incremental global route and the
 detailed router. Without such misses the database passes through unchanged. The detailed router still sweeps the
-whole die, so a triggered ECO costs about as much as the first detailed route. In run T10 it swapped 55 cells and cleared setup at
-SS, which stood at -13.9 ps (TNS -54.8 ps) before it. SLVT is 3.2% of the partition's cells (run P7) and 6.2% of the
-top's (run T10), against a limit of 25%.
+whole die, so a triggered ECO costs about as much as the first detailed route. In run T13 the swaps took setup at SS
+from -18.4 ps (TNS -54.5 ps) to +0.2 ps with 28 cells, and the routed ECO found no slew, capacitance or hold miss and
+passed the database through. SLVT is 3.2% of the partition's cells (run P8) and 5.7% of the top's (run T13), against a
+limit of 25%.
 
 ==================================== ============================== ======================== ========== ==============
 Analysis                             Setup at SS                    Hold                     Run        Status
 ==================================== ============================== ======================== ========== ==============
-Partition, extracted                 +20.8 ps                       +2.4 ps at FF            P7         pass
-Top, partitions by their views       +1.5 ps                        +2.8 ps at FF            T10        pass
-Flat, both levels extracted          -11.3 ps (TNS -48.9 ps)        +37.8, +20.7, +2.9 ps at P7, T10    open
+Partition, extracted                 +20.8 ps                       +2.4 ps at FF            P8         pass
+Top, partitions by their views       +0.2 ps                        +7.7 ps at FF            T13        pass
+Flat, both levels extracted          +4.8 ps                        +38.1, +20.7, +2.5 ps at P8, T13    pass
                                                                     SS, TT, FF
 ==================================== ============================== ======================== ========== ==============
 
-The top's worst setup path runs inside the spine, from ``trace_phase_q[126]`` into the common-phase registers. The worst
-flat path runs from the spine's ``cfg_flag_threshold_q[4]`` register into ``partition_7`` at the far end of the spine,
-and the top passes it with the partition's view. Flat setup is +212.3 ps at TT and +288.4 ps at FF. The top's worst
-hold path at FF is the ``cr4_phase[2]`` input into ``partition_4``, timed with the 0 ps minimum delay above. These
-ports lose hold between global routing and extraction, so the repair at global routing keeps 20 ps of hold margin. The
-monitor's pins are timed by its Liberty, and no failing path of run T10 touches them.
+In run T13 the worst setup path of both analyses is the same boundary path, from the spine's ``common_phase_q[18]``
+register into ``partition_6``. The top times it with the partition's view (+0.2 ps), and flat timing times it to the
+partition's ``polarization[1].u_tracker.common_q[6]`` register (+4.8 ps). Flat setup is +211.7 ps at TT and +287.7 ps
+at FF. The top's worst hold path at FF is the ``cr4_symbols[30]`` input into ``partition_4``, timed with the 0 ps
+minimum delay above. These ports lose hold between global routing and extraction, so the repair at global routing keeps
+20 ps of hold margin. The monitor's pins are timed by its Liberty, and every path of run T13 that touches them passes.
 
 Supply grid
 -----------
 
 The partition's grid is M1 and M2 rails under M5 stripes, which also cross each SRAM to reach its M4 supply pins. The
-top's grid, as run T10 was built:
+top's grid, as run T13 was built:
 
 ======== ===================================== =============================================================
 Layer    Straps                                Use
@@ -200,32 +205,32 @@ the partition's abstract lists each supply stripe also as 5.4 um segments that o
 The IR analysis feeds the top through M9 at 16 um bumps on a 50 um grid for each rail, each bump modelled as five source
 points on each M9 strap of its rail beneath the pad. Both rails stand in the same columns, VSS half a pitch higher than
 VDD, which gives 57 VDD and 53 VSS bumps, and one VDD and VSS pair stands directly over the monitor. ``make bumps``
-writes this model, and the sign-off read it as 855 VDD and 665 VSS source points (run T10). The bump grid is an
+writes this model, and the sign-off read it as 855 VDD and 665 VSS source points (run T13). The bump grid is an
 assumption, and you must confirm it with the package team.
 
 The static drop limit is 2% per rail, and the drops of the two levels add. It is split as 0.4% inside a partition
 (2.8 mV at 0.7 V) and 1.6% at the top (11.2 mV), and the monitor's pins may see at most 1% (7 mV) from the top's mesh
-alone. Each partition draws 62.8 mW (run P7), and the whole block 519.9 mW at TT on the workload case, of which the
-top's own cells take 15.7 mW (run T10). The top's analysis loads each partition with its own run's power and the monitor
+alone. Each partition draws 62.8 mW (run P8), and the whole block 520.9 mW at TT on the workload case, of which the
+top's own cells take 16.6 mW (run T13). The top's analysis loads each partition with its own run's power and the monitor
 with 0.84 mW.
 
 ============================== =========================== ====== ========================== ========
 Where                          Drop                        Limit  Run                        Status
 ============================== =========================== ====== ========================== ========
-Partition                      0.35% VDD, 0.38% VSS        0.4%   P7, sign-off               pass
-Top                            0.84% VDD, 0.81% VSS        1.6%   T10, sign-off              pass
-Monitor's pins                 0.080% VDD, 0.030% VSS      1%     T10, ``make monitor_ir``   pass
+Partition                      0.35% VDD, 0.38% VSS        0.4%   P8, sign-off               pass
+Top                            0.80% VDD, 0.78% VSS        1.6%   T13, sign-off              pass
+Monitor's pins                 0.080% VDD, 0.030% VSS      1%     T13, ``make monitor_ir``   pass
 ============================== =========================== ====== ========================== ========
 
-The two levels add up to 1.19% on each rail. The top's worst node is a spine clock buffer beside pair 1 (x = 112.2 um,
-y = 443.6 um), and the partition's are the clock buffers of its SRAMs.
+The two levels add up to 1.15% on VDD and 1.16% on VSS. The top's worst node is a spine clock buffer beside pair 1
+(x = 112.2 um, y = 444.7 um, run T13), and the partition's are the clock buffers of its SRAMs (run P8).
 
 Thermal monitor
 ---------------
 
-The monitor is a 24 x 30 um black box driven by ``monitor_if`` on ``pclk``. In run T10 it is placed mid-spine at (79.152,
+The monitor is a 24 x 30 um black box driven by ``monitor_if`` on ``pclk``. In run T13 it is placed mid-spine at (79.152,
 322.944) um, R0, centred on the channel between pairs 1 and 2. The top's floorplan keeps the rules below, and ``make
-final_top_floorplan`` checks the first three on the routed top (pass in run T10):
+final_top_floorplan`` checks the first three on the routed top (pass in run T13):
 
 - A placement halo of 6 um holds no cells.
 - No signal is routed over it below M7. Its LEF obstructs M1 to M6, and the M5 obstruction stops 0.5 um short of the
@@ -244,7 +249,7 @@ Pin (M5, north edge)       Dir   Timing to the monitor's ``clk`` (``pclk``)
 
 The same figures hold at SS, TT and FF, so the constraints derate the monitor's delays by 10% either way. Before
 repair the flow moves any ``pclk`` register that lies more than 60 um from the median of the ``pclk`` registers to that
-median. In run T10 the registers of ``monitor_if`` therefore stand with the others near the north edge (y = 638 to
+median. In run T13 the registers of ``monitor_if`` therefore stand with the others near the north edge (y = 637 to
 667 um), about 300 um from the monitor's pins, with buffered nets between them.
 
 Test
@@ -258,12 +263,12 @@ have no lockup latches.
 =================== ================= ======== ========================================== =====
 Ports               Chains            Clock    Flops per chain (limit 1,000)              Run
 =================== ================= ======== ========================================== =====
-``scan_*[6k+5:6k]`` 6 of partition k  ``clk``  at most 880, 5,276 in each partition       P7
-``scan_*[50:48]``   3 of the top      ``clk``  678 each                                   T10
-``scan_*[51]``      1 of the top      ``pclk`` 93                                         T10
+``scan_*[6k+5:6k]`` 6 of partition k  ``clk``  at most 880, 5,276 in each partition       P8
+``scan_*[50:48]``   3 of the top      ``clk``  678 each                                   T13
+``scan_*[51]``      1 of the top      ``pclk`` 93                                         T13
 =================== ================= ======== ========================================== =====
 
-``make scan_shift`` found each chain's length and inversion right on both final netlists (runs P7 and T10). In functional
+``make scan_shift`` found each chain's length and inversion right on both final netlists (runs P8 and T13). In functional
 operation you hold ``scan_en`` and ``test_mode`` at 0, as the constraints do. With ``test_mode`` at 1 both reset
 synchronizers pass their pin straight through, so the tester controls the resets. ``scan_en`` at 1 selects the chains
 and enables all clock gates, so gated registers shift too. The shift mode clocks ``clk`` and ``pclk`` at 100 MHz, holds
@@ -332,20 +337,13 @@ Note the following when you use the views:
 Known limitations
 -----------------
 
-The flat setup miss at SS is given with its run under Port budgets. The other open and failing items of run T10 are:
-
-=============================== ================================================================== ========== =====
-Item                            Figure                                                             Limit      Run
-=============================== ================================================================== ========== =====
-Slew at a partition input       140.7 ps at SS on ``partition_4/cfg_acquire_rate[0]``, 131.7 ps    80 ps      T10
-                                at TT and 127.8 ps at FF
-Slew on the ``pclk`` port net   344.4 ps at the port and 344.5 ps at ``delaybuf_0_`` at SS, and    320 ps     T10
-                                411.6 ps at ``wire17075``, its first repair buffer, about 300 um
-                                south of the port
-=============================== ================================================================== ========== =====
+Runs P8 and T13 leave no check open or failing. The two slew items of run T10, at ``partition_4/cfg_acquire_rate[0]``
+and on the ``pclk`` port net, are gone. In run T13 no pin is over its slew limit at any corner, and the worst is
+``partition_2/test_mode`` with 50.6 ps at SS against 80 ps. The run record *Runs T11 and T11b* gives the causes of the
+two items and their fixes.
 
 The DRC deck ran on the windows that the sign-off draws, 259 of the top's 1,292 and 36 of the partition's 112, and
-the rest of each layout was not checked (runs T10 and P7).
+the rest of each layout was not checked (runs T13 and P8).
 
 The bump grid is an assumption, and the SRAM timing and power are estimates (see SRAM estimates). The limitations of
 the function, such as the vote split and the unsupported ``cfg_share`` values, are listed in *KANTELE-CSD
