@@ -925,7 +925,8 @@ at SS, TT and FF (``make flat_timing`` on runs P5 and T6), inside 595 ps and 100
 
 Flops use RVT first, and LVT and SLVT are for repair. The clock buffers of both levels are SLVT, because the insertion
 cap leaves no room for RVT buffers (the partition's tree took 318 to 398 ps with RVT and 211 to 264 ps with SLVT).
-SLVT is 3.2% of the partition's cells and 6.2% of the top's after the ECO stage (limit 25%, runs P7 and T10).
+SLVT is 3.2% of the partition's cells (run P8) and 5.7% of the top's after the ECO stage (run T13), against a limit
+of 25%.
 
 Power
 ~~~~~
