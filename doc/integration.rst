@@ -6,9 +6,10 @@ of the hardened partition ``subcarrier_partition`` (``partition_0`` to ``partiti
 and the black-box thermal monitor ``thermal_monitor`` (instance ``u_thermal_monitor``). Its ports and registers are
 given in *KANTELE-CSD interface*, and its function in *KANTELE-CSD specification*.
 
-The block is signed off at both levels. The results below come from release 1.1, one ``make signoff
-SIGNOFF_FLAGS=--record THREADS=6`` in a clean clone of commit 7269637, which built the partition as run P8 and the top
-on it as run T13. Before the top's sign-off the clone was brought to commit 465e0af, which changes no build input. Each
+The block is signed off at both levels. The results below come from release 1.1 (commit 465e0af), one ``make
+signoff SIGNOFF_FLAGS=--record THREADS=6`` in a clean clone of commit 7269637, which has the same build inputs and
+built the partition as run P8 and the top on it as run T13. Before the top's sign-off the clone was brought to commit
+465e0af, which only empties ``signoff/pending``. Each
 result names its run of the *Run table*. The partition's sign-off passes with 27 checks (SIGNOFF PASS, run P8), and
 run P8 reproduced the partition of run P7 exactly. The top's sign-off passes with 28 checks (SIGNOFF PASS, run T13),
 and every own check passes, flat timing of both levels at SS, TT and FF among them. Known limitations lists what was
@@ -312,8 +313,7 @@ receive the GDS, the logical netlist without taps, fill and decaps, the physical
 SPEF and the SDC of the ``func`` and ``shift`` modes. For the partition you also receive the LEF abstract, the Liberty
 views at SS, TT and FF and the port budgets, and for the monitor its LEF, Liberty views and behavioural model. A summary
 of flat timing and a manifest with the sha256 of each file complete the set. ``make check_handoff`` reads all views
-back, and on runs P5 and T5 it passed all 112 checks (run record *Hand-off of runs P5 and T5*). The views have not
-been collected again since.
+back, and on runs P8 and T13 it passed all 112 checks (run record *Hand-off of release 1.1*).
 
 ``make views`` writes the partition's Liberty views from its final database and SPEF with propagated clocks, one corner
 per OpenROAD session, because with several corners loaded each view took the slow corner's clock-to-output. It reads the

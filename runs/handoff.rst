@@ -58,3 +58,11 @@ Hand-off of release 1.0
 manifest names commit c6a3d8f, to which the clone had been moved after the top's sign-off (it changes only
 ``signoff/pending`` and ``runs/``), and a dirty tree, because ``--record`` had rewritten ``runs/signoff.csv`` there.
 The layout was built at commit 048f4aa (run table). The flat timing summary in the hand-off is that of release 1.0.
+
+Hand-off of release 1.1
+=======================
+
+``make handoff`` and ``make check_handoff`` ran in the release clone on the final files of runs P8 and T13, after
+``make signoff`` had ended. The check passed all 112 of its checks (``check_handoff: PASS, 112 checks``). The
+manifest names commit 465e0af, the commit of release 1.1, and a dirty tree, because ``--record`` had rewritten
+``runs/signoff.csv`` there. The flat timing summary in the hand-off is that of release 1.1.
