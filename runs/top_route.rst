@@ -621,7 +621,7 @@ Run                             Verdict
 Partition, ``make signoff``     SIGNOFF PASS, 27 checks (record not applicable with ``--record``)
 Partition, ``--release``        SIGNOFF PASS, 28 checks
 Top, ``make signoff``           SIGNOFF PASS, 28 checks (record not applicable with ``--record``)
-Top, ``--release``              RELEASE_TOP_VERDICT
+Top, ``--release``              SIGNOFF PASS, 29 checks
 =============================== ==================================================================================
 
 .. code-block:: text
