@@ -610,10 +610,9 @@ Clock tree                 -30.0        -42.1        +9.9
 Global route, pass 3       -31.1        -224.6       +19.6
 Routed, extracted          -18.4        -54.5        +8.4
 After the ECO (28 swaps)   +0.2         0            +8.4
-Routed ECO                 nothing to repair
 ========================= ============ ============ ============
 
-Detailed routing took 2,101 s and ended with 0 violations.
+Detailed routing took 2,101 s and ended with 0 violations. The routed ECO found nothing to repair.
 
 =============================== ==================================================================================
 Run                             Verdict
