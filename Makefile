@@ -10,7 +10,7 @@ endif
 include flow/settings.mk
 -include flow/$(LEVEL).mk
 
-BUILD    = build/$(LEVEL)
+BUILD    = $(BUILD_ROOT)/$(LEVEL)
 LOGS     = $(BUILD)/logs
 REPORTS  = $(BUILD)/reports
 STAMPS   = $(BUILD)/stamps
@@ -175,39 +175,39 @@ check_place: $(BUILD)/3_place.odb
 
 # Layout picture of the placed level for the documents
 PICTURE_LEVEL ?= $(LEVEL)
-PICTURE_LEFS ?= $(LEFS) $(wildcard build/subcarrier_partition/subcarrier_partition.lef views/thermal_monitor.lef)
+PICTURE_LEFS ?= $(LEFS) $(wildcard $(BUILD_ROOT)/subcarrier_partition/subcarrier_partition.lef views/thermal_monitor.lef)
 picture:
-	PICTURE_DB=build/$(PICTURE_LEVEL)/3_dplace.odb PICTURE_DEF=build/$(PICTURE_LEVEL)/3_dplace.def \
+	PICTURE_DB=$(BUILD_ROOT)/$(PICTURE_LEVEL)/3_dplace.odb PICTURE_DEF=$(BUILD_ROOT)/$(PICTURE_LEVEL)/3_dplace.def \
 	  openroad -no_init -no_splash -exit $(SCRIPTS)/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py build/$(PICTURE_LEVEL)/3_dplace.def doc/images/$(PICTURE_LEVEL)_placed.png $(PICTURE_LEFS)
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_ROOT)/$(PICTURE_LEVEL)/3_dplace.def doc/images/$(PICTURE_LEVEL)_placed.png $(PICTURE_LEFS)
 
 # Layout picture of the routed level
 # The top's M8 and M9 carry only the supply straps, which would cover the rest of the picture.
 PICTURE_HIDDEN ?= $(if $(filter kantele_csd,$(PICTURE_LEVEL)),M8 V8 M9,)
 picture_routed:
-	PICTURE_HIDDEN="$(PICTURE_HIDDEN)" $(PYTHON_EXE) scripts/layout_picture.py build/$(PICTURE_LEVEL)/6_final.def doc/images/$(PICTURE_LEVEL)_routed.png $(PICTURE_LEFS)
+	PICTURE_HIDDEN="$(PICTURE_HIDDEN)" $(PYTHON_EXE) scripts/layout_picture.py $(BUILD_ROOT)/$(PICTURE_LEVEL)/6_final.def doc/images/$(PICTURE_LEVEL)_routed.png $(PICTURE_LEFS)
 
 # SLVT share of the placed cells of both levels
 vt_share:
-	VT_DB=build/subcarrier_partition/3_dplace.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl
-	VT_DB=build/kantele_csd/3_dplace.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl
+	VT_DB=$(BUILD_ROOT)/subcarrier_partition/3_dplace.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl
+	VT_DB=$(BUILD_ROOT)/kantele_csd/3_dplace.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl
 
 # Top floorplan rules on the placed top: pairs, channels, monitor halo and clock-buffer zone, routing layers
 check_top_floorplan:
-	openroad -no_init -no_splash -exit -python scripts/check_top_floorplan.py build/kantele_csd/3_dplace.odb
+	openroad -no_init -no_splash -exit -python scripts/check_top_floorplan.py $(BUILD_ROOT)/kantele_csd/3_dplace.odb
 
 # Four-state reset simulation of the top in Icarus
 four_state:
 	tests/reset/run_four_state.sh
 
 # Own checks of the routed levels, for what the sign-off command does not measure
-FINAL_PARTITION = build/subcarrier_partition/6_final.odb
-FINAL_TOP = build/kantele_csd/6_final.odb
+FINAL_PARTITION = $(BUILD_ROOT)/subcarrier_partition/6_final.odb
+FINAL_TOP = $(BUILD_ROOT)/kantele_csd/6_final.odb
 OWN_CHECKS = final_floorplan final_top_floorplan final_vt_share scan_shift flat_timing monitor_ir four_state
-.PHONY: own_checks signoff bumps top_ir_estimate $(OWN_CHECKS)
+.PHONY: own_checks signoff signoff_grade bumps top_ir_estimate $(OWN_CHECKS)
 
 final_floorplan:
-	UTILIZATION_DB=build/subcarrier_partition/3_dplace.odb openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(FINAL_PARTITION)
+	UTILIZATION_DB=$(BUILD_ROOT)/subcarrier_partition/3_dplace.odb openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(FINAL_PARTITION)
 
 final_top_floorplan:
 	openroad -no_init -no_splash -exit -python scripts/check_top_floorplan.py $(FINAL_TOP)
@@ -217,30 +217,33 @@ final_vt_share:
 	VT_DB=$(FINAL_TOP) openroad -no_init -no_splash -exit scripts/vt_share.tcl
 
 scan_shift:
-	python3 tests/scan/scan_shift.py subcarrier_partition
-	python3 tests/scan/scan_shift.py kantele_csd
+	BUILD_DIR=$(BUILD_ROOT) python3 tests/scan/scan_shift.py subcarrier_partition
+	BUILD_DIR=$(BUILD_ROOT) python3 tests/scan/scan_shift.py kantele_csd
 
 FLAT_THREADS ?= 2
 flat_timing:
-	THREADS=$(FLAT_THREADS) scripts/flat_timing.sh slow typical fast
+	THREADS=$(FLAT_THREADS) FLAT_OUT_ROOT=$(BUILD_ROOT)/flat_timing \
+	  FLAT_TOP_NETLIST=$(BUILD_ROOT)/kantele_csd/6_final.v FLAT_TOP_SPEF=$(BUILD_ROOT)/kantele_csd/6_final.spef \
+	  FLAT_PARTITION_NETLIST=$(BUILD_ROOT)/subcarrier_partition/6_final.v \
+	  FLAT_PARTITION_SPEF=$(BUILD_ROOT)/subcarrier_partition/6_final.spef scripts/flat_timing.sh slow typical fast
 
 # Bump model of the top for the sign-off's IR analysis, made again whenever the top's M9 straps move
 bumps:
-	openroad -no_init -no_splash -exit -python scripts/bump_sources.py build/kantele_csd/2_pdn.odb \
+	openroad -no_init -no_splash -exit -python scripts/bump_sources.py $(BUILD_ROOT)/kantele_csd/2_pdn.odb \
 	  signoff/kantele_csd.bumps.toml
 
 # Static drop estimate of the top's grid, with the partitions and the monitor as loads and the bump model as feed
 # IR_IDEAL_LAYERS lists layers to take as ideal, to find what each layer adds.
 IR_IDEAL_LAYERS ?=
 top_ir_estimate:
-	mkdir -p build/kantele_csd/reports/ir_estimate
-	IR_DB=build/kantele_csd/2_pdn.odb IR_BUMPS=signoff/kantele_csd.bumps.toml IR_OUT=build/kantele_csd/reports/ir_estimate \
+	mkdir -p $(BUILD_ROOT)/kantele_csd/reports/ir_estimate
+	IR_DB=$(BUILD_ROOT)/kantele_csd/2_pdn.odb IR_BUMPS=signoff/kantele_csd.bumps.toml IR_OUT=$(BUILD_ROOT)/kantele_csd/reports/ir_estimate \
 	  IR_SUPPLY_V=0.7 IR_PARTITION_MW=62.8 IR_MONITOR_MW=0.84 IR_IDEAL_LAYERS="$(IR_IDEAL_LAYERS)" \
 	  openroad -no_init -no_splash -exit -threads 2 flow/scripts/top_ir_estimate.tcl \
-	  2>&1 | tee build/kantele_csd/reports/ir_estimate/ir_estimate.log | grep -E "IR estimate|Percentage|Error"
+	  2>&1 | tee $(BUILD_ROOT)/kantele_csd/reports/ir_estimate/ir_estimate.log | grep -E "IR estimate|Percentage|Error"
 
 monitor_ir:
-	python3 scripts/monitor_ir.py build/signoff/kantele_csd/ir
+	python3 scripts/monitor_ir.py build/signoff/kantele_csd$(GRADE_SUFFIX)/ir
 
 # Every own check, each run even when an earlier one fails
 own_checks:
@@ -249,22 +252,43 @@ own_checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; echo "Own checks passed"
 
-# Both levels from a clean checkout to GDS, the sign-off of each and the own checks
+# Both levels of one grade from a clean checkout to GDS, the sign-off of each and the own checks
 # A level whose sign-off is open or failing does not stop the rest, so one run shows all the remaining work. The
 # partition's sign-off runs while the top is built on its views; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Sign-off runs of all grades take turns on one lock, since a top's run takes about 15 GB and every run with
+# --record rewrites the same table.
 SIGNOFF_FLAGS ?=
-signoff:
+SIGNOFF_LOCK = build/signoff.lock
+SIGNOFF_RUN = mkdir -p build && flock $(SIGNOFF_LOCK) signoff run
+PARTITION_CONFIG = signoff/subcarrier_partition$(GRADE_SUFFIX).toml
+TOP_CONFIG = signoff/kantele_csd$(GRADE_SUFFIX).toml
+signoff_grade:
 	@failed=""; \
 	$(MAKE) --no-print-directory LEVEL=subcarrier_partition final views || exit 1; \
-	mkdir -p build/logs; \
-	signoff run signoff/subcarrier_partition.toml $(SIGNOFF_FLAGS) > build/logs/signoff_partition.log 2>&1 & \
+	mkdir -p $(BUILD_ROOT)/logs; \
+	$(SIGNOFF_RUN) $(PARTITION_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD_ROOT)/logs/signoff_partition.log 2>&1 & \
 	partition_run=$$!; \
 	$(MAKE) --no-print-directory top_final || { wait $$partition_run; exit 1; }; \
 	wait $$partition_run || failed="$$failed subcarrier_partition"; \
-	cat build/logs/signoff_partition.log; \
-	signoff run signoff/kantele_csd.toml $(SIGNOFF_FLAGS) || failed="$$failed kantele_csd"; \
+	cat $(BUILD_ROOT)/logs/signoff_partition.log; \
+	$(SIGNOFF_RUN) $(TOP_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed kantele_csd"; \
 	$(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: done"
+	if [ -n "$$failed" ]; then echo "make signoff: $(GRADE) failed:$$failed"; exit 1; fi; echo "make signoff: $(GRADE) done"
+
+# Every grade side by side, each line of output marked with its grade
+GRADES ?= g17 g18
+signoff:
+	@mkdir -p build/logs; runs=""; \
+	for grade in $(GRADES); do \
+	  { $(MAKE) --no-print-directory GRADE=$$grade signoff_grade 2>&1; echo $$? > build/logs/signoff_$$grade.status; } \
+	    | sed -u "s/^/[$$grade] /" | tee build/logs/signoff_$$grade.log & \
+	  runs="$$runs $$!"; \
+	done; \
+	wait $$runs; failed=""; \
+	for grade in $(GRADES); do \
+	  [ "$$(cat build/logs/signoff_$$grade.status 2>/dev/null)" = 0 ] || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every grade done"
 
 # Murphi models, outside CI
 include murphi/model.mk
@@ -282,9 +306,9 @@ check:
 	signoff run signoff/kantele_csd.toml --only $(SIGNOFF_FUNCTION) --out build/ci/top_function
 	$(MAKE) LEVEL=subcarrier_partition place check_place
 	$(MAKE) LEVEL=subcarrier_partition check_floorplan CHECK_FLOORPLAN_DB=3_place.odb
-	signoff run signoff/subcarrier_partition.toml --early build/subcarrier_partition/3_place.odb --out build/ci/partition_early
+	signoff run signoff/subcarrier_partition.toml --early $(BUILD_ROOT)/subcarrier_partition/3_place.odb --out build/ci/partition_early
 	$(MAKE) top_synth
-	signoff run signoff/kantele_csd.toml --early build/kantele_csd/1_synth.v --out build/ci/top_early
+	signoff run signoff/kantele_csd.toml --early $(BUILD_ROOT)/kantele_csd/1_synth.v --out build/ci/top_early
 
 clean:
 	rm -rf $(BUILD)

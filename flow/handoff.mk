@@ -22,11 +22,11 @@ include flow/settings.mk
 TOP       = kantele_csd
 PARTITION = subcarrier_partition
 MONITOR   = thermal_monitor
-TOP_BUILD = build/$(TOP)
-PARTITION_BUILD = build/$(PARTITION)
+TOP_BUILD = $(BUILD_ROOT)/$(TOP)
+PARTITION_BUILD = $(BUILD_ROOT)/$(PARTITION)
 SCRIPTS   = flow/scripts
 
-HANDOFF   ?= build/handoff
+HANDOFF   ?= $(BUILD_ROOT)/handoff
 TOP_OUT    = $(HANDOFF)/$(TOP)
 PARTITION_OUT = $(HANDOFF)/$(PARTITION)
 MONITOR_OUT = $(HANDOFF)/$(MONITOR)
@@ -58,7 +58,7 @@ top_corner_libs = $(call cell_corner_libs,$(1)) $(PARTITION_BUILD)/$(PARTITION)_
 PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*
 
 # Flat timing summary, made from the corners' results when the flat timing run did not write it
-FLAT_TIMING ?= build/flat_timing
+FLAT_TIMING ?= $(BUILD_ROOT)/flat_timing
 FLAT_SUMMARY ?= $(FLAT_TIMING)/summary.txt
 FLAT_RESULTS = $(wildcard $(FLAT_TIMING)/*/result.txt)
 

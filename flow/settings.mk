@@ -1,5 +1,22 @@
 # Flow settings by stage
 
+# Speed grade
+# g17 is the 17 GBd grade (clk at 1.0625 GHz), the released one; g18 is the 18 GBd grade (clk at 1.125 GHz), built in
+# a folder of its own
+GRADE ?= g17
+ifeq ($(GRADE),g17)
+CLK_PERIOD_PS    = 941
+BUILD_ROOT       = build
+GRADE_SUFFIX     =
+else ifeq ($(GRADE),g18)
+CLK_PERIOD_PS    = 889
+BUILD_ROOT       = build/g18
+GRADE_SUFFIX     = _g18
+else
+$(error GRADE is g17 or g18, not $(GRADE))
+endif
+export CLK_PERIOD_PS
+
 # Platform
 PLATFORM_DIR    ?= /opt/orfs/flow/platforms/asap7
 LIB_DIR          = $(PLATFORM_DIR)/lib/NLDM
@@ -40,7 +57,7 @@ SYNTH_DONT_USE  ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx
 SYNTH_ADDER_MAP ?=
 SYNTH_EXTRA_MAP ?= +/choices/kogge-stone.v
 SYNTH_NOABC     ?= 1
-SYNTH_DELAY_PS  ?= 941
+SYNTH_DELAY_PS  ?= $(CLK_PERIOD_PS)
 SYNTH_TIE_HIGH   = TIEHIx1_ASAP7_75t_R H
 SYNTH_TIE_LOW    = TIELOx1_ASAP7_75t_R L
 SYNTH_DRIVER     = BUFx2_ASAP7_75t_R

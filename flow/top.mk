@@ -22,7 +22,7 @@ include flow/settings.mk
 
 # Partition views
 PARTITION        = subcarrier_partition
-PARTITION_BUILD  = build/$(PARTITION)
+PARTITION_BUILD ?= $(BUILD_ROOT)/$(PARTITION)
 PARTITION_LEF   ?= $(PARTITION_BUILD)/$(PARTITION).lef
 PARTITION_LIB   ?= $(PARTITION_BUILD)/$(PARTITION)_slow.lib
 
@@ -30,7 +30,7 @@ PARTITION_LIB   ?= $(PARTITION_BUILD)/$(PARTITION)_slow.lib
 MONITOR_LEF      = views/thermal_monitor.lef
 MONITOR_LIB      = views/thermal_monitor_ss.lib
 
-BUILD     = build/$(LEVEL)
+BUILD     = $(BUILD_ROOT)/$(LEVEL)
 LOGS      = $(BUILD)/logs
 REPORTS   = $(BUILD)/reports
 STAMPS    = $(BUILD)/stamps
@@ -286,8 +286,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt $(TOP_CELL_GDS) 
 
 # Constraints against the limits, on the latest netlist or database
 top_early: $(BUILD)/1_synth.v
-	signoff run signoff/$(LEVEL).toml --early $(lastword $(BUILD)/1_synth.v $(wildcard $(BUILD)/3_dplace.odb)) \
-	  --out build/signoff_early_top
+	signoff run signoff/$(LEVEL)$(GRADE_SUFFIX).toml --early $(lastword $(BUILD)/1_synth.v $(wildcard $(BUILD)/3_dplace.odb)) \
+	  --out $(BUILD_ROOT)/signoff_early_top
 
 top_clean:
 	rm -rf $(BUILD)

@@ -1,4 +1,4 @@
-include = ["signoff/kantele_csd.limits.toml", "signoff/kantele_csd.bumps.toml"]
+include = ["signoff/kantele_csd.limits.toml", "signoff/kantele_csd.bumps.toml", "signoff/kantele_csd.rules.toml"]
 design = "designs/kantele_csd.json"
 # The top's layout checks read both levels flat: 259 windows of DRC took over 50 minutes in run T4
 patience = 3
@@ -9,16 +9,6 @@ odb = "build/kantele_csd/6_final.odb"
 gds = "build/kantele_csd/6_final.gds"
 
 [[macro]]
-name = "fakeregfile_128x64"
-model = ["views/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "thermal_monitor"
-lef = "views/thermal_monitor.lef"
-lib = { slow = "views/thermal_monitor_ss.lib", typical = "views/thermal_monitor_tt.lib", fast = "views/thermal_monitor_ff.lib" }
-model = ["views/thermal_monitor_model.v"]
-
-[[macro]]
 name = "subcarrier_partition"
 lef = "build/subcarrier_partition/subcarrier_partition.lef"
 gds = "build/subcarrier_partition/6_final.gds"
@@ -27,32 +17,12 @@ lib = { slow = "build/subcarrier_partition/subcarrier_partition_slow.lib", typic
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/kantele_csd.func.sdc"]
+vars = { CLK_PERIOD_PS = "941" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/kantele_csd.shift.sdc"]
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "asynchronous reset pins, each released through its own synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*u_apb_bridge*req*", "*u_apb_bridge*ack*", "*in_reset*", "*irq*"]
-reason = "four-phase request and acknowledge between pclk and clk, the clk side's reset level and the interrupt level"
-
-[[crossing]]
-scheme = "qualified"
-from = ["*u_apb_bridge*"]
-reason = "address, write data and read data are held stable while the synchronized request or acknowledge qualifies them"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in*"]
-modes = ["func"]
-reason = "the chain inputs reach only the scan flops' scan input, which scan_en = 0 deselects in the functional mode; the chains' setup is timed in the shift mode and their hold in both"
+vars = { CLK_PERIOD_PS = "941" }
 
 # Clock, reset, test and scan ports in the functional mode: scan ports are held by case analysis there, and the
 # resets are asynchronous and bounded by their maximum delay
@@ -63,29 +33,3 @@ input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
-
-# Scan shift: half the 10 ns period outside on every port
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are put in by the flow after synthesis"
-
-# No register of the map has bits 31 to 28 (CONFIG, the widest, ends at bit 27)
-[[allow]]
-what = "constant_output"
-names = ["apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
-reason = "no register has bits 31 to 28, so they always read 0"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register has bits 31 to 28, so writes to them are ignored"

@@ -1,7 +1,9 @@
 # KANTELE-CSD top level, functional mode (ps, fF)
 
 # Core clock
-create_clock -name clk -period 941 [get_ports clk]
+# CLK_PERIOD_PS is the speed grade's period: 941 for 17 GBd, 889 for 18 GBd
+set period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -53,16 +55,17 @@ set_output_delay {*}$apb_outside -max 2000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan ports, idle here, half a period on the far side
+set scan_budget [expr {$period / 2}]
 # Chains 0 to 50 run on clk and chain 51 on pclk.
 set clk_chains {}
 for {set chain 0} {$chain < 51} {incr chain} {
   lappend clk_chains $chain
 }
 set clk_scan_inputs [get_ports [lmap chain $clk_chains {string cat "scan_in\[$chain\]"}]]
-set_input_delay {*}$outside -max 470 $clk_scan_inputs
+set_input_delay {*}$outside -max $scan_budget $clk_scan_inputs
 set_input_delay {*}$outside -min 0 $clk_scan_inputs
 set clk_scan_outputs [get_ports [lmap chain $clk_chains {string cat "scan_out\[$chain\]"}]]
-set_output_delay {*}$outside -max 470 $clk_scan_outputs
+set_output_delay {*}$outside -max $scan_budget $clk_scan_outputs
 set_output_delay {*}$outside -min 0 $clk_scan_outputs
 set_input_delay {*}$apb_outside -max 2000 [get_ports {scan_in[51]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[51]}]
@@ -77,15 +80,15 @@ set_false_path -setup -to [get_ports scan_out*]
 # Asynchronous resets
 # rst_n and presetn are released through their own synchronizers, so only the assertion needs a bound. One clk period
 # keeps it within a cycle at every synchronizer flop, and the hold check has no meaning for an asynchronous pin.
-set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency $period -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between clk and pclk
 # The APB request, acknowledge, clk-side reset level and interrupt level pass two-flop synchronizers, and the address,
 # data and read data they qualify are held stable until the synchronized level is seen. One clk period, the shorter of
 # the two, keeps every bit ahead of its qualifier in either direction.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $period -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $period -from [get_clocks clk] -to [get_clocks pclk]
 # The crossings have no common edge, so their hold checks have no meaning.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

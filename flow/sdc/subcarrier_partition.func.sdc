@@ -1,7 +1,9 @@
 # Subcarrier partition, functional mode (ps, fF)
 
 # Core clock
-create_clock -name clk -period 941 [get_ports clk]
+# CLK_PERIOD_PS is the speed grade's period: 941 for 17 GBd, 889 for 18 GBd
+set period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -38,12 +40,15 @@ set symbol_outputs [get_ports {dm_symbols[*] dm_valid}]
 set_output_delay {*}$outside -max 430 $symbol_outputs
 set_output_delay {*}$outside -min 0 $symbol_outputs
 
+# Spine ports: 60% of the period on the top's side
+set spine_budget [expr {round(0.6 * $period)}]
+
 # Spine inputs from the top
 set spine_inputs [get_ports {rst_n common_phase[*] common_valid[*] commit_valid[*] commit_quadrant[*] cfg_* scan_in[*]}]
-set_input_delay {*}$outside -max 565 $spine_inputs
+set_input_delay {*}$outside -max $spine_budget $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 
 # Spine outputs to the top
 set spine_outputs [get_ports {trace_phase[*] trace_flag[*] proposal_valid[*] proposal_quadrant[*] event_late[*] scan_out[*]}]
-set_output_delay {*}$outside -max 565 $spine_outputs
+set_output_delay {*}$outside -max $spine_budget $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
