@@ -16,6 +16,7 @@ else
 $(error GRADE is g17 or g18, not $(GRADE))
 endif
 export CLK_PERIOD_PS
+-include flow/grade_$(GRADE).mk
 
 # Platform
 PLATFORM_DIR    ?= /opt/orfs/flow/platforms/asap7
@@ -132,6 +133,9 @@ CTS_BUFFERS     ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_SL
 # Each SRAM's two clock pins (25 fF each) get a buffer of their own
 CTS_SRAM_BUFFER ?= BUFx12_ASAP7_75t_SL
+# Tree levels above its nearest leaf from which each SRAM's clock buffer is fed, so that the SRAM is clocked that
+# much ahead of the registers that write it
+CTS_SRAM_ADVANCE_LEVELS ?= 0
 CTS_WIRE_LAYER  ?= M5
 CTS_CLUSTER_SIZE ?= 10
 CTS_CLUSTER_DIAMETER ?= 20
@@ -146,7 +150,7 @@ CLOCK_ROUTING_LAYERS ?= M4-M5
 # times the typical, so 83 ps; the target leaves room for the routed wire's detours.
 CTS_LEAF_SLEW_PS ?= 65
 CTS_SETTINGS     = CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN_PS \
-                   SETUP_MARGIN_PS REPAIR_DONT_USE HOLD_CELLS CTS_LEAF_SLEW_PS CTS_SRAM_BUFFER
+                   SETUP_MARGIN_PS REPAIR_DONT_USE HOLD_CELLS CTS_LEAF_SLEW_PS CTS_SRAM_BUFFER CTS_SRAM_ADVANCE_LEVELS
 
 # Routing
 # Share of each layer's tracks that global routing leaves to the detailed router

@@ -19,6 +19,9 @@ SHELL := /bin/bash
 
 override LEVEL = kantele_csd
 include flow/settings.mk
+ifdef TOP_SYNTH_VT
+SYNTH_VT = $(TOP_SYNTH_VT)
+endif
 
 # Partition views
 PARTITION        = subcarrier_partition

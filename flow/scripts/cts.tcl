@@ -147,16 +147,28 @@ foreach iterm $sram_pins {
         set best_distance $distance
       }
     }
+    # step up the tree to clock the SRAM ahead of its writers
+    set feed [[$best findITerm A] getNet]
+    for {set level 0} {$level < $::env(CTS_SRAM_ADVANCE_LEVELS)} {incr level} {
+      set driver ""
+      foreach driver_iterm [$feed getITerms] {
+        if {[$driver_iterm isOutputSignal]} {
+          set driver [$driver_iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] getName] ni $::env(CTS_BUFFERS)} break
+      set feed [[$driver findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_[llength [dict keys $sram_nets]]]
     set net [odb::dbNet_create $block clknet_sram_[llength [dict keys $sram_nets]]]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
     dict set sram_nets [$sram getName] $net
-    puts [format "Clock tree: %s clocked by %s, fed like leaf %s %.1f um away" [$sram getName] [$buffer getName] \
-      [$best getName] [expr {$best_distance / double($dbu)}]]
+    puts [format "Clock tree: %s clocked by %s from net %s, %d levels above leaf %s %.1f um away" [$sram getName] \
+      [$buffer getName] [$feed getName] $level [$best getName] [expr {$best_distance / double($dbu)}]]
   }
   $iterm connect [dict get $sram_nets [$sram getName]]
 }
