@@ -349,11 +349,16 @@ def run(command, log, timeout, cwd, show):
     return time.monotonic() - started
 
 
+def compile_error(line):
+    return "%Error" in line or "error:" in line
+
+
 def simulate(args, work, sources):
     if args.simulator == "verilator":
         objects = os.path.join(work, "obj")
         shutil.rmtree(objects, ignore_errors=True)
-        command = ["verilator", "--binary", "-j", str(args.jobs), "--top-module", "scan_shift_tb",
+        jobs = str(args.jobs)
+        command = ["verilator", "--cc", "--exe", "--main", "--timing", "-j", jobs, "--top-module", "scan_shift_tb",
                    "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
                    "-Mdir", objects, "-o", "scan_shift_sim"]
 
@@ -369,12 +374,30 @@ def simulate(args, work, sources):
     else:
         command = ["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", os.path.join(work, "scan_shift.vvp")] + sources
         binary = ["vvp", "-n", os.path.join(work, "scan_shift.vvp")]
-    if shutil.which(command[0]) is None:
-        raise ScanError(f"{command[0]} not found")
+    for tool in {"verilator": ["verilator", "make"], "icarus": ["iverilog", "vvp"]}[args.simulator]:
+        if shutil.which(tool) is None:
+            raise ScanError(f"{tool} not found")
 
     say(f"compiling with {args.simulator}")
-    seconds = run(command, os.path.join(work, "compile.log"), args.compile_timeout, work,
-                  lambda line: "%Error" in line or "error:" in line)
+    seconds = run(command, os.path.join(work, "compile.log"), args.compile_timeout, work, compile_error)
+
+    # build the partition library, then the testbench, one make at a time
+    # Verilator's own build (--binary) runs its hierarchical makefiles in parallel, which verilates the block twice at
+    # once and builds the block library from two makes in the same folder. The top then now and then linked against
+    # an absent or empty library.
+    if args.simulator == "verilator":
+        say(f"verilated in {seconds:.0f} s")
+        steps = []
+        if args.level == TOP:
+            block = f"V{PARTITION}"
+            steps.append((f"{PARTITION} library", "build_block.log",
+                          ["make", "-C", os.path.join(objects, block), "-f", f"{block}.mk", f"VM_PREFIX={block}"]))
+        steps.append(("testbench", "build_top.log", ["make", "-C", objects, "-f", "Vscan_shift_tb.mk"]))
+        for label, log, make in steps:
+            step_seconds = run(make + ["-j", jobs], os.path.join(work, log), args.compile_timeout, work,
+                               compile_error)
+            say(f"{label} built in {step_seconds:.0f} s")
+            seconds += step_seconds
     say(f"compiled in {seconds:.0f} s")
 
     say("simulating")
