@@ -136,6 +136,8 @@ CTS_SRAM_BUFFER ?= BUFx12_ASAP7_75t_SL
 # Tree levels above its nearest leaf from which each SRAM's clock buffer is fed, so that the SRAM is clocked that
 # much ahead of the registers that write it
 CTS_SRAM_ADVANCE_LEVELS ?= 0
+# Distance (um) from the SRAM's edge at which its clock buffer stands, or 0 for beside its clock pin
+CTS_SRAM_BUFFER_INSET ?= 0
 CTS_WIRE_LAYER  ?= M5
 CTS_CLUSTER_SIZE ?= 10
 CTS_CLUSTER_DIAMETER ?= 20
@@ -150,7 +152,7 @@ CLOCK_ROUTING_LAYERS ?= M4-M5
 # times the typical, so 83 ps; the target leaves room for the routed wire's detours.
 CTS_LEAF_SLEW_PS ?= 65
 CTS_SETTINGS     = CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN_PS \
-                   SETUP_MARGIN_PS REPAIR_DONT_USE HOLD_CELLS CTS_LEAF_SLEW_PS CTS_SRAM_BUFFER CTS_SRAM_ADVANCE_LEVELS
+                   SETUP_MARGIN_PS REPAIR_DONT_USE HOLD_CELLS CTS_LEAF_SLEW_PS CTS_SRAM_BUFFER CTS_SRAM_ADVANCE_LEVELS CTS_SRAM_BUFFER_INSET
 
 # Routing
 # Share of each layer's tracks that global routing leaves to the detailed router

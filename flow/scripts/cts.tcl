@@ -164,6 +164,16 @@ foreach iterm $sram_pins {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
+    # stand the buffer clear of the SRAM's edge, where the rows end and the rails are fed from one side only
+    set sram_box [$sram getBBox]
+    set inset [expr {$::env(CTS_SRAM_BUFFER_INSET) * $dbu}]
+    if {$inset > 0} {
+      if {$x - [$sram_box xMin] < [$sram_box xMax] - $x} {
+        set x [expr {[$sram_box xMin] - $inset}]
+      } else {
+        set x [expr {[$sram_box xMax] + $inset}]
+      }
+    }
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
     dict set sram_nets [$sram getName] $net
