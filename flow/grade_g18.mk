@@ -5,10 +5,12 @@
 # levels above the leaf come about 65 ps earlier there, and the SRAM paths had over 580 ps of setup slack at 0.941 ns.
 CTS_SRAM_ADVANCE_LEVELS ?= 3
 
-# Supply straps at half the pitch
-# Run P8 dropped 0.379% of the 0.4% budget at 1.0625 GHz, worst beside the SRAMs, and the faster clock adds 6% of
-# power.
-PDN_STRIPE_PITCH ?= 1.488
+# Stand each SRAM's clock buffer 4 um clear of the SRAM
+# Run P8 dropped 0.379% of the 0.4% budget at 1.0625 GHz, and the faster clock adds 6% of power. The worst drops
+# (2.65 mV against 2.0 mV at the SRAMs' own pins) were at the SRAM clock buffers, BUFx12 at the row ends beside the
+# SRAMs, whose rails are fed from one side only. Straps at half the pitch instead overflowed global routing over the
+# SRAMs in run P9.
+CTS_SRAM_BUFFER_INSET ?= 4
 
 # SLVT cells in the top's synthesis as well as in repair
 TOP_SYNTH_VT ?= R L SL
