@@ -12,5 +12,8 @@ CTS_SRAM_ADVANCE_LEVELS ?= 3
 # SRAMs in run P9.
 CTS_SRAM_BUFFER_INSET ?= 4
 
+# Hold the spine's logic around the monitor in global placement, at half utilization
+TOP_PLACE_BAND_UTIL ?= 0.5
+
 # SLVT cells in the top's synthesis as well as in repair
 TOP_SYNTH_VT ?= R L SL

@@ -65,7 +65,9 @@ TOP_PDN_SETTINGS = PDN_RAIL_WIDTH
 
 # Top placement
 TOP_PLACE_DENSITY ?= 0.60
-TOP_PLACE_SETTINGS = TOP_PLACE_DENSITY PLACE_TIMING
+# Utilization of the band around the monitor that holds the spine's logic in global placement, or 0 for no band
+TOP_PLACE_BAND_UTIL ?= 0
+TOP_PLACE_SETTINGS = TOP_PLACE_DENSITY PLACE_TIMING TOP_PLACE_BAND_UTIL TOP_SPINE MONITOR_HALO
 # Distance (um) from the median of the pclk registers beyond which a pclk register is moved back to it
 TOP_PCLK_REACH ?= 60
 # A register feeding this many partitions or more goes to their centre, given this much input slack (ps)
