@@ -45,7 +45,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: picture_routed check check_place check_top_floorplan four_state vt_share picture all synth floorplan pdn scan place dplace chains cts grt route final views check_floorplan clean FORCE
+.PHONY: picture_routed picture_spine check check_place check_top_floorplan four_state vt_share picture all synth floorplan pdn scan place dplace chains cts grt route final views check_floorplan clean FORCE
 all: dplace
 
 synth: $(BUILD)/1_synth.v
@@ -186,6 +186,12 @@ picture:
 PICTURE_HIDDEN ?= $(if $(filter kantele_csd,$(PICTURE_LEVEL)),M8 V8 M9,)
 picture_routed:
 	PICTURE_HIDDEN="$(PICTURE_HIDDEN)" $(PYTHON_EXE) scripts/layout_picture.py $(BUILD_ROOT)/$(PICTURE_LEVEL)/6_final.def doc/images/$(PICTURE_LEVEL)_routed.png $(PICTURE_LEFS)
+
+# Layout picture of the spine around the monitor, with its halo, its clock-buffer zone, the clock-tree cells and M7
+picture_spine:
+	PICTURE_HIDDEN="M8 V8 M9" PICTURE_EMPHASIS=M7 PICTURE_MONITOR=thermal_monitor PICTURE_HALO=6.0 \
+	  PICTURE_CLOCK_ZONE=20.0 PICTURE_CLOCK_TREE=1 PICTURE_WINDOW="50 292 132 384" \
+	  $(PYTHON_EXE) scripts/layout_picture.py $(BUILD_ROOT)/kantele_csd/6_final.def doc/images/kantele_csd_spine.png $(PICTURE_LEFS)
 
 # SLVT share of the placed cells of both levels
 vt_share:
