@@ -21,6 +21,9 @@
   "rtl/top/kantele_csd.v"
  ],
  "inc": [],
+ "defines": [
+  "KANTELE_COUNT_STAGE"
+ ],
  "clocks": [
   {
    "port": "clk",

@@ -11,6 +11,9 @@
   "rtl/partition/subcarrier_partition.v"
  ],
  "inc": [],
+ "defines": [
+  "KANTELE_COUNT_STAGE"
+ ],
  "clocks": [
   {
    "port": "clk",

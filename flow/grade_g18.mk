@@ -17,3 +17,6 @@ TOP_PLACE_BAND_UTIL ?= 0.5
 
 # SLVT cells in the top's synthesis as well as in repair
 TOP_SYNTH_VT ?= R L SL
+
+# Count a commit one cycle later, for the spine registers' path into the slip counters
+TOP_SYNTH_DEFINES ?= KANTELE_COUNT_STAGE

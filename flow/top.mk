@@ -22,6 +22,7 @@ include flow/settings.mk
 ifdef TOP_SYNTH_VT
 SYNTH_VT = $(TOP_SYNTH_VT)
 endif
+export TOP_SYNTH_DEFINES ?=
 
 # Partition views
 PARTITION        = subcarrier_partition
@@ -177,7 +178,7 @@ top_final: $(BUILD)/6_final.gds
 
 # Synthesis, partitions and monitor as black boxes
 $(STAMPS)/synth.sum: $(TOP_RTL_FILES) $(BLACKBOX_FILES) $(SCRIPTS)/top_synth.tcl FORCE
-	$(call checksum,$(TOP_RTL_FILES) $(BLACKBOX_FILES) $(SCRIPTS)/top_synth.tcl,$(SYNTH_SETTINGS) TOP_RTL_FILES)
+	$(call checksum,$(TOP_RTL_FILES) $(BLACKBOX_FILES) $(SCRIPTS)/top_synth.tcl,$(SYNTH_SETTINGS) TOP_RTL_FILES TOP_SYNTH_DEFINES)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS) $(REPORTS)

@@ -15,9 +15,15 @@ foreach file $::env(BLACKBOX_FILES) {
   read_verilog -lib -sv $file
 }
 
-# read the top RTL
+# read the top RTL with the grade's defines
+set defines {}
+if {[info exists ::env(TOP_SYNTH_DEFINES)]} {
+  foreach name $::env(TOP_SYNTH_DEFINES) {
+    lappend defines -D$name
+  }
+}
 foreach file $::env(TOP_RTL_FILES) {
-  read_verilog -defer -sv $file
+  read_verilog -defer -sv {*}$defines $file
 }
 hierarchy -check -top $design
 

@@ -92,7 +92,22 @@ module csr (
     generate
         for (k = 0; k < 8; k = k + 1) begin : partition
 
+`ifdef KANTELE_COUNT_STAGE
+            // Register the increment, so that a commit is counted one cycle later. The spine
+            // registers of the commit cannot reach the saturating adder within 0.889 ns.
+            wire [1:0] slips_next = commit_valid[2*k+1:2*k] & {|commit_quadrant[4*k+3:4*k+2], |commit_quadrant[4*k+1:4*k]};
+            reg  [1:0] slips;
+
+            always @(posedge clk) begin
+                if (~rst_n) begin
+                    slips <= 2'b00;
+                end else begin
+                    slips <= slips_next;
+                end
+            end
+`else
             wire [1:0] slips = commit_valid[2*k+1:2*k] & {|commit_quadrant[4*k+3:4*k+2], |commit_quadrant[4*k+1:4*k]};
+`endif
             wire [1:0] lates = event_late[2*k+1:2*k];
             wire [16:0] committed_sum;
             wire [16:0] late_sum;
