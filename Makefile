@@ -298,6 +298,7 @@ signoff:
 
 # Murphi models, outside CI
 include murphi/model.mk
+include tests/formal/formal.mk
 
 # Continuous integration: models and views, function at both levels, the partition through global placement,
 # the early sign-off of both levels and the floorplan targets

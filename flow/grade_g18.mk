@@ -12,8 +12,10 @@ CTS_SRAM_ADVANCE_LEVELS ?= 3
 # SRAMs in run P9.
 CTS_SRAM_BUFFER_INSET ?= 4
 
-# Hold the spine's logic around the monitor in global placement, at half utilization
-TOP_PLACE_BAND_UTIL ?= 0.5
+# Hold the spine's logic around the monitor in global placement
+# At 0.5 the band packed solid and spilled into the port strips (-295 ps after repair). At 0.3 (y = 233 to 443 um)
+# the top read -0.7 ps after repair and -33.6 ps at global routing, against -8.5 and -60.3 ps without the band.
+TOP_PLACE_BAND_UTIL ?= 0.3
 
 # SLVT cells in the top's synthesis as well as in repair
 TOP_SYNTH_VT ?= R L SL
