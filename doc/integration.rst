@@ -215,6 +215,13 @@ alone. Each partition draws 62.8 mW (run P8), and the whole block 520.9 mW at TT
 top's own cells take 16.6 mW (run T13). The top's analysis loads each partition with its own run's power and the monitor
 with 0.84 mW.
 
+Of each partition's 62.8 mW, 44.3 mW is the SRAM model and 18.5 mW logic (clock 6.7 mW, registers 8.2 mW,
+combinational 3.6 mW). Of the SRAM share, 35.3 mW is the regfile Liberty's internal power at one read and one write a
+cycle, to which the sign-off adds its 1.5 mW a macro for the drop estimate. Each SRAM therefore loads the IR analysis
+with about 7.4 mW, not 1.5 mW, and the drops above are met on that heavier load. In the 18 GBd grade the partition
+draws 65.7 mW, 46.3 mW of SRAM model and 19.3 mW of logic, and drops 0.254% (run P9b, not signed off); the top's
+power, insertion and skew at that grade have not been measured on a routed top.
+
 ============================== =========================== ====== ========================== ========
 Where                          Drop                        Limit  Run                        Status
 ============================== =========================== ====== ========================== ========
@@ -302,8 +309,9 @@ SRAM estimates
 Each partition holds six ``fakeregfile_128x64`` SRAMs of the kit (8.36 x 33.6 um), 48 in the block. The kit gives them a
 typical Liberty view only. The flow reads it at all corners with its delays derated by 10% either way, so each timing
 figure that includes an SRAM is an estimate, among them the partition's setup and hold, flat timing and the insertion at
-the SRAM clock pins. The IR analysis loads each SRAM with 1.5 mW, also an estimate, so the power of both levels and all
-drops in the table under Supply grid rest on it.
+the SRAM clock pins. The IR analysis loads each SRAM with its Liberty's internal power plus 1.5 mW, about 7.4 mW in all
+(see Supply grid), also an estimate, so the power of both levels and all drops in the table under Supply grid rest on
+it.
 
 Hand-off views
 --------------

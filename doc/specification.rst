@@ -750,6 +750,120 @@ Crossings between ``pclk`` and ``clk`` carry ``set_max_delay`` with a written re
 only a typical timing view, so its delays are derated by 10% either way, and timing figures that rest on it are
 estimates.
 
+18 GBd grade
+~~~~~~~~~~~~
+
+The 18 GBd grade runs ``clk`` at 1.125 GHz (889 ps), 16 symbols a cycle for each subcarrier. Function, cycle
+behaviour, ports, floorplan, outline and every other limit are those of the 17 GBd grade, and both grades are built
+from the same RTL and flow. You select the grade with ``GRADE=g17`` (the default) or ``GRADE=g18``. The grade's
+settings are in its own settings file of the flow, and the 18 GBd grade builds in a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Budget
+     - 17 GBd (941 ps)
+     - 18 GBd (889 ps)
+   * - Spine ports, top's side (60% of the period)
+     - 565 ps
+     - 533 ps
+   * - Spine ports, partition's side, less 30 ps uncertainty
+     - 346 ps
+     - 326 ps
+   * - Top ``cr*`` inputs, ``dm*`` outputs, outside
+     - 376 ps
+     - 376 ps
+   * - Partition symbol ports
+     - 430 ps
+     - 430 ps
+   * - Top scan ports in the functional mode (half the period)
+     - 470 ps
+     - 444 ps
+   * - ``apb_*``, ``irq`` on ``pclk``
+     - 2.0 ns
+     - 2.0 ns
+   * - Reset assertion and ``pclk``/``clk`` crossings (one ``clk`` period)
+     - 941 ps
+     - 889 ps
+
+The carrier-recovery and demapper budgets stay at 376 ps, because the neighbours' delays do not shrink with the
+clock. The symbol paths inside the partition therefore lose the full 52 ps, and the spine ports, whose budget is a
+share of the period, lose 20 ps on the partition's side and 32 ps on the top's.
+
+The grade's fixes were planned from the sign-off reports of release 1.1 (runs P8 and T13, ``timing/func/SS``), read
+at 52 ps of setup slack, which is what the shorter period takes away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 54
+
+   * - Endpoints under 52 ps
+     - Count
+     - Fix in the 18 GBd grade
+   * - Partition: spine inputs ``common_phase``, ``cfg_*``, ``commit_*`` into their capture registers
+     - 46
+     - These paths lose only 20 ps. Each carries one or two HB4 delay cells (107 to 117 ps each at SS) that hold at
+       FF needs, because the capture flops are clocked up to 20 ps after the mean that the budget counts from. Repair
+       at the shorter period.
+   * - Partition: ``cfg_enable_q`` and ``commit_quadrant_q`` into ``rotated_half``
+     - 21
+     - Repair with SLVT, within the 25% cap
+   * - Partition: the slip window's ``held_sixteen_*`` into ``found_ts``
+     - 14
+     - Repair with SLVT
+   * - Partition: others (offset loop, window count, table base)
+     - 12
+     - Repair with SLVT
+   * - Top: CORDIC stages, ``x_q`` and ``y_q``
+     - 82
+     - SLVT cells in the top's synthesis, so that the adders are mapped for the period and not only repaired
+   * - Top: the lookups into ``cos_sum`` and ``sin_sum``, and the sums into the first stage
+     - 19
+     - SLVT in synthesis
+   * - Top: ``trace_phase_q`` into the cos and sin lookups
+     - 53
+     - SLVT in synthesis
+   * - Top: ``commit_quadrant_q`` and ``commit_valid_q`` into the slip counters
+     - 67
+     - One register stage ahead of each counter (``KANTELE_COUNT_STAGE``). The counter then counts a slip one cycle
+       later. APB reads the counters through the synchronized request, several ``clk`` cycles after the request is
+       seen, so the extra cycle is not visible at the interface.
+   * - Top: vote and binding, ``proposal_quadrant_q`` into ``bound`` and ``commit_quadrant_q``
+     - 26
+     - SLVT in synthesis
+   * - Top: ``common_phase_q`` and one configuration register into the partitions
+     - 11
+     - SLVT in synthesis and repair
+   * - Top: reset pipeline into spine registers
+     - 7
+     - Repair
+
+The partition's SRAMs are clocked three tree levels ahead of the registers that write them in the 18 GBd grade. In
+run P8 each SRAM was clocked 39 ps after its writers at FF, 38 ps of it in its own BUFx12, so that the SRAMs' 50 ps
+hold took up to 55 ps of delay cells beyond the slack that hold needed (median 21 ps over the 480 SRAM inputs). Three
+levels above the leaf the SRAM is clocked about 65 ps earlier at FF, which removes that need with 10 ps of margin. The
+SRAM paths do not limit the period: the write side had 688 ps and the read side 583 ps of setup slack at 941 ps in run
+P8, and the shift moves about 110 ps at SS from the first to the second. After the clock tree, hold repair inserted
+1,246 delay cells in run P9b against 1,670 in run P8, and the final netlist holds 1,373 delay cells against 1,785, so
+412 fewer. Note that clocking the SRAMs later would make
+their input hold worse, not better, since data launched at the writers' edge must then stay until the later SRAM
+edge plus 50 ps.
+
+In the 18 GBd grade the top counts a slip in ``COMMITTED_k`` one ``clk`` cycle after the commit reaches the spine
+register, because the increment is registered first (``KANTELE_COUNT_STAGE``). The delay cannot be seen at the APB,
+because each access crosses the ``clk`` and ``pclk`` synchronizers, so a read in the cycle of a counter event may
+return the value before or after it in either grade. ``LATE_k`` and ``IRQ_STATUS`` count in the same cycle as in the
+17 GBd grade. ``make formal`` proves by k-induction (depth 4) that the staged counters equal the released ones one
+cycle later and that every other register reads the same, and shows the proof failing when the delay is left out.
+
+Two floorplan-side changes apply to the 18 GBd grade only. Each SRAM's clock buffer stands 4 um clear of the SRAM,
+because the worst static drops of run P8 (2.65 mV of the 2.8 mV budget) were at these buffers, placed at the row ends
+beside the SRAMs, whose rails are fed from one side only. Run P9b dropped 1.78 mV with 4.6% more power. The top's
+global placement holds the spine's cells in a band centred on the monitor at 30% utilization, with the blockages
+removed once the cells are placed, because without it the spine's logic settled north of the monitor and the paths to
+the south pairs crossed up to 340 um twice (runs T14 and T14c in the run records).
+
 Clock tree
 ~~~~~~~~~~
 

@@ -256,6 +256,61 @@ router's.
      - 0
      - 30,180, 3,602
      - `top_route.rst`_
+   * - P9
+     - subcarrier_partition
+     - a2fe1bb (18 GBd grade)
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 5
+     - n/a
+     - 22,229, 3,533 (placed)
+     - `grade_g18.rst`_
+   * - P9b
+     - subcarrier_partition
+     - 9f6196a (18 GBd grade)
+     - GDS, views, sign-off without function checks
+     - +12.0
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 21,197 synthesized
+     - `grade_g18.rst`_
+   * - T14
+     - kantele_csd
+     - a2fe1bb (18 GBd grade, on P8's views)
+     - global route, then route and ECO stage
+     - -11.8
+     - -13.1
+     - +6.0
+     - 0
+     - 0
+     - 26,709, 3,187 (placed)
+     - `grade_g18.rst`_
+   * - T14b
+     - kantele_csd
+     - 897154c (18 GBd grade, band 0.5, on P8's views)
+     - placement
+     - -294.7
+     - -8,262
+     - +55.8
+     - n/a
+     - n/a
+     - n/a
+     - `grade_g18.rst`_
+   * - T14c
+     - kantele_csd
+     - 897154c (18 GBd grade, band 0.3, on P8's views)
+     - global route
+     - -33.6
+     - -458.7
+     - +13.9
+     - 0
+     - n/a
+     - n/a
+     - `grade_g18.rst`_
 
 RTL changes after the freeze are recorded apart from the flow runs, in `vote_binding.rst`_ (vote binding and share
 floor, function checks and models only).
@@ -267,3 +322,4 @@ floor, function checks and models only).
 .. _partition_route.rst: partition_route.rst
 .. _top_route.rst: top_route.rst
 .. _top_place.rst: top_place.rst
+.. _grade_g18.rst: grade_g18.rst
