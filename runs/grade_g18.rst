@@ -93,10 +93,43 @@ removed afterwards.
 At 0.5 the band packed solid and spilled into the port strips along both die edges, so some lookup registers stood
 across the die from their sums. At 0.3 every spine register lay between y = 122 and 443 um.
 
+Run T15
+-------
+
+Run T15 (commit 5dee19b) built the top on run P9b's views with SLVT in synthesis, the band at 0.3 and the slip
+counters' register stage. It reached global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - T13 (941 ps)
+     - T14 (889 ps)
+     - T15 (889 ps)
+   * - After placement repair
+     - -0.3 ps
+     - -8.5 ps
+     - -6.7 ps
+   * - After the tree
+     - -30.0 ps
+     - -20.7 ps
+     - -6.6 ps
+   * - Global routing, setup and TNS
+     - -31.1 ps, -224.6 ps
+     - -60.3 ps, -871.8 ps
+     - -27.2 ps, -386.8 ps
+   * - Global routing, hold at FF
+     - +19.6 ps
+     - +20.1 ps
+     - +19.4 ps
+
+The worst path is still the vote, now from ``proposal_quadrant_q[5]`` to ``commit_quadrant_q[1]``. Run T15 stands at
+global routing where run T13 stood at 941 ps, and T13 closed at +0.2 ps after routing and 28 threshold swaps. Run
+T15 was not routed.
+
 Open
 ----
 
-- The slip counters' register stage (``KANTELE_COUNT_STAGE``) and the band together have not been routed. A run on
-  the views of run P9b with both was started from commit 5dee19b and is not recorded here.
+- Run T15 has not been routed, extracted or signed off.
 - No ``make signoff`` has run for either grade since release 1.1, so the 18 GBd grade is not signed off and the own
   checks (flat timing, scan shift, four-state, floorplan rules, SLVT share, monitor drop) have not run at 889 ps.

@@ -311,6 +311,17 @@ router's.
      - n/a
      - n/a
      - `grade_g18.rst`_
+   * - T15
+     - kantele_csd
+     - 5dee19b (18 GBd grade, band 0.3, counter stage, on P9b)
+     - global route
+     - -27.2
+     - -386.8
+     - +19.4
+     - 0
+     - n/a
+     - n/a
+     - `grade_g18.rst`_
 
 RTL changes after the freeze are recorded apart from the flow runs, in `vote_binding.rst`_ (vote binding and share
 floor, function checks and models only).
