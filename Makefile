@@ -204,7 +204,7 @@ check_top_floorplan:
 
 # Four-state reset simulation of the top in Icarus
 four_state:
-	tests/reset/run_four_state.sh
+	DESIGN_JSON=designs/kantele_csd$(GRADE_SUFFIX).json BUILD_DIR=$(BUILD_ROOT) tests/reset/run_four_state.sh
 
 # Own checks of the routed levels, for what the sign-off command does not measure
 FINAL_PARTITION = $(BUILD_ROOT)/subcarrier_partition/6_final.odb
@@ -281,9 +281,8 @@ signoff_grade:
 	$(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: $(GRADE) failed:$$failed"; exit 1; fi; echo "make signoff: $(GRADE) done"
 
-# The grades side by side, each line of output marked with its grade
-# The 18 GBd grade is not signed off yet, so by default only the released grade is built: GRADES="g17 g18" runs both.
-GRADES ?= g17
+# The grades side by side, each line of output marked with its grade; GRADES=g17 or GRADES=g18 builds one
+GRADES ?= g17 g18
 signoff:
 	@mkdir -p build/logs; runs=""; \
 	for grade in $(GRADES); do \

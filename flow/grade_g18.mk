@@ -1,5 +1,8 @@
 # Settings of the 18 GBd grade
 
+# Build the top with 8 threads, the count of the runs that closed it
+TOP_THREADS ?= 8
+
 # Clock each SRAM three tree levels ahead of its writers
 # In run P8 the hold buffers on the SRAM inputs held up to 55 ps at the fast corner beyond what hold needed. Three
 # levels above the leaf come about 65 ps earlier there, and the SRAM paths had over 580 ps of setup slack at 0.941 ns.

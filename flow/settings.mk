@@ -25,7 +25,10 @@ TECH_LEF         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SRAM_NAME        = fakeregfile_128x64
 SRAM_LEF         = $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
 SRAM_LIB         = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_NAME).lib
-THREADS         ?= 4
+# Thread count of every OpenROAD run, pinned so that a run repeats exactly
+# Released results were made with 6 threads. The 18 GBd top was made with 8 (TOP_THREADS in its grade's settings).
+THREADS         ?= 6
+TOP_THREADS     ?= $(THREADS)
 
 # Liberty at the slow corner for one threshold flavour (R, L or SL)
 slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz \

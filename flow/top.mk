@@ -19,6 +19,7 @@ SHELL := /bin/bash
 
 override LEVEL = kantele_csd
 include flow/settings.mk
+override THREADS := $(TOP_THREADS)
 ifdef TOP_SYNTH_VT
 SYNTH_VT = $(TOP_SYNTH_VT)
 endif

@@ -26,11 +26,17 @@ for tool in iverilog vvp jq timeout; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
-# collect the RTL file list
-design=designs/kantele_csd.json
+# collect the RTL file list and the grade's defines
+design=${DESIGN_JSON:-designs/kantele_csd.json}
 [ -s "$design" ] || fail "no $design"
 mapfile -t listed < <(jq -r '.files[]' "$design")
 [ "${#listed[@]}" -gt 0 ] || fail "no files in $design"
+mapfile -t defines < <(jq -r '(.defines // [])[]' "$design") || fail "cannot read the defines of $design"
+flags=()
+for define in "${defines[@]}"; do
+    flags+=("-D$define")
+done
+echo "four-state: $design, defines: ${defines[*]:-none}"
 
 cells=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 sources=(tests/reset/four_state_reset_tb.v)
@@ -46,7 +52,7 @@ done
 work=${BUILD_DIR:-$root/build}/four_state
 mkdir -p "$work" || fail "cannot create $work"
 echo "four-state: compiling ${#sources[@]} files into $work"
-iverilog -g2012 -s four_state_reset_tb -o "$work/four_state.vvp" "${sources[@]}" > "$work/compile.log" 2>&1
+iverilog -g2012 "${flags[@]}" -s four_state_reset_tb -o "$work/four_state.vvp" "${sources[@]}" > "$work/compile.log" 2>&1
 status=$?
 
 # Icarus ignores specify blocks, so its notes on the cells' timing paths do not matter.
