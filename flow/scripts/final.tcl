@@ -20,11 +20,13 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [file join $results 6_final.spef]
 
 # time the extracted layout at both corners
+# The parasitics come first: the constraints set the port budgets from the clock's mean arrival as it reads, which
+# must be the extracted one.
+read_spef -corner slow [file join $results 6_final.spef]
+read_spef -corner fast [file join $results 6_final.spef]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow [file join $results 6_final.spef]
-read_spef -corner fast [file join $results 6_final.spef]
 set report [open [file join $reports final.txt] w]
 puts $report "worst_slack_ps [format %.1f [sta::worst_slack -max]]"
 puts $report "total_negative_slack_ps [format %.1f [sta::total_negative_slack -max]]"

@@ -22,12 +22,15 @@ extract_parasitics -ext_model_file $::env(TOP_RCX_RULES)
 write_spef [file join $results 6_final.spef]
 
 # Report timing on the extracted wires
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+# The parasitics come first: the constraints set the port budgets from the clock's mean arrival as it reads, which
+# must be the extracted one. Read the other way round, run T15 reported -1.3 ps of hold at FF on partition_4's
+# symbol inputs, where the extracted arrival gives +7.1 ps.
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $results 6_final.spef]
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
