@@ -281,8 +281,9 @@ signoff_grade:
 	$(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: $(GRADE) failed:$$failed"; exit 1; fi; echo "make signoff: $(GRADE) done"
 
-# The grades side by side, each line of output marked with its grade; GRADES=g17 or GRADES=g18 builds one
-GRADES ?= g17 g18
+# The grades side by side, each line of output marked with its grade
+# The 18 GBd grade is not signed off, so by default only the released grade is built: GRADES="g17 g18" runs both.
+GRADES ?= g17
 signoff:
 	@mkdir -p build/logs; runs=""; \
 	for grade in $(GRADES); do \

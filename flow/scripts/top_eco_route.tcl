@@ -57,8 +57,12 @@ global_route -start_incremental
 repair_clock_nets -max_wire_length $::env(TOP_TRUNK_SPACING)
 # No wire-length limit here: the extracted wires show each net's real slew, and every buffer costs a net to route.
 # Under case analysis repair_design leaves the scan enable's net alone, so the test inputs are released meanwhile.
+# A net that the repair changes is routed again, and its new route can be worse than the estimate that the repair
+# judged it by: in run T15 the repair upsized the driver of 28 scan-enable pins in a 78 um column to BUFx16f, which
+# the estimate put under the 320 ps limit, and the routed net read 334 ps. The margin makes the repair split such a
+# net rather than lean on a larger driver.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {[expr {1e12 * [sta::worst_slack_scene $fast min]}] < 0.0} {
   repair_timing -hold -hold_margin 0
