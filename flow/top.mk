@@ -126,8 +126,9 @@ TOP_ROUTE_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER
 # Top ECO: rounds of threshold swaps on the routed top's failing setup paths
 TOP_ECO_ROUNDS ?= 8
 TOP_ECO_SETTINGS = TOP_ECO_ROUNDS
-# Slew and capacitance margin (%) of the ECO's repair on the extracted wires, for the nets that it routes again
-TOP_ECO_SLEW_MARGIN ?= 20
+# The routed ECO buffers a net's slew-failing loads beside them when their driver is this far (um, Manhattan)
+TOP_ECO_FAR_LOAD_UM ?= 20
+TOP_ECO_LOAD_BUFFER ?= BUFx4_ASAP7_75t_R
 
 # Top final views
 TOP_FILL_CELLS    = $(foreach vt,$(PLACE_VT),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
@@ -146,7 +147,7 @@ export REPORTS_DIR = $(REPORTS)
 export TOP_RTL_FILES BLACKBOX_FILES SDC_FUNC SDC_SHIFT THREADS PLATFORM_DIR PARTITION
 export $(SYNTH_SETTINGS) SYNTH_LIBS SYNTH_SEQ_LIB SRAM_LIB
 export TOP_PCLK_REACH TOP_BROADCAST_PARTITIONS TOP_BROADCAST_SLACK_PS TOP_MAX_WIRE_LENGTH $(TOP_FLOORPLAN_SETTINGS) MONITOR_HALO $(PDN_SETTINGS) $(SCAN_SETTINGS) $(TOP_PLACE_SETTINGS) PORT_BUFFER REPAIR_DONT_USE
-export $(TOP_CHAINS_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_GRT_SETTINGS) $(TOP_ECO_SETTINGS) TOP_ECO_SLEW_MARGIN $(TOP_FINAL_SETTINGS) MONITOR_CLOCK_ZONE PARTITION_LIB
+export $(TOP_CHAINS_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_GRT_SETTINGS) $(TOP_ECO_SETTINGS) TOP_ECO_FAR_LOAD_UM TOP_ECO_LOAD_BUFFER $(TOP_FINAL_SETTINGS) MONITOR_CLOCK_ZONE PARTITION_LIB
 export TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF) $(MONITOR_LEF)
 export TOP_FAST_LIBS = $(foreach vt,$(PLACE_VT),$(call corner_libs,$(vt),FF)) $(PARTITION_FAST_LIB) $(MONITOR_FAST_LIB)
 export TOP_TIMING_LIBS = $(foreach vt,$(PLACE_VT),$(call slow_libs,$(vt))) $(PARTITION_LIB) $(MONITOR_LIB)
@@ -268,7 +269,7 @@ $(BUILD)/5_eco.odb: $(STAMPS)/eco.sum
 # Fill, netlist, DEF and parasitics
 # ECO with routing: buffers for what the swaps leave of slew, capacitance and hold misses
 TOP_ECO_ROUTE_SETTINGS = TOP_CLOCK_WIRE_LAYERS REPAIR_DONT_USE TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_TRUNK_LAYERS \
-                         TOP_ROUTE_ADJUSTMENT TOP_TRUNK_SPACING TOP_ECO_SLEW_MARGIN
+                         TOP_ROUTE_ADJUSTMENT TOP_TRUNK_SPACING TOP_ECO_FAR_LOAD_UM TOP_ECO_LOAD_BUFFER
 $(STAMPS)/eco_route.sum: $(BUILD)/5_eco.odb $(BUILD)/5_eco_input.spef $(SCRIPTS)/top_eco_route.tcl $(SDC_FUNC) FORCE
 	$(call checksum,$(BUILD)/5_eco.odb $(BUILD)/5_eco_input.spef $(SCRIPTS)/top_eco_route.tcl $(SDC_FUNC),$(TOP_ECO_ROUTE_SETTINGS))
 $(BUILD)/5_eco_route.odb: $(STAMPS)/eco_route.sum

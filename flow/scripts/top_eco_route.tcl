@@ -53,16 +53,78 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# Buffer the loads that a far driver reaches over a long wire
+# The repair judges a net by its own estimate of the route, not by the routed wire. In run T15 a BUFx16f 75 um north
+# of 28 scan-enable pins (all within 5 um of each other) gave them 334 ps of slew against 320 over an M2 and M3 route;
+# the repair upsized drivers and left them at 334 ps. A buffer beside those loads takes the long wire's load down to
+# one pin. The slew misses come from the report above, and a line of it that cannot be read stops the stage.
+proc far_load_groups {report_file} {
+  set channel [open $report_file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set groups [dict create]
+  set section ""
+  foreach line $lines {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+    if {$section ne "slew" || ![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      error "ECO route: cannot read the slew report line '$line'"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  return $groups
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set far_buffers 0
+dict for {net_name pins} [far_load_groups [file join $reports eco_route_before.txt]] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "ECO route: net $net_name of a slew-failing pin is not in the database"
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found dx dy
+  # odb names keep the escapes of bus brackets, the timer's do not
+  set names [lmap pin $pins {string map {\\ {}} [get_full_name $pin]}]
+  set sx 0.0
+  set sy 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$name ni $names} continue
+    lassign [$iterm getAvgXY] found x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr count
+  }
+  if {$count != [llength $pins]} {
+    error "ECO route: found $count of the [llength $pins] slew-failing pins of $net_name in the database"
+  }
+  set cx [expr {$sx / $count / $dbu}]
+  set cy [expr {$sy / $count / $dbu}]
+  set distance [expr {abs($cx - $dx / $dbu) + abs($cy - $dy / $dbu)}]
+  if {$distance < $::env(TOP_ECO_FAR_LOAD_UM)} continue
+  insert_buffer -buffer_cell $::env(TOP_ECO_LOAD_BUFFER) -load_pins $pins -location [list $cx $cy] \
+    -buffer_name eco_load_$far_buffers
+  puts [format "ECO route: %d loads of %s buffered at (%.1f, %.1f), %.1f um from their driver" \
+    [llength $pins] $net_name $cx $cy $distance]
+  incr far_buffers
+}
+puts "ECO route: $far_buffers far load groups buffered"
+
 # The tree's root net from a clock port is repaired as a clock net: in run T10 the pclk port fed a buffer 320 um away.
 repair_clock_nets -max_wire_length $::env(TOP_TRUNK_SPACING)
 # No wire-length limit here: the extracted wires show each net's real slew, and every buffer costs a net to route.
 # Under case analysis repair_design leaves the scan enable's net alone, so the test inputs are released meanwhile.
-# A net that the repair changes is routed again, and its new route can be worse than the estimate that the repair
-# judged it by: in run T15 the repair upsized the driver of 28 scan-enable pins in a 78 um column to BUFx16f, which
-# the estimate put under the 320 ps limit, and the routed net read 334 ps. The margin makes the repair split such a
-# net rather than lean on a larger driver.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
+repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {[expr {1e12 * [sta::worst_slack_scene $fast min]}] < 0.0} {
   repair_timing -hold -hold_margin 0
