@@ -458,11 +458,14 @@ def main():
     parser.add_argument("--simulate-timeout", type=int, default=1200)
     args = parser.parse_args()
 
-    build = os.environ.get("BUILD_DIR", os.path.join(ROOT, "build"))
+    # Verilator runs in the work folder, so every path it reads is made absolute here
+    build = os.path.abspath(os.environ.get("BUILD_DIR", os.path.join(ROOT, "build")))
     args.netlist = args.netlist or os.path.join(build, args.level, "6_final.v")
     args.chains = args.chains or os.path.join(build, args.level, "reports", "chains.txt")
     args.partition_netlist = args.partition_netlist or os.path.join(build, PARTITION, "6_final.v")
     args.partition_chains = args.partition_chains or os.path.join(build, PARTITION, "reports", "chains.txt")
+    for name in ("netlist", "chains", "partition_netlist", "partition_chains"):
+        setattr(args, name, os.path.abspath(getattr(args, name)))
     work = os.path.abspath(args.work or os.path.join(build, "scan_shift", args.level))
     os.makedirs(work, exist_ok=True)
     views = os.path.join(ROOT, "views")
