@@ -163,9 +163,12 @@ and if any slew or capacitance miss or hold miss remains, it repairs on the extr
 ``repair_design`` with the test inputs released, and hold repair), legalizes the new buffers with every other cell
 held, destroys the wires of the nets whose pins changed, and routes them with an incremental global route and the
 detailed router. Without such misses the database passes through unchanged. The detailed router still sweeps the
-whole die, so a triggered ECO costs about as much as the first detailed route. In run T13 the swaps took setup at SS
+whole die, so a triggered ECO costs about as much as the first detailed route. Before its repair, the routed ECO puts a BUFx4 beside the
+slew-failing loads of any net whose driver stands more than 20 um from them (``TOP_ECO_FAR_LOAD_UM``), because the
+repair judges a net by its own estimate of the route and not by the routed wire. In run T13 the swaps took setup at SS
 from -18.4 ps (TNS -54.5 ps) to +0.2 ps with 28 cells, and the routed ECO found no slew, capacitance or hold miss and
-passed the database through. SLVT is 3.2% of the partition's cells (run P8) and 5.7% of the top's (run T13), against a
+passed the database through. At 889 ps (run T15) the swaps took setup from -28.2 ps (TNS -192.0 ps) to +2.1 ps with
+124 cells, and the routed ECO buffered 28 scan-enable pins whose driver stood 73 um away (run T15c). SLVT is 3.2% of the partition's cells (run P8) and 5.7% of the top's (run T13), against a
 limit of 25%.
 
 ==================================== ============================== ======================== ========== ==============
@@ -218,9 +221,8 @@ with 0.84 mW.
 Of each partition's 62.8 mW, 44.3 mW is the SRAM model and 18.5 mW logic (clock 6.7 mW, registers 8.2 mW,
 combinational 3.6 mW). Of the SRAM share, 35.3 mW is the regfile Liberty's internal power at one read and one write a
 cycle, to which the sign-off adds its 1.5 mW a macro for the drop estimate. Each SRAM therefore loads the IR analysis
-with about 7.4 mW, not 1.5 mW, and the drops above are met on that heavier load. In the 18 GBd grade the partition
-draws 65.7 mW, 46.3 mW of SRAM model and 19.3 mW of logic, and drops 0.254% (run P9b, not signed off); the top's
-power, insertion and skew at that grade have not been measured on a routed top.
+with about 7.4 mW, not 1.5 mW, and the drops above are met on that heavier load. The 18 GBd grade's figures are
+in *18 GBd grade* below.
 
 ============================== =========================== ====== ========================== ========
 Where                          Drop                        Limit  Run                        Status
@@ -232,6 +234,39 @@ Monitor's pins                 0.080% VDD, 0.030% VSS      1%     T13, ``make mo
 
 The two levels add up to 1.15% on VDD and 1.16% on VSS. The top's worst node is a spine clock buffer beside pair 1
 (x = 112.2 um, y = 444.7 um, run T13), and the partition's are the clock buffers of its SRAMs (run P8).
+
+18 GBd grade
+------------
+
+The 18 GBd grade (``clk`` at 889 ps, ``GRADE=g18``) is not signed off: flat timing across both levels fails at SS.
+Use its figures to plan, not to sign off. They come from run P9b (partition, commit 9f6196a) and run T15 (top on run
+P9b's views, commit 5dee19b, with the routed ECO of commit f51e718 in run T15c), each with the sign-off's layout and
+timing checks, and from ``make flat_timing`` on those final views. The port budgets are those above, with the spine
+budget at 533 ps on the top's side and the top's scan ports at 444 ps (*18 GBd grade* in the specification).
+
+========================================== ========================= ========================= ============== ========
+Figure                                     17 GBd (941 ps)           18 GBd (889 ps)           Limit          18 GBd
+========================================== ========================= ========================= ============== ========
+Insertion at SS, flat                      542.1 ps                  546.9 ps                  595 ps         pass
+Skew, flat, at SS, TT, FF                  90.2, 77.6, 70.1 ps       117.2, 94.8, 81.7 ps      100 ps         fail SS
+Mean arrival, top's registers, SS          444.5 ps                  426.4 ps
+Partition's own latency, slow view         242.0 ps                  245.9 ps
+Setup at SS: partition, top, flat          +20.8, +0.2, +4.8 ps      +12.0, +3.3, -54.9 ps     0 ps           fail flat
+Hold at FF: partition, top, flat           +2.4, +7.7, +2.5 ps       +7.7, +8.7, +7.7 ps       0 ps           pass
+Partition power, TT, workload              62.8 mW                   65.7 mW (46.3 SRAM model)
+Block power, TT, workload                  520.9 mW                  546.3 mW
+Static drop, partition                     0.38%                     0.254% (1.78 mV)          0.4%           pass
+Static drop, top                           0.80%                     1.02% (7.16 mV)           1.6%           pass
+Drop at the monitor's pins                 0.080%                    0.081%                    1%             pass
+========================================== ========================= ========================= ============== ========
+
+The 17 GBd figures are release 1.1's (runs P8 and T13). Flat setup at SS fails on the ``cr*_valid`` inputs into each
+partition's capture clock gates: the gate is clocked about 175 ps ahead of the partition's registers, and the path
+carries a hold buffer inside the partition and three at the top. The ports' 376 ps count from the register clocked
+nearest the mean: flat timing, which sees every register of both levels, takes one at 515.9 ps at SS, and the top's
+sign-off, which sees its own registers and the partition clock pins, one at 455.5 ps. The top's sign-off reads the
+same input at +3.3 ps. The skew comes from the spine's earliest registers (429.7 ps) against ``partition_4``'s latest
+(546.9 ps). Run record *18 GBd grade* gives the paths.
 
 Thermal monitor
 ---------------

@@ -864,6 +864,22 @@ global placement holds the spine's cells in a band centred on the monitor at 30%
 removed once the cells are placed, because without it the spine's logic settled north of the monitor and the paths to
 the south pairs crossed up to 340 um twice (runs T14 and T14c in the run records).
 
+Results at 889 ps. The partition (run P9b) meets setup by +12.0 ps at SS and hold by +7.7 ps at FF, with a static
+drop of 0.254% against 0.4% and 65.7 mW at TT. The top on its views (run T15) meets setup by +3.3 ps and hold by
++8.7 ps in its own sign-off, after the ECO stage swapped 124 cells to SLVT and, in run T15c, the routed ECO buffered
+28 scan-enable pins beside them. Flat timing across both levels fails at SS: setup -54.9 ps on the ``cr*_valid`` inputs into the
+partitions' capture clock gates, and skew 117.2 ps against 100 ps. The grade is therefore not signed off, and the
+figures of both grades stand side by side in *KANTELE-CSD integration notes* (*18 GBd grade*). The reports point to
+two changes:
+
+- the hold delay of the partitions' ``cr_valid`` input moved from its shared stem onto its branch to the register
+  that needs it. The input feeds that register through an AND gate and the capture clock gates' enable through an OR
+  gate, and the clock gates are clocked about 175 ps ahead of the registers. The view's hold requirement at the pin,
+  and with it the top's three hold buffers, would then shrink too (not yet tried);
+- the top's spine registers levelled to the partitions' registers more finely than the 40 ps of one trunk stage, so
+  that the earliest spine leaf (429.7 ps at SS) is no more than 100 ps ahead of the latest partition register
+  (546.9 ps) (not yet tried).
+
 Clock tree
 ~~~~~~~~~~
 

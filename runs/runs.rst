@@ -322,6 +322,39 @@ router's.
      - n/a
      - n/a
      - `grade_g18.rst`_
+   * - T15 routed
+     - kantele_csd
+     - 5dee19b (18 GBd grade; ECO stage 124 SLVT swaps)
+     - sign-off, layout and timing checks
+     - +3.3
+     - 0.0
+     - +8.7
+     - 0
+     - 0
+     - 15,844 synthesized, 33,759 placed
+     - `grade_g18.rst`_
+   * - T15b
+     - kantele_csd
+     - 528f1c8 (routed ECO with a 20% repair margin)
+     - sign-off with drc
+     - +3.3
+     - 0.0
+     - +8.7
+     - 0
+     - 0
+     - 28 slew misses left
+     - `grade_g18.rst`_
+   * - T15c
+     - kantele_csd
+     - f51e718 (routed ECO buffers far loads)
+     - sign-off, layout and timing checks
+     - +3.3
+     - 0.0
+     - +8.7
+     - 0
+     - 0
+     - 33,759 placed; flat timing fails at SS
+     - `grade_g18.rst`_
 
 RTL changes after the freeze are recorded apart from the flow runs, in `vote_binding.rst`_ (vote binding and share
 floor, function checks and models only).
