@@ -231,6 +231,13 @@ HB4xp67 inside the partition (109.1 ps), which the inputs' hold at FF asked for,
 earlier than the partition's registers. At 941 ps the same path had 211.7 ps of slack at TT in release 1.1's flat
 timing, with one hold buffer in the partition and none at the top.
 
+The top over-delays these inputs for hold. On run T15c's final views (the flow's timer, parasitics read before the
+constraints), the ``cr_valid`` pins of the partitions have +16.4 to +21.8 ps of hold slack at FF, and
+``partition_1/cr_valid`` +29.7 ps, against +2.5 ps of setup at SS; each top hold buffer there is a BUFx2 of about
+11 ps at FF and 30 ps at SS. The repair at global routing keeps 20 ps of hold margin on the estimated wires
+(``TOP_GRT_HOLD_MARGIN_PS``). Removing two of the three buffers on ``cr1_valid`` would leave about +8 ps of hold and
+gain about 60 ps of setup at SS in both analyses; this was worked out from the reports and not tried.
+
 The skew at SS comes from the spine's earliest registers (``u_common_phase``'s CORDIC stages at 429.7 ps) against
 ``partition_4``'s latest (546.9 ps). The top's tree levels each pair's spine registers to within one trunk stage
 (40 ps) of the partitions' registers (T15: spine groups at 499.5 to 507.2 ps, partition groups at 538.7 to 539.1 ps
@@ -246,7 +253,7 @@ Three attempts closed the top further each time, each on a cause read from its r
 2. T14c: the placement band around the monitor. -33.6 ps at global routing against -60.3 ps.
 3. T15: run P9b's views (SRAM clock advance, clock-buffer inset), the band and the slip counters' register stage.
    With run T15c's slew fix the top's layout and timing checks all pass (setup +3.3 ps, hold +8.7 ps); flat timing
-  at SS does not.
+   at SS does not.
 
 The 18 GBd grade is not signed off. What stays open is listed in ``signoff/pending``:
 

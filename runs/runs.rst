@@ -355,6 +355,28 @@ router's.
      - 0
      - 33,759 placed; flat timing fails at SS
      - `grade_g18.rst`_
+   * - P10
+     - subcarrier_partition
+     - db0af33 (released grade, ``make signoff``)
+     - sign-off
+     - +20.8
+     - 0.0
+     - +2.4
+     - 0
+     - 0
+     - 21,197, 3,880
+     - `top_route.rst`_
+   * - T16
+     - kantele_csd
+     - db0af33 (released grade, ``make signoff``)
+     - sign-off
+     - +0.2
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 15,869, 3,602
+     - `top_route.rst`_
 
 RTL changes after the freeze are recorded apart from the flow runs, in `vote_binding.rst`_ (vote binding and share
 floor, function checks and models only).

@@ -652,3 +652,32 @@ FF        +287.7       +2.5         384.6            70.1         pass
 The worst flat path at SS is ``common_phase_q[18]`` into ``partition_6``, where the top's sign-off reads +0.2 ps on
 the partition's view: the two analyses agree within 4.6 ps on the boundary paths. The worst flat hold path lies inside
 ``partition_3`` (+2.5 ps at FF, against +2.4 ps in the partition alone).
+
+
+Released grade rebuilt on commit db0af33: runs P10 and T16
+==========================================================
+
+Commit db0af33 carries the flow changes made for the 18 GBd grade: grade selection, the period from
+``CLK_PERIOD_PS`` in both SDCs, the new settings at their released values, the final reports reading the parasitics
+before the constraints, the routed ECO's far-load buffers, the pinned thread count, the four-state simulation of the
+grade's design description and the scan-shift paths. A clean clone ran ``make signoff SIGNOFF_FLAGS=--record``
+(default ``GRADES=g17``, 6 threads) from 18:12:10 UTC to 20:47:43 UTC on 2026-12-24, with the partition rebuilt from
+RTL (run P10) and the top on its views (run T16). The clone's working tree was unchanged at the end and
+``runs/signoff.csv`` was written with the same figures.
+
+Runs P10 and T16 reproduced runs P8 and T13 to the last figure. Top: detailed routing 2,035 s with 0 violations; the
+ECO stage went from -18.4 ps (TNS -54.5 ps) to +0.2 ps with 28 SLVT swaps, hold +8.4 ps at FF; the routed ECO found
+nothing to repair and passed the database through.
+
+=============================== ==================================================================================
+Run                             Verdict
+=============================== ==================================================================================
+Partition, ``make signoff``     SIGNOFF PASS, 27 checks: setup +20.8 ps, hold +2.4 ps, 62.818 mW, 1.538e5 um of wire
+Top, ``make signoff``           SIGNOFF PASS, 28 checks: setup +0.21 ps, hold +7.70 ps, 520.86 mW, drc 2,258 s
+Own checks                      all passed: floorplan rules of both levels, SLVT 3.2% and 5.7%, scan shift of 6 and
+                                52 chains, flat timing (SS +4.8 / +38.1 ps, TT +211.7 / +20.7 ps, FF +287.7 / +2.5
+                                ps; insertion 542.1 ps, skew 90.2 / 77.6 / 70.1 ps), 0.080% at the monitor's pins,
+                                four-state reset (758 checks)
+=============================== ==================================================================================
+
+``signoff run --release`` was not run on this build.
