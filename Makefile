@@ -113,8 +113,8 @@ $(BUILD)/3_chains.odb: $(STAMPS)/chains.sum
 	$(OPENROAD) $(SCRIPTS)/chains.tcl 2>&1 | tee $(LOGS)/3_chains.log
 
 # Clock tree, setup and hold repair, then hold of the shift paths
-$(STAMPS)/cts.sum: $(BUILD)/3_chains.odb $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_leaves.tcl $(SDC_FUNC) FORCE
-	$(call checksum,$(BUILD)/3_chains.odb $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_leaves.tcl $(SDC_FUNC),$(CTS_SETTINGS))
+$(STAMPS)/cts.sum: $(BUILD)/3_chains.odb $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/gate_enables.tcl $(SDC_FUNC) FORCE
+	$(call checksum,$(BUILD)/3_chains.odb $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/gate_enables.tcl $(SDC_FUNC),$(CTS_SETTINGS))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
 	$(OPENROAD) $(SCRIPTS)/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
@@ -126,8 +126,8 @@ $(BUILD)/4_shift.odb: $(STAMPS)/shift_hold.sum
 	$(OPENROAD) $(SCRIPTS)/shift_hold.tcl 2>&1 | tee $(LOGS)/4_shift.log
 
 # Global routing and repair
-$(STAMPS)/grt.sum: $(BUILD)/4_shift.odb $(SCRIPTS)/grt.tcl $(SDC_FUNC) FORCE
-	$(call checksum,$(BUILD)/4_shift.odb $(SCRIPTS)/grt.tcl $(SDC_FUNC),$(GRT_SETTINGS))
+$(STAMPS)/grt.sum: $(BUILD)/4_shift.odb $(SCRIPTS)/grt.tcl $(SCRIPTS)/gate_enables.tcl $(SDC_FUNC) FORCE
+	$(call checksum,$(BUILD)/4_shift.odb $(SCRIPTS)/grt.tcl $(SCRIPTS)/gate_enables.tcl $(SDC_FUNC),$(GRT_SETTINGS))
 
 $(BUILD)/5_grt.odb: $(STAMPS)/grt.sum
 	$(OPENROAD) $(SCRIPTS)/grt.tcl 2>&1 | tee $(LOGS)/5_grt.log

@@ -3,10 +3,18 @@
 # Build the top with 8 threads, the count of the runs that closed it
 TOP_THREADS ?= 8
 
-# Clock each SRAM three tree levels ahead of its writers
-# In run P8 the hold buffers on the SRAM inputs held up to 55 ps at the fast corner beyond what hold needed. Three
-# levels above the leaf come about 65 ps earlier there, and the SRAM paths had over 580 ps of setup slack at 0.941 ns.
-CTS_SRAM_ADVANCE_LEVELS ?= 3
+# Clock each SRAM two tree levels ahead of its writers
+# In run P8 the hold buffers on the SRAM inputs held up to 55 ps at the fast corner beyond what hold needed, and the
+# SRAM paths had over 580 ps of setup slack at 0.941 ns. Three levels (run P9b) clocked the SRAMs at 180 ps inside the
+# partition at SS and its latest registers at 266 ps: with the top's pin arrivals of 266 to 280 ps, the partitions
+# alone spread over 101 ps in flat timing (run T15), against the 100 ps skew target. Two levels leave room for the top.
+CTS_SRAM_ADVANCE_LEVELS ?= 2
+
+# Feed the capture clock gates' enables from ahead of the hold cells on cr_valid
+# In run T15 an HB4xp67 on cr_valid's stem, which the capture registers' hold asked for, took 109 ps at SS from the
+# path into the capture clock gates, which are clocked about 175 ps ahead of those registers: flat timing read
+# -54.9 ps there.
+GATE_ENABLE_BYPASS ?= 1
 
 # Stand each SRAM's clock buffer 4 um clear of the SRAM
 # Run P8 dropped 0.379% of the 0.4% budget at 1.0625 GHz, and the faster clock adds 6% of power. The worst drops
@@ -19,6 +27,15 @@ CTS_SRAM_BUFFER_INSET ?= 4
 # At 0.5 the band packed solid and spilled into the port strips (-295 ps after repair). At 0.3 (y = 233 to 443 um)
 # the top read -0.7 ps after repair and -33.6 ps at global routing, against -8.5 and -60.3 ps without the band.
 TOP_PLACE_BAND_UTIL ?= 0.3
+
+# Level the spine's flops one trunk stage later, and give every spine leaf that stays a stage ahead one more
+# In run T15 the tree stage levelled the spine's flop groups at 499.5 to 507.2 ps against the partitions' at 539 ps,
+# within the one stage (40 ps) that the levelling allows, and after leaf repair the spine's flops averaged 481 ps
+# on the placement estimate. Extracted, they came at 430 to 488 ps at SS against the partitions' 487 to 547 ps, and
+# flat timing read 117.2 ps of skew. With the offset each flop group gets one more stage (about 540 ps on the
+# estimate), and leaves more than one stage ahead of the partitions' flops are trimmed.
+TOP_CTS_FLOP_OFFSET_PS ?= -20
+TOP_CTS_TRIM_LEAD_PS ?= 40
 
 # SLVT cells in the top's synthesis as well as in repair
 TOP_SYNTH_VT ?= R L SL

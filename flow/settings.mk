@@ -154,15 +154,18 @@ CLOCK_ROUTING_LAYERS ?= M4-M5
 # The limit is 60 ps at the typical corner. On the routed leaves of run P4 the slow corner read 1.38 to 1.40
 # times the typical, so 83 ps; the target leaves room for the routed wire's detours.
 CTS_LEAF_SLEW_PS ?= 65
+# 1 to feed the clock-gate enables behind an input's port buffer from ahead of the hold cells that its registers need
+GATE_ENABLE_BYPASS ?= 0
 CTS_SETTINGS     = CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN_PS \
-                   SETUP_MARGIN_PS REPAIR_DONT_USE HOLD_CELLS CTS_LEAF_SLEW_PS CTS_SRAM_BUFFER CTS_SRAM_ADVANCE_LEVELS CTS_SRAM_BUFFER_INSET
+                   SETUP_MARGIN_PS REPAIR_DONT_USE HOLD_CELLS CTS_LEAF_SLEW_PS CTS_SRAM_BUFFER CTS_SRAM_ADVANCE_LEVELS CTS_SRAM_BUFFER_INSET \
+                   GATE_ENABLE_BYPASS
 
 # Routing
 # Share of each layer's tracks that global routing leaves to the detailed router
 ROUTE_ADJUSTMENT ?= M2 0.5 M3 0.4 M4 0.3 M5 0.3
 ROUTE_THREADS   ?= $(THREADS)
 GRT_SETTINGS     = ROUTE_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_DONT_USE \
-                   HOLD_CELLS CLOCK_ROUTING_LAYERS
+                   HOLD_CELLS CLOCK_ROUTING_LAYERS GATE_ENABLE_BYPASS
 ROUTE_SETTINGS   = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # Final views

@@ -100,8 +100,14 @@ TOP_CTS_CLUSTER_DIAMETER ?= 20
 TOP_CLOCK_BUFFER_REACH ?= 15
 TOP_SETUP_MARGIN_PS ?= 5
 TOP_HOLD_MARGIN_PS ?= 10
+# Added to the spine's flop groups' arrival when the trees are levelled: a negative offset clocks them later
+TOP_CTS_FLOP_OFFSET_PS ?= 0
+# A spine leaf whose earliest flop is more than this ahead of the partitions' flops gets one more stage: one and a
+# half stages of the trunk buffer's 40 ps
+TOP_CTS_TRIM_LEAD_PS ?= 60
 TOP_CTS_SETTINGS = TOP_MAX_WIRE_LENGTH TOP_CLOCK_BUFFER_REACH TOP_TRUNK_BUFFER TOP_TRUNK_SPACING TOP_TRUNK_LAYERS TOP_CTS_BUFFERS TOP_CLOCK_WIRE_LAYERS TOP_CTS_CLUSTER_SIZE \
-                   TOP_CTS_CLUSTER_DIAMETER TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS REPAIR_DONT_USE CTS_LEAF_SLEW_PS
+                   TOP_CTS_CLUSTER_DIAMETER TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS REPAIR_DONT_USE CTS_LEAF_SLEW_PS TOP_CTS_FLOP_OFFSET_PS \
+                   TOP_CTS_TRIM_LEAD_PS
 MONITOR_FAST_LIB  = views/thermal_monitor_ff.lib
 PARTITION_FAST_LIB ?= $(PARTITION_BUILD)/$(PARTITION)_fast.lib
 

@@ -204,6 +204,17 @@ report_worst_slack -min
 # repair setup, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+if {$::env(GATE_ENABLE_BYPASS)} {
+  source [file join [file dirname [info script]] gate_enables.tcl]
+  set bypassed [bypass_gate_enable_holds $::env(HOLD_CELLS)]
+  if {[llength $bypassed]} {
+    estimate_parasitics -placement
+    report_gate_enable_bypass $bypassed
+    # an enable whose own hold needs delay gets it on its own branch
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+    report_gate_enable_bypass $bypassed
+  }
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -28,6 +28,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set bypassed {}
+if {$::env(GATE_ENABLE_BYPASS)} {
+  source [file join [file dirname [info script]] gate_enables.tcl]
+  set bypassed [bypass_gate_enable_holds $::env(HOLD_CELLS)]
+  if {[llength $bypassed]} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  }
+}
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports congestion_repair.rpt]
 check_placement -verbose
@@ -43,6 +51,9 @@ puts $report "worst_slack_ps [format %.1f [sta::worst_slack -max]]"
 puts $report "total_negative_slack_ps [format %.1f [sta::total_negative_slack -max]]"
 puts $report "worst_hold_slack_ps [format %.1f [sta::worst_slack -min]]"
 close $report
+if {$::env(GATE_ENABLE_BYPASS)} {
+  report_gate_enable_bypass [gate_enable_copies]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -260,7 +260,8 @@ puts "Clock tree: partitions' own latency $internal ps"
 # Level the trees by delay stages in front of their taps
 # Port budgets count from the spine's flops, while the partitions capture inside, so each pair's flop tree and each
 # pair's partition flops (pin arrival and own latency) should be clocked alike. The earliest group gets one more
-# trunk buffer in front of its tap until every group is within one stage's delay of the latest.
+# trunk buffer in front of its tap until every group is within one stage's delay of the latest. TOP_CTS_FLOP_OFFSET_PS
+# is added to each flop group's arrival here, so that a negative offset levels the spine's flops later.
 proc mean_arrival {pins} {
   set total 0.0
   set count 0
@@ -280,7 +281,7 @@ foreach pin [get_pins -hierarchical */CLK] {
 set groups [dict create]
 for {set pair 0} {$pair < 4} {incr pair} {
   set pins [lmap name [dict get $flop_names $pair] {dict get $clock_pins [string map {\\ {}} $name]/CLK}]
-  dict set groups clk_flops_$pair [list $pins 0.0]
+  dict set groups clk_flops_$pair [list $pins $::env(TOP_CTS_FLOP_OFFSET_PS)]
   dict set groups clk_tap_$pair [list [get_pins "partition_[expr {2 * $pair}]/clk partition_[expr {2 * $pair + 1}]/clk"] $internal]
 }
 set stage_delay 40.0
@@ -304,6 +305,9 @@ for {set round 0} {$round < 40} {incr round} {
   estimate_parasitics -placement
 }
 dict for {tap arrival} $arrivals {
+  if {[string match clk_flops_* $tap]} {
+    set arrival [expr {$arrival - $::env(TOP_CTS_FLOP_OFFSET_PS)}]
+  }
   puts [format "Clock tree: %s clocks its group at %.1f ps" $tap $arrival]
 }
 puts "Clock tree: [expr {$round}] delay stages added"
@@ -315,7 +319,7 @@ repair_clock_leaves [concat $::env(TOP_CTS_BUFFERS) $::env(TOP_TRUNK_BUFFER)] $:
 
 # Delay the spine's early leaves
 # The tree builder leaves a few branches a level short. In one trial 25 flops of pair 2 came 45 ps ahead of the
-# rest, which alone set the skew. Each leaf whose earliest flop is more than one and a half stages ahead of the
+# rest, which alone set the skew. Each leaf whose earliest flop is more than TOP_CTS_TRIM_LEAD_PS ahead of the
 # partitions' flops gets a trunk buffer in front of its own buffer, for up to three rounds.
 estimate_parasitics -placement
 set partition_flops [tcl::mathfunc::max {*}[lmap pair {0 1 2 3} {
@@ -334,7 +338,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set early 0
   dict for {net arrival} $leaves {
-    if {$arrival >= $partition_flops - 1.5 * $stage_delay} continue
+    if {$arrival >= $partition_flops - $::env(TOP_CTS_TRIM_LEAD_PS)} continue
     set driver [[$net getFirstOutput] getInst]
     if {[$driver getPlacementStatus] eq "FIRM"} continue
     lassign [$driver getLocation] x y
