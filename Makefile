@@ -283,9 +283,16 @@ signoff_grade:
 
 # The grades side by side, each line of output marked with its grade
 # The 18 GBd grade is not signed off, so by default only the released grade is built: GRADES="g17 g18" runs both.
+# Each grade's make starts from the caller's environment: the variables that this make defines are taken out of it
+# first. Left in, the ones it exports would stand in for the other grade's ?= settings, so that the 18 GBd grade was
+# built with the released grade's SRAM clocking and synthesis delay target.
 GRADES ?= g17
+GRADE_ENVIRONMENT = for variable in $(filter-out MAKE% SHELL,$(foreach v,$(.VARIABLES),$(if $(filter file,$(origin $(v))),$(v)))); do \
+	  case $$variable in *[!A-Za-z0-9_]*) ;; *) unset $$variable ;; esac; \
+	done
 signoff:
 	@mkdir -p build/logs; runs=""; \
+	$(GRADE_ENVIRONMENT); \
 	for grade in $(GRADES); do \
 	  { $(MAKE) --no-print-directory GRADE=$$grade signoff_grade 2>&1; echo $$? > build/logs/signoff_$$grade.status; } \
 	    | sed -u "s/^/[$$grade] /" | tee build/logs/signoff_$$grade.log & \
