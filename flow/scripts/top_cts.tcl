@@ -133,6 +133,8 @@ foreach iterm $sinks {
   dict lappend flop_names $pair [$inst getName]
   dict lappend flop_pins $pair [[$iterm getMTerm] getName]
 }
+# A pair with no spine flop at its height gets no flop tap: in the 18 GBd grade's placement band none was near pair 3
+set flop_pairs [lsort -integer [dict keys $flop_names]]
 
 # Place the pair taps and the flop taps
 # A pair's flop tap hangs on the pair's tap net, one stage below the partition clock pins, because the spine's own
@@ -140,7 +142,9 @@ foreach iterm $sinks {
 for {set pair 0} {$pair < 4} {incr pair} {
   set branch [expr {$pair < 2 ? "clk_trunk_north" : "clk_trunk_south"}]
   lappend trunk clk_tap_$pair $branch $spine_x [lindex $pair_y $pair]
-  lappend trunk clk_flops_$pair clk_tap_$pair $spine_x [expr {[lindex $pair_y $pair] + 2.0}]
+  if {$pair in $flop_pairs} {
+    lappend trunk clk_flops_$pair clk_tap_$pair $spine_x [expr {[lindex $pair_y $pair] + 2.0}]
+  }
 }
 
 # Move every clk sink to its tap: the pair's two partitions, and each flop to its pair's flop tap
@@ -155,7 +159,7 @@ foreach {name driver x y} $trunk {
   $inst setPlacementStatus PLACED
 }
 set flop_loads {}
-foreach pair {0 1 2 3} {
+foreach pair $flop_pairs {
   set names [dict get $flop_names $pair]
   foreach name $names pin [dict get $flop_pins $pair] {
     set iterm [[$block findInst $name] findITerm $pin]
@@ -208,7 +212,7 @@ foreach {name driver x y} $trunk {
 assign_ndr -ndr clock_trunk -net clk
 
 # Build the balanced trees below the flop taps, and the pclk registers' tree
-set tap_nets [lmap pair {0 1 2 3} {string cat clk_flops_ $pair _out}]
+set tap_nets [lmap pair $flop_pairs {string cat clk_flops_ $pair _out}]
 clock_tree_synthesis -clk_nets [concat $tap_nets pclk_root_out] -buf_list $::env(TOP_CTS_BUFFERS) \
   -root_buf $::env(TOP_TRUNK_BUFFER) -sink_clustering_enable \
   -sink_clustering_size $::env(TOP_CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER) \
@@ -280,8 +284,10 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 set groups [dict create]
 for {set pair 0} {$pair < 4} {incr pair} {
-  set pins [lmap name [dict get $flop_names $pair] {dict get $clock_pins [string map {\\ {}} $name]/CLK}]
-  dict set groups clk_flops_$pair [list $pins $::env(TOP_CTS_FLOP_OFFSET_PS)]
+  if {$pair in $flop_pairs} {
+    set pins [lmap name [dict get $flop_names $pair] {dict get $clock_pins [string map {\\ {}} $name]/CLK}]
+    dict set groups clk_flops_$pair [list $pins $::env(TOP_CTS_FLOP_OFFSET_PS)]
+  }
   dict set groups clk_tap_$pair [list [get_pins "partition_[expr {2 * $pair}]/clk partition_[expr {2 * $pair + 1}]/clk"] $internal]
 }
 set stage_delay 40.0
@@ -327,7 +333,7 @@ set partition_flops [tcl::mathfunc::max {*}[lmap pair {0 1 2 3} {
 }]]
 for {set round 0} {$round < 3} {incr round} {
   set leaves [dict create]
-  foreach pair {0 1 2 3} {
+  foreach pair $flop_pairs {
     foreach name [dict get $flop_names $pair] {
       set net [[[$block findInst $name] findITerm CLK] getNet]
       set arrival [get_property [dict get $clock_pins [string map {\\ {}} $name]/CLK] arrival_max_rise]
