@@ -25,7 +25,11 @@ report_worst_slack -min
 
 # repair on the routed estimate, then route the changed nets again
 global_route -start_incremental
-repair_design
+if {$::env(SLEW_MARGIN) > 0} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 set bypassed {}
