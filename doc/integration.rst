@@ -168,7 +168,8 @@ slew-failing loads of any net whose driver stands more than 20 um from them (``T
 repair judges a net by its own estimate of the route and not by the routed wire. In run T13 the swaps took setup at SS
 from -18.4 ps (TNS -54.5 ps) to +0.2 ps with 28 cells, and the routed ECO found no slew, capacitance or hold miss and
 passed the database through. At 889 ps (run T15) the swaps took setup from -28.2 ps (TNS -192.0 ps) to +2.1 ps with
-124 cells, and the routed ECO buffered 28 scan-enable pins whose driver stood 73 um away (run T15c). SLVT is 3.2% of the partition's cells (run P8) and 5.7% of the top's (run T13), against a
+124 cells, and the routed ECO buffered 28 scan-enable pins whose driver stood 73 um away (run T15c); in run T17 they
+took -28.2 ps (TNS -104.5 ps) to +3.0 ps with 78 cells, and the routed ECO had nothing to repair. SLVT is 3.2% of the partition's cells (run P8) and 5.7% of the top's (run T13), against a
 limit of 25%.
 
 ==================================== ============================== ======================== ========== ==============
@@ -238,35 +239,35 @@ The two levels add up to 1.15% on VDD and 1.16% on VSS. The top's worst node is 
 18 GBd grade
 ------------
 
-The 18 GBd grade (``clk`` at 889 ps, ``GRADE=g18``) is not signed off: flat timing across both levels fails at SS.
-Use its figures to plan, not to sign off. They come from run P9b (partition, commit 9f6196a) and run T15 (top on run
-P9b's views, commit 5dee19b, with the routed ECO of commit f51e718 in run T15c), each with the sign-off's layout and
-timing checks, and from ``make flat_timing`` on those final views. The port budgets are those above, with the spine
-budget at 533 ps on the top's side and the top's scan ports at 444 ps (*18 GBd grade* in the specification).
+The 18 GBd grade (``clk`` at 889 ps, ``GRADE=g18``) is not signed off: the partition's sign-off fails on three pins
+of routed slew, and no ``make signoff`` of both grades has passed on one commit. Use its figures to plan, not to sign
+off. They come from run P11 (partition, commit f8c57d0) and run T17 (top on run P11's views, commit 34b0619), each
+with its full sign-off, and from ``make flat_timing`` on those final views; the 17 GBd figures are release 1.1's (runs
+P8 and T13). The port budgets are those above, with the spine budget at 533 ps on the top's side and the top's scan
+ports at 444 ps (*18 GBd grade* in the specification).
 
 ========================================== ========================= ========================= ============== ========
 Figure                                     17 GBd (941 ps)           18 GBd (889 ps)           Limit          18 GBd
 ========================================== ========================= ========================= ============== ========
-Insertion at SS, flat                      542.1 ps                  546.9 ps                  595 ps         pass
-Skew, flat, at SS, TT, FF                  90.2, 77.6, 70.1 ps       117.2, 94.8, 81.7 ps      100 ps         fail SS
-Mean arrival, top's registers, SS          444.5 ps                  426.4 ps
-Partition's own latency, slow view         242.0 ps                  245.9 ps
-Setup at SS: partition, top, flat          +20.8, +0.2, +4.8 ps      +12.0, +3.3, -54.9 ps     0 ps           fail flat
-Hold at FF: partition, top, flat           +2.4, +7.7, +2.5 ps       +7.7, +8.7, +7.7 ps       0 ps           pass
+Insertion at SS, flat                      542.1 ps                  538.7 ps                  595 ps         pass
+Skew, flat, at SS, TT, FF                  90.2, 77.6, 70.1 ps       85.3, 71.1, 62.3 ps       100 ps         pass
+Mean arrival, top's registers, SS          444.5 ps                  448.7 ps
+Partition's own latency, slow view         242.0 ps                  243.8 ps
+Setup at SS: partition, top, flat          +20.8, +0.2, +4.8 ps      +25.8, +3.0, +3.2 ps      0 ps           pass
+Hold at FF: partition, top, flat           +2.4, +7.7, +2.5 ps       +6.6, +6.1, +6.9 ps       0 ps           pass
+Slew, partition, extracted                 within 320 ps             3 pins at up to 351.6 ps  320 ps         fail
 Partition power, TT, workload              62.8 mW                   65.7 mW (46.3 SRAM model)
-Block power, TT, workload                  520.9 mW                  546.3 mW
-Static drop, partition                     0.38%                     0.254% (1.78 mV)          0.4%           pass
-Static drop, top                           0.80%                     1.02% (7.16 mV)           1.6%           pass
+Block power, TT, workload                  520.9 mW                  544.9 mW
+Static drop, partition                     0.38%                     0.242% (1.69 mV)          0.4%           pass
+Static drop, top                           0.80%                     0.83% (5.81 mV)           1.6%           pass
 Drop at the monitor's pins                 0.080%                    0.081%                    1%             pass
 ========================================== ========================= ========================= ============== ========
 
-The 17 GBd figures are release 1.1's (runs P8 and T13). Flat setup at SS fails on the ``cr*_valid`` inputs into each
-partition's capture clock gates: the gate is clocked about 175 ps ahead of the partition's registers, and the path
-carries a hold buffer inside the partition and three at the top. The ports' 376 ps count from the register clocked
-nearest the mean: flat timing, which sees every register of both levels, takes one at 515.9 ps at SS, and the top's
-sign-off, which sees its own registers and the partition clock pins, one at 455.5 ps. The top's sign-off reads the
-same input at +3.3 ps. The skew comes from the spine's earliest registers (429.7 ps) against ``partition_4``'s latest
-(546.9 ps). Run record *18 GBd grade* gives the paths.
+In the 18 GBd grade the partition clocks its SRAMs two tree levels ahead of their writers, which puts them at 200.9
+to 213.8 ps inside the partition at SS against 261.8 to 264.1 ps for its latest registers, and the top clocks its
+spine registers at 453.4 to 509.1 ps at SS (flat timing of run T17), later than in the released grade's layout. You
+balance your registers on ``cr*`` and ``dm*`` against the mean arrival above. Run record *18 GBd grade* gives the
+paths and the attempts.
 
 Thermal monitor
 ---------------

@@ -839,16 +839,25 @@ at 52 ps of setup slack, which is what the shorter period takes away.
      - 7
      - Repair
 
-The partition's SRAMs are clocked three tree levels ahead of the registers that write them in the 18 GBd grade. In
+The partition's SRAMs are clocked two tree levels ahead of the registers that write them in the 18 GBd grade. In
 run P8 each SRAM was clocked 39 ps after its writers at FF, 38 ps of it in its own BUFx12, so that the SRAMs' 50 ps
 hold took up to 55 ps of delay cells beyond the slack that hold needed (median 21 ps over the 480 SRAM inputs). Three
-levels above the leaf the SRAM is clocked about 65 ps earlier at FF, which removes that need with 10 ps of margin. The
-SRAM paths do not limit the period: the write side had 688 ps and the read side 583 ps of setup slack at 941 ps in run
-P8, and the shift moves about 110 ps at SS from the first to the second. After the clock tree, hold repair inserted
-1,246 delay cells in run P9b against 1,670 in run P8, and the final netlist holds 1,373 delay cells against 1,785, so
-412 fewer. Note that clocking the SRAMs later would make
-their input hold worse, not better, since data launched at the writers' edge must then stay until the later SRAM
-edge plus 50 ps.
+levels above the leaf (run P9b) the SRAM was clocked about 65 ps earlier at FF, and hold repair after the clock tree
+inserted 1,246 delay cells against 1,670 in run P8. The SRAM paths do not limit the period: the write side had 688 ps
+and the read side 583 ps of setup slack at 941 ps in run P8. Three levels, however, clocked the SRAMs at 180 ps inside
+the partition at SS against 266 ps for its latest registers, so that the partitions alone spread over 101 ps in flat
+timing (run T15), more than the 100 ps skew target. Two levels (run P11) clock them at 200.9 to 213.8 ps, and the
+final netlist holds 1,480 delay cells (1,373 in run P9b, 1,785 in run P8). Note that clocking the SRAMs later would
+make their input hold worse, not better, since data launched at the writers' edge must then stay until the later
+SRAM edge plus 50 ps.
+
+In the 18 GBd grade the partition feeds its capture clock gates' enable from ahead of the hold cells on
+``cr_valid``. The input reaches the capture registers through an AND gate and the gates' enable through an OR gate,
+and the gates are clocked about 175 ps ahead of the registers, so the hold delay that the registers need only takes
+setup from the enable: in run T15 one HB4xp67 on the shared stem took 109 ps at SS from that path, and flat timing
+read -54.9 ps there. After each hold repair the flow copies the input's port buffer, feeds the copy from the port and
+moves the loads that lead only to clock-gate enables onto it (``GATE_ENABLE_BYPASS``). In run P11 the enable's path
+then had +114.7 ps of setup and +101.7 ps of hold at the tree stage.
 
 In the 18 GBd grade the top counts a slip in ``COMMITTED_k`` one ``clk`` cycle after the commit reaches the spine
 register, because the increment is registered first (``KANTELE_COUNT_STAGE``). The delay cannot be seen at the APB,
@@ -864,21 +873,27 @@ global placement holds the spine's cells in a band centred on the monitor at 30%
 removed once the cells are placed, because without it the spine's logic settled north of the monitor and the paths to
 the south pairs crossed up to 340 um twice (runs T14 and T14c in the run records).
 
-Results at 889 ps. The partition (run P9b) meets setup by +12.0 ps at SS and hold by +7.7 ps at FF, with a static
-drop of 0.254% against 0.4% and 65.7 mW at TT. The top on its views (run T15) meets setup by +3.3 ps and hold by
-+8.7 ps in its own sign-off, after the ECO stage swapped 124 cells to SLVT and, in run T15c, the routed ECO buffered
-28 scan-enable pins beside them. Flat timing across both levels fails at SS: setup -54.9 ps on the ``cr*_valid`` inputs into the
-partitions' capture clock gates, and skew 117.2 ps against 100 ps. The grade is therefore not signed off, and the
-figures of both grades stand side by side in *KANTELE-CSD integration notes* (*18 GBd grade*). The reports point to
-two changes:
+The top's tree clocks the spine's registers later in the 18 GBd grade. The tree stage levels each pair's flop group
+against the pair's partition registers by whole trunk stages (about 40 ps): in run T15 it left the groups 32 to 39 ps
+ahead, and the spine's registers came at 430 to 488 ps at SS against the partitions' 487 to 547 ps, 117.2 ps of skew
+in flat timing. With ``TOP_CTS_FLOP_OFFSET_PS`` at -20 each flop group gets one more stage, and with
+``TOP_CTS_TRIM_LEAD_PS`` at 20 (60 in the released grade) every spine leaf more than 20 ps ahead of the partitions'
+registers gets one. In run T17 the spine's registers came at 453.4 to 509.1 ps, and flat timing read 85.3 ps of skew.
+The port budgets count from the register clocked nearest the mean arrival, which is then 448.7 ps at SS in the top's
+sign-off (426.4 ps in run T15).
 
-- the hold delay of the partitions' ``cr_valid`` input moved from its shared stem onto its branch to the register
-  that needs it. The input feeds that register through an AND gate and the capture clock gates' enable through an OR
-  gate, and the clock gates are clocked about 175 ps ahead of the registers. The view's hold requirement at the pin,
-  and with it the top's three hold buffers, would then shrink too (not yet tried);
-- the top's spine registers levelled to the partitions' registers more finely than the 40 ps of one trunk stage, so
-  that the earliest spine leaf (429.7 ps at SS) is no more than 100 ps ahead of the latest partition register
-  (546.9 ps) (not yet tried).
+The partition's repair on the global route keeps a 30% slew and capacitance margin in the 18 GBd grade
+(``SLEW_MARGIN``), as the top's does: in run P11 a scan flop's output ran 35 um to an inverter and read 351.6 ps of
+slew at SS against 320 ps on a net that the repair without a margin had passed. Run P11b, with the margin, had no
+pin over the limit.
+
+Results at 889 ps. In the fourth attempt the partition (run P11) meets setup by +25.8 ps at SS and hold by +6.6 ps at
+FF, with a static drop of 0.242% and 65.7 mW at TT, and fails ``electrical`` on the three pins above. The top on its
+views (run T17) meets setup by +3.0 ps and hold by +6.1 ps in its own sign-off, after the ECO stage swapped 78 cells
+to SLVT, and passes every check of its own. Flat timing across both levels passes at SS, TT and FF: setup +3.2 ps
+at SS, hold +6.9 ps at FF, insertion 538.7 ps and skew 85.3 ps at SS. The grade is not signed off until one ``make
+signoff`` of both grades passes on one commit; run P11b's detailed router left one M4 short at an SRAM pin, which is
+open. The figures of both grades stand side by side in *KANTELE-CSD integration notes* (*18 GBd grade*).
 
 Clock tree
 ~~~~~~~~~~

@@ -1,11 +1,11 @@
-18 GBd grade: runs P9, P9b, T14, T14b, T14c and T15
-=====================================================
+18 GBd grade: runs P9 to P11b and T14 to T17
+=============================================
 
 These runs built the 18 GBd grade (``GRADE=g18``, ``clk`` at 889 ps) with the fixes planned in the specification's
 section on the grade. Runs T14 to T14c time the top on the partition views of run P8 (release 1.1), which the
 partition's period does not change, so that the top could start before run P9b was routed. No ``make signoff`` of
-the grade has been run, and the figures below are the flow's own reports and sign-off runs limited to the layout and
-timing checks, as each row says.
+both grades has passed on one commit; the figures below are the flow's own reports and sign-off runs, as each row
+says. The fourth attempt (runs P11, P11b and T17) is recorded in its own section below.
 
 Partition
 ---------
@@ -244,23 +244,176 @@ The skew at SS comes from the spine's earliest registers (``u_common_phase``'s C
 at the tree stage) and trims leaves more than one and a half stages early. Flat timing of the extracted layout reads
 117.2 ps at SS between the earliest spine register and the latest partition register.
 
+Fourth attempt: runs P11, P11b and T17
+--------------------------------------
+
+Run T15's flat timing named two causes, both read from its reports (section *Own checks of runs T15 and T15c*):
+
+- The partitions alone spread over 101 ps at SS: run P9b clocked the SRAMs at 180 ps inside the partition, three tree
+  levels ahead of their writers, and its latest registers at 266 ps, and the top's pin arrivals ran from 266 to
+  280 ps. ``CTS_SRAM_ADVANCE_LEVELS`` goes from 3 to 2.
+- The spine's flops came at 430 to 488 ps at SS. The tree stage had levelled their groups at 499.5 to 507.2 ps on the
+  placement estimate, within the one trunk stage (40 ps) that the levelling allows of the partitions' 539 ps, and
+  the estimate of the spine's flops at the end of the tree stage (457.0 to 527.0 ps) came 25 ps above the extracted
+  arrivals. ``TOP_CTS_FLOP_OFFSET_PS`` (-20) gives each flop group one more stage, and ``TOP_CTS_TRIM_LEAD_PS`` (20,
+  from 60) trims every spine leaf more than 20 ps ahead of the partitions' flops. Tried on run T15's placement
+  (commit 366390e, then 11e5247), the tree put the earliest spine flop at 491.4 ps on the estimate, against 478.4 ps
+  with a lead of 40 ps and 457.0 ps in run T15.
+- The ``cr_valid`` path into the capture clock gates carried an HB4xp67 (109 ps at SS) on the input's stem, which the
+  capture registers' hold asked for. With ``GATE_ENABLE_BYPASS`` the flow copies the port buffer, feeds the copy from
+  the port ahead of the hold cells and moves the loads that lead only to clock-gate enables onto it
+  (``flow/scripts/gate_enables.tcl``), after each hold repair at the tree and global-routing stages. One copy
+  (``input1880_gate``) was made, and the OR gate's input into the capture gates read +114.7 ps of setup and +101.7 ps
+  of hold at the tree stage.
+
+The first ``make signoff GRADES="g17 g18"`` of these changes (clean clone of commit 11e5247, started 22:07 UTC) built
+the 18 GBd partition with the released grade's settings: its tree log read ``0 levels above leaf`` for each SRAM.
+The calling make exports the settings that it defines, and those copies stood in for the 18 GBd grade's ``?=``
+settings in the grade's own make, the synthesis delay target (941 ps) among them. It was stopped. Commit f8c57d0
+runs each grade's make without the variables that the calling make defines; a probe of both grades' makes then read
+2 levels, the bypass and 889 ps for the 18 GBd grade and the released values for the other, where the old recipe gave
+the 18 GBd grade 0 levels and 941 ps.
+
+Run P11 and T17 come from ``make signoff GRADES="g17 g18" SIGNOFF_FLAGS=--record`` in a clean clone of commit
+f8c57d0, started 22:25:04 UTC on 2026-12-24, 6 threads (8 for the 18 GBd top). Its 18 GBd top stopped at the tree
+stage: the placement left no spine flop at the height of pair 3, and the tree stage looked up that pair's flop
+group. Commit 34b0619 gives such a pair no flop tap. The run was stopped (its released grade had reached detailed
+routing, and its sign-off would have held the shared sign-off lock), the clone brought to commit 34b0619, and
+``make GRADE=g18 signoff_grade`` continued the 18 GBd grade from the top's tree stage at 23:45:42 UTC on the same
+partition. The figures below are therefore not a release run.
+
+Partition, run P11
+~~~~~~~~~~~~~~~~~~
+
+The partition's sign-off (full, within ``make signoff_grade``) passed 27 checks and failed ``electrical``: three pins
+over the 320 ps slew limit at SS, the worst ``_18227_/A`` at 351.6 ps. The net runs 35 um from the QN pin of
+``u_buffer.gate[0].write_half[74]_reg`` (an SDFHx1) to that inverter, and the repair on the global route, which the
+partition ran without a margin, had passed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P9b (3 levels)
+     - P11 (2 levels, bypass)
+   * - Setup at SS, hold at FF
+     - +12.0 ps, +7.7 ps
+     - +25.8 ps, +6.6 ps
+   * - Hold delay cells: after the tree and global routing, in the final netlist
+     - 1,246, 1,373
+     - 1,480 (1,399 and 81), 1,480
+   * - Clock latency, skew, clock-pin slew
+     - 270.9 ps, 46.1 ps, 27.5 ps
+     - 270.1 ps, 43.7 ps, 36.7 ps
+   * - Static drop
+     - 0.254% (1.78 mV)
+     - 0.242% (1.69 mV)
+   * - Power at TT (SRAM model)
+     - 65.7 mW (46.3)
+     - 65.7 mW (46.3)
+   * - Coverage (lines, branches), mutants (control)
+     - 99.4%, 99.4%, 28 of 30 (17 of 20)
+     - 99.4%, 99.4%, 28 of 30 (17 of 20)
+
+Run P11b (commit 5c330f9, a checkout of its own with run P11's database up to the hold repair) repaired the global
+route with a 30% slew and capacitance margin (``SLEW_MARGIN``), as the top does: 70 buffers in 28 nets against 28 in
+14. Its sign-off (``signoff run signoff/subcarrier_partition_g18.toml``) passed ``electrical`` and every other check but ``record``, which failed because that checkout holds no row of the grade in
+``runs/signoff.csv``.
+``routing`` failed on one M4 short between ``u_buffer.ram[1]`` and the net on its ``read_data[58]`` pin, which the
+detailed router had left (``Route: 1 violations left``) and the flow did not stop on. Routing the violation's net again on run P11b's routed
+database, in a scratch session (the net's wire removed, then the detailed router), made the router work over the
+whole partition again; after about 25 minutes it stopped on ``[ERROR DRT-1231] Pin
+polarization\[0\].u_tracker.offset_step\[3\]_reg/SI does not have access point``, a pin of a net that had not been
+touched. That repair is not in the flow. Run P11b was not run through the top.
+
+Top, run T17
+~~~~~~~~~~~~
+
+Run T17 is the top on run P11's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - T15
+     - T17
+   * - After placement repair
+     - -6.7 ps
+     - -2.0 ps
+   * - Tree: spine flop groups, partition groups (estimate)
+     - 499.5 to 507.2 ps, 538.7 to 539.1 ps
+     - 518.2 to 530.8 ps, 535.0 to 537.2 ps
+   * - Tree: delay stages, trims by round
+     - 25; 48, 9, 0
+     - 18; 52, 26, 15
+   * - Tree: spine flops at the end of the stage (estimate), min, mean, max
+     - 457.0, 480.9, 527.0 ps
+     - 483.0, 508.4, 539.6 ps
+   * - After the tree, setup at SS, hold at FF
+     - -6.6 ps
+     - -3.1 ps, +10.0 ps
+   * - Global routing, setup and TNS
+     - -27.2 ps, -386.8 ps
+     - -28.3 ps, -211.3 ps
+   * - Routed, extracted (ECO stage's input)
+     - -28.2 ps, TNS -192.0 ps, hold +7.5 ps
+     - -28.2 ps, TNS -104.5 ps, hold +6.3 ps
+   * - ECO stage (threshold swaps)
+     - +2.1 ps, 124 swaps, SLVT 7.79%
+     - +3.0 ps, 78 swaps, SLVT 9.10% of 29,335 cells
+   * - Routed ECO
+     - 28 slew misses, one driver upsized
+     - nothing to repair
+   * - Detailed routing
+     - 1,566 s, 0 violations
+     - 1,785 s, 0 violations
+
+The placement put the spine's flops 21, 1,508 and 523 to pairs 0 to 2 and none to pair 3.
+
+The top's sign-off (full, within ``make signoff_grade``): 27 checks passed, ``drc`` among them (259 of the die's 1,292 windows), and two failed
+that follow from the rest: ``levels``, because run P11's sign-off failed, and ``record``, because that clone's
+``runs/signoff.csv`` has no row of the 18 GBd top (the continued run had no ``--record``). Setup +3.0 ps at SS, hold
++6.1 ps at FF, static drop 0.83% (5.81 mV), power 544.9 mW at TT (527.3 mW of it the partitions' and the monitor's
+models), clock skew 50.8 ps, port skew 22.6 ps, clock-pin slew 54.1 ps, coverage 99.7% of lines and 98.5% of
+branches, mutants 30 of 30 (control 19 of 20).
+
+``make flat_timing`` on runs P11 and T17 (run by hand from the same final views while the top's sign-off ran, into a
+folder of its own, with ``CLK_PERIOD_PS=889``) passed at every corner:
+
+.. code-block:: text
+
+   corner   setup_wns  setup_tns  hold_wns  hold_tns  insertion  skew  unannotated  result
+   slow     3.2        0.0        38.2      0.0       538.7      85.3  0            PASS
+   typical  213.1      0.0        19.6      0.0       431.9      71.1  0            PASS
+   fast     273.5      0.0        6.9       0.0       375.5      62.3  0            PASS
+
+   slow     insertion max 538.7 ps at partition_5/polarization[0].u_tracker.u_slip_window.entry_quadrant[1]_reg/CLK
+   slow     insertion min 453.4 ps at u_common_phase.polarization[0].u_cordic.stage[9].x_q[0]_reg/CLK
+
+The spine's flops came at 453.4 to 509.1 ps at SS and the partitions' SRAMs at 465.6 to 488.4 ps (2 levels: 200.9
+to 213.8 ps inside the partition), against 429.7 ps and 445.6 ps in run T15. Every own check of ``make signoff_grade`` then passed on runs P11 and T17: flat timing
+(the same figures), the floorplan rules of both levels (partition utilization 53.47% placed, channels 10.0 um), SLVT
+3.2% and 9.1%, scan shift (6 and 52 chains, 2,096 cycles), the drop at the monitor's pins (0.081%) and the
+four-state reset simulation (758 checks over 600 cycles). The run ended ``make signoff: g18 failed:
+subcarrier_partition kantele_csd`` at 01:19 UTC on 2026-12-25.
+
 Attempts and what stays open
 ----------------------------
 
-Three attempts closed the top further each time, each on a cause read from its reports:
+Four attempts closed the grade further each time, each on a cause read from its reports:
 
 1. T14: SLVT in the top's synthesis, on release 1.1's partition views. Routed, -11.8 ps after 66 swaps.
 2. T14c: the placement band around the monitor. -33.6 ps at global routing against -60.3 ps.
 3. T15: run P9b's views (SRAM clock advance, clock-buffer inset), the band and the slip counters' register stage.
    With run T15c's slew fix the top's layout and timing checks all pass (setup +3.3 ps, hold +8.7 ps); flat timing
-   at SS does not.
+   at SS does not (setup -54.9 ps, skew 117.2 ps).
+4. P11 and T17: the SRAMs two levels ahead, the clock-gate enables fed ahead of the hold cells and the spine's flops
+   levelled later. Flat timing passes at every corner (setup +3.2 ps, skew 85.3 ps at SS), the top's sign-off passes
+   every check of its own, and every own check passes; the partition's sign-off fails ``electrical`` on three pins.
 
 The 18 GBd grade is not signed off. What stays open is listed in ``signoff/pending``:
 
-- Flat timing at SS: setup -54.9 ps on the symbol-valid inputs into the partitions' capture clock gates, and skew
-  117.2 ps. Both need a partition and a top run: the partition's hold buffer on its ``cr_valid`` stem serves the
-  late registers and delays the early clock gate, and the top's tree would have to level its registers to the
-  partitions' within less than the 40 ps stage.
-- No ``make signoff`` of the grade has run, so the function checks, drc, the record and the levels of the grade
-  have not been judged in one run; the partition ran 19 layout and timing checks (P9b), the top 21 (T15c), and the
-  function checks of both levels ran on their own and passed.
+- The partition's routed slew and routing: run P11 left three pins at up to 351.6 ps against 320 ps, and run P11b,
+  whose slew margin clears them, left one M4 short at an SRAM pin. Neither has been run through the top again.
+- No ``make signoff`` of both grades has passed on one commit; the records above come from a run continued across
+  two commits in one clone and from a partition run in a checkout of its own.

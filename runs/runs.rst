@@ -377,6 +377,39 @@ router's.
      - 0
      - 15,869, 3,602
      - `top_route.rst`_
+   * - P11
+     - subcarrier_partition
+     - f8c57d0 (18 GBd grade, fourth attempt)
+     - sign-off: electrical fails (3 pins)
+     - +25.8
+     - 0.0
+     - +6.6
+     - 0
+     - 0
+     - 21,197, 3,851
+     - `grade_g18.rst`_
+   * - P11b
+     - subcarrier_partition
+     - 5c330f9 (slew margin on the global route)
+     - sign-off: routing fails (1 short)
+     - +26.3
+     - 0.0
+     - +5.1
+     - 0
+     - 1
+     - 21,197
+     - `grade_g18.rst`_
+   * - T17
+     - kantele_csd
+     - 34b0619 (18 GBd grade, fourth attempt, on P11)
+     - sign-off: only levels (P11) and record fail; own checks pass
+     - +3.0
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 15,844, 3,573
+     - `grade_g18.rst`_
 
 RTL changes after the freeze are recorded apart from the flow runs, in `vote_binding.rst`_ (vote binding and share
 floor, function checks and models only).
