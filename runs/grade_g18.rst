@@ -280,7 +280,9 @@ stage: the placement left no spine flop at the height of pair 3, and the tree st
 group. Commit 34b0619 gives such a pair no flop tap. The run was stopped (its released grade had reached detailed
 routing, and its sign-off would have held the shared sign-off lock), the clone brought to commit 34b0619, and
 ``make GRADE=g18 signoff_grade`` continued the 18 GBd grade from the top's tree stage at 23:45:42 UTC on the same
-partition. The figures below are therefore not a release run.
+partition. The figures below are therefore not a release run. Up to its stop, the run had rebuilt the released grade's
+partition with a final netlist, parasitics (apart from the SPEF's date line) and GDS geometry equal to run P10's, and
+its top to a database after global routing that is byte for byte run T16's.
 
 Partition, run P11
 ~~~~~~~~~~~~~~~~~~
