@@ -336,8 +336,9 @@ Reset       Clock    Minimum low                             Path after the sync
 
 All eight partitions leave reset in the same cycle. ``rst_n`` must last long enough for a pending APB access to end
 (20.7 ns), rounded up to six ``pclk`` cycles (specification, section Minimum reset lengths), and the bench's
-``+test=resets`` runs at 24 ns. After ``rst_n``, each ``dm<k>_valid`` stays low until the first valid word captured
-after the reset leaves, 133 cycles later.
+``+test=resets`` runs at 24 ns. Counting the first rising ``clk`` edge at which ``rst_n`` is high as edge 1, the
+partitions capture their first word at edge 6 (edge 4 with ``test_mode`` = 1). After ``rst_n``, each ``dm<k>_valid``
+stays low until the first valid word captured after the reset leaves, 133 cycles later.
 
 SRAM estimates
 --------------

@@ -213,7 +213,7 @@ use, and its spine outputs come straight from registers. The timing column refer
    * - ``cfg_flag_threshold``
      - in
      - 11
-     - Residual magnitude above which the trace is flagged
+     - Distance from the latest common phase above which the trace is flagged
    * - ``event_late``
      - out
      - 2
@@ -236,8 +236,9 @@ The ``cfg_*`` capture registers inside the partition have no reset. They follow 
 the partition is in reset. The top drives the ``cfg_*`` ports from its own spine register, which adds one more cycle,
 so a partition acts on a register write two cycles after the register changes.
 
-While ``cfg_enable`` is 0 the partition keeps passing words, and its correction table and running rotation are kept, so
-the words keep the rotation of the slips already committed. A partition must stay disabled for at least four ``clk``
+While ``cfg_enable`` is 0 the partition keeps passing words, and its correction table, running rotation, committed
+quadrants and learned offset are kept, so the words keep the rotation of the slips already committed and the partition
+does not propose them again when it is enabled. A partition must stay disabled for at least four ``clk``
 cycles, so that a commit still on its way is ignored. Two APB writes of CTRL are always further apart than that.
 
 The parameter ``TABLE_DEPTH`` (default 8, range 4 to 16) sets the correction table size of each polarization. The top
@@ -362,8 +363,9 @@ above one half so that its proposed quadrant is the level that the top votes on 
 specification). Values 0 and 5 to 7 reach the partitions unchanged.
 
 MON_STATUS[0] is cleared by every write of MON_CTRL with [1] = 1, also while the monitor is disabled. It is set when
-the monitor's ``ready`` pulses, and the temperature is captured with it. A write of MON_CTRL also writes the enable, so
-you start a conversion by writing 0x3.
+the monitor's ``ready`` pulses, and the temperature is captured with it. A read whose SETUP phase is sampled 10 or more
+``pclk`` cycles after the write of the start completes sees MON_STATUS[0] = 1. A write of MON_CTRL also writes the
+enable, so you start a conversion by writing 0x3.
 
 APB transfers
 ~~~~~~~~~~~~~
@@ -383,8 +385,8 @@ An access is a SETUP phase followed by ACCESS phases until ``apb_pready`` is 1.
    * - Write to a read-only register (COMMITTED_k, LATE_k, MON_STATUS)
      - Completes like a write to a writable register, with ``apb_pslverr`` = 0 and read data 0. The write is ignored.
    * - CTRL to LATE_k
-     - After wait states, within 10 ``pclk`` cycles of the first ACCESS phase when no reset intervenes.
-       The exact count depends on the phase between the clocks.
+     - After wait states, by its 10th ACCESS phase when no reset intervenes. The exact count depends on the phase
+       between the clocks.
    * - CTRL to LATE_k while the ``clk`` logic is in reset as seen by the bridge
      - In the first ACCESS phase, ``apb_pslverr`` = 1, read data 0, write not performed
 
@@ -441,7 +443,9 @@ order is free.
      - Answered with d = 0, by the vote that bound it, if its level still equals that vote. Otherwise answered by the
        vote of its cycle.
    * - Common phase not valid for a word
-     - The word's samples are skipped by the window, the counts and the offset loop. The common phase is held.
+     - The word's samples are skipped by the window, the counts and the offset loop, except that an acquiring tracker
+       takes its step against the held common phase. The common phase is held, and no trace is flagged for its
+       distance from it.
    * - SRAM write and read in one cycle
      - Never the same address. The read address is the write address plus one.
    * - A write to a counter in the same cycle as a counter event
@@ -475,5 +479,9 @@ order is free.
      - Not supported. You wait for MON_STATUS[0] before the next start.
    * - ``presetn`` asserts during a conversion
      - Order free. The monitor can end the conversion after the reset, and MON_STATUS[0] is then set with its result.
+   * - ``presetn`` asserts before the monitor has sampled a start or enable
+     - The monitor's ``start`` and ``enable`` pins are held at 0 from the assertion of ``presetn`` until the ``pclk``
+       logic leaves reset, so no conversion starts from a write that had not reached the monitor, or from the state
+       before the reset.
    * - A write to CONFIG or FLAG while a partition is enabled
      - Not supported. The behaviour of the enabled partitions is unspecified until they are disabled and enabled again.

@@ -12,9 +12,9 @@ partition k serves subcarrier k) buffers and rotates the symbols, tracks the pha
 The top level ``kantele_csd`` forms the common phase of all subcarriers, votes on each proposal and returns a commit. It
 also holds the APB registers and the thermal monitor. Ports and registers are specified in *KANTELE-CSD interface*. The findings of the design reviews are kept in *KANTELE-CSD design review*.
 
-All numbers in this document are bit- and cycle-exact unless they are marked as planned or as an estimate. Apart from
-the state counts of the Murphi models and the commit latency of ``+case=bubbles``, no figure in it has been measured
-yet. Where a figure will be measured, the bench run or run record that measures it is named.
+All numbers in this document are bit- and cycle-exact unless they are marked as planned or as an estimate. Where a
+figure is measured, the bench run or run record that measures it is named, and the README gives the measured results
+of the layout with their runs.
 
 Operation
 ---------
@@ -108,7 +108,7 @@ The word is at the partition input ports during cycle 0 and is captured at edge 
      - Output register ``dm_symbols``, ``dm_valid``
 
 The symbol latency is therefore 133 cycles for each word, against the limit of 136. The bench measures it in
-``+case=workload`` (FIGURE symbol_latency_cycles, planned).
+``+case=workload`` (FIGURE symbol_latency_cycles).
 
 The timestamp comes from ``word_count``, an 8-bit counter that is reset to 0 and advances at each edge, bubbles
 included. At each edge the capture register takes ``cap_ts <= word_count``, so the first word captured after reset has
@@ -125,9 +125,9 @@ Phase tracker
 -------------
 
 Each partition has one tracker per polarization. Its state is ``committed`` (2 bits, quadrants), ``offset`` (20 bits,
-[19:8] integer angle, [7:0] fraction), ``acq_left`` (12 bits), ``acquiring``, ``outstanding``, ``last_residual_big``, the
-proposal registers and the window. All are reset to 0 except ``acq_left`` and ``acquiring``, which are described
-under Learned offset and acquisition.
+[19:8] integer angle, [7:0] fraction), ``acq_left`` (12 bits), ``acquiring``, ``outstanding``, the proposal registers
+and the window. All are reset to 0 except ``acq_left`` and ``acquiring``, which are described under Learned offset and
+acquisition.
 
 A delay line carries {phase, valid, flag, timestamp} of each sample from the capture register to edge 19, where the
 common phase for the same word returns. The delay line advances each cycle and is not clock-gated, so bubbles keep
@@ -138,12 +138,20 @@ Trace
 
 At edge 2 the trace register takes::
 
-    trace_phase <= (phase - {committed, 10'b0} - offset[19:8]) mod 4096
-    trace_flag  <= ~valid | ~cfg_enable | outstanding | (~acquiring & last_residual_big)
+    t           = (phase - {committed, 10'b0} - offset[19:8]) mod 4096
+    far         = common_valid_q & (|signed12(t - common_q)| > cfg_flag_threshold)
+    trace_phase <= t
+    trace_flag  <= ~valid | ~cfg_enable | outstanding | (~acquiring & far)
 
-with ``committed`` and ``offset`` as they stand in cycle 1. A flagged trace is left out of the common phase. The trace
-is the phase estimate less the committed quadrants and the offset, modulo 4096. An unwrapped 16-bit trace is not built,
-because every later use of it is modulo one turn.
+with ``committed``, ``offset``, ``common_q`` and ``common_valid_q`` as they stand in cycle 1, and ``|-2048|`` = 2048.
+A flagged trace is left out of the common phase. The trace is the phase estimate less the committed quadrants and the
+offset, modulo 4096. An unwrapped 16-bit trace is not built, because every later use of it is modulo one turn.
+
+The flag compares each trace with the latest common phase that has returned, which belongs to a word 18 cycles older.
+A subcarrier that slips is therefore left out of the mean from the first word of the slip, and the common phase stays
+with the subcarriers that did not slip, however many of them there are. While the latest common phase is not valid, no
+trace is flagged for its distance, so a polarization whose traces were all flagged forms a valid common phase again
+within about 18 words.
 
 Residual, quadrant and fold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,11 +160,13 @@ The common phase of the word is in the partition's capture register at edge 19 (
 edge 20 the residual register takes, for the sample at the end of the delay line::
 
     e = signed12((phase - {committed, 10'b0} - offset[19:8] - common_q) mod 4096)
-    res_valid = valid & common_valid_q & cfg_enable & ~drop
+    res_valid = valid & cfg_enable & ~drop & common_valid_q
+    res_held  = valid & cfg_enable & ~drop & ~common_valid_q
 
 with ``committed`` and ``offset`` as they stand in cycle 19. Samples still in flight when a commit is applied are
 therefore already corrected when they return. ``drop`` is 1 in the cycle in which a commit is applied, and the residual
-formed in that cycle is not used. The residual register also carries the sample's trace flag and timestamp.
+formed in that cycle is not used. A sample with ``res_held`` has its residual taken against the held common phase and
+is used only by the acquisition. The residual register also carries the sample's trace flag and timestamp.
 
 Each residual has a quadrant and a folded value::
 
@@ -166,16 +176,13 @@ Each residual has a quadrant and a folded value::
 A residual of +512 is in quadrant 1, -512 is in quadrant 0, and +2048 and -2048 are both in quadrant 2. The folded
 value lies in -512 to 511.
 
-``last_residual_big`` is updated at edge 21, one edge after the residual register, for each sample with
-``res_valid``. It is set when ``|e| > cfg_flag_threshold``, where ``|-2048|`` is 2048. It is cleared while the
-partition is disabled.
-
 Learned offset and acquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The offset loop takes two edges, because the residual, the shift and a 20-bit add do not fit in one cycle. At edge
-21 the step register ``offset_step`` takes the step of a sample with ``res_valid`` whose carried trace flag is 0, and 0
-for any other sample or while ``outstanding`` is 1. The shift ``>>>`` is arithmetic (floor)::
+21 the step register ``offset_step`` takes the step of a sample whose carried trace flag is 0 and that has
+``res_valid``, or ``res_held`` while acquiring. It takes 0 for any other sample or while ``outstanding`` is 1. The shift
+``>>>`` is arithmetic (floor)::
 
     acquiring:  offset_step <= (sext20(e) << 8) >>> cfg_acquire_rate
     tracking:   offset_step <= (sext20(f(e)) << 8) >>> cfg_offset_rate
@@ -191,8 +198,10 @@ edge, because the step is 0 while a proposal is outstanding, and the last step f
 edge 23, four edges before the commit.
 
 During acquisition the loop is driven by the full residual, so a static offset anywhere within ±180 degrees is
-learned. Folding to the sample's own quadrant starts only after acquisition, so that a slip is not absorbed into the
-offset. At reset and in each cycle in which ``cfg_enable`` is 0, ``acq_left`` is loaded with ``cfg_acquire_length``
+learned. A sample whose common phase is not valid is then taken against the held common phase, because offsets whose
+unit vectors cancel (two subcarriers at each quadrant, say) give no valid common phase until they are learned. Every
+partition that acquires at the same time pulls its trace to the same held phase, and the traces then agree. Folding to
+the sample's own quadrant starts only after acquisition, so that a slip is not absorbed into the offset. At reset and in each cycle in which ``cfg_enable`` is 0, ``acq_left`` is loaded with ``cfg_acquire_length``
 and ``acquiring`` is set, so acquisition runs again each time the partition is enabled. The partition does not
 acquire when ``cfg_acquire_length`` is 0.
 
@@ -288,8 +297,9 @@ with x and y 18-bit signed, z 12-bit modulo 4096, and A = [512, 302, 160, 81, 41
 ``common_valid <= 1``. Otherwise the last ``common_phase`` is held and ``common_valid <= 0``. The reset value of both is 0.
 
 The CORDIC gain is about 1.647, so the threshold of 1024 on x corresponds to a resultant of 1024 / (16 · 1.647) = 39
-in units of the lookup, or 40 once the truncating shifts are counted. That is 0.31 of one trace's vector of 127. One unflagged trace is enough to give a
-common phase. Samples whose common phase is not valid are skipped by the window, the counts and the offset loop.
+in units of the lookup, or 40 once the truncating shifts are counted. That is 0.31 of one trace's vector of 127. One
+unflagged trace is enough to give a common phase. Samples whose common phase is not valid are skipped by the window,
+the counts and the offset loop, except during acquisition (see Learned offset and acquisition).
 
 Vote and commit
 ---------------
@@ -310,15 +320,16 @@ it learns v like the partitions that proposed first, whatever the vote of its ow
 commit while it has no proposal outstanding, so the answer waits for the bound partition's own proposal rather than
 coming in the cycle of the vote. The binding ends at the edge after the partition's proposal, or after the first cycle
 in which its captured level differs from v, and a proposal in such a cycle is answered by the vote of its cycle. A
-later majority move binds afresh and releases the partitions bound before it that are not at its level.
+later majority move binds afresh and releases the partitions bound before it that are not at its level. A majority
+move with no proposal in its cycle neither binds nor releases.
 
 The binding is needed because a commit empties the window, so the levels of the partitions answered first read 0 for
 the next W samples. Without it the partitions that follow would see a vote of 0 and get d = v. In model case
 ``vote_split`` (W = 64, share 7/8), partitions 0 to 2 slip by +1 at word 600, partition 6 by -1 at word 612 and
-partitions 3 and 4 by +1 at word 620. The vote for partition 0 finds the levels 1, 1, 1, 1, 1, 0, 3, 0 and binds
-partitions 1 to 4, so all five are answered with d = 0 and their slip is left to the pilot logic. Partition 6 is
-answered with d = 3 in between, by a vote of 0 that leaves the binding alone. Without the binding, partitions 3 and 4
-got d = 1.
+partitions 3 and 4 by +1 at word 620. Partitions 0 to 2 propose together, and their vote finds the levels 1, 1, 1, 1,
+1, 0, 3, 0 and binds partitions 3 and 4, so all five are answered with d = 0 and their slip is left to the pilot logic.
+Partition 6 is answered with d = 3 in between, by a vote of 0 that leaves the binding alone. Without the binding,
+partitions 3 and 4 would get d = 1.
 
 A bitwise vote that is not carried by five equal levels binds nothing. For example, levels 3, 0, 3, 1, 0, 1, 0, 3 give
 v = 1, but only two partitions are at 1. The binding adds no cycle, and the trace-to-commit latency stays 25 cycles.
@@ -431,7 +442,7 @@ edge at which its commit takes effect (edge 27).
      - Residual register
    * - 21
      - partition
-     - Window entry, ``offset_step``, ``last_residual_big``
+     - Window entry, ``offset_step``
    * - 22
      - partition
      - Decision register (``outstanding``, q, start) and offset add
@@ -462,7 +473,7 @@ edge at which its commit takes effect (edge 27).
    * - Symbol in to corrected symbol out
      - 133
      - 136
-     - ``+case=workload`` (planned)
+     - ``+case=workload``
    * - Trace to applied commit
      - 25
      - 28
@@ -470,7 +481,7 @@ edge at which its commit takes effect (edge 27).
    * - Throughput, words per partition per cycle
      - 1
      - at least 1
-     - ``+case=workload`` (planned)
+     - ``+case=workload``
 
 A spine signal has one register at each end, so each crossing of the spine takes one cycle.
 
@@ -478,12 +489,14 @@ Disabling a partition
 ---------------------
 
 ``cfg_enable`` comes from CTRL[k]. The top's spine register and the partition's capture register each add one cycle, so
-the partition's logic sees a change of CTRL two cycles after the register changes. While ``cfg_enable`` is 0,
-``committed``, ``offset``, the window, ``outstanding``, the proposal registers and ``last_residual_big`` are held at
-their reset values, the traces are flagged and commits are ignored. The symbol path, the table and the running rotation
-keep working, so the words keep the rotation of the slips already committed. When the partition is enabled again, it
-acquires its offset again, and a slip that happened while it was disabled is absorbed into the offset. You change CONFIG
-and FLAG only while all partitions are disabled.
+the partition's logic sees a change of CTRL two cycles after the register changes. While ``cfg_enable`` is 0, the
+window, ``outstanding`` and the proposal registers are held at their reset values, the traces are flagged and commits
+are ignored. ``committed`` and ``offset`` keep their values, and an offset step in flight is dropped. The symbol path,
+the table and the running rotation keep working, so the words keep the rotation of the slips already committed, and the
+trace keeps those slips removed. When the partition is enabled again, it acquires its offset again, starting from the
+kept value, and a slip that happened while it was disabled is absorbed into the offset. With an acquire length of 0 it
+tracks at once from the kept state and proposes such a slip like any other. You change CONFIG and FLAG only while all
+partitions are disabled.
 
 A partition must stay disabled for at least four ``clk`` cycles, so that a commit still on its way when the partition is
 disabled reaches it while it is disabled and is ignored. Two APB writes of CTRL are always further apart than that,
@@ -531,8 +544,9 @@ Reset of one domain
    * - ``rst_n`` alone
      - All ``clk`` logic is reset. Configuration, IRQ_STATUS, IRQ_ENABLE and the counters go to their reset values, so
        all partitions are disabled. Words in the buffer are lost and input words are not written while the reset lasts.
-       ``dm_valid`` stays low until the first valid word captured after the reset leaves, 133 cycles after it. A pending APB access to a ``clk``
-       register ends with ``apb_pslverr``. MON_CTRL, MON_STATUS and the monitor are unchanged. ``irq`` falls once the
+       Counting the first rising ``clk`` edge at which ``rst_n`` is high as edge 1, the partitions capture their first
+       word at edge 6 (edge 4 with ``test_mode`` = 1). ``dm_valid`` stays low until the first valid word captured after
+       the reset leaves, 133 cycles after it. A pending APB access to a ``clk`` register ends with ``apb_pslverr``. MON_CTRL, MON_STATUS and the monitor are unchanged. ``irq`` falls once the
        cleared IRQ_STATUS has crossed into ``pclk``.
    * - ``presetn`` alone
      - All ``pclk`` logic is reset. The bridge is idle with its request low, MON_CTRL and MON_STATUS are cleared and
@@ -1168,7 +1182,8 @@ Known limitations
 -----------------
 
 - A slip shared by five or more subcarriers is left to the pilot logic. Their words leave unturned by it, and the
-  subcarriers that did not slip are not turned either (``vote_split``).
+  subcarriers that did not slip are not turned either (``vote_split``). This holds also when they slip at the same
+  word, because the traces that slip are flagged from their first word and the common phase stays with the others.
 - Only the partitions whose level equals v at the majority move are bound. One that slipped with them but still shows
   level 0 then, because no more than half its window has slipped, is answered later by the vote of its own cycle and
   gets d = v. That takes a sixth partition that slips about the threshold less W/2 valid samples or more after the
@@ -1184,5 +1199,3 @@ Known limitations
   die from the partition's abstract.
 - The bump grid is an assumption. The SRAM power for IR analysis and the SRAM timing (typical view only) are
   estimates.
-- The clock insertion (631 ps) and the skew across both levels (128 ps) miss their limits, and the top's IR drop and
-  the drop at the monitor's pins have not been measured yet. The README lists the open items with their runs.

@@ -195,12 +195,12 @@ class Polarization:
         self.acq_left = config.acquire_length
         self.acquiring = 1 if config.acquire_length != 0 else 0
         self.outstanding = 0
-        self.last_residual_big = 0
         self.trace_phase = 0
         self.trace_flag = 1
         self.delay = [(0, 0, 1, 0, None)] * DELAY_STAGES
         self.residual = 0
         self.res_valid = 0
+        self.res_held = 0
         self.res_flag = 1
         self.res_ts = 0
         self.res_word = None
@@ -307,9 +307,11 @@ class Partition:
         phase = (self.cap_phase >> (12 * p)) & ANGLE_MASK
         offset_angle = (s.offset >> 8) & ANGLE_MASK
 
-        # form the trace
-        trace_flag = int((not self.cap_valid) or (not enable) or s.outstanding or ((not s.acquiring) and s.last_residual_big))
-        new["trace_phase"] = (phase - (s.committed << 10) - offset_angle) & ANGLE_MASK
+        # form the trace and flag it by its distance from the latest common phase
+        trace = (phase - (s.committed << 10) - offset_angle) & ANGLE_MASK
+        deviation_big = self.common_valid_q[p] and abs(signed12(trace - self.common_q[p])) > cfg.flag_threshold
+        trace_flag = int((not self.cap_valid) or (not enable) or s.outstanding or ((not s.acquiring) and deviation_big))
+        new["trace_phase"] = trace
         new["trace_flag"] = trace_flag
         new["delay"] = [(phase, self.cap_valid, trace_flag, self.cap_ts, self.cap_word)] + s.delay[:-1]
 
@@ -322,20 +324,17 @@ class Partition:
         aligned_phase, aligned_valid, aligned_flag, aligned_ts, aligned_word = s.delay[-1]
         residual = signed12(aligned_phase - (s.committed << 10) - offset_angle - self.common_q[p])
         new["residual"] = residual
-        new["res_valid"] = int(aligned_valid and self.common_valid_q[p] and enable and not apply)
+        sample_valid = aligned_valid and enable and not apply
+        new["res_valid"] = int(sample_valid and self.common_valid_q[p])
+        new["res_held"] = int(sample_valid and not self.common_valid_q[p])
         new["res_flag"] = aligned_flag
         new["res_ts"] = aligned_ts
         new["res_word"] = aligned_word
 
-        # update the flag
-        big = s.last_residual_big
-        if s.res_valid:
-            big = int(abs(s.residual) > cfg.flag_threshold)
-
-        # form the offset step
+        # form the offset step, in acquisition also from a sample against the held common phase
         offset_step = 0
         step_acquire = 0
-        if s.res_valid and not s.res_flag and not s.outstanding:
+        if (s.res_valid or (s.res_held and s.acquiring)) and not s.res_flag and not s.outstanding:
             if s.acquiring:
                 offset_step = ((s.residual << 8) >> cfg.acquire_rate) & OFFSET_MASK
                 step_acquire = 1
@@ -438,15 +437,14 @@ class Partition:
         new["run"] = rotation
         new["event_late"] = late
 
-        # hold the tracker while disabled
+        # hold the tracker while disabled, keeping committed quadrants and offset
         if not enable:
-            committed = 0
-            offset = 0
+            committed = s.committed
+            offset = s.offset
             offset_step = 0
             step_acquire = 0
             acq_left = cfg.acquire_length
             acquiring = 1 if cfg.acquire_length != 0 else 0
-            big = 0
             outstanding = 0
             decision = 0
             proposal_q = 0
@@ -458,7 +456,7 @@ class Partition:
 
         new.update(committed=committed, offset=offset, offset_step=offset_step, step_acquire=step_acquire,
                    acq_left=acq_left, acquiring=acquiring,
-                   last_residual_big=big, window=window, entered=entered, outstanding=outstanding,
+                   window=window, entered=entered, outstanding=outstanding,
                    decision=decision, proposal_q=proposal_q, proposal_ts=proposal_ts,
                    proposal_expired=proposal_expired, proposal_word=proposal_word)
         return new

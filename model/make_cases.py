@@ -14,10 +14,12 @@ from kantele_model import Config, Top  # noqa: E402
 PARTITIONS = 8
 TAIL = 200
 
-# cycles after its port cycle: a commit applied for a trigger word, a word in the read register
+# cycles after its port cycle: a commit applied for a trigger word, a word in the read register,
+# the common phase of a word
 COMMIT_DELAY = 26
 READ_DELAY = 131
 LAST_APPLIED_GAP = READ_DELAY - COMMIT_DELAY
+COMMON_DELAY = 17
 NOISE_180 = 420.0
 FLAG_180 = 512
 NOISE_START = 380.0
@@ -53,6 +55,10 @@ class Scenario:
 
     def laser(self, n):
         return self.laser_start + self.laser_rate * n + 150.0 * math.sin(2 * math.pi * n / 2500.0)
+
+    def steady(self, sigma):
+        self.offset = [[0, 0] for _ in range(PARTITIONS)]
+        self.noise = [[sigma, sigma] for _ in range(PARTITIONS)]
 
     def slip(self, partition, pol, word, quadrants, exact=True):
         self.slips.append((partition, pol, word, quadrants))
@@ -338,6 +344,45 @@ def one_commit_per_slip(scenario):
 
 def matches_truth(result):
     return result["mismatched"] == 0
+
+
+def only_slip_commits(scenario):
+    def check(result):
+        expected = sorted((k, p, q & 3, word, "table") for k, p, word, q in scenario.slips)
+        committed = [sum(1 for k, _, _, q in scenario.slips if k == j and q & 3) for j in range(PARTITIONS)]
+        return sorted(commit_summary(result)) == expected and result["counts"] == (committed, [0] * PARTITIONS)
+    return ("one commit per slip and no other, d equal to the slip, at its start word", check)
+
+
+def common_valid(first, last=None):
+    def check(result):
+        history = result["top"].common_history
+        end = len(result["rotations"]) if last is None else last
+        return all(history[n + COMMON_DELAY][1] == (1, 1) for n in range(first, end))
+    return (f"common phase valid on both polarizations from word {first}", check)
+
+
+def common_returns(first, span):
+    def check(result):
+        history = result["top"].common_history
+        end = len(result["rotations"])
+        for block in range(first, end, span):
+            words = range(block, min(block + span, end))
+            if not all(any(history[n + COMMON_DELAY][1][p] for n in words) for p in range(2)):
+                return False
+        return True
+    return (f"common phase valid on both polarizations in every {span} words from word {first}", check)
+
+
+def offsets_learned(scenario, tolerance):
+    def check(result):
+        for p in range(2):
+            errors = [((part.pol[p].offset >> 8) - scenario.offset[k][p]) & 0xFFF
+                      for k, part in enumerate(result["top"].partitions)]
+            if any(abs(((error - errors[0] + 2048) & 0xFFF) - 2048) > tolerance for error in errors):
+                return False
+        return True
+    return (f"learned offsets within {tolerance} LSB of the static offsets", check)
 
 
 # case definitions
@@ -630,7 +675,7 @@ def vote_split():
 
     def bound_answers(result):
         bound = sorted((v["partition"], v["pol"]) for v in result["top"].votes if v["bound"])
-        return bound == [(1, 0), (2, 0), (3, 0), (3, 1), (4, 0)]
+        return bound == [(3, 0), (3, 1), (4, 0)]
 
     scenario.checks = [("one d for every partition that moved: X of 0 to 4 and Y of 0 to 3 get d = 0, X of 6 its own slip", moved_together),
                        ("the bound partitions are answered by their vote, Y of 4 is released unanswered", bound_answers)]
@@ -688,6 +733,79 @@ def held_start():
     return scenario
 
 
+def flag_recover():
+    scenario = Scenario("flag_recover", 1200, Config(0xFF, 0x00402673, 0x200), 1001)
+    scenario.steady(5.0)
+
+    # Pull the odd subcarriers to +60 degrees and the even ones to -60 degrees for 20 words. Every residual
+    # passes the flag threshold, so every trace is flagged, and the common phase has to come back by itself.
+    excursion = 600
+    for n in range(excursion, excursion + 20):
+        for k in range(PARTITIONS):
+            for p in range(2):
+                scenario.spikes[(k, p, n)] = 683 if k % 2 else -683
+
+    # slip partition 0 X after the traces agree again
+    scenario.slip(0, 0, excursion + 320, 1)
+    scenario.checks = [common_valid(excursion + 120), only_slip_commits(scenario),
+                       ("every valid word correct", matches_truth)]
+    return scenario
+
+
+def flag_zero():
+    scenario = Scenario("flag_zero", 1800, Config(0xFF, 0x00402661, 0), 1002)
+    scenario.steady(6.0)
+    slip = 1500
+    reach = 64
+    scenario.slip(0, 0, slip, 1, exact=False)
+
+    # With a flag threshold of 0 nearly every sample flags its trace, so the common phase may come and go
+    # and the start may fall behind the slip's first word. Words before the start stay unturned.
+    def corrected(result):
+        commits = commit_summary(result)
+        if len(commits) != 1:
+            return False
+        partition, pol, d, start, outcome = commits[0]
+        if (partition, pol, d) != (0, 0, 1) or outcome == "late" or not slip <= start < slip + reach:
+            return False
+        rotations, valids = result["rotations"], result["valids"]
+        for n in range(len(rotations)):
+            for k in range(PARTITIONS):
+                for p in range(2):
+                    wanted = 0 if (k, p) == (0, 0) and n < start else scenario.truth(k, p, n)
+                    if valids[n][k] and rotations[n][k][p] != wanted:
+                        return False
+        return True
+
+    scenario.checks = [common_returns(200, 100),
+                       (f"slip corrected from a start within {reach} words, no other commit", corrected)]
+    return scenario
+
+
+def offsets_y(name, angles, seed):
+    scenario = Scenario(name, 900, Config(), seed)
+    scenario.steady(6.0)
+
+    # offset the Y estimates only
+    for k in range(PARTITIONS):
+        scenario.offset[k][1] = angles[k]
+    scenario.slip(0, 1, 700, 1)
+    scenario.checks = [common_valid(400), offsets_learned(scenario, 32), only_slip_commits(scenario),
+                       ("every valid word correct", matches_truth)]
+    return scenario
+
+
+def split_four():
+    scenario = Scenario("split_four", 800, Config(0xFF, 0x00402651, 0x200), 1005)
+    scenario.noise = [[6.0, 6.0] for _ in range(PARTITIONS)]
+
+    # Slip half the subcarriers together, which puts the common phase midway between the two groups.
+    for k in (0, 1, 5, 6):
+        scenario.slip(k, 0, 400, 1)
+    scenario.checks = [only_slip_commits(scenario), ("every valid word correct", matches_truth)]
+    return scenario
+
+
 CASES = {
     "workload": workload,
     "slip90": lambda: slip90("slip90", 0, 5, 201),
@@ -700,6 +818,12 @@ CASES = {
     "vote_split": vote_split,
     "deep_start": deep_start,
     "held_start": held_start,
+    "flag_recover": flag_recover,
+    "flag_zero": flag_zero,
+    "offsets_cancel": lambda: offsets_y("offsets_cancel", [degrees(90 * (k % 4)) for k in range(PARTITIONS)], 1003),
+    "offsets_spread": lambda: offsets_y("offsets_spread", [-632, -1185, 1071, 1459, -158, -910, 1821, 833], 1004),
+    "offsets_45": lambda: offsets_y("offsets_45", [degrees(45 * k) for k in range(PARTITIONS)], 1006),
+    "split_four": split_four,
 }
 
 

@@ -22,6 +22,7 @@ module kantele_csd_tb;
   localparam logic [31:0] CONFIG_DRIFT = 32'h0000_2650;
   localparam int SHARE_SETTLE_CYCLES = 60;
   localparam int SHARE_WAIT_CYCLES = 120;
+  localparam int SHARE_ACQUIRE_CYCLES = 200;
 
   // register map
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -1371,6 +1372,16 @@ module kantele_csd_tb;
     int threshold;
 
     $display("share field: threshold at W = 8 for shares 0 to 7");
+    apb_write(ADDR_CTRL, '0);
+    apb_write(ADDR_FLAG, FLAG_RESET);
+    set_drive(DRIVE_SHARE);
+
+    // Disabling keeps the committed quadrants and offsets of the traffic before, so let one acquisition learn
+    // them away against the steady phase of this traffic before anything is counted.
+    apb_write(ADDR_CONFIG, CONFIG_DRIFT | 32'h0040_0000);
+    apb_write(ADDR_CTRL, 32'h0000_00FF);
+    wait_clk(SHARE_ACQUIRE_CYCLES);
+    apb_write(ADDR_CTRL, '0);
     for (int k = 0; k < PARTITIONS; k++) begin
       apb_read(ADDR_COMMITTED + 12'(8 * k), read_data, error);
       if (error) fail($sformatf("share field: read of COMMITTED_%0d gave pslverr", k));
@@ -1379,9 +1390,6 @@ module kantele_csd_tb;
       if (error) fail($sformatf("share field: read of LATE_%0d gave pslverr", k));
       late[k] = read_data[15:0];
     end
-    apb_write(ADDR_CTRL, '0);
-    apb_write(ADDR_FLAG, FLAG_RESET);
-    set_drive(DRIVE_SHARE);
 
     for (int share = 0; share < 8; share++) begin
       threshold = share == 0 ? 8 : (share < 5 ? 5 : share);

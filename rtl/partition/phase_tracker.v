@@ -36,21 +36,31 @@ module phase_tracker (
   reg  [11:0] acquire_left;
   reg         acquiring;
   wire        outstanding;
-  reg         last_residual_big;
 
   wire        propose;
   wire [1:0]  propose_quadrant;
 
   // remove committed quadrants and learned offset
   wire [11:0] correction = {committed, 10'd0} + offset[19:8];
+  wire [11:0] trace_next = cap_phase - correction;
+
+  // The flag compares each trace with the latest common phase, so that a trace that has just slipped stays out of
+  // the mean from its first word. Without a valid common phase no trace is flagged for its distance, so that a
+  // polarization whose traces were all flagged forms a common phase again.
+  reg  [11:0] common_q;
+  reg         common_valid_q;
+
+  wire [11:0] deviation = trace_next - common_q;
+  wire [11:0] deviation_magnitude = deviation[11] ? (12'd0 - deviation) : deviation;
+  wire        deviation_big = common_valid_q & (deviation_magnitude > {1'b0, cfg_flag_threshold});
 
   // form the trace
   always @(posedge clk) begin
-    trace_phase <= cap_phase - correction;
+    trace_phase <= trace_next;
     if (!rst_n) begin
       trace_flag <= 1'b1;
     end else begin
-      trace_flag <= ~cap_valid | ~cfg_enable | outstanding | (~acquiring & last_residual_big);
+      trace_flag <= ~cap_valid | ~cfg_enable | outstanding | (~acquiring & deviation_big);
     end
   end
 
@@ -78,8 +88,6 @@ module phase_tracker (
   wire        aligned_flag = line_flag[16];
 
   // capture spine inputs
-  reg  [11:0] common_q;
-  reg         common_valid_q;
   reg         commit_valid_q;
   reg  [1:0]  commit_quadrant_q;
 
@@ -102,11 +110,15 @@ module phase_tracker (
   assign commit_apply = apply & (commit_quadrant_q != 2'd0);
   assign commit_rotation = commit_quadrant_q;
 
-  // form the residual
+  // Form the residual. A sample without a valid common phase is taken against the held one, but only by the
+  // acquisition, so that offsets whose vectors cancel in the mean are still learned.
   reg  [11:0] residual;
   reg         residual_valid;
+  reg         residual_held;
   reg         residual_flag;
   reg  [7:0]  residual_ts;
+
+  wire        sample_valid = aligned_valid & cfg_enable & ~apply;
 
   always @(posedge clk) begin
     residual <= aligned_phase - correction - common_q;
@@ -114,15 +126,15 @@ module phase_tracker (
     residual_ts <= aligned_ts;
     if (!rst_n) begin
       residual_valid <= 1'b0;
+      residual_held <= 1'b0;
     end else begin
-      residual_valid <= aligned_valid & common_valid_q & cfg_enable & ~apply;
+      residual_valid <= sample_valid & common_valid_q;
+      residual_held <= sample_valid & ~common_valid_q;
     end
   end
 
-  // quadrant and magnitude of the residual
+  // quadrant of the residual
   wire [1:0]  residual_quadrant = residual[11:10] + {1'b0, residual[9]};
-  wire [11:0] residual_magnitude = residual[11] ? (12'd0 - residual) : residual;
-  wire        residual_big = residual_magnitude > {1'b0, cfg_flag_threshold};
 
   // scale the loop step
   wire signed [19:0] acquire_error = {residual, 8'd0};
@@ -130,7 +142,7 @@ module phase_tracker (
   wire signed [19:0] acquire_step = acquire_error >>> cfg_acquire_rate;
   wire signed [19:0] track_step = track_error >>> cfg_offset_rate;
   wire [19:0]        loop_step = acquiring ? acquire_step : track_step;
-  wire               loop_update = residual_valid & ~residual_flag & ~outstanding;
+  wire               loop_update = (residual_valid | (residual_held & acquiring)) & ~residual_flag & ~outstanding;
 
   // The step is registered before the add because residual, shift and add do not fit in one cycle. A step
   // in flight is dropped when the partition is disabled, as the offset itself is.
@@ -150,12 +162,13 @@ module phase_tracker (
     end
   end
 
-  // update the learned offset
+  // Update the learned offset. It is held while the partition is disabled, like the committed quadrants, because
+  // the table keeps turning the words by the slips already committed.
   wire offset_clk;
 
   clock_gate u_offset_gate (
     .clk         (clk),
-    .enable      (step_valid | apply | ~cfg_enable | ~rst_n),
+    .enable      (step_valid | apply | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (offset_clk)
   );
@@ -166,9 +179,9 @@ module phase_tracker (
   wire [19:0] offset_sum = offset + offset_addend;
 
   always @(posedge offset_clk) begin
-    if (!rst_n || !cfg_enable) begin
+    if (!rst_n) begin
       offset <= 20'd0;
-    end else begin
+    end else if (cfg_enable) begin
       offset <= offset_sum;
     end
   end
@@ -187,18 +200,12 @@ module phase_tracker (
     end
   end
 
-  // update committed quadrants and the residual flag
+  // update committed quadrants
   always @(posedge clk) begin
-    if (!rst_n || !cfg_enable) begin
+    if (!rst_n) begin
       committed <= 2'd0;
-      last_residual_big <= 1'b0;
-    end else begin
-      if (apply) begin
-        committed <= committed + commit_quadrant_q;
-      end
-      if (residual_valid) begin
-        last_residual_big <= residual_big;
-      end
+    end else if (apply) begin
+      committed <= committed + commit_quadrant_q;
     end
   end
 

@@ -149,8 +149,9 @@ module apb_bridge (
     assign apb_pready = ready_q;
     assign apb_pslverr = error_q;
 
-    // write the monitor control when the access completes
-    assign monitor_write = apb_psel & apb_penable & ready_q & write_hold & (address_hold == ADDRESS_MON_CTRL);
+    // Write the monitor control when the access completes without an error. An access phase that is ended with an
+    // error has no recorded setup phase, so the held request may be one loaded during the reset.
+    assign monitor_write = apb_psel & apb_penable & ready_q & ~error_q & write_hold & (address_hold == ADDRESS_MON_CTRL);
     assign monitor_write_data = write_data_hold[1:0];
 
     always @(posedge pclk) begin

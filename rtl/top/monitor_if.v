@@ -45,8 +45,10 @@ module monitor_if (
         end
     end
 
-    assign enable = enable_q;
-    assign start = start_q;
+    // The monitor has no reset and samples its inputs at every pclk edge, also at the first edge of a reset, when
+    // the registers still hold what they had before it. The reset level therefore masks them at once.
+    assign enable = enable_q & prst_n;
+    assign start = start_q & prst_n;
     assign status_valid = valid_q;
     assign status_temperature = temperature_q;
 
