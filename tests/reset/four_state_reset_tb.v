@@ -157,6 +157,23 @@ module four_state_reset_tb;
         end
     end
 
+    // The monitor has no reset and samples start and enable at every pclk edge, in reset too, so both must be 0
+    // at each edge from time 0 until MON_CTRL is first written.
+    reg monitor_idle = 1'b1;
+
+    always @(posedge pclk) begin
+        if (monitor_idle) begin
+            checks = checks + 1;
+            if (dut.u_thermal_monitor.start !== 1'b0 || dut.u_thermal_monitor.enable !== 1'b0) begin
+                errors = errors + 1;
+                if (errors <= ERROR_LIMIT) begin
+                    $display("four-state: the monitor samples start %b and enable %b at %0.3f ns, before MON_CTRL is written",
+                             dut.u_thermal_monitor.start, dut.u_thermal_monitor.enable, $realtime);
+                end
+            end
+        end
+    end
+
     // APB access with a bounded wait
     reg [31:0] read_data;
     reg        read_error;
@@ -233,6 +250,7 @@ module four_state_reset_tb;
         apb_access(1'b0, 12'h000, 32'd0);
         apb_access(1'b1, 12'h000, 32'h0000_00FF);
         apb_access(1'b1, 12'h010, 32'h0000_00FF);
+        monitor_idle = 1'b0;
         apb_access(1'b1, 12'h080, 32'h0000_0003);
 
         // read every register class once
