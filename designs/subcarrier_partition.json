@@ -50,10 +50,10 @@
    "+case=slip90_w16",
    "+case=slip180",
    "+case=bubbles",
-   "+case=offsets",
-   "+case=table_full",
+   "+case=offsets +then=offsets_cancel,offsets_spread,offsets_45",
+   "+case=table_full +then=flag_recover,flag_zero",
    "+case=noise_start",
-   "+case=vote_split",
+   "+case=vote_split +then=split_four",
    "+test=resets +case=slip90",
    "+test=apb +case=bubbles",
    "+test=disable +case=deep_start +after=held_start"

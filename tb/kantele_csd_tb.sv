@@ -23,6 +23,12 @@ module kantele_csd_tb;
   localparam int SHARE_SETTLE_CYCLES = 60;
   localparam int SHARE_WAIT_CYCLES = 120;
   localparam int SHARE_ACQUIRE_CYCLES = 200;
+  localparam logic [31:0] CONFIG_STEP = 32'h0000_2660;
+  localparam int STEP_WORD = 400;
+  localparam int STEP_SETTLE_WORDS = 200;
+  localparam int STEP_HOLD_WORDS = 600;
+  localparam real PRESETN_START_NS = 14.0;
+  localparam int CASE_OVERHEAD_CYCLES = 5000;
 
   // register map
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -48,6 +54,7 @@ module kantele_csd_tb;
   localparam int DRIVE_RANDOM = 3;
   localparam int DRIVE_DRIFT = 4;
   localparam int DRIVE_SHARE = 5;
+  localparam int DRIVE_STEP = 6;
 
   // transfer outcomes
   localparam int XFER_DONE = 0;
@@ -147,6 +154,7 @@ module kantele_csd_tb;
   string case_name = "";
   string test_name = "";
   string after_name = "";
+  string then_names [$];
   logic [199:0] stimulus [MAX_WORDS];
   logic [31:0] expected_rotation [MAX_WORDS];
   logic [15:0] expected_counts [16];
@@ -184,6 +192,7 @@ module kantele_csd_tb;
   int share_partition_x = 0;
   int share_partition_y = 0;
   logic [15:0] share_committed [PARTITIONS];
+  int step_words = 0;
 
   // words in flight, per partition
   logic [383:0] flight_word [PARTITIONS][RING];
@@ -592,6 +601,21 @@ module kantele_csd_tb;
           if (share_slip_left > 0 && k == share_partition_y) cr_phase[k][23:12] = 12'd1024;
           push_word(k, word, -1, 1'b0, 2'd0, 2'd0);
         end
+        DRIVE_STEP: begin
+          valid = 1'b1;
+          cr_phase[k][11:0] = 12'(phase_state[2:0]) - 12'd4;
+          cr_phase[k][23:12] = 12'(phase_state[5:3]) - 12'd4;
+          rotation_x = base_rotation_x[k];
+
+          // slip X of partition 0: the estimate steps by a quadrant and the symbols arrive turned by -90 degrees
+          if (k == 0 && step_words >= STEP_WORD) begin
+            cr_phase[k][11:0] += 12'd1024;
+            word[191:0] = turn_half(word[191:0], 2'd3);
+            cr_symbols[k] = word;
+            rotation_x += 2'd1;
+          end
+          push_word(k, word, step_words, 1'b1, rotation_x, base_rotation_y[k]);
+        end
         DRIVE_RANDOM: begin
           valid = phase_state[31:29] != 3'd0;
           cr_phase[k] = phase_state[23:0];
@@ -606,6 +630,7 @@ module kantele_csd_tb;
     end
 
     if (drive_mode == DRIVE_SHARE && share_slip_left > 0) share_slip_left--;
+    if (drive_mode == DRIVE_STEP) step_words++;
     if (drive_mode == DRIVE_DRIFT) begin
       drift_step++;
       if (drift_slipping) drift_slips++;
@@ -829,27 +854,29 @@ module kantele_csd_tb;
     return 16'(total);
   endfunction
 
-  function automatic void print_figures(input bit throughput);
+  // throughput over the case just run
+  function automatic void print_throughput();
     int outputs;
     int span;
+    outputs = 0;
+    span = 0;
+    for (int k = 0; k < PARTITIONS; k++) begin
+      if (first_output[k] >= 0) begin
+        outputs += case_outputs[k];
+        span += last_output_cycle[k] - first_output[k] + 1;
+      end
+    end
+    if (span == 0) begin
+      fail("throughput cannot be measured");
+    end else begin
+      $display("FIGURE throughput_words_per_cycle %0.4f", real'(outputs) / real'(span));
+    end
+  endfunction
+
+  function automatic void print_latency();
     if (latency_reference == 0) begin
       fail("no word left the design");
       return;
-    end
-    if (throughput) begin
-      outputs = 0;
-      span = 0;
-      for (int k = 0; k < PARTITIONS; k++) begin
-        if (first_output[k] >= 0) begin
-          outputs += case_outputs[k];
-          span += last_output_cycle[k] - first_output[k] + 1;
-        end
-      end
-      if (span == 0) begin
-        fail("throughput cannot be measured");
-      end else begin
-        $display("FIGURE throughput_words_per_cycle %0.4f", real'(outputs) / real'(span));
-      end
     end
     $display("FIGURE symbol_latency_cycles %0d", latency_largest);
   endfunction
@@ -1041,6 +1068,7 @@ module kantele_csd_tb;
     apb_expect(ADDR_MON_CTRL, '0, "after unmapped writes");
 
     test_monitor();
+    test_release_writes();
 
     $display("counters and interrupt through case %s", case_name);
     configure_case();
@@ -1141,6 +1169,86 @@ module kantele_csd_tb;
     apb_write(ADDR_MON_CTRL, '0);
   endtask
 
+  // Writes whose SETUP phase is sampled at the first or second pclk edge after presetn rises, while the pclk
+  // logic is still in reset. Each must end with pslverr and leave its register alone.
+  task automatic test_release_writes();
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    bit error;
+    int status;
+    int cycles;
+    int round;
+    string label;
+
+    $display("writes in the release of presetn");
+    apb_write(ADDR_IRQ_ENABLE, 32'h0000_005A);
+    round = 0;
+    for (int setup_edge = 1; setup_edge <= 2; setup_edge++) begin
+      for (int target = 0; target < 3; target++) begin
+        address = target == 2 ? ADDR_IRQ_ENABLE : ADDR_MON_CTRL;
+        data = target == 0 ? 32'h0000_0001 : (target == 1 ? 32'h0000_0003 : 32'h0000_00A5);
+        label = $sformatf("write of %08h to %03h with SETUP at edge %0d after presetn", data, address, setup_edge);
+
+        // release presetn between edges after 12 to 20 ns, then start the transfer in a low phase
+        @(negedge pclk);
+        #(0.7);
+        presetn = 1'b0;
+        #(PRESETN_MIN_NS + 1.6 * round);
+        presetn = 1'b1;
+        if (pclk) @(negedge pclk);
+        repeat (setup_edge - 1) @(negedge pclk);
+        apb_transfer(1'b1, address, data, read_data, error, status, cycles);
+        if (status != XFER_DONE) begin
+          fail($sformatf("%s: no pready after %0d cycles", label, cycles));
+        end else if (!error) begin
+          fail($sformatf("%s: completed without pslverr", label));
+        end else if (read_data !== '0) begin
+          fail($sformatf("%s: pslverr with read data %08h", label, read_data));
+        end
+
+        // the write must not reach the register, and no conversion may start
+        if (address == ADDR_MON_CTRL) begin
+          apb_expect(ADDR_MON_CTRL, '0, label);
+          wait_pclk(20);
+          apb_expect(ADDR_MON_STATUS, '0, label);
+          apb_write(ADDR_MON_CTRL, 32'h0000_0003);
+          wait_conversion(10'd400, {"first conversion after a ", label});
+          apb_write(ADDR_MON_CTRL, '0);
+        end else begin
+          apb_expect(ADDR_IRQ_ENABLE, 32'h0000_005A, label);
+        end
+        $display("%s: done", label);
+        round++;
+      end
+    end
+    apb_write(ADDR_IRQ_ENABLE, '0);
+  endtask
+
+  // The monitor must not convert on what its control flops held before or as presetn asserted. The first
+  // access of the run enables it without a start.
+  task automatic test_monitor_start();
+    $display("thermal monitor enabled after power-up");
+    apb_write(ADDR_MON_CTRL, 32'h0000_0001);
+    wait_clk(200);
+    apb_expect(ADDR_MON_STATUS, '0, "MON_STATUS after power-up and an enable");
+
+    // assert presetn in the pclk cycle after a start was written, before the start reaches the monitor
+    $display("presetn right after a start");
+    apb_write(ADDR_MON_CTRL, 32'h0000_0003);
+    #(0.3);
+    presetn = 1'b0;
+    #(PRESETN_MIN_NS);
+    presetn = 1'b1;
+    wait_pclk(4);
+    apb_write(ADDR_MON_CTRL, 32'h0000_0001);
+    wait_clk(200);
+    apb_expect(ADDR_MON_STATUS, '0, "MON_STATUS after presetn caught a start");
+    apb_write(ADDR_MON_CTRL, 32'h0000_0003);
+    wait_conversion(10'd400, "first conversion after presetn caught a start");
+    apb_write(ADDR_MON_CTRL, '0);
+  endtask
+
   // +test=resets
   task automatic test_resets();
     logic [31:0] read_data;
@@ -1160,8 +1268,8 @@ module kantele_csd_tb;
     run_case();
     check_counters({"case ", case_name});
 
-    // Disable and enable every partition, then run the case again. The trackers start from their reset
-    // state, but the running rotations keep what the first pass left.
+    // Disable and enable every partition, then run the case again. The trackers keep their committed
+    // quadrants and offsets and acquire again, and the running rotations keep what the first pass left.
     $display("case %s again after disabling the partitions", case_name);
     apb_write(ADDR_CTRL, '0);
     wait_clk(200);
@@ -1495,7 +1603,87 @@ module kantele_csd_tb;
     configure_case();
     run_case();
     check_counters({"case ", case_name, " after the disables"});
+    test_reenable();
   endtask
+
+  // A slip committed before a disable stays committed after the enable. With acquire length 0 the partition
+  // does not relearn its offset, so nothing may take the old slip for a new one.
+  task automatic test_reenable();
+    int enabled;
+
+    $display("partition 0 X slips at word %0d, then every partition is disabled and enabled, CONFIG %08h",
+             STEP_WORD, CONFIG_STEP);
+    reset_clk_logic();
+    apb_write(ADDR_CONFIG, CONFIG_STEP);
+    apb_write(ADDR_FLAG, FLAG_RESET);
+    apb_write(ADDR_CTRL, 32'h0000_00FF);
+    step_words = 0;
+    set_drive(DRIVE_STEP);
+    while (step_words < STEP_WORD + STEP_SETTLE_WORDS) @(posedge clk);
+    apb_expect(ADDR_COMMITTED, 32'd1, "slip of partition 0 X");
+
+    // disable, write CONFIG again and enable while the subcarrier keeps its slip
+    apb_write(ADDR_CTRL, '0);
+    apb_write(ADDR_CONFIG, CONFIG_STEP);
+    apb_write(ADDR_CTRL, 32'h0000_00FF);
+    enabled = step_words;
+    $display("partitions enabled again at word %0d", enabled);
+
+    // read the count early, before any word that a second commit would turn has left
+    wait_clk(40);
+    apb_expect(ADDR_COMMITTED, 32'd1, "COMMITTED_0 soon after the enable");
+    while (step_words < enabled + STEP_HOLD_WORDS) @(posedge clk);
+    set_drive(DRIVE_IDLE);
+    wait_drain();
+    for (int k = 0; k < PARTITIONS; k++) begin
+      apb_expect(ADDR_COMMITTED + 12'(8 * k), 32'(k == 0), $sformatf("%0d words after the enable", STEP_HOLD_WORDS));
+      apb_expect(ADDR_LATE + 12'(8 * k), '0, $sformatf("%0d words after the enable", STEP_HOLD_WORDS));
+    end
+    $display("re-enable: %0d words after the enable, %0d errors", STEP_HOLD_WORDS, error_count);
+  endtask
+
+  // plain case run: configure, run and check as the case files say
+  task automatic play_case();
+    configure_case();
+    run_case();
+    check_counters({"case ", case_name});
+    if (case_name == "workload") print_throughput();
+    if (has_probe) measure_commit_latency();
+  endtask
+
+  // Reset the clk logic between cases. Disabling keeps the trackers' committed quadrants and offsets, and the
+  // case files start from reset.
+  task automatic reset_clk_logic();
+    set_drive(DRIVE_IDLE);
+    wait_drain();
+    pulse_rst_n(1.3);
+    wait_pclk(10);
+    clear_base_rotation();
+    for (int i = 0; i < 16; i++) counter_base[i] = '0;
+    irq_enable_shadow = '0;
+  endtask
+
+  // cases named by +then, each as in a run of its own
+  task automatic play_then_cases();
+    foreach (then_names[i]) begin
+      case_name = then_names[i];
+      if (!load_case(case_name)) return;
+      $display("case %s follows, case %0d of %0d in this run", case_name, i + 2, then_names.size() + 1);
+      reset_clk_logic();
+      play_case();
+    end
+  endtask
+
+  function automatic void split_names(input string text);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > first) then_names.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
 
   // watchdog
   task automatic start_watchdog(input int clk_cycles);
@@ -1511,14 +1699,19 @@ module kantele_csd_tb;
   // main sequence
   initial begin
     bit known;
+    string then_text;
+    int then_cycles;
     known = 1'b0;
+    then_cycles = 0;
     if (!$value$plusargs("case=%s", case_name)) case_name = "";
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (test_name == "resets" && case_name == "") case_name = "slip90";
     if (test_name == "apb" && case_name == "") case_name = "bubbles";
     if (test_name == "disable" && case_name == "") case_name = "deep_start";
     if (!$value$plusargs("after=%s", after_name)) after_name = case_name;
-    $display("run: test %s, case %s", choose(test_name == "", "case", test_name), case_name);
+    if ($value$plusargs("then=%s", then_text)) split_names(then_text);
+    $display("run: test %s, case %s%s", choose(test_name == "", "case", test_name), case_name,
+             choose(then_names.size() > 0, {", then ", then_text}, ""));
 
     if (test_name != "" && test_name != "resets" && test_name != "apb" && test_name != "disable") begin
       fail({"unknown test ", test_name});
@@ -1526,40 +1719,52 @@ module kantele_csd_tb;
     end else if (case_name == "") begin
       fail("no +case or +test given");
       finish_run();
-    end else if (!load_case(case_name)) begin
-      finish_run();
+    end else begin
+      // read every case of the run before the first word, so that a missing file fails at once
+      foreach (then_names[i]) begin
+        if (load_case(then_names[i])) then_cycles += case_length + CASE_OVERHEAD_CYCLES;
+      end
+      if (error_count > 0 || !load_case(case_name)) finish_run();
     end
 
     if (finished) begin
       known = 1'b1;
     end else if (test_name == "resets") begin
-      start_watchdog(3 * case_length + 40000);
-      // both resets together at their minimum lengths, from whatever state the design starts in
-      rst_n = 1'b1;
-      presetn = 1'b1;
+      start_watchdog(3 * case_length + 40000 + then_cycles);
+
+      // Hold both resets from time 0, so that no pclk edge comes before them, from whatever state the
+      // design starts in. presetn is released first.
       fork
-        pulse_rst_n(0.2);
-        pulse_presetn(0.2);
+        begin
+          #(PRESETN_START_NS);
+          presetn = 1'b1;
+        end
+        begin
+          #(RST_N_MIN_NS);
+          rst_n = 1'b1;
+        end
       join
       wait_pclk(12);
+      test_monitor_start();
       test_resets();
+      play_then_cases();
       known = 1'b1;
     end else begin
-      start_watchdog((test_name == "disable" ? 3 : 1) * case_length + 20000);
+      start_watchdog((test_name == "disable" ? 3 : 1) * case_length + 20000 + then_cycles);
       reset_all(40.0);
       if (test_name == "apb") begin
         test_registers();
         test_share();
+        play_then_cases();
         known = 1'b1;
       end else if (test_name == "disable") begin
         test_disable();
+        play_then_cases();
         known = 1'b1;
       end else if (test_name == "") begin
-        configure_case();
-        run_case();
-        check_counters({"case ", case_name});
-        print_figures(case_name == "workload");
-        if (has_probe) measure_commit_latency();
+        play_case();
+        play_then_cases();
+        print_latency();
         known = 1'b1;
       end
     end
