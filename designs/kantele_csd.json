@@ -61,7 +61,7 @@
    "+case=slip90_w16",
    "+case=slip180",
    "+case=bubbles",
-   "+case=offsets +then=offsets_cancel,offsets_spread,offsets_45",
+   "+case=offsets +then=offsets_cancel,offsets_spread,offsets_45,offsets_cancel_x",
    "+case=table_full +then=flag_recover,flag_zero",
    "+case=noise_start",
    "+case=vote_split +then=split_four",

@@ -263,6 +263,63 @@ These were found while the specification was written and while the Murphi models
      - Model test at depth 4 (``tests/model/test_model.py``); the bench cannot build depth 4 because it may not override
        parameters
 
+Faults found after release 1.1
+------------------------------
+
+Each of these follows from the specified mechanism on input that the documents allow, so the specification, the
+reference model and the RTL changed together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - For 20 words the odd partitions read +60 degrees and the even ones -60 degrees. Every residual is above the
+       flag threshold, so all eight traces are flagged and the common phase is not valid. No residual is then valid,
+       so no flag can clear: the polarization stops for good and a later slip is never corrected. FLAG = 0 locks the
+       same way.
+     - high
+     - The flag compares each trace with the latest common phase and is not raised while that phase is not valid,
+       so the common phase forms again within about 18 words.
+     - ``+case=table_full +then=flag_recover,flag_zero``
+   * - D2
+     - Static offsets whose unit vectors cancel (two subcarriers at each quadrant, offsets 45 degrees apart, or an
+       irregular set) give no valid common phase, so acquisition never advances and later slips are not corrected.
+     - high
+     - During acquisition a sample without a valid common phase takes its step against the held common phase.
+     - ``+case=offsets +then=offsets_cancel,offsets_spread,offsets_45``
+   * - D3
+     - A partition enabled again with acquire length 0 proposes its committed slip again and turns its words by a
+       second quadrant, because disabling cleared ``committed`` and ``offset`` while the table kept the correction.
+     - high
+     - ``committed`` and ``offset`` keep their values while the partition is disabled.
+     - ``+test=disable +case=deep_start +after=held_start`` (last part)
+   * - D4
+     - Four subcarriers slip by +90 degrees at one word. The common phase moves to 45 degrees, both groups propose,
+       in quadrants 1 and 3, and the bitwise vote leaves slipped partitions unturned and turns unslipped ones.
+     - high
+     - The flag of D1 leaves a trace out of the mean from the first word of its slip, so the common phase stays with
+       the partitions that did not slip.
+     - ``+case=vote_split +then=split_four``
+   * - D5
+     - A write of MON_CTRL whose SETUP phase falls in the release of ``presetn`` ends with ``apb_pslverr`` and is
+       performed anyway from the request held during the reset.
+     - medium
+     - An access phase ended with an error does not write MON_CTRL.
+     - ``+test=apb +case=bubbles``
+   * - D6
+     - The monitor samples ``start`` and ``enable`` at the first ``pclk`` edge of a reset, while the control
+       registers still hold their power-up or pre-reset values, and MON_STATUS[0] is set by a conversion nobody
+       started.
+     - medium
+     - The synchronized ``presetn`` level masks both pins from the assertion on.
+     - ``+test=resets +case=slip90``, four-state reset simulation (monitor pins)
+
 Mutant survivors
 ----------------
 

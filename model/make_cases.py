@@ -782,14 +782,14 @@ def flag_zero():
     return scenario
 
 
-def offsets_y(name, angles, seed):
+def offsets_y(name, angles, seed, pol=1, slipping=0):
     scenario = Scenario(name, 900, Config(), seed)
     scenario.steady(6.0)
 
-    # offset the Y estimates only
+    # offset one polarization's estimates only
     for k in range(PARTITIONS):
-        scenario.offset[k][1] = angles[k]
-    scenario.slip(0, 1, 700, 1)
+        scenario.offset[k][pol] = angles[k]
+    scenario.slip(slipping, pol, 700, 1)
     scenario.checks = [common_valid(400), offsets_learned(scenario, 32), only_slip_commits(scenario),
                        ("every valid word correct", matches_truth)]
     return scenario
@@ -823,6 +823,8 @@ CASES = {
     "offsets_cancel": lambda: offsets_y("offsets_cancel", [degrees(90 * (k % 4)) for k in range(PARTITIONS)], 1003),
     "offsets_spread": lambda: offsets_y("offsets_spread", [-632, -1185, 1071, 1459, -158, -910, 1821, 833], 1004),
     "offsets_45": lambda: offsets_y("offsets_45", [degrees(45 * k) for k in range(PARTITIONS)], 1006),
+    "offsets_cancel_x": lambda: offsets_y("offsets_cancel_x", [degrees(90 * (k // 2)) for k in range(PARTITIONS)], 1007,
+                                          pol=0, slipping=3),
     "split_four": split_four,
 }
 
