@@ -10,11 +10,6 @@ TOP_THREADS ?= 8
 # alone spread over 101 ps in flat timing (run T15), against the 100 ps skew target. Two levels leave room for the top.
 CTS_SRAM_ADVANCE_LEVELS ?= 2
 
-# Repair slew on the global route with a 30% margin, as the top does
-# Run P11 routed a scan flop's output 35 um to an inverter and read 351.6 ps of slew at SS against 320 ps, on a net
-# that the repair on the global route had passed.
-SLEW_MARGIN ?= 30
-
 # Feed the capture clock gates' enables from ahead of the hold cells on cr_valid
 # In run T15 an HB4xp67 on cr_valid's stem, which the capture registers' hold asked for, took 109 ps at SS from the
 # path into the capture clock gates, which are clocked about 175 ps ahead of those registers: flat timing read

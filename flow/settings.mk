@@ -165,10 +165,16 @@ CTS_SETTINGS     = CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_CLUSTER_SIZE C
 ROUTE_ADJUSTMENT ?= M2 0.5 M3 0.4 M4 0.3 M5 0.3
 ROUTE_THREADS   ?= $(THREADS)
 # Slew and capacitance margin (%) of the repair on the global route, or 0 for none
-SLEW_MARGIN     ?= 0
+# The routed wire can take a longer way round the SRAM column than the estimate. Run P12 routed a NOR2x1 on the spine
+# side to a write register's D pin on the port side over about 100 um, through the bay above the SRAMs, and read
+# 321.0 ps of slew at SS against 320 ps, on a net that the repair without a margin had passed.
+SLEW_MARGIN     ?= 30
 GRT_SETTINGS     = ROUTE_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_DONT_USE \
                    HOLD_CELLS CLOCK_ROUTING_LAYERS GATE_ENABLE_BYPASS SLEW_MARGIN
 ROUTE_SETTINGS   = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+# Attempts of the routing repair, each ended early by a pin without access point
+ROUTE_FIX_ATTEMPTS ?= 3
+ROUTE_FIX_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS ROUTE_ADJUSTMENT ROUTE_FIX_ATTEMPTS
 
 # Final views
 # Each threshold flavour has its own implant, so every flavour needs its own fill
