@@ -2,7 +2,10 @@
 # The detailed router can stop with a few violations left that no later iteration of its own clears. In run P12 it
 # dropped the register tree's trunk from M5 to M4 just inside an SRAM's M4 blockage and kept that short through 64
 # iterations. The nets of every violation lose their wires here and are routed again on an incremental global route,
-# with every other wire kept. A database without violations passes through unchanged.
+# with every other wire kept. Only a repair that leaves no violation is kept: on run P12's database the router found
+# new spacing violations next to wires that it had left clean, so a repair that ends with any violation left writes
+# the route stage's database through, and the sign-off's routing check judges it. A database without violations
+# passes through unchanged.
 set input_db 5_route.odb
 source [file join [file dirname [info script]] load.tcl]
 
@@ -78,15 +81,16 @@ proc unroute {block names} {
   }
 }
 
-# Route the nets again. A pin that loses its access point to the wires kept beside it stops the router with
-# DRT-1231; its net is then routed again too, in a further attempt.
+# Route the nets again, with four of the router's iterations: its first iteration checks every tile, which took
+# 13 minutes on run P12, and each later one only the tiles with violations. A pin that loses its access point to the
+# wires kept beside it stops the router with DRT-1231; its net is then routed again too, in a further attempt.
 set violations -1
 for {set attempt 1} {$attempt <= $::env(ROUTE_FIX_ATTEMPTS)} {incr attempt} {
   global_route -start_incremental
   unroute $block $nets
   global_route -end_incremental
   set start [clock seconds]
-  if {[catch {detailed_route -output_drc [file join $reports route_fix_drc.rpt] -verbose 1} message]} {
+  if {[catch {detailed_route -output_drc [file join $reports route_fix_drc.rpt] -verbose 1 -droute_end_iter 4} message]} {
     if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin_name]} {
       error $message
     }
@@ -108,9 +112,14 @@ for {set attempt 1} {$attempt <= $::env(ROUTE_FIX_ATTEMPTS)} {incr attempt} {
   break
 }
 puts $report "route_violations $violations"
-close $report
 if {$violations != 0} {
-  error "Route fix: [expr {$violations < 0 ? "no attempt finished" : "$violations violations left"}]"
+  puts $report "repair dropped"
+  close $report
+  puts "Route fix: [expr {$violations < 0 ? "no attempt finished" : "$violations violations left"}],\
+    the route stage's database is kept"
+  file copy -force [file join $results 5_route.odb] [file join $results 5_route_fix.odb]
+  exit
 }
-
+puts $report "repair kept"
+close $report
 write_db [file join $results 5_route_fix.odb]

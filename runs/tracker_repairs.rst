@@ -1,0 +1,67 @@
+Tracker, vote and monitor repairs
+=================================
+
+Six faults of release 1.1 (D1 to D6 in *KANTELE-CSD design review*) changed the RTL of both levels: the trace flag
+and the acquisition of the phase tracker, the state kept while a partition is disabled, the APB bridge's write of
+MON_CTRL and the monitor's pins in reset. Both levels were laid out again with the released grade's flow.
+
+Function
+--------
+
+On the repaired RTL the bench's twelve runs pass, with the seven new model cases chained into three of them and new
+checks in ``+test=disable``, ``+test=apb`` and ``+test=resets``. On the RTL of commit bbb65ff the new cases and checks
+fail: the model cases by their own checks in ``model/make_cases.py`` and by the bench against the repaired model's
+files, and the bench's new checks as follows:
+
+.. code-block:: text
+
+   ERROR ... COMMITTED_0 soon after the enable: 040 reads 00000002, expected 00000001
+   ERROR ... mismatch partition 0 word 703 (in cycle 10574) polarization X: expected rotation 1, seen 2
+   ERROR ... write of 00000003 to 080 with SETUP at edge 1 after presetn: 084 reads 01900001, expected 00000000
+   ERROR ... MON_STATUS after presetn caught a start: 084 reads 01900001, expected 00000000
+   four-state: the monitor samples start x and enable x at 2.000 ns, before MON_CTRL is written
+
+The power-up check at the start of ``+test=resets`` fails from 5 of 10 random start states on the old RTL
+(``+verilator+rand+reset+2``) and passes from all ten on the repaired one. In plain RTL simulation, which starts from
+zeros, it passes on both.
+
+The function checks of commit 21c5ed2 (``signoff run --only lock,design,bench,coverage,mutants``) pass at both
+levels. The partition's draw leaves survivors 7, 31, 93, 106 and 111 and the top's survivor 104, the same kinds of
+change as the survivors listed in *KANTELE-CSD design review* (read enable of an idle SRAM, a reset of state that the
+next edge clears, the open offset clock gate). The partition's mutant of ``residual_held`` on polarization 0 survived
+until case ``offsets_cancel_x`` put cancelling offsets on X as well.
+
+Run P12, partition
+------------------
+
+Run P12 is the partition at commit 46b53bb, in ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` from a clean clone
+(started 09:49 UTC on 2026-12-25; the clone was brought to commit 21c5ed2, which changes only the bench, the cases
+and documents, before its sign-off started). Synthesis gave 21,408 cells against 21,197 in run P10. The trace flag's
+new distance check is the worst path at global routing, -1.5 ps:
+
+.. code-block:: text
+
+   Startpoint: polarization[0].u_tracker.offset[9]_reg
+   Endpoint: polarization[0].u_tracker.trace_flag_reg
+   ...                        1123.9   data arrival time
+                              1122.4   data required time
+                                -1.5   slack (VIOLATED)
+
+Its sign-off passed 25 checks and failed two, with setup +9.7 ps at SS, hold +8.4 ps at FF, IR drop 0.342% and
+62.8 mW:
+
+- ``routing``: one M4 short that the detailed router kept through all 64 iterations (``Route: 1 violations left``).
+  The register tree's trunk ``clk_regs``, routed with the tree's non-default rule, drops from M5 to M4 at
+  x = 40.716 um, inside the M4 blockage of ``u_buffer.ram[3]``, which ends at x = 40.812 um.
+- ``electrical``: ``u_buffer.gate[0].write_half[86]_reg/D`` at 321.0 ps of slew at SS against 320 ps. Its driver, a
+  NOR2x1 at x = 43.4 um on the spine side, reaches the register at x = 4.4 um on the port side over about 100 um,
+  up through the bay above the SRAMs and down again. The repair on the global route passed the net, because the
+  released grade had no margin there.
+
+The fix for the next run is the 30% slew and capacitance margin that the 18 GBd grade and the top already use
+(``SLEW_MARGIN``), and a stage after detailed routing, ``route_fix.tcl``, for the router's leftovers.
+
+The routing repair was tried on run P12's routed database before the next run reached it: with the wire of
+``clk_regs`` removed, the incremental global route and the detailed router re-checked every tile and found 126
+violations in the first iteration (45 M1 and 78 M2 spacing, 2 M4 shorts) on wires that the first routing had left
+clean, and still 127 after the second. That trial was stopped.
