@@ -32,7 +32,7 @@ export RTL_FILES SDC_FUNC SDC_SHIFT THREADS PLATFORM_DIR
 export $(SYNTH_SETTINGS) SYNTH_LIBS SYNTH_SEQ_LIB SRAM_NAME SRAM_LIB
 export LEFS TIMING_LIBS
 export $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS) $(DPLACE_SETTINGS)
-export VIEW_PIN_SEGMENT VIEW_INPUT_MAX_TRANSITION_PS FAST_TIMING_LIBS $(CHAINS_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) ROUTE_THREADS $(ROUTE_FIX_SETTINGS) $(CLOCK_FIX_SETTINGS) $(FINAL_SETTINGS)
+export VIEW_PIN_SEGMENT VIEW_INPUT_MAX_TRANSITION_PS FAST_TIMING_LIBS $(CHAINS_SETTINGS) $(CTS_SETTINGS) $(GRT_SETTINGS) ROUTE_THREADS $(ROUTE_FIX_SETTINGS) $(FINAL_SETTINGS)
 
 YOSYS    = TMPDIR=/tmp yosys
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -45,7 +45,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: picture_routed picture_spine check check_place check_top_floorplan four_state vt_share picture all synth floorplan pdn scan place dplace chains cts grt route route_fix clock_fix final views check_floorplan clean FORCE
+.PHONY: picture_routed picture_spine check check_place check_top_floorplan four_state vt_share picture all synth floorplan pdn scan place dplace chains cts grt route route_fix final views check_floorplan clean FORCE
 all: dplace
 
 synth: $(BUILD)/1_synth.v
@@ -59,7 +59,6 @@ cts: $(BUILD)/4_shift.odb
 grt: $(BUILD)/5_grt.odb
 route: $(BUILD)/5_route.odb
 route_fix: $(BUILD)/5_route_fix.odb
-clock_fix: $(BUILD)/5_clock_fix.odb
 final: $(BUILD)/6_final.gds
 
 # Synthesis
@@ -148,17 +147,9 @@ $(STAMPS)/route_fix.sum: $(BUILD)/5_route.odb $(SCRIPTS)/route_fix.tcl FORCE
 $(BUILD)/5_route_fix.odb: $(STAMPS)/route_fix.sum
 	$(OPENROAD) $(SCRIPTS)/route_fix.tcl 2>&1 | tee $(LOGS)/5_route_fix.log
 
-# Clock leaves over the clock-pin slew target on the extracted wires, split and routed again
-$(STAMPS)/clock_fix.sum: $(BUILD)/5_route_fix.odb $(SCRIPTS)/clock_check.tcl $(SCRIPTS)/clock_fix.tcl $(SDC_FUNC) FORCE
-	$(call checksum,$(BUILD)/5_route_fix.odb $(SCRIPTS)/clock_check.tcl $(SCRIPTS)/clock_fix.tcl $(SDC_FUNC),$(CLOCK_FIX_SETTINGS))
-
-$(BUILD)/5_clock_fix.odb: $(STAMPS)/clock_fix.sum
-	CLOCK_CHECK_LIBS="$(call corner_view_libs,TT)" $(OPENROAD) $(SCRIPTS)/clock_check.tcl 2>&1 | tee $(LOGS)/5_clock_check.log
-	$(OPENROAD) $(SCRIPTS)/clock_fix.tcl 2>&1 | tee $(LOGS)/5_clock_fix.log
-
 # Fill, netlist, DEF, parasitics and GDS
-$(STAMPS)/final.sum: $(BUILD)/5_clock_fix.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/stream.sh FORCE
-	$(call checksum,$(BUILD)/5_clock_fix.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/stream.sh,$(FINAL_SETTINGS))
+$(STAMPS)/final.sum: $(BUILD)/5_route_fix.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/stream.sh FORCE
+	$(call checksum,$(BUILD)/5_route_fix.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/stream.sh,$(FINAL_SETTINGS))
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.sum
 	$(OPENROAD) $(SCRIPTS)/final.tcl 2>&1 | tee $(LOGS)/6_final.log

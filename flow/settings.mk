@@ -175,9 +175,6 @@ ROUTE_SETTINGS   = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 # Attempts of the routing repair, each ended early by a pin without access point
 ROUTE_FIX_ATTEMPTS ?= 3
 ROUTE_FIX_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS ROUTE_ADJUSTMENT ROUTE_FIX_ATTEMPTS
-# Clock-pin slew at the typical corner above which a routed leaf is split, 5% under the specification's 60 ps
-CLOCK_FIX_SLEW_PS ?= 57
-CLOCK_FIX_SETTINGS = CLOCK_FIX_SLEW_PS CTS_BUFFERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS ROUTE_ADJUSTMENT
 
 # Final views
 # Each threshold flavour has its own implant, so every flavour needs its own fill

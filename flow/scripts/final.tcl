@@ -1,6 +1,6 @@
 # Fill, netlist, DEF and parasitics
 set corners {slow fast}
-set input_db 5_clock_fix.odb
+set input_db 5_route_fix.odb
 source [file join [file dirname [info script]] load.tcl]
 
 # fill the rows
