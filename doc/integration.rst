@@ -6,7 +6,9 @@ of the hardened partition ``subcarrier_partition`` (``partition_0`` to ``partiti
 and the black-box thermal monitor ``thermal_monitor`` (instance ``u_thermal_monitor``). Its ports and registers are
 given in *KANTELE-CSD interface*, and its function in *KANTELE-CSD specification*.
 
-The block is signed off at both levels. The results below come from release 1.1 (commit 465e0af), one ``make
+The results below are those of release 1.1, the last release signed off at both levels. The RTL on main also has
+the repairs of faults D1 to D6 (*KANTELE-CSD design review*), whose layout is not signed off yet (see the README).
+The repairs change no port, pin, clock or timing budget. Release 1.1 (commit 465e0af) is one ``make
 signoff SIGNOFF_FLAGS=--record THREADS=6`` in a clean clone of commit 7269637, which has the same build inputs and
 built the partition as run P8 and the top on it as run T13. Before the top's sign-off the clone was brought to commit
 465e0af, which only empties ``signoff/pending``. Each

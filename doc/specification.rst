@@ -901,7 +901,7 @@ The partition's repair on the global route keeps a 30% slew and capacitance marg
 slew at SS against 320 ps on a net that the repair without a margin had passed. Run P11b, with the margin, had no
 pin over the limit.
 
-Results at 889 ps. In the fourth attempt the partition (run P11) meets setup by +25.8 ps at SS and hold by +6.6 ps at
+Results at 889 ps, on the RTL before faults D1 to D6 were repaired. In the fourth attempt the partition (run P11) meets setup by +25.8 ps at SS and hold by +6.6 ps at
 FF, with a static drop of 0.242% and 65.7 mW at TT, and fails ``electrical`` on the three pins above. The top on its
 views (run T17) meets setup by +3.0 ps and hold by +6.1 ps in its own sign-off, after the ECO stage swapped 78 cells
 to SLVT, and passes every check of its own. Flat timing across both levels passes at SS, TT and FF: setup +3.2 ps
@@ -1176,7 +1176,8 @@ RTL freeze
 
 The RTL is frozen from the first pass to GDS (runs P4 and T4), which called for no RTL change. A later RTL change
 needs a reason from a report, a review finding or a failing test. The binding of the vote (finding S3) and the share
-floor of CONFIG (finding F2) changed the top's RTL after the freeze. The partition is unchanged.
+floor of CONFIG (finding F2) changed the top's RTL after the freeze. Faults D1 to D6 changed the phase tracker, the
+APB bridge and the monitor control after release 1.1, and both levels were laid out again with them.
 
 Known limitations
 -----------------

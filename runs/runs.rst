@@ -410,9 +410,31 @@ router's.
      - 0
      - 15,844, 3,573
      - `grade_g18.rst`_
+   * - P12
+     - subcarrier_partition
+     - 46b53bb (repairs D1 to D6, ``make signoff``)
+     - sign-off: routing (1 short) and electrical (321.0 ps) fail
+     - +9.7
+     - 0.0
+     - +8.4
+     - 0
+     - 1
+     - 21,402
+     - `tracker_repairs.rst`_
+   * - P13
+     - subcarrier_partition
+     - d8e2500 (30% slew margin, routing repair)
+     - sign-off: clocks fails (61.3 ps at TT)
+     - +11.1
+     - 0.0
+     - +7.8
+     - 0
+     - 0
+     - 21,402, 3,911
+     - `tracker_repairs.rst`_
 
 RTL changes after the freeze are recorded apart from the flow runs, in `vote_binding.rst`_ (vote binding and share
-floor, function checks and models only).
+floor, function checks and models only) and `tracker_repairs.rst`_ (faults D1 to D6, with their runs).
 
 .. _partition_place.rst: partition_place.rst
 .. _top_ir.rst: top_ir.rst
@@ -422,3 +444,4 @@ floor, function checks and models only).
 .. _top_route.rst: top_route.rst
 .. _top_place.rst: top_place.rst
 .. _grade_g18.rst: grade_g18.rst
+.. _tracker_repairs.rst: tracker_repairs.rst

@@ -65,3 +65,63 @@ The routing repair was tried on run P12's routed database before the next run re
 ``clk_regs`` removed, the incremental global route and the detailed router re-checked every tile and found 126
 violations in the first iteration (45 M1 and 78 M2 spacing, 2 M4 shorts) on wires that the first routing had left
 clean, and still 127 after the second. That trial was stopped.
+
+Run P13, partition
+------------------
+
+Run P13 is run P12 from the global route on, with the slew margin (commit f9df9a1) and the routing repair stage as
+it stands at commit d8e2500, in ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` in a clone of its own whose build
+folder took run P12's stage results up to the clock tree (their inputs are unchanged, so the checksums kept them).
+The repair on the global route resized 40 cells and inserted 64 buffers in 35 nets. The detailed router ended with
+0 violations, so the routing repair passed the database through. The partition's sign-off passed 26 checks and failed
+one:
+
+- ``clocks``: six clock pins of one leaf at 61.3 ps at TT against 60 ps, worst
+  ``u_buffer.gate[0].write_half[86]_reg/CLK``. The leaf ``clknet_4_13__leaf_u_buffer.gate[0].u_write_gate.gated_clk``
+  has four sinks on the spine side of the SRAM column (x = 43 um) and six on the port side (x = 19 to 22 um). The tree
+  split its leaves on the placement's estimate of their wires, which sees no detour, and the router took the wire
+  up through the bay above the SRAMs, partly on M2. Run P12 had the same leaf routed another way at 35.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P12
+     - P13
+   * - Setup at SS, hold at FF
+     - +9.7 ps, +8.4 ps
+     - +11.1 ps, +7.8 ps
+   * - Worst slew at SS (limit 320 ps)
+     - 321.0 ps
+     - under the limit
+   * - Worst clock-pin slew at TT (limit 60 ps)
+     - 35.5 ps
+     - 61.3 ps
+   * - Router violations left
+     - 1
+     - 0
+   * - Static drop, power at TT
+     - 0.342%, 62.8 mW
+     - 0.342%, 62.8 mW
+
+Two repairs were tried on run P13's routed database, and neither is in the flow:
+
+- Routing that one leaf again, with the incremental global route and the detailed router, gave 147 violations in the
+  router's first iteration and none after its fifth, but the leaf took the same way round and read 63.2 ps.
+- A stage after the routing repair (commit 1193c8f, taken out again in commit e370363) extracted the routed wires in
+  a session of its own, timed them at TT and found this leaf alone over a target of 57 ps. It split the leaf as the
+  tree stage does, with a second BUFx12 fed from the same parent for the six sinks on the port side, and legalized
+  the two buffers (largest move 1.2 um). The incremental global route then led the parent net
+  ``clknet_3_6_0_u_buffer.gate[0].u_write_gate.gated_clk`` across ``u_buffer.ram[0]`` and ``ram[1]`` on M4, and
+  after ten iterations (32 minutes) the detailed router had 8 shorts against the SRAMs' blockage and supply pins and
+  one spacing violation left:
+
+  .. code-block:: text
+
+     violation type: Short  srcs: inst:u_buffer.ram\[1\].u_ram.u_ram net:clknet_3_6_0_u_buffer.gate\[0\]...
+       bbox = (35.8450, 114.8160) - (40.8120, 114.8400) on Layer M4
+     Clock fix: detailed routing took 1946 s, 9 violations left
+
+The global route in the stage session started incrementally without a full route of its own, so it may not have
+taken the SRAMs' M4 blockage into its grid. The tree stage can also keep such leaves from forming: it splits a leaf
+on the placement's estimate, which a leaf across the SRAM column meets. Neither has been tried.
