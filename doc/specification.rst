@@ -201,8 +201,9 @@ During acquisition the loop is driven by the full residual, so a static offset a
 learned. A sample whose common phase is not valid is then taken against the held common phase, because offsets whose
 unit vectors cancel (two subcarriers at each quadrant, say) give no valid common phase until they are learned. Every
 partition that acquires at the same time pulls its trace to the same held phase, and the traces then agree. Folding to
-the sample's own quadrant starts only after acquisition, so that a slip is not absorbed into the offset. At reset and in each cycle in which ``cfg_enable`` is 0, ``acq_left`` is loaded with ``cfg_acquire_length``
-and ``acquiring`` is set, so acquisition runs again each time the partition is enabled. The partition does not
+the sample's own quadrant starts only after acquisition, so that a slip is not absorbed into the offset. At reset and
+in each cycle in which ``cfg_enable`` is 0, ``acq_left`` is loaded with ``cfg_acquire_length`` and ``acquiring`` is
+set, so acquisition runs again each time the partition is enabled. The partition does not
 acquire when ``cfg_acquire_length`` is 0.
 
 With the reset values (acquire rate 2, offset rate 6, length 256) each acquisition step removes a quarter of the
