@@ -432,6 +432,17 @@ router's.
      - 0
      - 21,402, 3,911
      - `tracker_repairs.rst`_
+   * - T18
+     - kantele_csd
+     - d8e2500 (repairs D1 to D6, on P13)
+     - sign-off: only levels fails (P13)
+     - +4.9
+     - 0.0
+     - +12.4
+     - 0
+     - 0
+     - 15,839, 3,432
+     - `tracker_repairs.rst`_
 
 RTL changes after the freeze are recorded apart from the flow runs, in `vote_binding.rst`_ (vote binding and share
 floor, function checks and models only) and `tracker_repairs.rst`_ (faults D1 to D6, with their runs).

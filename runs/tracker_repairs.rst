@@ -125,3 +125,56 @@ Two repairs were tried on run P13's routed database, and neither is in the flow:
 The global route in the stage session started incrementally without a full route of its own, so it may not have
 taken the SRAMs' M4 blockage into its grid. The tree stage can also keep such leaves from forming: it splits a leaf
 on the placement's estimate, which a leaf across the SRAM column meets. Neither has been tried.
+
+Run T18, top, and the own checks
+--------------------------------
+
+The make signoff of runs P13 and T18 ran in a clone of commit f9df9a1, brought to commit d8e2500 before its routing
+repair stage started, with 6 threads, from 11:45:35 to 15:24:00 UTC on 2026-12-25. The clone's build folder took run
+P12's stage results up to the clock tree. The top was built on run P13's views. Its ECO stage found setup at +4.9 ps
+and hold at +12.3 ps and swapped no cell, and the routed ECO had nothing to repair. The top's sign-off passed 27
+checks and failed ``levels`` only, because the partition's run failed:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail subcarrier_partition: .../signoff/subcarrier_partition/report.json says FAIL
+   SIGNOFF FAIL kantele_csd (not signed off): 27 passed; failed: levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T18
+   * - Setup at SS, hold at FF (the partitions by their views)
+     - +4.9 ps, +12.4 ps
+   * - Static drop, power at TT
+     - 0.929% (6.5 mV), 519.4 mW
+   * - Clock skew, clock-pin slew at TT, port-register skew
+     - 51.8 ps, 33.6 ps, 6.9 ps
+   * - Cells synthesized, placed; SLVT share
+     - 15,839, 28,053; 4.6%
+   * - Mutants (all, control)
+     - 30 of 30, 19 of 20
+
+Every own check passed but one:
+
+- Flat timing across both levels: setup +4.6 ps at SS, +226.7 ps at TT and +300.1 ps at FF; hold +37.3, +21.9 and
+  +7.8 ps; insertion 542.6 ps at SS; skew 88.6, 72.2 and 66.4 ps.
+- The drop at the monitor's pins 0.071%, scan shift of every chain on both final netlists, the four-state reset
+  simulation (789 checks), the top's floorplan rules (channels 10.0 um) and the SLVT share (3.6% partition, 4.6% top).
+- ``final_floorplan`` fails on the partition:
+
+  .. code-block:: text
+
+     FAIL keep-out contents: 1957 logic cells held, 0 outside the group, 1 clock drivers
+          (for example polarization[0].u_tracker.u_offset_gate.u_icg)
+
+  The placement stage puts every cell that global placement left in a clock-buffer keep-out into that corner's
+  group, and a clock gate counts as a cell there. The offset's clock gate of polarization X landed in one of the
+  two keep-outs this time, where the monitor's 20 um zone allows no clock driver. Keeping clock gates out of the
+  group, so that legalization moves them out of the exclusive region, is the fix for the next run; it has not been
+  tried.
+  The partition's utilization after placement is 53.64%.
+
+``runs/signoff.csv`` in main keeps release 1.1's figures, because neither level of this run signed off.
