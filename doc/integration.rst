@@ -8,11 +8,10 @@ given in *KANTELE-CSD interface*, and its function in *KANTELE-CSD specification
 
 The results below are those of release 1.1, the last release signed off at both levels. The RTL on main also has
 the repairs of faults D1 to D6 (*KANTELE-CSD design review*), whose layout is not signed off yet (see the README).
-The repairs change no port, pin, clock or timing budget. Release 1.1 (commit 465e0af) is one ``make
-signoff SIGNOFF_FLAGS=--record THREADS=6`` in a clean clone of commit 7269637, which has the same build inputs and
-built the partition as run P8 and the top on it as run T13. Before the top's sign-off the clone was brought to commit
-465e0af, which only empties ``signoff/pending``. Each
-result names its run of the *Run table*. The partition's sign-off passes with 27 checks (SIGNOFF PASS, run P8), and
+The repairs change no port, pin, clock or timing budget. The figures of release 1.1 (commit 465e0af) come from one
+``make signoff SIGNOFF_FLAGS=--record THREADS=6`` in a clean clone of commit 7269637, which has the same build inputs
+and built the partition as run P8 and the top on it as run T13. Before the top's sign-off the clone was brought to
+commit 465e0af, which only empties ``signoff/pending``. Each result names its run of the *Run table*. The partition's sign-off passes with 27 checks (SIGNOFF PASS, run P8), and
 run P8 reproduced the partition of run P7 exactly. The top's sign-off passes with 28 checks (SIGNOFF PASS, run T13),
 and every own check passes, flat timing of both levels at SS, TT and FF among them. Known limitations lists what was
 not checked. A figure marked as an estimate comes from placement, from global routing or from a model, and not from the
