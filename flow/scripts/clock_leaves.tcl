@@ -172,3 +172,100 @@ proc repair_clock_leaves {buffers target_ps rounds} {
   }
   puts "Clock leaves: $split nets split, $left nets still over [format %.0f $target_ps] ps"
 }
+
+# Leaves across a stack of blocks: one buffer a side
+#
+# The tree builder clusters sinks by distance, so a leaf can take flops from both sides of a stack of SRAMs. Its
+# wire then runs round the stack through a bay, and in run P13 such a leaf of a write gate reached 61.3 ps of
+# clock-pin slew at TT (limit 60) on sinks about 20 um apart across the stack. split_clock_leaves_across_blocks
+# gives every leaf (a tree net with no tree buffer among its loads) that has loads both west and east of the
+# blocks' common x span a second buffer of the same cell, fed from the same net, for the sinks east of the span's
+# middle, the tree's dummy loads included. Both halves keep their depth in the tree. The caller legalizes
+# afterwards.
+#
+# buffers: the tree's buffer cells
+proc split_clock_leaves_across_blocks {buffers} {
+  set block [ord::get_db_block]
+  set span ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$span eq ""} {
+      set span [list [$box xMin] [$box xMax]]
+    } else {
+      lassign $span x0 x1
+      set span [list [expr {min($x0, [$box xMin])}] [expr {max($x1, [$box xMax])}]]
+    }
+  }
+  if {$span eq ""} {
+    error "Clock leaves: no block found to split leaves across"
+  }
+  lassign $span span_x0 span_x1
+  set middle [expr {($span_x0 + $span_x1) / 2}]
+  set split 0
+  foreach net [$block getNets] {
+    set driver [clock_leaf_driver $net $buffers]
+    if {$driver eq ""} continue
+    lassign [clock_leaf_sinks $net] flops children blocks
+    # the tree's dummy loads (clkload*) go with the flops; a tree buffer among the loads makes the net a branch
+    set branch 0
+    foreach child $children {
+      if {[[[$child getInst] getMaster] getName] in $buffers} {
+        set branch 1
+      }
+    }
+    set flops [concat $flops $children]
+    if {$branch || [llength $flops] < 2} continue
+    set west {}
+    set east {}
+    set beyond_west 0
+    set beyond_east 0
+    foreach flop $flops {
+      lassign [[$flop getInst] getLocation] x y
+      if {$x < $middle} {
+        lappend west [list $flop $x $y]
+      } else {
+        lappend east [list $flop $x $y]
+      }
+      if {$x < $span_x0} {
+        set beyond_west 1
+      }
+      if {$x > $span_x1} {
+        set beyond_east 1
+      }
+    }
+    if {!$beyond_west || !$beyond_east} continue
+    set name [$driver getName]_side
+    set suffix 0
+    while {[$block findInst ${name}_$suffix] ne "NULL"} {
+      incr suffix
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_$suffix]
+    set new_net [odb::dbNet_create $block [$net getName]_side_$suffix]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $new_net
+    # each buffer at the centre of its side's sinks
+    foreach group [list $east $west] inst [list $buffer $driver] {
+      set sx 0
+      set sy 0
+      foreach point $group {
+        incr sx [lindex $point 1]
+        incr sy [lindex $point 2]
+      }
+      $inst setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $inst setPlacementStatus PLACED
+    }
+    foreach point $east {
+      set flop [lindex $point 0]
+      set inst [$flop getInst]
+      set pin [[$flop getMTerm] getName]
+      $flop disconnect
+      [$inst findITerm $pin] connect $new_net
+    }
+    puts "Clock leaves: [$net getName] split at the blocks, [llength $west] sinks west and [llength $east] east"
+    incr split
+  }
+  puts "Clock leaves: $split leaves split across the blocks"
+  return $split
+}

@@ -183,9 +183,10 @@ foreach iterm $sram_pins {
   $iterm connect [dict get $sram_nets [$sram getName]]
 }
 
-# Split the leaves whose clock-pin slew would pass the limit
+# Split the leaves whose clock-pin slew would pass the limit, and those whose sinks lie on both sides of the SRAMs
 source [file join [file dirname [info script]] clock_leaves.tcl]
 repair_clock_leaves $::env(CTS_BUFFERS) $::env(CTS_LEAF_SLEW_PS) 4
+split_clock_leaves_across_blocks $::env(CTS_BUFFERS)
 
 # legalize the clock buffers
 estimate_parasitics -placement

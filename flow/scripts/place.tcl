@@ -19,8 +19,8 @@ global_placement {*}$options
 
 # Keep clock buffers out of both inner corners
 # OpenROAD has no blockage for clock buffers alone, so an exclusive region covers each corner. The logic
-# cells that global placement put there join its group, and every cell added later (tree and repair
-# buffers) is kept out by legalization. The region is made after global placement, which diverges on
+# cells that global placement put there join its group, except clock gates, and every cell added later (tree
+# and repair buffers) is kept out by legalization, which also moves the clock gates out. The region is made after global placement, which diverges on
 # a region with an empty group.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,7 +42,8 @@ dict for {corner box} $corners {
   set group [odb::dbGroup_create $region clock_keepout_${corner}_cells]
   lassign $box bx0 by0 bx1 by1
   foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    # clock gates stay out of the group, so that legalization moves them out of the corner with the tree's buffers
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
     set bbox [$inst getBBox]
     set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
     set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
