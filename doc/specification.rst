@@ -674,6 +674,9 @@ valid at the middle. The inner edge carries about 120 spine pins. The clock pin 
 channel, so that the tree reaches the port side straight through it.
 
 Both inner corners carry a clock-buffer keep-out 10 um wide and 30 um tall, for the thermal monitor's zone (see below).
+Placement keeps the clock gates out of them too. The SRAM stack splits the core into a west and an east half, and a
+tree leaf whose loads lie on both sides gets one buffer a side, because its wire otherwise runs round the stack through
+a bay. In run P13 such a leaf of a write gate read 61.3 ps of clock-pin slew at TT, against the limit of 60 ps.
 
 Top
 ~~~
