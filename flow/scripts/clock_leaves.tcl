@@ -173,18 +173,61 @@ proc repair_clock_leaves {buffers target_ps rounds} {
   puts "Clock leaves: $split nets split, $left nets still over [format %.0f $target_ps] ps"
 }
 
-# Leaves across a stack of blocks: one buffer a side
+# Leaves across a stack of blocks
 #
 # The tree builder clusters sinks by distance, so a leaf can take flops from both sides of a stack of SRAMs. Its
-# wire then runs round the stack through a bay, and in run P13 such a leaf of a write gate reached 61.3 ps of
-# clock-pin slew at TT (limit 60) on sinks about 20 um apart across the stack. split_clock_leaves_across_blocks
-# gives every leaf (a tree net with no tree buffer among its loads) that has loads both west and east of the
-# blocks' common x span a second buffer of the same cell, fed from the same net, for the sinks east of the span's
-# middle, the tree's dummy loads included. Both halves keep their depth in the tree. The caller legalizes
-# afterwards.
+# wire then runs round the stack through a bay: in run P13 such a leaf of a write gate reached 61.3 ps of clock-pin
+# slew at TT (limit 60). A second buffer on the far side, fed from the same parent (run P14), cured the slew but moved
+# the detour to the parent net, and the far flops arrived 27 ps later at SS, the latest of the partition.
+# move_clock_leaves_across_blocks therefore moves the flops of every leaf (a tree net with no tree buffer among its
+# loads) that lie across the blocks' common x span from the leaf's buffer to the nearest leaf of the same gated tree
+# whose buffer and loads are all on their side. Where no such leaf exists the far side gets a buffer of its own, fed
+# from the net above the leaf's parent, so that one buffer fewer makes up for the wire round the stack. The tree's
+# dummy loads stay where they are. The caller splits leaves that the moved flops overload, and legalizes.
 #
 # buffers: the tree's buffer cells
-proc split_clock_leaves_across_blocks {buffers} {
+
+proc clock_leaf_root {net buffers} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ni $buffers} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc clock_leaf_subtree {root buffers} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set branch 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $buffers} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+          set branch 1
+        }
+      }
+    }
+    if {!$branch && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc move_clock_leaves_across_blocks {buffers} {
   set block [ord::get_db_block]
   set span ""
   foreach inst [$block getInsts] {
@@ -202,70 +245,106 @@ proc split_clock_leaves_across_blocks {buffers} {
   }
   lassign $span span_x0 span_x1
   set middle [expr {($span_x0 + $span_x1) / 2}]
-  set split 0
+
+  # find the leaves with loads beyond both sides of the span
+  set crossing {}
   foreach net [$block getNets] {
     set driver [clock_leaf_driver $net $buffers]
     if {$driver eq ""} continue
     lassign [clock_leaf_sinks $net] flops children blocks
-    # the tree's dummy loads (clkload*) go with the flops; a tree buffer among the loads makes the net a branch
     set branch 0
     foreach child $children {
       if {[[[$child getInst] getMaster] getName] in $buffers} {
         set branch 1
       }
     }
-    set flops [concat $flops $children]
     if {$branch || [llength $flops] < 2} continue
-    set west {}
-    set east {}
-    set beyond_west 0
-    set beyond_east 0
+    set xs [lmap flop [concat $flops $children] {lindex [[$flop getInst] getLocation] 0}]
+    if {[tcl::mathfunc::min {*}$xs] < $span_x0 && [tcl::mathfunc::max {*}$xs] > $span_x1} {
+      lappend crossing $net
+    }
+  }
+
+  set moved 0
+  set split 0
+  foreach net $crossing {
+    set driver [clock_leaf_driver $net $buffers]
+    lassign [clock_leaf_sinks $net] flops
+    set east_driver [expr {[lindex [$driver getLocation] 0] >= $middle}]
+    set far {}
     foreach flop $flops {
       lassign [[$flop getInst] getLocation] x y
-      if {$x < $middle} {
-        lappend west [list $flop $x $y]
-      } else {
-        lappend east [list $flop $x $y]
-      }
-      if {$x < $span_x0} {
-        set beyond_west 1
-      }
-      if {$x > $span_x1} {
-        set beyond_east 1
+      if {($x >= $middle) != $east_driver} {
+        lappend far [list $flop $x $y]
       }
     }
-    if {!$beyond_west || !$beyond_east} continue
-    set name [$driver getName]_side
-    set suffix 0
-    while {[$block findInst ${name}_$suffix] ne "NULL"} {
-      incr suffix
+    if {![llength $far]} continue
+    set sx 0
+    set sy 0
+    foreach point $far {
+      incr sx [lindex $point 1]
+      incr sy [lindex $point 2]
     }
-    set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_$suffix]
-    set new_net [odb::dbNet_create $block [$net getName]_side_$suffix]
-    $new_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $new_net
-    # each buffer at the centre of its side's sinks
-    foreach group [list $east $west] inst [list $buffer $driver] {
-      set sx 0
-      set sy 0
-      foreach point $group {
-        incr sx [lindex $point 1]
-        incr sy [lindex $point 2]
+    set far_x [expr {$sx / [llength $far]}]
+    set far_y [expr {$sy / [llength $far]}]
+
+    # nearest leaf of the same gated tree wholly on the far side
+    set best ""
+    set best_distance 0
+    foreach leaf [clock_leaf_subtree [clock_leaf_root $net $buffers] $buffers] {
+      if {$leaf eq $net} continue
+      set leaf_driver [clock_leaf_driver $leaf $buffers]
+      if {$leaf_driver eq ""} continue
+      lassign [clock_leaf_sinks $leaf] leaf_flops leaf_children leaf_blocks
+      if {![llength $leaf_flops] || [llength $leaf_blocks]} continue
+      set points [concat [list [$leaf_driver getLocation]] \
+        [lmap iterm [concat $leaf_flops $leaf_children] {[$iterm getInst] getLocation}]]
+      set wholly 1
+      foreach point $points {
+        if {([lindex $point 0] >= $middle) == $east_driver} {
+          set wholly 0
+        }
       }
-      $inst setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-      $inst setPlacementStatus PLACED
+      if {!$wholly} continue
+      lassign [$leaf_driver getLocation] lx ly
+      set distance [expr {abs($lx - $far_x) + abs($ly - $far_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
     }
-    foreach point $east {
+
+    if {$best eq ""} {
+      # no leaf there: a buffer of the same cell for the far side, fed one level higher to make up for the detour
+      set feed [[$driver findITerm A] getNet]
+      foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $buffers} {
+          set feed [[[$iterm getInst] findITerm A] getNet]
+        }
+      }
+      set name [$driver getName]_side
+      set suffix 0
+      while {[$block findInst ${name}_$suffix] ne "NULL"} {
+        incr suffix
+      }
+      set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_$suffix]
+      set best [odb::dbNet_create $block [$net getName]_side_$suffix]
+      $best setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $best
+      $buffer setLocation $far_x $far_y
+      $buffer setPlacementStatus PLACED
+      incr split
+    }
+    foreach point $far {
       set flop [lindex $point 0]
       set inst [$flop getInst]
       set pin [[$flop getMTerm] getName]
       $flop disconnect
-      [$inst findITerm $pin] connect $new_net
+      [$inst findITerm $pin] connect $best
     }
-    puts "Clock leaves: [$net getName] split at the blocks, [llength $west] sinks west and [llength $east] east"
-    incr split
+    puts "Clock leaves: [llength $far] flops of [$net getName] moved across the blocks to [$best getName]"
+    incr moved [llength $far]
   }
-  puts "Clock leaves: $split leaves split across the blocks"
-  return $split
+  puts "Clock leaves: [llength $crossing] leaves across the blocks, $moved flops moved, $split new buffers"
 }

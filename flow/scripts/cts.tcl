@@ -183,10 +183,11 @@ foreach iterm $sram_pins {
   $iterm connect [dict get $sram_nets [$sram getName]]
 }
 
-# Split the leaves whose clock-pin slew would pass the limit, and those whose sinks lie on both sides of the SRAMs
+# Split the leaves whose clock-pin slew would pass the limit, and keep each leaf on one side of the SRAMs
 source [file join [file dirname [info script]] clock_leaves.tcl]
 repair_clock_leaves $::env(CTS_BUFFERS) $::env(CTS_LEAF_SLEW_PS) 4
-split_clock_leaves_across_blocks $::env(CTS_BUFFERS)
+move_clock_leaves_across_blocks $::env(CTS_BUFFERS)
+repair_clock_leaves $::env(CTS_BUFFERS) $::env(CTS_LEAF_SLEW_PS) 4
 
 # legalize the clock buffers
 estimate_parasitics -placement
