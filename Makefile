@@ -45,7 +45,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: picture_routed picture_spine check check_place check_top_floorplan four_state vt_share picture all synth floorplan pdn scan place dplace chains cts grt route route_fix final views check_floorplan clean FORCE
+.PHONY: picture_routed picture_spine clock_arrivals check check_place check_top_floorplan four_state vt_share picture all synth floorplan pdn scan place dplace chains cts grt route route_fix final views check_floorplan clean FORCE
 all: dplace
 
 synth: $(BUILD)/1_synth.v
@@ -205,6 +205,12 @@ picture_spine:
 vt_share:
 	VT_DB=$(BUILD_ROOT)/subcarrier_partition/3_dplace.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl
 	VT_DB=$(BUILD_ROOT)/kantele_csd/3_dplace.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl
+
+# Earliest and latest clock pins of the extracted partition at SS
+clock_arrivals:
+	DB=$(BUILD_ROOT)/subcarrier_partition/6_final.odb SPEF=$(BUILD_ROOT)/subcarrier_partition/6_final.spef \
+	  SDC_FUNC=flow/sdc/subcarrier_partition.func.sdc VIEW_LIBS="$(call corner_view_libs,SS)" \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/clock_arrivals.tcl
 
 # Top floorplan rules on the placed top: pairs, channels, monitor halo and clock-buffer zone, routing layers
 check_top_floorplan:

@@ -178,3 +178,105 @@ Every own check passed but one:
   The partition's utilization after placement is 53.64%.
 
 ``runs/signoff.csv`` in main keeps release 1.1's figures, because neither level of this run signed off.
+
+Run P14, partition
+------------------
+
+Run P14 is the partition at commit 677d38d, in ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` from a clean clone
+started at 16:30 UTC on 2026-12-25. Its build folder took run P13's results up to the scan stage and ran placement
+onwards. Two changes against run P13:
+
+- Placement leaves clock gates out of the keep-out groups, so that legalization moves them out of the corners. The
+  floorplan check now reads ``keep-out contents: 1956 logic cells held, 0 outside the group, 0 clock drivers``.
+- After the tree is built, a leaf with loads on both sides of the SRAM stack gets a second buffer for the east side,
+  fed from the leaf's parent net. Exactly one leaf qualified, run P13's failing one
+  (``clknet_4_13__leaf`` of write gate 0, 5 loads west and 6 east).
+
+The router ended with no violation after five iterations, and the routing repair stage passed the database through.
+The partition's first sign-off failed only the pending check, which asked for the row of the clocks item to be
+removed. After the clone was brought to commit 7f8d45b, which removes that row and the top's row for ``levels``, it
+passed:
+
+.. code-block:: text
+
+   PASS  clocks       10 of 10 items passed, 691 s
+   SIGNOFF PASS subcarrier_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P13
+     - P14
+   * - Setup at SS, hold at FF
+     - +11.1 ps, +7.8 ps
+     - +27.7 ps, +8.3 ps
+   * - Clock-pin slew at TT
+     - 61.3 ps (fails)
+     - 23.5 ps
+   * - Static drop, power at TT
+     - 0.342%, 62.8 mW
+     - 0.342%, 62.9 mW
+   * - Cells placed, cell area
+     - 25,266, 3,911 um2
+     - 25,582, 3,943 um2
+
+The split moved the detour from the leaf to its parent. Read from the extracted partition at SS (clock pins of every
+register and SRAM), the six east flops of write gate 0 arrive at 327.5 ps against 300.1 ps in run P13, and they are
+the latest of the partition (the earliest is 234.7 ps). In flat timing of run T18 the same flops were the latest sink
+of the whole block (``partition_1/u_buffer.gate[0].write_half[86]_reg/CLK``, 542.6 ps, skew 88.6 ps, limit 100 ps),
+so run P14 would take flat skew to about 116 ps. Run P14 is therefore not the layout of record, and its make was
+stopped once its top (run T19) had reached GDS, before the top's sign-off.
+
+Run P15, partition
+------------------
+
+Run P15 is the partition at commit 773515c, in a second ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` from a
+clean clone, started at 18:05 UTC on 2026-12-25 with run P14's results up to the scan chains. The leaf across the stack
+is now handled by moving its far flops to the nearest leaf of the same gated tree on their side. Write gate 0's tree
+has no leaf east of the stack, so the six flops got a buffer of their own again, this time fed from the net above the
+leaf's parent (the net of the tree's first buffer), one buffer fewer than the other leaves of the tree:
+
+.. code-block:: text
+
+   Clock leaves: 6 flops of clknet_4_13__leaf_u_buffer.gate\[0\].u_write_gate.gated_clk moved across the blocks
+     to clknet_4_13__leaf_u_buffer.gate\[0\].u_write_gate.gated_clk_side_0
+   Clock leaves: 1 leaves across the blocks, 6 flops moved, 1 new buffers
+
+The router ended with no violation, and the partition's sign-off passed at the first attempt:
+
+.. code-block:: text
+
+   SIGNOFF PASS subcarrier_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P13
+     - P14
+     - P15
+   * - Setup at SS, hold at FF
+     - +11.1 ps, +7.8 ps
+     - +27.7 ps, +8.3 ps
+     - +6.1 ps, +6.1 ps
+   * - Clock-pin slew at TT
+     - 61.3 ps (fails)
+     - 23.5 ps
+     - 22.7 ps
+   * - Clock arrival at SS, earliest to latest register or SRAM clock pin
+     - 236.2 to 300.1 ps
+     - 234.7 to 327.5 ps
+     - 238.0 to 296.6 ps
+   * - Static drop, power at TT
+     - 0.342%, 62.8 mW
+     - 0.342%, 62.9 mW
+     - 0.343%, 62.8 mW
+   * - Cells placed, cell area
+     - 25,266, 3,911 um2
+     - 25,582, 3,943 um2
+     - 25,346, 3,919 um2
+
+The arrivals are read from each extracted partition alone at SS over the clock pins of every register and SRAM
+(``make clock_arrivals``, with the partition's SS views and functional SDC). In run P15 the latest pin is an SRAM's read clock, and the six east flops
+are no longer the latest.
