@@ -923,8 +923,9 @@ drives the pair's two partition clock pins. Every partition clock pin is seven b
 the port. The split stands 17.7 um north of the pairs' centre, because the zone holds no buffer, so the north
 branch's repeater is set 17.7 um sideways in the spine and both branches carry 187 um. The south branch crosses the
 zone on M7 without a buffer. The trunk nets are routed at three times the minimum width and twice its spacing (rule ``clock_trunk``), because
-the deck bars a width that is an even multiple of the minimum (M6.W.3, M7.W.3), and every
-clock net above the leaves is routed on M6 and M7. The flow estimates clock nets with the RC of M6 and M7.
+the deck bars a width that is an even multiple of the minimum (M6.W.3, M7.W.3). The trunk and the H-tree's branches
+are routed on M6 and M7, while each pair's tap net reaches its two partition clock pins on M2 to M4 (run T20). The
+flow estimates clock nets with the RC of M6 and M7.
 
 The ``pclk`` port, at the north edge, drives two buffers beside it: ``pclk_root``, below which the tree builder builds
 the tree of the 95 ``pclk`` flops at the north end, and the first of a repeated line of BUFx12f, spaced as the
@@ -1088,7 +1089,7 @@ at SS, TT and FF (``make flat_timing`` on runs P5 and T6), inside 595 ps and 100
 
 Flops use RVT first, and LVT and SLVT are for repair. The clock buffers of both levels are SLVT, because the insertion
 cap leaves no room for RVT buffers (the partition's tree took 318 to 398 ps with RVT and 211 to 264 ps with SLVT).
-SLVT is 3.2% of the partition's cells (run P8) and 5.7% of the top's after the ECO stage (run T13), against a limit
+SLVT is 3.6% of the partition's cells (run P15) and 4.5% of the top's after the ECO stage (run T20), against a limit
 of 25%.
 
 Power

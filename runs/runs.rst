@@ -443,6 +443,50 @@ router's.
      - 0
      - 15,839, 3,432
      - `tracker_repairs.rst`_
+   * - P14
+     - subcarrier_partition
+     - 677d38d (clock gates out of the keep-outs, leaf across the SRAMs split)
+     - sign-off: pass (after the pending row's removal); flat skew 101.8 ps fails with T19
+     - +27.7
+     - 0.0
+     - +8.3
+     - 0
+     - 0
+     - 21,402, 3,943
+     - `tracker_repairs.rst`_
+   * - T19
+     - kantele_csd
+     - 677d38d (on P14)
+     - routed, ECO stage (no swap); sign-off not run, flat timing fails skew at SS
+     - +10.9 (flow)
+     - 0.0
+     - +11.3 (flow)
+     - 0
+     - 0
+     - 15,839
+     - `tracker_repairs.rst`_
+   * - P15
+     - subcarrier_partition
+     - 773515c (far flops of a leaf across the SRAMs fed one level higher)
+     - sign-off: SIGNOFF PASS
+     - +6.1
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 21,402, 3,919
+     - `tracker_repairs.rst`_
+   * - T20
+     - kantele_csd
+     - 773515c (on P15)
+     - sign-off: SIGNOFF PASS (ECO stage, 29 cells to SLVT); every own check passes
+     - +8.7
+     - 0.0
+     - +14.9
+     - 0
+     - 0
+     - 15,839, 3,439
+     - `tracker_repairs.rst`_
 
 RTL changes after the freeze are recorded apart from the flow runs, in `vote_binding.rst`_ (vote binding and share
 floor, function checks and models only) and `tracker_repairs.rst`_ (faults D1 to D6, with their runs).

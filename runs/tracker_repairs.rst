@@ -225,8 +225,20 @@ The split moved the detour from the leaf to its parent. Read from the extracted 
 register and SRAM), the six east flops of write gate 0 arrive at 327.5 ps against 300.1 ps in run P13, and they are
 the latest of the partition (the earliest is 234.7 ps). In flat timing of run T18 the same flops were the latest sink
 of the whole block (``partition_1/u_buffer.gate[0].write_half[86]_reg/CLK``, 542.6 ps, skew 88.6 ps, limit 100 ps),
-so run P14 would take flat skew to about 116 ps. Run P14 is therefore not the layout of record, and its make was
-stopped once its top (run T19) had reached GDS, before the top's sign-off.
+so run P14 was expected to take flat skew past 100 ps. Its make was stopped once its top (run T19, ECO stage:
+setup +10.9 ps at SS, hold +11.3 ps at FF, no swap) had reached GDS, before the top's sign-off, and ``make
+flat_timing`` on runs P14 and T19 confirmed it:
+
+.. code-block:: text
+
+   corner   setup_wns  setup_tns  hold_wns  hold_tns  insertion  skew   unannotated  result
+   slow     10.5       0.0        37.7      0.0       576.6      101.8  0            FAIL
+   typical  215.3      0.0        21.1      0.0       465.0      88.9   0            PASS
+   fast     289.2      0.0        0.9       0.0       405.3      82.0   0            PASS
+   slow     insertion max 576.6 ps at partition_7/u_buffer.gate[0].write_half[86]_reg/CLK (limit 595.0)
+
+Run P14 is therefore not the layout of record. The hold slack of 0.9 ps at FF is the top's input ``scan_in[48]``
+into ``u_apb_bridge.address_q[8]_reg`` in the functional mode.
 
 Run P15, partition
 ------------------
@@ -280,3 +292,50 @@ The router ended with no violation, and the partition's sign-off passed at the f
 The arrivals are read from each extracted partition alone at SS over the clock pins of every register and SRAM
 (``make clock_arrivals``, with the partition's SS views and functional SDC). In run P15 the latest pin is an SRAM's read clock, and the six east flops
 are no longer the latest.
+
+Run T20, top, and the own checks
+--------------------------------
+
+Run T20 is the top on run P15's views, in the same make. Its global route read -28.3 ps of setup at SS. After
+routing, the ECO stage found -1.1 ps and swapped 29 cells to SLVT, and the routed ECO had nothing to repair:
+
+.. code-block:: text
+
+   ECO: before, setup -1.1 ps at SS, hold 16.4 ps at FF, TNS -1.5 ps
+   ECO: after, setup 8.7 ps at SS, hold 14.9 ps at FF, TNS 0.0 ps; 29 cells swapped, 0 taken back
+   SIGNOFF PASS kantele_csd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T18
+     - T20
+   * - Setup at SS, hold at FF (the partitions by their views)
+     - +4.9 ps, +12.4 ps
+     - +8.7 ps, +14.9 ps
+   * - Static drop (VDD, VSS), power at TT
+     - 0.929%, 519.4 mW
+     - 0.817% and 0.787%, 519.6 mW
+   * - Clock-pin slew at TT, port-register skew at SS
+     - 33.6 ps, 6.9 ps
+     - 42.3 ps, 9.6 ps
+   * - Cells synthesized, placed; SLVT share
+     - 15,839, 28,053; 4.6%
+     - 15,839, 28,115; 4.5%
+   * - Mutants (all, control)
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+
+Every own check passed:
+
+- Flat timing across both levels: setup +8.4 ps at SS, +223.1 ps at TT and +296.2 ps at FF; hold +35.2, +19.9 and
+  +6.6 ps; insertion 542.0 ps at SS (an SRAM write clock of ``partition_3``); skew 98.1, 81.4 and 72.3 ps. The
+  earliest sink at SS is the spine's ``proposal_valid_q[11]_reg`` at 443.9 ps, 10.1 ps earlier than in run T18, which
+  is most of the skew's rise from 88.6 ps.
+- The partition's floorplan rules, with 0 clock drivers in the keep-outs and 53.64% utilization after placement, and
+  the top's (channels 10.014 um).
+- The drop at the monitor's pins 0.071% (VSS; 0.057% VDD), scan shift of every chain on both final netlists, the four-state reset
+  simulation (789 checks) and the SLVT share (3.6% partition, 4.5% top).
+
+Runs P15 and T20 are the layout of record for the repaired RTL. ``runs/signoff.csv`` holds their recorded figures.
