@@ -244,7 +244,7 @@ Run P15, partition
 ------------------
 
 Run P15 is the partition at commit 773515c, in a second ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` from a
-clean clone, started at 18:05 UTC on 2026-12-25 with run P14's results up to the scan chains. The leaf across the stack
+clean clone, started at 17:58 UTC on 2026-12-25 with run P14's results up to the scan chains. The leaf across the stack
 is now handled by moving its far flops to the nearest leaf of the same gated tree on their side. Write gate 0's tree
 has no leaf east of the stack, so the six flops got a buffer of their own again, this time fed from the net above the
 leaf's parent (the net of the tree's first buffer), one buffer fewer than the other leaves of the tree:
