@@ -322,8 +322,9 @@ signoff:
 include murphi/model.mk
 include tests/formal/formal.mk
 
-# Continuous integration: models and views, function at both levels, the partition through global placement,
+# Continuous integration: models and views, function at both levels, the partition through detailed placement,
 # the early sign-off of both levels and the floorplan targets
+# The floorplan check reads the legalized placement, since legalization moves clock gates out of the keep-outs.
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 check:
 	python3 tests/model/test_model.py
@@ -334,7 +335,7 @@ check:
 	signoff run signoff/subcarrier_partition.toml --only $(SIGNOFF_FUNCTION) --out build/ci/partition_function
 	signoff run signoff/kantele_csd.toml --only $(SIGNOFF_FUNCTION) --out build/ci/top_function
 	$(MAKE) LEVEL=subcarrier_partition place check_place
-	$(MAKE) LEVEL=subcarrier_partition check_floorplan CHECK_FLOORPLAN_DB=3_place.odb
+	$(MAKE) LEVEL=subcarrier_partition dplace check_floorplan
 	signoff run signoff/subcarrier_partition.toml --early $(BUILD_ROOT)/subcarrier_partition/3_place.odb --out build/ci/partition_early
 	$(MAKE) top_synth
 	signoff run signoff/kantele_csd.toml --early $(BUILD_ROOT)/kantele_csd/1_synth.v --out build/ci/top_early
