@@ -84,8 +84,8 @@ Architecture review
      - high
      - Split 0.4% in the partition and 1.6% at the top. Bumps are modelled as pad-sized source groups, with a bump
        pair over the monitor.
-     - Sign-off check ir at both levels (partition 0.34%, run P15, passes; top 0.82% VDD and 0.79% VSS, run T20,
-       passes), drop at the monitor's pins (``make monitor_ir``: 0.071%, passes, run T20)
+     - Sign-off check ir at both levels (partition 0.34%, run P15, passes; top 0.82% VDD and 0.78% VSS, run T20,
+       passes), drop at the monitor's pins (``make monitor_ir``: 0.067%, passes, run T20)
    * - R11
      - A clock pin at the middle of the inner edge faced the SRAM columns, so the tree reached the port side only around
        an end bay (about 155 um), for 230 to 290 ps against 180 ps.

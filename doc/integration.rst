@@ -11,7 +11,8 @@ change no port, clock or timing budget. The repaired partition synthesizes to mo
 wider and 0.270 um taller than in release 1.1, and its pins, the top's outline, the partitions' positions and the top's
 side pins have moved with it. The figures come from one ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` in a clean
 clone of commit 773515c, started at 17:58 UTC on 2026-12-25, which built the partition as run P15 and the top on its
-views as run T20. Each result names its run of the *Run table*.
+views as run T20. The top's sign-off ran a second time, on the bump model written from run T20's grid (commit
+03f3189), and the top's drop figures below come from that run. Each result names its run of the *Run table*.
 
 The repaired design is signed off from that run. The partition's sign-off passes with 27 checks (SIGNOFF PASS, run P15),
 and the top's sign-off passes with 28 checks (SIGNOFF PASS, run T20). Every own check passes, flat timing of both levels
@@ -217,10 +218,8 @@ the partition's abstract lists each supply stripe also as 5.4 um segments that o
 The IR analysis feeds the top through M9 at 16 um bumps on a 50 um grid for each rail, each bump modelled as five source
 points on each M9 strap of its rail beneath the pad. Both rails stand in the same columns, VSS half a pitch higher than
 VDD, which gives 57 VDD and 53 VSS bumps, and one VDD and VSS pair stands directly over the monitor. ``make bumps``
-writes this model as 855 VDD and 665 VSS source points. The committed model (``signoff/kantele_csd.bumps.toml``) was
-generated on the die of release 1.1, which is 1.08 um lower, and the sign-off of run T20 read that model. When the model
-is generated again on the grid of run T20, every source point moves about 0.53 um north along its M9 strap, and the
-counts stay the same. The bump grid is an assumption, and you must confirm it with the package team.
+writes this model (``signoff/kantele_csd.bumps.toml``) as 855 VDD and 665 VSS source points from the grid of run T20.
+The bump grid is an assumption, and you must confirm it with the package team.
 
 The static drop limit is 2% per rail, and the drops of the two levels add. It is split as 0.4% inside a partition
 (2.8 mV at 0.7 V) and 1.6% at the top (11.2 mV), and the monitor's pins may see at most 1% (7 mV) from the top's mesh
@@ -238,11 +237,11 @@ in *18 GBd grade* below.
 Where                          Drop                        Limit  Run                        Status
 ============================== =========================== ====== ========================== ========
 Partition                      0.34% VDD, 0.30% VSS        0.4%   P15, sign-off              pass
-Top                            0.82% VDD, 0.79% VSS        1.6%   T20, sign-off              pass
-Monitor's pins                 0.057% VDD, 0.071% VSS      1%     T20, ``make monitor_ir``   pass
+Top                            0.82% VDD, 0.78% VSS        1.6%   T20, sign-off              pass
+Monitor's pins                 0.053% VDD, 0.067% VSS      1%     T20, ``make monitor_ir``   pass
 ============================== =========================== ====== ========================== ========
 
-The two levels add up to 1.16% on VDD and 1.09% on VSS. The top's worst node on both rails is a spine clock buffer
+The two levels add up to 1.16% on VDD and 1.08% on VSS. The top's worst node on both rails is a spine clock buffer
 beside pair 1 (x = 111.5 um, y = 471.2 um, run T20). The partition's worst VDD node is the clock buffer of an SRAM, and
 its worst VSS node is a hold buffer (run P15).
 
@@ -270,7 +269,7 @@ Partition power, TT, workload              62.8 mW                   65.7 mW (46
 Block power, TT, workload                  519.6 mW                  544.9 mW
 Static drop, partition                     0.34%                     0.242% (1.69 mV)          0.4%           pass
 Static drop, top                           0.82%                     0.83% (5.81 mV)           1.6%           pass
-Drop at the monitor's pins                 0.071%                    0.081%                    1%             pass
+Drop at the monitor's pins                 0.067%                    0.081%                    1%             pass
 ========================================== ========================= ========================= ============== ========
 
 In the 18 GBd grade the partition clocks its SRAMs two tree levels ahead of their writers, which puts them at 200.9

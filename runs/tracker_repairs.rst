@@ -316,7 +316,7 @@ routing, the ECO stage found -1.1 ps and swapped 29 cells to SLVT, and the route
      - +8.7 ps, +14.9 ps
    * - Static drop (VDD, VSS), power at TT
      - 0.929%, 519.4 mW
-     - 0.817% and 0.787%, 519.6 mW
+     - 0.818% and 0.778%, 519.6 mW
    * - Clock-pin slew at TT, port-register skew at SS
      - 33.6 ps, 6.9 ps
      - 42.3 ps, 9.6 ps
@@ -335,7 +335,14 @@ Every own check passed:
   is most of the skew's rise from 88.6 ps.
 - The partition's floorplan rules, with 0 clock drivers in the keep-outs and 53.64% utilization after placement, and
   the top's (channels 10.014 um).
-- The drop at the monitor's pins 0.071% (VSS; 0.057% VDD), scan shift of every chain on both final netlists, the four-state reset
+- The drop at the monitor's pins 0.067% (VSS; 0.053% VDD), scan shift of every chain on both final netlists, the four-state reset
   simulation (789 checks) and the SLVT share (3.6% partition, 4.5% top).
+
+The bump model of the top's IR analysis still dated from release 1.1's die, 1.08 um lower, so ``make bumps`` wrote it
+again from run T20's grid (commit 03f3189): every source point moved 0.53 or 0.54 um north along its M9 strap, with the
+same 855 VDD and 665 VSS points. The top's sign-off then ran again in the same clone on that model (20:53 to 21:30 UTC,
+``--record``) and passed with 28 checks. Only the drop changed: 0.817% to 0.818% on VDD and 0.787% to 0.778% on VSS,
+and at the monitor's pins 0.071% to 0.067% (``make monitor_ir`` on the new analysis). The figures above and in the
+README are those of the second sign-off.
 
 Runs P15 and T20 are the layout of record for the repaired RTL. ``runs/signoff.csv`` holds their recorded figures.
