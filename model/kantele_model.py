@@ -6,6 +6,8 @@ ANGLE_MASK = 0xFFF
 OFFSET_MASK = 0xFFFFF
 TS_MASK = 0xFF
 DELAY_STAGES = 18
+PREDICTION_WORDS = 19
+FLAG_LIMIT = 512
 WINDOW_ENTRIES = 64
 CORDIC_ANGLES = [512, 302, 160, 81, 41, 20, 10, 5, 3, 1, 1, 0]
 CORDIC_STAGES = 12
@@ -197,6 +199,10 @@ class Polarization:
         self.outstanding = 0
         self.trace_phase = 0
         self.trace_flag = 1
+        self.common_prev = 0
+        self.common_prev_valid = 0
+        self.rate = 0
+        self.predicted = 0
         self.delay = [(0, 0, 1, 0, None)] * DELAY_STAGES
         self.residual = 0
         self.res_valid = 0
@@ -307,13 +313,26 @@ class Partition:
         phase = (self.cap_phase >> (12 * p)) & ANGLE_MASK
         offset_angle = (s.offset >> 8) & ANGLE_MASK
 
-        # form the trace and flag it by its distance from the latest common phase
+        # form the trace and flag it by its distance from the common phase predicted for its word
         trace = (phase - (s.committed << 10) - offset_angle) & ANGLE_MASK
-        deviation_big = self.common_valid_q[p] and abs(signed12(trace - self.common_q[p])) > cfg.flag_threshold
+        limit = min(cfg.flag_threshold, FLAG_LIMIT)
+        deviation_big = self.common_valid_q[p] and abs(signed12(trace - s.predicted)) > limit
         trace_flag = int((not self.cap_valid) or (not enable) or s.outstanding or ((not s.acquiring) and deviation_big))
         new["trace_phase"] = trace
         new["trace_flag"] = trace_flag
         new["delay"] = [(phase, self.cap_valid, trace_flag, self.cap_ts, self.cap_word)] + s.delay[:-1]
+
+        # follow the rate of the common phase and predict it nineteen words ahead
+        rate = s.rate
+        if not enable:
+            rate = 0
+        elif self.common_valid_q[p] and s.common_prev_valid:
+            step = signed12(self.common_q[p] - s.common_prev)
+            rate = s.rate + (((step << 6) - s.rate) >> 6)
+        new["rate"] = rate
+        new["predicted"] = (self.common_q[p] + ((PREDICTION_WORDS * s.rate) >> 6)) & ANGLE_MASK
+        new["common_prev"] = self.common_q[p]
+        new["common_prev_valid"] = self.common_valid_q[p]
 
         # decode the captured commit
         apply = bool(self.commit_valid_q[p] and s.outstanding and enable)

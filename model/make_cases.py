@@ -51,6 +51,9 @@ class Scenario:
         self.probe = None
         self.laser_start = self.rng.randint(0, 4095)
         self.laser_rate = 0.35
+        self.turn = [0.0, 0.0]
+        self.random_share = {}
+        self.random_from = 0
         self.checks = []
 
     def laser(self, n):
@@ -108,8 +111,12 @@ class Scenario:
                 word = 0
                 for p in range(2):
                     noise = self.rng.gauss(0.0, self.sigma(k, p, n))
-                    angle = int(round(laser + self.offset[k][p] + noise + self.spikes.get((k, p, n), 0)))
+                    angle = int(round(laser + self.turn[p] * n + self.offset[k][p] + noise
+                                      + self.spikes.get((k, p, n), 0)))
                     angle += 1024 * self.slip_total(k, p, n)
+                    share = self.random_share.get((k, p), 0.0) if n >= self.random_from else 0.0
+                    if share and self.rng.random() < share:
+                        angle = self.rng.randint(0, 4095)
                     word |= (angle & 0xFFF) << (12 * p)
                 row.append(word)
             phases.append(row)
@@ -806,6 +813,62 @@ def split_four():
     return scenario
 
 
+def common_turn():
+    scenario = Scenario("common_turn", 5600, Config(0xFF, 0x00802663, 0x200), 1008)
+    scenario.steady(3.0)
+    scenario.offset = [[scenario.rng.randint(-300, 300) for _ in range(2)] for _ in range(PARTITIONS)]
+
+    # Turn the common carrier phase by 50 LSB a word, 900 LSB in the time a trace takes to meet its common
+    # phase, and slip single polarizations while it turns.
+    scenario.turn = [50.0, -50.0]
+    for i in range(10):
+        scenario.slip((3 * i + 1) % PARTITIONS, i % 2, 600 + 500 * i, [1, -1, 2, 3, -2][i % 5])
+    scenario.checks = [common_valid(200), one_commit_per_slip(scenario), ("every valid word correct", matches_truth)]
+    return scenario
+
+
+def split_four_high():
+    scenario = Scenario("split_four_high", 800, Config(0xFF, 0x00402660, 0x4CD), 1009)
+    scenario.steady(6.0)
+
+    # Slip half the subcarriers by one quadrant with a flag threshold above a quadrant.
+    for k in (3, 4, 5, 6):
+        scenario.slip(k, 0, 400, 1)
+    scenario.checks = [only_slip_commits(scenario), ("every valid word correct", matches_truth)]
+    return scenario
+
+
+def reset_common():
+    scenario = Scenario("reset_common", 700, Config(0xFF, 0x00202650, 0x200), 7)
+    scenario.steady(10.0)
+    rng = random.Random(14)
+    for k in range(PARTITIONS):
+        share = rng.uniform(0.6, 1.0)
+        for n in range(scenario.words):
+            scenario.valid[n][k] = int(rng.random() < share)
+
+    # Start with partitions 0 and 4 alone, half a turn apart, so that their vectors cancel and the first
+    # acquisition steps are taken against the common phase held since reset.
+    lead = 20
+    for n in range(lead):
+        for k in range(PARTITIONS):
+            scenario.valid[n][k] = int(k in (0, 4))
+    scenario.offset[4] = [2048, 2048]
+
+    # make half of the estimates of partitions 4 to 7 random after that
+    scenario.random_from = lead
+    for k in range(4, PARTITIONS):
+        for p in range(2):
+            scenario.random_share[(k, p)] = 0.5
+
+    def held_at_zero(result):
+        history = result["top"].common_history
+        return all(history[n + COMMON_DELAY] == ((0, 0), (0, 0)) for n in range(lead))
+
+    scenario.checks = [("no common phase valid and the held phase 0 for the first 20 words", held_at_zero)]
+    return scenario
+
+
 CASES = {
     "workload": workload,
     "slip90": lambda: slip90("slip90", 0, 5, 201),
@@ -826,6 +889,9 @@ CASES = {
     "offsets_cancel_x": lambda: offsets_y("offsets_cancel_x", [degrees(90 * (k // 2)) for k in range(PARTITIONS)], 1007,
                                           pol=0, slipping=3),
     "split_four": split_four,
+    "common_turn": common_turn,
+    "split_four_high": split_four_high,
+    "reset_common": reset_common,
 }
 
 

@@ -44,15 +44,18 @@ module phase_tracker (
   wire [11:0] correction = {committed, 10'd0} + offset[19:8];
   wire [11:0] trace_next = cap_phase - correction;
 
-  // The flag compares each trace with the latest common phase, so that a trace that has just slipped stays out of
-  // the mean from its first word. Without a valid common phase no trace is flagged for its distance, so that a
-  // polarization whose traces were all flagged forms a common phase again.
-  reg  [11:0] common_q;
+  // The flag compares each trace with the common phase predicted for its word, which is the latest common phase
+  // advanced at the rate that the common phase turns. A subcarrier that slips is therefore left out of the mean
+  // from the first word of the slip, however fast the common phase turns. A threshold above 512 acts as 512,
+  // because a trace further away lies in another quadrant. Without a valid common phase no trace is flagged for
+  // its distance, so that a polarization whose traces were all flagged forms a valid common phase again.
+  reg  [11:0] predicted;
   reg         common_valid_q;
 
-  wire [11:0] deviation = trace_next - common_q;
+  wire [10:0] flag_limit = (cfg_flag_threshold > 11'd512) ? 11'd512 : cfg_flag_threshold;
+  wire [11:0] deviation = trace_next - predicted;
   wire [11:0] deviation_magnitude = deviation[11] ? (12'd0 - deviation) : deviation;
-  wire        deviation_big = common_valid_q & (deviation_magnitude > {1'b0, cfg_flag_threshold});
+  wire        deviation_big = common_valid_q & (deviation_magnitude > {1'b0, flag_limit});
 
   // form the trace
   always @(posedge clk) begin
@@ -88,6 +91,7 @@ module phase_tracker (
   wire        aligned_flag = line_flag[16];
 
   // capture spine inputs
+  reg  [11:0] common_q;
   reg         commit_valid_q;
   reg  [1:0]  commit_quadrant_q;
 
@@ -100,6 +104,35 @@ module phase_tracker (
     end else begin
       common_valid_q <= common_valid;
       commit_valid_q <= commit_valid;
+    end
+  end
+
+  // Follow the rate of the common phase in 1/64 LSB a word, from pairs of valid common phases in a row, and
+  // predict the common phase nineteen words after the latest one. The rate starts again from 0 while the
+  // partition is disabled.
+  reg  [11:0] common_previous;
+  reg         common_previous_valid;
+  reg  signed [17:0] common_rate;
+
+  wire [11:0]        common_step = common_q - common_previous;
+  wire signed [18:0] rate_error = $signed({common_step[11], common_step, 6'd0}) - $signed({common_rate[17], common_rate});
+  wire signed [17:0] rate_next = common_rate + $signed(rate_error[18:6]);
+  wire signed [22:0] rate_wide = common_rate;
+  wire signed [22:0] rate_ahead = (rate_wide <<< 4) + (rate_wide <<< 1) + rate_wide;
+
+  always @(posedge clk) begin
+    common_previous <= common_q;
+    predicted <= common_q + rate_ahead[17:6];
+    if (!rst_n) begin
+      common_previous_valid <= 1'b0;
+      common_rate <= 18'sd0;
+    end else begin
+      common_previous_valid <= common_valid_q;
+      if (!cfg_enable) begin
+        common_rate <= 18'sd0;
+      end else if (common_valid_q && common_previous_valid) begin
+        common_rate <= rate_next;
+      end
     end
   end
 

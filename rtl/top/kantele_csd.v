@@ -113,7 +113,8 @@ module kantele_csd (
     wire [31:0]  proposal_quadrant;
     wire [15:0]  event_late;
 
-    // spine capture registers
+    // Spine capture registers. The trace flags reset to 1, as in the partitions, so that no common phase is
+    // formed from the reset values.
     reg [191:0] trace_phase_q;
     reg [15:0]  trace_flag_q;
     reg [15:0]  proposal_valid_q;
@@ -123,7 +124,7 @@ module kantele_csd (
     always @(posedge clk) begin
         if (~top_rst_n) begin
             trace_phase_q <= 192'd0;
-            trace_flag_q <= 16'd0;
+            trace_flag_q <= 16'hffff;
             proposal_valid_q <= 16'd0;
             proposal_quadrant_q <= 32'd0;
             event_late_q <= 16'd0;
