@@ -284,8 +284,8 @@ reference model and the RTL changed together.
        so no flag can clear: the polarization stops for good and a later slip is never corrected. FLAG = 0 locks the
        same way.
      - high
-     - The flag compares each trace with the latest common phase and is not raised while that phase is not valid,
-       so the common phase forms again within about 18 words.
+     - No trace is flagged for its distance while the latest common phase is not valid, so the common phase forms
+       again within about 18 words.
      - ``+case=table_full +then=flag_recover,flag_zero``
    * - D2
      - Static offsets whose unit vectors cancel (two subcarriers at each quadrant, offsets 45 degrees apart, or an
@@ -303,8 +303,8 @@ reference model and the RTL changed together.
      - Four subcarriers slip by +90 degrees at one word. The common phase moves to 45 degrees, both groups propose,
        in quadrants 1 and 3, and the bitwise vote leaves slipped partitions unturned and turns unslipped ones.
      - high
-     - The flag of D1 leaves a trace out of the mean from the first word of its slip, so the common phase stays with
-       the partitions that did not slip.
+     - The flag leaves a trace out of the mean from the first word of its slip, so the common phase stays with the
+       partitions that did not slip (with D7 and D8 at any rate of the common phase and any threshold).
      - ``+case=vote_split +then=split_four``
    * - D5
      - A write of MON_CTRL whose SETUP phase falls in the release of ``presetn`` ends with ``apb_pslverr`` and is
@@ -319,6 +319,28 @@ reference model and the RTL changed together.
      - medium
      - The synchronized ``presetn`` level masks both pins from the assertion on.
      - ``+test=resets +case=slip90``, four-state reset simulation (monitor pins)
+   * - D7
+     - The common phase turns by 50 LSB a word, on X and Y in opposite senses (W = 64). The flag of D1 compares each
+       trace with a common phase 18 words older, so every trace is flagged while that phase is valid, the common phase
+       is valid only on alternate runs of 18 words, and of ten single slips those on X are committed up to seven words
+       late and those on Y never.
+     - high
+     - The flag compares each trace with the common phase predicted for its word, from the rate at which the common
+       phase has turned.
+     - ``+case=noise_start +then=common_turn``
+   * - D8
+     - With FLAG at 1024 or more, four partitions slip by +90 degrees at one word. A slipped trace 1024 LSB from the
+       common phase is not above the threshold, stays in the mean, and the case of D4 returns.
+     - high
+     - A threshold above 512 acts as 512, so a trace in another quadrant is always flagged.
+     - ``+case=vote_split +then=split_four,split_four_high``
+   * - D9
+     - The top's trace capture register reset every flag to 0, so after each top reset eight traces at phase 0 gave a
+       valid common phase of 10 LSB, which was then held. An acquiring tracker whose first common phase was not valid
+       stepped against 10 instead of 0, and later commits differed from the specified mechanism.
+     - medium
+     - The trace flags in the top's capture register reset to 1.
+     - ``+case=table_full +then=flag_recover,flag_zero,reset_common``
 
 Mutant survivors
 ----------------

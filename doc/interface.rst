@@ -213,7 +213,7 @@ use, and its spine outputs come straight from registers. The timing column refer
    * - ``cfg_flag_threshold``
      - in
      - 11
-     - Distance from the latest common phase above which the trace is flagged
+     - Distance from the predicted common phase above which the trace is flagged. Values above 512 act as 512.
    * - ``event_late``
      - out
      - 2
@@ -317,7 +317,7 @@ The registers are on APB with a 12-bit byte address and 32-bit data. Bits not li
      - FLAG
      - RW
      - 0x00000200
-     - [10:0] flag threshold (512, 45 degrees)
+     - [10:0] flag threshold (512, 45 degrees). Values above 512 act as 512.
    * - 0x00C
      - IRQ_STATUS
      - RW1C

@@ -125,9 +125,9 @@ Phase tracker
 -------------
 
 Each partition has one tracker per polarization. Its state is ``committed`` (2 bits, quadrants), ``offset`` (20 bits,
-[19:8] integer angle, [7:0] fraction), ``acq_left`` (12 bits), ``acquiring``, ``outstanding``, the proposal registers
-and the window. All are reset to 0 except ``acq_left`` and ``acquiring``, which are described under Learned offset and
-acquisition.
+[19:8] integer angle, [7:0] fraction), ``acq_left`` (12 bits), ``acquiring``, ``outstanding``, the proposal registers,
+the window, and the rate and prediction of the common phase. All are reset to 0 except ``acq_left`` and ``acquiring``,
+which are described under Learned offset and acquisition.
 
 A delay line carries {phase, valid, flag, timestamp} of each sample from the capture register to edge 19, where the
 common phase for the same word returns. The delay line advances each cycle and is not clock-gated, so bubbles keep
@@ -139,19 +139,40 @@ Trace
 At edge 2 the trace register takes::
 
     t           = (phase - {committed, 10'b0} - offset[19:8]) mod 4096
-    far         = common_valid_q & (|signed12(t - common_q)| > cfg_flag_threshold)
+    limit       = min(cfg_flag_threshold, 512)
+    far         = common_valid_q & (|signed12(t - predicted)| > limit)
     trace_phase <= t
     trace_flag  <= ~valid | ~cfg_enable | outstanding | (~acquiring & far)
 
-with ``committed``, ``offset``, ``common_q`` and ``common_valid_q`` as they stand in cycle 1, and ``|-2048|`` = 2048.
+with ``committed``, ``offset``, ``predicted`` and ``common_valid_q`` as they stand in cycle 1, and ``|-2048|`` = 2048.
 A flagged trace is left out of the common phase. The trace is the phase estimate less the committed quadrants and the
 offset, modulo 4096. An unwrapped 16-bit trace is not built, because every later use of it is modulo one turn.
 
-The flag compares each trace with the latest common phase that has returned, which belongs to a word 18 cycles older.
-A subcarrier that slips is therefore left out of the mean from the first word of the slip, and the common phase stays
-with the subcarriers that did not slip, however many of them there are. While the latest common phase is not valid, no
-trace is flagged for its distance, so a polarization whose traces were all flagged forms a valid common phase again
-within about 18 words.
+The flag compares each trace with the common phase predicted for the trace's own word. A subcarrier that slips is
+therefore left out of the mean from the first word of the slip while the common phase turns, and the common phase stays
+with the subcarriers that did not slip, however many of them there are. A threshold above 512 acts as 512, because a
+trace more than half a quadrant from the prediction lies in another quadrant. While the latest common phase is not
+valid, no trace is flagged for its distance, so a polarization whose traces were all flagged forms a valid common phase
+again within about 18 words.
+
+Common phase prediction
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The common phase in the capture register belongs to a word 18 cycles older than the word in the capture register. The
+tracker therefore follows the rate r at which the common phase turns, an 18-bit signed value in units of 1/64 LSB a
+word, and advances the latest common phase by it. At each edge::
+
+    previous       <= common_q
+    previous_valid <= common_valid_q
+    r              <= 0                                                  if ~cfg_enable
+                      r + (((signed12(common_q - previous) << 6) - r) >>> 6)  if common_valid_q & previous_valid
+    predicted      <= (common_q + ((19 * r) >>> 6)) mod 4096
+
+with every value on the right as it stands in the cycle before the edge. ``common_q`` in cycle 0 belongs to the word
+19 cycles older than the word in the capture register in cycle 1, so ``predicted`` in cycle 1 is the common phase
+expected for that word. Each valid pair of common phases in a row moves r by 1/64
+of its error, so r follows a constant rotation with a time constant of 64 words. r starts from 0 at reset and while
+the partition is disabled, and it is held while the common phase is not valid.
 
 Residual, quadrant and fold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,6 +317,8 @@ Iteration i (0 to 11) is::
 with x and y 18-bit signed, z 12-bit modulo 4096, and A = [512, 302, 160, 81, 41, 20, 10, 5, 3, 1, 1, 0]
 (round(2048/π · atan(2\ :sup:`-i`))). At edge 18, if the final x is at least 1024, ``common_phase <= z`` and
 ``common_valid <= 1``. Otherwise the last ``common_phase`` is held and ``common_valid <= 0``. The reset value of both is 0.
+The trace capture registers reset with every flag set, as the partitions' trace registers do, so no common phase is
+valid until the traces of a word give one, and the common phase held after a reset is 0.
 
 The CORDIC gain is about 1.647, so the threshold of 1024 on x corresponds to a resultant of 1024 / (16 · 1.647) = 39
 in units of the lookup, or 40 once the truncating shifts are counted. That is 0.31 of one trace's vector of 127. One
@@ -1182,7 +1205,8 @@ RTL freeze
 The RTL is frozen from the first pass to GDS (runs P4 and T4), which called for no RTL change. A later RTL change
 needs a reason from a report, a review finding or a failing test. The binding of the vote (finding S3) and the share
 floor of CONFIG (finding F2) changed the top's RTL after the freeze. Faults D1 to D6 changed the phase tracker, the
-APB bridge and the monitor control after release 1.1, and both levels were laid out again with them.
+APB bridge and the monitor control after release 1.1, and faults D7 to D9 changed the phase tracker's flag and the
+reset of the top's trace capture after that. Both levels were laid out again with each of these changes.
 
 Known limitations
 -----------------
@@ -1199,6 +1223,10 @@ Known limitations
 - Samples in q ahead of the slip's run can tie with the true start in the running count, and since the first minimum
   is taken the start moves to the earlier one. With W = 8, q = 1 and quadrants 0 0 1 0 1 1 1 1, the start is the third
   sample instead of the fifth.
+- The prediction follows a change in the rate of the common phase with a time constant of 64 words. Until it has
+  followed a change of more than about 27 LSB a word (512 over the 19 words of the prediction), traces can be flagged
+  for their distance from a stale prediction, and slips in that time can be committed late. This follows from the
+  update rule and was not simulated.
 - A slip whose proposal completes more than 105 words after its start word is late and is not applied. Long bubble
   runs inside the slip at W = 64 can cause this.
 - The die height of the first estimate (646 um) is 8 um more than its parts add to (638 um). The floorplan computes the
