@@ -759,12 +759,12 @@ def flag_recover():
     return scenario
 
 
-def flag_zero():
-    scenario = Scenario("flag_zero", 1800, Config(0xFF, 0x00402661, 0), 1002)
+def flag_zero(name="flag_zero", pol=0, seed=1002):
+    scenario = Scenario(name, 1800, Config(0xFF, 0x00402661, 0), seed)
     scenario.steady(6.0)
     slip = 1500
     reach = 64
-    scenario.slip(0, 0, slip, 1, exact=False)
+    scenario.slip(0, pol, slip, 1, exact=False)
 
     # With a flag threshold of 0 nearly every sample flags its trace, so the common phase may come and go
     # and the start may fall behind the slip's first word. Words before the start stay unturned.
@@ -772,14 +772,14 @@ def flag_zero():
         commits = commit_summary(result)
         if len(commits) != 1:
             return False
-        partition, pol, d, start, outcome = commits[0]
-        if (partition, pol, d) != (0, 0, 1) or outcome == "late" or not slip <= start < slip + reach:
+        partition, slipped, d, start, outcome = commits[0]
+        if (partition, slipped, d) != (0, pol, 1) or outcome == "late" or not slip <= start < slip + reach:
             return False
         rotations, valids = result["rotations"], result["valids"]
         for n in range(len(rotations)):
             for k in range(PARTITIONS):
                 for p in range(2):
-                    wanted = 0 if (k, p) == (0, 0) and n < start else scenario.truth(k, p, n)
+                    wanted = 0 if (k, p) == (0, pol) and n < start else scenario.truth(k, p, n)
                     if valids[n][k] and rotations[n][k][p] != wanted:
                         return False
         return True
@@ -883,6 +883,7 @@ CASES = {
     "held_start": held_start,
     "flag_recover": flag_recover,
     "flag_zero": flag_zero,
+    "flag_zero_y": lambda: flag_zero("flag_zero_y", 1, 1028),
     "offsets_cancel": lambda: offsets_y("offsets_cancel", [degrees(90 * (k % 4)) for k in range(PARTITIONS)], 1003),
     "offsets_spread": lambda: offsets_y("offsets_spread", [-632, -1185, 1071, 1459, -158, -910, 1821, 833], 1004),
     "offsets_45": lambda: offsets_y("offsets_45", [degrees(45 * k) for k in range(PARTITIONS)], 1006),
