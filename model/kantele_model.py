@@ -6,7 +6,8 @@ ANGLE_MASK = 0xFFF
 OFFSET_MASK = 0xFFFFF
 TS_MASK = 0xFF
 DELAY_STAGES = 18
-PREDICTION_WORDS = 19
+PREDICTION_WORDS = 16
+RATE_MASK = 0xFF
 FLAG_LIMIT = 512
 WINDOW_ENTRIES = 64
 CORDIC_ANGLES = [512, 302, 160, 81, 41, 20, 10, 5, 3, 1, 1, 0]
@@ -322,16 +323,19 @@ class Partition:
         new["trace_flag"] = trace_flag
         new["delay"] = [(phase, self.cap_valid, trace_flag, self.cap_ts, self.cap_word)] + s.delay[:-1]
 
-        # follow the rate of the common phase and predict it nineteen words ahead
+        # follow the rate of the common phase by 1 LSB a word and predict it sixteen words ahead
         rate = s.rate
         if not enable:
             rate = 0
         elif self.common_valid_q[p] and s.common_prev_valid:
-            step = signed12(self.common_q[p] - s.common_prev)
-            rate = s.rate + (((step << 6) - s.rate) >> 6)
+            step = signed((self.common_q[p] - s.common_prev) & RATE_MASK, 8)
+            if step > s.rate:
+                rate = s.rate + 1
+            elif step < s.rate:
+                rate = s.rate - 1
         new["rate"] = rate
-        new["predicted"] = (self.common_q[p] + ((PREDICTION_WORDS * s.rate) >> 6)) & ANGLE_MASK
-        new["common_prev"] = self.common_q[p]
+        new["predicted"] = (self.common_q[p] + PREDICTION_WORDS * s.rate) & ANGLE_MASK
+        new["common_prev"] = self.common_q[p] & RATE_MASK
         new["common_prev_valid"] = self.common_valid_q[p]
 
         # decode the captured commit

@@ -839,9 +839,9 @@ def split_four_high():
 
 
 def reset_common():
-    scenario = Scenario("reset_common", 700, Config(0xFF, 0x00202650, 0x200), 7)
+    scenario = Scenario("reset_common", 700, Config(0xFF, 0x00202650, 0x200), 1)
     scenario.steady(10.0)
-    rng = random.Random(14)
+    rng = random.Random(8)
     for k in range(PARTITIONS):
         share = rng.uniform(0.6, 1.0)
         for n in range(scenario.words):

@@ -70,13 +70,11 @@ module phase_tracker (
   // Eighteen stages line each sample up with its common phase, which arrives in the capture register
   // seventeen cycles after the trace register. The trace register doubles as the first stage of the flag.
   reg  [215:0] line_phase;
-  reg  [143:0] line_ts;
   reg  [17:0]  line_valid;
   reg  [16:0]  line_flag;
 
   always @(posedge clk) begin
     line_phase <= {line_phase[203:0], cap_phase};
-    line_ts <= {line_ts[135:0], cap_ts};
     line_flag <= {line_flag[15:0], trace_flag};
     if (!rst_n) begin
       line_valid <= 18'd0;
@@ -86,7 +84,6 @@ module phase_tracker (
   end
 
   wire [11:0] aligned_phase = line_phase[215:204];
-  wire [7:0]  aligned_ts = line_ts[143:136];
   wire        aligned_valid = line_valid[17];
   wire        aligned_flag = line_flag[16];
 
@@ -107,31 +104,31 @@ module phase_tracker (
     end
   end
 
-  // Follow the rate of the common phase in 1/64 LSB a word, from pairs of valid common phases in a row, and
-  // predict the common phase nineteen words after the latest one. The rate starts again from 0 while the
-  // partition is disabled.
-  reg  [11:0] common_previous;
+  // Follow the rate of the common phase by one LSB a word towards each step between valid common phases in a
+  // row, and predict the common phase sixteen words after the latest one. Steps are taken modulo 256, so the
+  // rate can follow up to 127 LSB a word. It starts again from 0 while the partition is disabled.
+  reg  [7:0]  common_previous;
   reg         common_previous_valid;
-  reg  signed [17:0] common_rate;
+  reg  [7:0]  common_rate;
 
-  wire [11:0]        common_step = common_q - common_previous;
-  wire signed [18:0] rate_error = $signed({common_step[11], common_step, 6'd0}) - $signed({common_rate[17], common_rate});
-  wire signed [17:0] rate_next = common_rate + $signed(rate_error[18:6]);
-  wire signed [22:0] rate_wide = common_rate;
-  wire signed [22:0] rate_ahead = (rate_wide <<< 4) + (rate_wide <<< 1) + rate_wide;
+  wire [7:0]  common_step = common_q[7:0] - common_previous;
+  wire        rate_up = $signed(common_step) > $signed(common_rate);
+  wire        rate_down = $signed(common_step) < $signed(common_rate);
 
   always @(posedge clk) begin
-    common_previous <= common_q;
-    predicted <= common_q + rate_ahead[17:6];
+    common_previous <= common_q[7:0];
+    predicted <= common_q + {common_rate, 4'd0};
     if (!rst_n) begin
       common_previous_valid <= 1'b0;
-      common_rate <= 18'sd0;
+      common_rate <= 8'd0;
     end else begin
       common_previous_valid <= common_valid_q;
       if (!cfg_enable) begin
-        common_rate <= 18'sd0;
-      end else if (common_valid_q && common_previous_valid) begin
-        common_rate <= rate_next;
+        common_rate <= 8'd0;
+      end else if (common_valid_q && common_previous_valid && rate_up) begin
+        common_rate <= common_rate + 8'd1;
+      end else if (common_valid_q && common_previous_valid && rate_down) begin
+        common_rate <= common_rate - 8'd1;
       end
     end
   end
@@ -149,14 +146,12 @@ module phase_tracker (
   reg         residual_valid;
   reg         residual_held;
   reg         residual_flag;
-  reg  [7:0]  residual_ts;
 
   wire        sample_valid = aligned_valid & cfg_enable & ~apply;
 
   always @(posedge clk) begin
     residual <= aligned_phase - correction - common_q;
     residual_flag <= aligned_flag;
-    residual_ts <= aligned_ts;
     if (!rst_n) begin
       residual_valid <= 1'b0;
       residual_held <= 1'b0;
@@ -165,6 +160,10 @@ module phase_tracker (
       residual_held <= sample_valid & ~common_valid_q;
     end
   end
+
+  // The timestamp advances every cycle, bubbles included, so the sample in the residual register has the
+  // capture timestamp of nineteen cycles ago and the delay line does not carry it.
+  wire [7:0]  residual_ts = cap_ts - 8'd19;
 
   // quadrant of the residual
   wire [1:0]  residual_quadrant = residual[11:10] + {1'b0, residual[9]};
