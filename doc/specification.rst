@@ -129,9 +129,10 @@ Each partition has one tracker per polarization. Its state is ``committed`` (2 b
 the window, and the rate and prediction of the common phase. All are reset to 0 except ``acq_left`` and ``acquiring``,
 which are described under Learned offset and acquisition.
 
-A delay line carries {phase, valid, flag, timestamp} of each sample from the capture register to edge 19, where the
-common phase for the same word returns. The delay line advances each cycle and is not clock-gated, so bubbles keep
-their place in it.
+A delay line carries {phase, valid, flag} of each sample from the capture register to edge 19, where the common phase
+for the same word returns. The delay line advances each cycle and is not clock-gated, so bubbles keep their place in
+it. The timestamp advances each cycle too, so it is not carried: the sample in the residual register has the capture
+timestamp less 19.
 
 Trace
 ~~~~~
@@ -159,20 +160,29 @@ Common phase prediction
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The common phase in the capture register belongs to a word 18 cycles older than the word in the capture register. The
-tracker therefore follows the rate r at which the common phase turns, an 18-bit signed value in units of 1/64 LSB a
-word, and advances the latest common phase by it. At each edge::
+tracker therefore follows the rate r at which the common phase turns, an 8-bit signed value in LSB a word, and
+advances the latest common phase by 16 words at that rate. At each edge::
 
-    previous       <= common_q
+    step           = signed8((common_q - previous) mod 256)
+    previous       <= common_q mod 256
     previous_valid <= common_valid_q
-    r              <= 0                                                  if ~cfg_enable
-                      r + (((signed12(common_q - previous) << 6) - r) >>> 6)  if common_valid_q & previous_valid
-    predicted      <= (common_q + ((19 * r) >>> 6)) mod 4096
+    r              <= 0        if ~cfg_enable
+                      r + 1    else if common_valid_q & previous_valid & step > r
+                      r - 1    else if common_valid_q & previous_valid & step < r
+    predicted      <= (common_q + 16 * r) mod 4096
 
-with every value on the right as it stands in the cycle before the edge. ``common_q`` in cycle 0 belongs to the word
-19 cycles older than the word in the capture register in cycle 1, so ``predicted`` in cycle 1 is the common phase
-expected for that word. Each valid pair of common phases in a row moves r by 1/64
-of its error, so r follows a constant rotation with a time constant of 64 words. r starts from 0 at reset and while
-the partition is disabled, and it is held while the common phase is not valid.
+with every value on the right as it stands in the cycle before the edge. r starts from 0 at reset and while the
+partition is disabled, and it is held while the common phase is not valid. Each pair of valid common phases in a row
+moves r by 1 LSB a word towards their difference, so r reaches a constant rotation of n LSB a word after about n such
+pairs and then stays within 1 LSB a word of it. Because r follows the sign of each difference, a single step of the
+common phase moves it by 1 only. r can follow rotations of up to 127 LSB a word (33 MHz of carrier frequency at
+1.0625 GHz).
+
+``common_q`` in cycle 0 belongs to the word 19 cycles older than the word in the capture register in cycle 1, so
+``predicted`` in cycle 1 falls short of that word's common phase by three words of rotation, 3r. At 50 LSB a word that
+is 150 LSB, well inside the flag limit of 512. A prediction of 16 words needs no multiplier. The bench's case
+``common_turn`` slips single subcarriers while the common phase turns by 50 LSB a word, and the model test
+``test_slip_while_common_phase_turns`` slips one at 30 and at 100 LSB a word.
 
 Residual, quadrant and fold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,7 +197,7 @@ edge 20 the residual register takes, for the sample at the end of the delay line
 with ``committed`` and ``offset`` as they stand in cycle 19. Samples still in flight when a commit is applied are
 therefore already corrected when they return. ``drop`` is 1 in the cycle in which a commit is applied, and the residual
 formed in that cycle is not used. A sample with ``res_held`` has its residual taken against the held common phase and
-is used only by the acquisition. The residual register also carries the sample's trace flag and timestamp.
+is used only by the acquisition. The residual register also carries the sample's trace flag.
 
 Each residual has a quadrant and a folded value::
 
@@ -1223,10 +1233,10 @@ Known limitations
 - Samples in q ahead of the slip's run can tie with the true start in the running count, and since the first minimum
   is taken the start moves to the earlier one. With W = 8, q = 1 and quadrants 0 0 1 0 1 1 1 1, the start is the third
   sample instead of the fifth.
-- The prediction follows a change in the rate of the common phase with a time constant of 64 words. Until it has
-  followed a change of more than about 27 LSB a word (512 over the 19 words of the prediction), traces can be flagged
-  for their distance from a stale prediction, and slips in that time can be committed late. This follows from the
-  update rule and was not simulated.
+- The rate of the prediction moves by 1 LSB a word for each pair of valid common phases. After a change of the
+  common phase's rotation by n LSB a word it takes about n words to follow. Until then a trace more than 512 LSB from
+  the stale prediction is flagged, and a slip in that time can be committed late. Rotations above 127 LSB a word are
+  not followed. Both follow from the update rule and were not simulated.
 - A slip whose proposal completes more than 105 words after its start word is late and is not applied. Long bubble
   runs inside the slip at W = 64 can cause this.
 - The die height of the first estimate (646 um) is 8 um more than its parts add to (638 um). The floorplan computes the

@@ -275,6 +275,32 @@ def test_full_table_holds_proposal():
     assert len(part.commits) == len(part.proposals)
 
 
+def turning_slip(rate, quadrants, start=400, words=700):
+    config = Config.fields(acquire_length=128)
+    top = Top(config)
+    for n in range(words):
+        x_phase = (300 + rate * n) & 0xFFF
+        y_phase = (300 - rate * n) & 0xFFF
+        slipped = (x_phase + (1024 * quadrants if n >= start else 0)) & 0xFFF
+        phases = [x_phase | (y_phase << 12)] * 8
+        phases[4] = slipped | (y_phase << 12)
+        top.step(phases, [1] * 8)
+    for _ in range(140):
+        top.step([0] * 8, [0] * 8)
+    return top
+
+
+def test_slip_while_common_phase_turns():
+    # X turns one way and Y the other, up to 100 LSB a word
+    for rate in (30, 100):
+        for quadrants in (1, -1):
+            top = turning_slip(rate, quadrants)
+            commits = [(c["d"], c["start_word"]) for c in top.partitions[4].commits]
+            assert commits == [(quadrants & 3, 400)], (rate, quadrants, commits)
+            assert all(r == quadrants & 3 for r in top.partitions[4].rotation[0][400:700])
+            assert top.committed_count == [0, 0, 0, 0, 1, 0, 0, 0]
+
+
 def main():
     tests = [(name, value) for name, value in sorted(globals().items()) if name.startswith("test_")]
     failures = 0
