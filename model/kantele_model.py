@@ -8,6 +8,7 @@ TS_MASK = 0xFF
 DELAY_STAGES = 18
 PREDICTION_WORDS = 16
 RATE_MASK = 0xFF
+RATE_MAX = 127
 FLAG_LIMIT = 512
 WINDOW_ENTRIES = 64
 CORDIC_ANGLES = [512, 302, 160, 81, 41, 20, 10, 5, 3, 1, 1, 0]
@@ -203,6 +204,8 @@ class Polarization:
         self.common_prev = 0
         self.common_prev_valid = 0
         self.rate = 0
+        self.rate_up = 0
+        self.rate_down = 0
         self.predicted = 0
         self.delay = [(0, 0, 1, 0, None)] * DELAY_STAGES
         self.residual = 0
@@ -324,15 +327,17 @@ class Partition:
         new["delay"] = [(phase, self.cap_valid, trace_flag, self.cap_ts, self.cap_word)] + s.delay[:-1]
 
         # follow the rate of the common phase by 1 LSB a word and predict it sixteen words ahead
+        pair = enable and self.common_valid_q[p] and s.common_prev_valid
+        step = signed((self.common_q[p] - s.common_prev) & RATE_MASK, 8)
+        new["rate_up"] = int(pair and step > s.rate)
+        new["rate_down"] = int(pair and step < s.rate)
         rate = s.rate
         if not enable:
             rate = 0
-        elif self.common_valid_q[p] and s.common_prev_valid:
-            step = signed((self.common_q[p] - s.common_prev) & RATE_MASK, 8)
-            if step > s.rate:
-                rate = s.rate + 1
-            elif step < s.rate:
-                rate = s.rate - 1
+        elif s.rate_up and s.rate < RATE_MAX:
+            rate = s.rate + 1
+        elif s.rate_down and s.rate > -RATE_MAX - 1:
+            rate = s.rate - 1
         new["rate"] = rate
         new["predicted"] = (self.common_q[p] + PREDICTION_WORDS * s.rate) & ANGLE_MASK
         new["common_prev"] = self.common_q[p] & RATE_MASK

@@ -106,28 +106,34 @@ module phase_tracker (
 
   // Follow the rate of the common phase by one LSB a word towards each step between valid common phases in a
   // row, and predict the common phase sixteen words after the latest one. Steps are taken modulo 256, so the
-  // rate can follow up to 127 LSB a word. It starts again from 0 while the partition is disabled.
+  // rate can follow up to 127 LSB a word. The direction is registered before the rate moves, for timing. The
+  // rate starts again from 0 while the partition is disabled.
   reg  [7:0]  common_previous;
   reg         common_previous_valid;
   reg  [7:0]  common_rate;
+  reg         rate_up;
+  reg         rate_down;
 
   wire [7:0]  common_step = common_q[7:0] - common_previous;
-  wire        rate_up = $signed(common_step) > $signed(common_rate);
-  wire        rate_down = $signed(common_step) < $signed(common_rate);
+  wire        step_pair = cfg_enable & common_valid_q & common_previous_valid;
 
   always @(posedge clk) begin
     common_previous <= common_q[7:0];
     predicted <= common_q + {common_rate, 4'd0};
     if (!rst_n) begin
       common_previous_valid <= 1'b0;
+      rate_up <= 1'b0;
+      rate_down <= 1'b0;
       common_rate <= 8'd0;
     end else begin
       common_previous_valid <= common_valid_q;
+      rate_up <= step_pair & ($signed(common_step) > $signed(common_rate));
+      rate_down <= step_pair & ($signed(common_step) < $signed(common_rate));
       if (!cfg_enable) begin
         common_rate <= 8'd0;
-      end else if (common_valid_q && common_previous_valid && rate_up) begin
+      end else if (rate_up && common_rate != 8'h7f) begin
         common_rate <= common_rate + 8'd1;
-      end else if (common_valid_q && common_previous_valid && rate_down) begin
+      end else if (rate_down && common_rate != 8'h80) begin
         common_rate <= common_rate - 8'd1;
       end
     end
