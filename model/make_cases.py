@@ -883,7 +883,7 @@ CASES = {
     "held_start": held_start,
     "flag_recover": flag_recover,
     "flag_zero": flag_zero,
-    "flag_zero_y": lambda: flag_zero("flag_zero_y", 1, 1028),
+    "flag_zero_y": lambda: flag_zero("flag_zero_y", 1, 1058),
     "offsets_cancel": lambda: offsets_y("offsets_cancel", [degrees(90 * (k % 4)) for k in range(PARTITIONS)], 1003),
     "offsets_spread": lambda: offsets_y("offsets_spread", [-632, -1185, 1071, 1459, -158, -910, 1821, 833], 1004),
     "offsets_45": lambda: offsets_y("offsets_45", [degrees(45 * k) for k in range(PARTITIONS)], 1006),
