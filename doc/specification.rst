@@ -164,19 +164,23 @@ tracker therefore follows the rate r at which the common phase turns, an 8-bit s
 advances the latest common phase by 16 words at that rate. At each edge::
 
     step           = signed8((common_q - previous) mod 256)
+    pair           = cfg_enable & common_valid_q & previous_valid
     previous       <= common_q mod 256
     previous_valid <= common_valid_q
+    up             <= pair & (step > r)
+    down           <= pair & (step < r)
     r              <= 0        if ~cfg_enable
-                      r + 1    else if common_valid_q & previous_valid & step > r
-                      r - 1    else if common_valid_q & previous_valid & step < r
+                      r + 1    else if up & (r != 127)
+                      r - 1    else if down & (r != -128)
     predicted      <= (common_q + 16 * r) mod 4096
 
-with every value on the right as it stands in the cycle before the edge. r starts from 0 at reset and while the
-partition is disabled, and it is held while the common phase is not valid. Each pair of valid common phases in a row
-moves r by 1 LSB a word towards their difference, so r reaches a constant rotation of n LSB a word after about n such
-pairs and then stays within 1 LSB a word of it. Because r follows the sign of each difference, a single step of the
-common phase moves it by 1 only. r can follow rotations of up to 127 LSB a word (33 MHz of carrier frequency at
-1.0625 GHz).
+with every value on the right as it stands in the cycle before the edge. ``up`` and ``down`` are registered because
+the comparison and the increment do not fit in one cycle, so r moves one cycle after the pair that moved it. r, ``up``,
+``down`` and ``previous_valid`` reset to 0, r is 0 while the partition is disabled, and it is held while the common
+phase is not valid. Each pair of valid common phases in a row moves r by 1 LSB a word towards their difference, so r
+reaches a constant rotation of n LSB a word after about n such pairs and then stays within 1 or 2 LSB a word of it.
+Because r follows the sign of each difference, a single step of the common phase moves it by 1 only. r can follow
+rotations of up to 127 LSB a word (33 MHz of carrier frequency at 1.0625 GHz).
 
 ``common_q`` in cycle 0 belongs to the word 19 cycles older than the word in the capture register in cycle 1, so
 ``predicted`` in cycle 1 falls short of that word's common phase by three words of rotation, 3r. At 50 LSB a word that

@@ -11,9 +11,8 @@ The trace flag compared each trace with the latest common phase in the partition
 to a word 18 cycles older. When the common phase turns by 30 LSB a word or more, every trace lies more than 512 LSB
 from it, so every trace was flagged while that phase was valid. The common phase was then valid only on alternate runs
 of 18 words, the window skipped the others, and slips were committed late or not at all. The tracker now follows the
-rate of the common phase (a first-order estimate with a time constant of 64 words, held while the common phase is not
-valid and cleared while the partition is disabled) and compares the trace with the latest common phase advanced by
-19 words at that rate.
+rate of the common phase and compares the trace with the latest common phase advanced by 16 words at that rate
+(*KANTELE-CSD specification*, *Common phase prediction*).
 
 A trace that slipped by one quadrant lies 1024 LSB from the common phase, which is not above a flag threshold of 1024
 or more, so four partitions that slipped together stayed in the mean and pulled it to 45 degrees, which is the case of
@@ -62,15 +61,18 @@ one line each:
 
    prediction taken out (predicted <= common_q), +case=common_turn:
      ERROR ... mismatch partition 4 word 1100 (in cycle 1442) polarization Y: expected rotation 3, seen 0
-   cap taken out (flag_limit = cfg_flag_threshold), +case=vote_split +then=split_four,split_four_high:
-     ERROR ... mismatch partition 3 word 400 (in cycle 5304) polarization X: expected rotation 1, seen 0
-   reset flags at 0, +case=table_full +then=flag_recover,flag_zero,reset_common:
-     ERROR ... mismatch partition 4 word 60 (in cycle 8836) polarization Y: expected rotation 0, seen 3
+   cap taken out (flag_limit = cfg_flag_threshold), +case=split_four_high:
+     ERROR ... mismatch partition 3 word 400 (in cycle 742) polarization X: expected rotation 1, seen 0
+   reset flags at 0, +case=reset_common:
+     ERROR ... mismatch partition 4 word 39 (in cycle 381) polarization X: expected rotation 1, seen 0
+   flag limit held at 512, +case=flag_zero_y:
+     ERROR ... mismatch partition 0 word 1500 (in cycle 1842) polarization Y: expected rotation 0, seen 1
 
-The first of these copies also fails ``noise_start`` (word 5602 of partition 5 X), ``flag_zero`` and
-``reset_common``, because the prediction changes which traces are flagged wherever the common phase moves. The
-other two fail only their own case. With the fixes the bench's twelve runs pass at both levels and in the 18 GBd
-grade's configuration, and the four-state reset simulation passes (789 checks).
+Each copy fails the same way in the chained run of the design's bench list that holds its case. With the fixes the
+bench's twelve runs pass at both levels and in the 18 GBd grade's configuration, and the four-state reset simulation
+passes (789 checks). The model test ``test_slip_while_common_phase_turns`` (a slip of partition 4 X while the common
+phase turns by 30 and by 100 LSB a word) fails on the model before the fixes, with the start at word 418 instead of
+400 at 30 LSB a word.
 
 The new flag changes which traces are flagged under strong noise and at FLAG 0, so the expected words of four cases
 were written again. Their case checks pass before and after. Valid words that differ from the unslipped symbols, as the
@@ -85,32 +87,112 @@ model counts them:
      - after
    * - ``noise_start``
      - 2,651
-     - 2,675
+     - 2,848
    * - ``slip180``
      - 30,812
-     - 30,843
+     - 31,362
    * - ``flag_zero``
      - 5
-     - 2
-   * - ``offsets``
+     - 0
+   * - ``offsets`` (first 2,400 words, as checked)
      - 0
      - 0
+
+The two cases with strong noise (380 and 420 LSB) leave 7% and 2% more words wrong. Their case checks, which cover the
+slips placed exactly, pass. Which flags changed in them was not looked into.
 
 Mutants
 -------
 
-The function checks of commit a9da5b5 (``signoff run --only lock,design,bench,coverage,mutants``) pass at both levels.
-The partition's draw left survivors 7, 22, 23, 93, 106 and 111, and the top's draw survivor 105. At commit 958bc32,
-with case ``flag_zero_y``, the partition's survivors are 7, 23, 93, 106 and 111.
+The function checks (``signoff run --only lock,design,bench,coverage,mutants``) pass at both levels on each RTL.
 
-- Partition 22 holds the flag limit at 512 on Y. No case flagged Y at a threshold below 512 in a way that changed a
-  word, so case ``flag_zero_y`` was added. With the limit held at 512 its start moves from word 1505 to word 1500 of
-  partition 0 Y, and the bench fails on it.
-- Partition 23 sets bit 13 of the rate's reset value on X. The rate is also cleared while the partition is disabled,
-  and every partition is disabled after a top reset, since CTRL and its spine register reset to 0. No input that
-  *KANTELE-CSD interface* allows shows the change through the top.
-- Top 105 holds ``step_valid`` at 1 on Y of partition 4, which leaves the offset's clock gate open. Run T20's sign-off
-  left the same change alive as mutant 104, and *KANTELE-CSD design review* (*Mutant survivors*) gives its reason
-  under mutant 103.
-- Partition 7, 93, 106 and 111 make the same changes as the survivors of those numbers in run P15's sign-off. Mutant
-  106's line moved with the new lines of the tracker.
+- At commit a9da5b5 the partition's draw left survivors 7, 22, 23, 93, 106 and 111, and the top's draw survivor 105.
+  Partition 22 held the flag limit at 512 on Y. No case flagged Y at a threshold below 512 in a way that changed a
+  word, so case ``flag_zero_y`` was added (commit 958bc32). With the limit held at 512 its start moves from word 1505
+  to word 1500 of partition 0 Y, and the bench fails on it. Partition 23 set a bit of the first rate's reset value,
+  which no input shows through the top, because every partition is disabled after a top reset and a disabled
+  partition clears its rate.
+- At commit fc035ba, with the sign tracker, the partition's survivors are 7, 93, 107 and 112, and the top's 104. They
+  make the same changes as survivors 7, 93, 106, 111 and 104 of runs P15 and T20 (read enable of an idle SRAM, a
+  reset of state that the next edge clears, the open offset clock gate). *KANTELE-CSD design review* (*Mutant
+  survivors*) gives the reasons.
+
+Run P16, partition, and the stopped top T21
+-------------------------------------------
+
+Run P16 is the partition at commit a9da5b5, with the first form of the prediction: an 18-bit rate in 1/64 LSB a word
+that moved by 1/64 of each step's error, and a prediction 19 words ahead (``19 * r``). It ran in
+``make signoff SIGNOFF_FLAGS=--record THREADS=6`` from a clean clone, started at 23:22 UTC on 2026-12-25. Synthesis
+gave 22,366 cells and 4,844 um2, against 21,402 cells and 4,714 um2 in run P15. The floorplan sizes the outline from
+the cell area, so the outline grew from 65.124 x 159.570 um to 65.934 x 161.730 um. Placement and routing were
+clean (no global-route overflow, no DRC after detailed routing), but the sign-off failed four checks:
+
+.. code-block:: text
+
+   FAIL  goals        fail die_area_um2: 10664 (at most 10400)
+   FAIL  ir           fail drop/VDD: 0.48614 % (at most 0.4), 3.4 mV at hold4300 (22.059, 53.19)
+   FAIL  clocks       fail port_skew/func/SS/clk: 0.059252 ns (at most 0.04705), ...entry_quadrant[83]_reg/CLK
+   FAIL  electrical   fail slew/func/SS: 77 pins over; worst _28571_/A 0.4472 ns (at most 0.32)
+
+Setup was +0.8 ps at SS and hold +6.2 ps at FF. The rate's update (a 12-bit difference, a 19-bit error and an
+18-bit sum in one cycle) was the second worst setup path at +6.2 ps. The top's floorplan on run P16's views gave a die
+of 184.032 x 685.260 um, 126,110 um2 against the top's limit of 125,000, so the top (run T21) was stopped in its clock
+tree stage. The ir, clocks and electrical failures were not looked into further, since the outline itself had to
+return to run P15's.
+
+The fix (commit fc035ba) takes the area back in two ways:
+
+- The rate is an 8-bit value in LSB a word that moves by 1 towards each step, with the previous common phase kept
+  modulo 256, and the prediction is 16 words ahead, a shift. That removes 20 flops and the multiplier of each tracker.
+- The delay line no longer carries the 8-bit timestamp, since the timestamp advances every cycle. The residual's
+  timestamp is the capture timestamp less 19. Synthesis had already shared the two trackers' timestamp lines, so this
+  removed 144 flops.
+
+Run P17, partition
+------------------
+
+Run P17 is the partition at commit fc035ba, in ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` from a clean clone,
+started at 00:54 UTC on 2026-12-26. Its floorplan gave run P15's outline. The repair at the global route ended at
++5.1 ps, but after the hold buffers setup was -14.9 ps at SS (run P15: -4.5 ps at the same point, +6.1 ps after
+routing), on the rate's update:
+
+.. code-block:: text
+
+   Startpoint: polarization[0].u_tracker.common_q[2]_reg
+   Endpoint: polarization[0].u_tracker.common_rate[6]_reg
+    296.4 clock (propagated)   ...   1176.4 data arrival time
+   1199.6 ^ polarization[0].u_tracker.common_rate[6]_reg/CLK     -14.9   slack (VIOLATED)
+
+The 8-bit difference, the signed comparison with the rate and the increment took 880 ps in 22 cells. The run was
+stopped in detailed routing. Commit fa205df registers the direction of the comparison (``up``, ``down``) and moves
+the rate one cycle later, with the rate held at +127 and -128, which the extra cycle could otherwise overshoot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Partition, floorplan
+     - P15 (773515c)
+     - P16 (a9da5b5)
+     - P17 (fc035ba)
+     - fa205df
+   * - Synthesized cell area
+     - 4,713.6 um2
+     - 4,844.1 um2
+     - 4,722.3 um2
+     - 4,724.6 um2
+   * - Cell area with scan flops, as the floorplan counts it
+     - 3,447.1 um2
+     - 3,583.8 um2
+     - 3,448.5 um2
+     - 3,451.0 um2
+   * - Flops
+     - 5,276
+     - 5,362
+     - 5,175
+     - 5,179
+   * - Outline
+     - 65.124 x 159.570 um
+     - 65.934 x 161.730 um
+     - 65.124 x 159.570 um
+     - 65.124 x 159.570 um
