@@ -2,7 +2,9 @@ Trace flag prediction and trace capture reset
 =============================================
 
 Three faults remained in the mechanism that the repairs of D1, D2 and D4 left (D7 to D9 in *KANTELE-CSD design
-review*). Commit a9da5b5 changed the phase tracker and the top, and both levels were laid out again from it.
+review*). Commit a9da5b5 changed the phase tracker and the top. Its partition grew past the outline limit (run P16),
+and the next form of the tracker missed setup on its own new path (run P17). Both levels were laid out from commit
+fa205df.
 
 Causes and fixes
 ----------------

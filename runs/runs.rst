@@ -487,10 +487,45 @@ router's.
      - 0
      - 15,839, 3,439
      - `tracker_repairs.rst`_
+   * - P16
+     - subcarrier_partition
+     - a9da5b5 (trace flag against a predicted common phase, threshold cap, trace flags reset to 1)
+     - sign-off: FAIL on goals (die 10,664 um2), ir, clocks, electrical
+     - +0.8
+     - 0.0
+     - +6.2
+     - 0
+     - 0
+     - 22,366, 4,068
+     - `flag_prediction.rst`_
+   * - T21
+     - kantele_csd
+     - a9da5b5 (on P16)
+     - clock tree, stopped: die 126,110 um2 over the limit of 125,000
+     -
+     -
+     -
+     -
+     -
+     -
+     - `flag_prediction.rst`_
+   * - P17
+     - subcarrier_partition
+     - fc035ba (rate by its sign, 16-word prediction, timestamps off the delay line)
+     - global route, stopped in detailed routing: setup on the rate's update
+     - -14.9 (flow)
+     -
+     - +10.1 (flow)
+     - 0
+     -
+     - 21,539
+     - `flag_prediction.rst`_
 
 RTL changes after the freeze are recorded apart from the flow runs, in `vote_binding.rst`_ (vote binding and share
-floor, function checks and models only) and `tracker_repairs.rst`_ (faults D1 to D6, with their runs).
+floor, function checks and models only), `tracker_repairs.rst`_ (faults D1 to D6, with their runs) and
+`flag_prediction.rst`_ (faults D7 to D9, with their runs).
 
+.. _flag_prediction.rst: flag_prediction.rst
 .. _partition_place.rst: partition_place.rst
 .. _top_ir.rst: top_ir.rst
 .. _flat_timing.rst: flat_timing.rst
