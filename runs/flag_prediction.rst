@@ -114,10 +114,10 @@ The function checks (``signoff run --only lock,design,bench,coverage,mutants``) 
   to word 1500 of partition 0 Y, and the bench fails on it. Partition 23 set a bit of the first rate's reset value,
   which no input shows through the top, because every partition is disabled after a top reset and a disabled
   partition clears its rate.
-- At commit fc035ba, with the sign tracker, the partition's survivors are 7, 93, 107 and 112, and the top's 104. They
-  make the same changes as survivors 7, 93, 106, 111 and 104 of runs P15 and T20 (read enable of an idle SRAM, a
-  reset of state that the next edge clears, the open offset clock gate). *KANTELE-CSD design review* (*Mutant
-  survivors*) gives the reasons.
+- At commit 340d784 (the RTL of commit fa205df, with ``flag_zero_y`` on seed 1058) the partition's survivors are 7,
+  93, 107 and 112, and the top's 105. They make the same changes as survivors 7, 93, 106, 111 and 104 of runs P15 and
+  T20 (read enable of an idle SRAM, a reset of state that the next edge clears, the open offset clock gate).
+  *KANTELE-CSD design review* (*Mutant survivors*) gives the reasons. The rate registers add no survivor.
 
 Run P16, partition, and the stopped top T21
 -------------------------------------------
