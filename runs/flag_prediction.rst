@@ -198,3 +198,90 @@ the rate one cycle later, with the rate held at +127 and -128, which the extra c
      - 65.934 x 161.730 um
      - 65.124 x 159.570 um
      - 65.124 x 159.570 um
+
+Run P18, partition
+------------------
+
+Run P18 is the partition at commit fa205df, in ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` from a clean clone,
+started at 01:24 UTC on 2026-12-26. Synthesis gave 21,577 cells, and the outline is run P15's. After the repair on the
+global route setup was -3.6 ps at SS (run P15: -4.5 ps), and detailed routing ended without violations. The sign-off
+passed 26 checks and failed one:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 734 s
+           fail drop/VDD: 0.40486 % (at most 0.4), 2.83 mV at clkbuf_sram_4 (43.47, 137.43)
+   SIGNOFF FAIL subcarrier_partition (not signed off): 26 passed; failed: ir
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Partition sign-off
+     - P15
+     - P18
+   * - Setup at SS
+     - +6.1 ps
+     - +18.4 ps
+   * - Hold at FF
+     - +6.1 ps
+     - +4.0 ps
+   * - Static drop, VDD and VSS
+     - 0.343%, 0.30%
+     - 0.405%, 0.354%
+   * - Power (TT, workload)
+     - 62.8 mW
+     - 62.5 mW
+   * - Synthesized cells
+     - 21,402
+     - 21,577
+
+Only two terminals are over the limit, both at 0.697166 V: ``clkbuf_sram_4`` (BUFx12, the clock buffer of SRAM 1)
+at (43.038, 137.16) and the register-tree leaf buffer ``clkbuf_leaf_39_clk_regs`` (BUFx8) at (43.038, 137.43), in the
+next row up. Both stand at the end of their rows beside the SRAM stack, where the rails are fed from one side only,
+and share the VDD rail at y = 137.43 um. The other five SRAM clock buffers, each alone at its row end, are at 0.33%.
+
+An ECO on the routed database (``flow/retired/ir_fix.tcl``) moved the SRAM's buffer two rows down, onto a rail of its
+own, and routed its nets again, then the nets of every cell within 2 um of it too. Both tries stopped with DRT-1231 at
+``held_octet_data[68]_reg/SI``, a flop beside the new site. Tcl's ``catch`` returns only the code ``DRT-1231`` and not
+the pin, so the retry in the script, like the one in ``route_fix.tcl``, cannot find that pin's net. The drop stays
+open in ``signoff/pending``. The fix to try next is the 18 GBd grade's rule that stands each SRAM's clock buffer 4 um
+clear of the SRAM (run P9b), which needs the partition to be laid out again from its clock tree.
+
+Run T22, top, and the own checks
+--------------------------------
+
+Run T22 is the top on run P18's views, in the same make. Its ECO stage swapped 27 cells to SLVT (setup -16.0 ps
+before, +13.6 ps after, in the flow's own timing). The sign-off passed 27 checks and left ``levels`` open on the
+partition's row in ``signoff/pending``:
+
+.. code-block:: text
+
+   OPEN  levels       fail subcarrier_partition: build/signoff/subcarrier_partition/report.json says FAIL
+   SIGNOFF OPEN kantele_csd (not signed off): 27 passed; open: levels
+
+The top meets setup by +13.6 ps at SS and hold by +8.8 ps at FF, with its drop at 0.864% and 517.0 mW. The bump model
+of run T20's grid (commit 03f3189) serves, since the die is T20's.
+
+Flat timing of both levels fails skew at SS and TT:
+
+.. code-block:: text
+
+   flat: partition_0       270.6    141.4    273.0    141.4    266.8    5191  partition_0/delaybuf_7_clk/A and 1 more
+   flat: insertion max 546.4 ps at partition_1/polarization[0].u_tracker.u_slip_window.entry_ts[9]_reg/CLK
+   flat: insertion min 412.1 ps at partition_0/u_buffer.ram[4].u_ram.u_ram/wclk
+   flat: skew 134.4 ps (limit 100.0)
+   flat: skew 107.2 ps (limit 100.0)                        (typical corner)
+
+The earliest sinks are the clock pins of SRAM 4 in every partition, 141.4 ps after the partition's clock pin at SS,
+against 205.7 ps for the earliest SRAM in run P15. The tree stage hangs each SRAM's clock buffer on the net that
+drives the nearest leaf buffer. In run P18 the leaf nearest SRAM 4 was ``clkbuf_leaf_4_clk``, a leaf of the ungated
+``clk`` tree, whose driving net is ``delaynet_6_clk`` near the root, so SRAM 4 is clocked from there:
+
+.. code-block:: text
+
+   Clock tree: u_buffer.ram\[4\].u_ram.u_ram clocked by clkbuf_sram_1 from net delaynet_6_clk, 0 levels above leaf clkbuf_leaf_4_clk 14.5 um away
+
+In run P15 every SRAM's leaf was one of the register tree (``clk_regs``). The partition's own sign-off passes its
+clocks check, because its skew limits apply at the port registers. The fix is to take the leaf from the register tree
+only, which needs both levels laid out again from the partition's clock tree.

@@ -520,6 +520,28 @@ router's.
      -
      - 21,539
      - `flag_prediction.rst`_
+   * - P18
+     - subcarrier_partition
+     - fa205df (rate's direction registered)
+     - sign-off: FAIL on ir (0.405% on VDD), 26 checks pass
+     - +18.4
+     - 0.0
+     - +4.0
+     - 0
+     - 0
+     - 21,577, 3,898
+     - `flag_prediction.rst`_
+   * - T22
+     - kantele_csd
+     - fa205df (on P18)
+     - sign-off: OPEN on levels (27 checks pass, ECO stage 27 cells to SLVT); flat timing fails skew (134.4 ps at SS)
+     - +13.6
+     - 0.0
+     - +8.8
+     - 0
+     - 0
+     - 15,828, 3,440
+     - `flag_prediction.rst`_
 
 RTL changes after the freeze are recorded apart from the flow runs, in `vote_binding.rst`_ (vote binding and share
 floor, function checks and models only), `tracker_repairs.rst`_ (faults D1 to D6, with their runs) and
