@@ -84,28 +84,29 @@ Architecture review
      - high
      - Split 0.4% in the partition and 1.6% at the top. Bumps are modelled as pad-sized source groups, with a bump
        pair over the monitor.
-     - Sign-off check ir at both levels (partition 0.34%, run P15, passes; top 0.82% VDD and 0.78% VSS, run T20,
-       passes), drop at the monitor's pins (``make monitor_ir``: 0.067%, passes, run T20)
+     - Sign-off check ir at both levels (partition 0.405% on VDD, run P18, fails and is listed in
+       ``signoff/pending``; top 0.86% VDD and 0.85% VSS, run T22, passes), drop at the monitor's pins
+       (``make monitor_ir``: 0.067%, passes, run T22)
    * - R11
      - A clock pin at the middle of the inner edge faced the SRAM columns, so the tree reached the port side only around
        an end bay (about 155 um), for 230 to 290 ps against 180 ps.
      - medium-high
      - Three stacked back-to-back SRAM pairs with channels between them and the clock pin at a channel. Insertion split
        250 ps partition, 300 ps top, set again from the first clock-tree runs.
-     - Insertion and skew across both levels on flat timing (``make flat_timing``, runs P15 and T20: 542.0 ps and 98.1 ps at SS,
-       pass). The partition's tree reaches its registers at a mean of 239.7 ps at SS (run P15, sign-off)
+     - Insertion and skew across both levels on flat timing (``make flat_timing``, runs P18 and T22: 546.4 ps passes,
+       skew 134.4 ps at SS fails and is listed in ``signoff/pending``). The partition's tree reaches its registers at a mean of 239.7 ps at SS (run P15, sign-off)
    * - R12
      - The monitor's 20 um clock-buffer zone is 64 um wide, wider than the 44 um spine, and reaches 10 x 30 um into the
        inner corners of partitions 2 to 5.
      - medium
      - Clock-buffer keep-outs at both inner corners of each partition. The top's tree branches outside the zone.
-     - ``make final_floorplan`` (no clock driver in the partition's keep-outs, run P15) and ``make final_top_floorplan``
-       (no clock buffer within 20 um of the monitor, pass, run T20)
+     - ``make final_floorplan`` (no clock driver in the partition's keep-outs, run P18) and ``make final_top_floorplan``
+       (no clock buffer within 20 um of the monitor, pass, run T22)
    * - R13
      - 794 pins at 0.18 um are off the M4 grid (3.75 tracks), and 0.192 um needs 152 um of a 150 um edge.
      - low-medium
      - Three tracks, 0.144 um, 114 um in all, the same at the die edge.
-     - ``make final_floorplan`` (794 pins on M4 at 0.144 um on the routed partition, run P15), placement run
+     - ``make final_floorplan`` (794 pins on M4 at 0.144 um on the routed partition, run P18), placement run
    * - R14
      - The symbol latency counted by edges is 133 cycles, not 132.
      - low

@@ -1126,7 +1126,7 @@ at SS, TT and FF (``make flat_timing`` on runs P5 and T6), inside 595 ps and 100
 
 Flops use RVT first, and LVT and SLVT are for repair. The clock buffers of both levels are SLVT, because the insertion
 cap leaves no room for RVT buffers (the partition's tree took 318 to 398 ps with RVT and 211 to 264 ps with SLVT).
-SLVT is 3.6% of the partition's cells (run P15) and 4.5% of the top's after the ECO stage (run T20), against a limit
+SLVT is 3.7% of the partition's cells (run P18) and 5.3% of the top's after the ECO stage (run T22), against a limit
 of 25%.
 
 Power

@@ -203,7 +203,9 @@ Run P18, partition
 ------------------
 
 Run P18 is the partition at commit fa205df, in ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` from a clean clone,
-started at 01:24 UTC on 2026-12-26. Synthesis gave 21,577 cells, and the outline is run P15's. After the repair on the
+started at 01:24 UTC on 2026-12-26. The clone was fast-forwarded during the run, to commit 340d784 at 01:29 UTC (case
+``flag_zero_y`` on seed 1058) and to commit 6e99b2c at 03:28 UTC (pending rows, and the bump model of run T20's grid
+back in place). Neither changes the RTL or a build script, and the stage checksums did not change. Synthesis gave 21,577 cells, and the outline is run P15's. After the repair on the
 global route setup was -3.6 ps at SS (run P15: -4.5 ps), and detailed routing ended without violations. The sign-off
 passed 26 checks and failed one:
 
