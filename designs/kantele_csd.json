@@ -56,11 +56,11 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+case=workload",
+   "+case=workload +then=turn_fast",
    "+case=slip90",
-   "+case=slip90_w16",
+   "+case=slip90_w16 +then=turn_flag_low",
    "+case=slip180",
-   "+case=bubbles",
+   "+case=bubbles +then=turn_start",
    "+case=offsets +then=offsets_cancel,offsets_spread,offsets_45,offsets_cancel_x",
    "+case=table_full +then=flag_recover,flag_zero,flag_zero_y,reset_common",
    "+case=noise_start +then=common_turn",

@@ -6,10 +6,10 @@ ANGLE_MASK = 0xFFF
 OFFSET_MASK = 0xFFFFF
 TS_MASK = 0xFF
 DELAY_STAGES = 18
-PREDICTION_WORDS = 16
-RATE_MASK = 0xFF
-RATE_MAX = 127
 FLAG_LIMIT = 512
+PREDICTION_WORDS = 2
+ROTATION_FRACTION = 7
+ROTATION_MASK = (1 << (12 + ROTATION_FRACTION)) - 1
 WINDOW_ENTRIES = 64
 CORDIC_ANGLES = [512, 302, 160, 81, 41, 20, 10, 5, 3, 1, 1, 0]
 CORDIC_STAGES = 12
@@ -201,12 +201,7 @@ class Polarization:
         self.outstanding = 0
         self.trace_phase = 0
         self.trace_flag = 1
-        self.common_prev = 0
-        self.common_prev_valid = 0
-        self.rate = 0
-        self.rate_up = 0
-        self.rate_down = 0
-        self.predicted = 0
+        self.trace_acquiring = 0
         self.delay = [(0, 0, 1, 0, None)] * DELAY_STAGES
         self.residual = 0
         self.res_valid = 0
@@ -273,6 +268,9 @@ class Partition:
     def trace_flag(self, p):
         return self.pol[p].trace_flag
 
+    def trace_acquiring(self, p):
+        return self.pol[p].trace_acquiring
+
     def read_ts(self):
         return (self.cap_ts - 130) & TS_MASK
 
@@ -317,31 +315,13 @@ class Partition:
         phase = (self.cap_phase >> (12 * p)) & ANGLE_MASK
         offset_angle = (s.offset >> 8) & ANGLE_MASK
 
-        # form the trace and flag it by its distance from the common phase predicted for its word
+        # form the trace, flagged when it cannot be used
         trace = (phase - (s.committed << 10) - offset_angle) & ANGLE_MASK
-        limit = min(cfg.flag_threshold, FLAG_LIMIT)
-        deviation_big = self.common_valid_q[p] and abs(signed12(trace - s.predicted)) > limit
-        trace_flag = int((not self.cap_valid) or (not enable) or s.outstanding or ((not s.acquiring) and deviation_big))
+        trace_flag = int((not self.cap_valid) or (not enable) or s.outstanding)
         new["trace_phase"] = trace
         new["trace_flag"] = trace_flag
+        new["trace_acquiring"] = s.acquiring
         new["delay"] = [(phase, self.cap_valid, trace_flag, self.cap_ts, self.cap_word)] + s.delay[:-1]
-
-        # follow the rate of the common phase by 1 LSB a word and predict it sixteen words ahead
-        pair = enable and self.common_valid_q[p] and s.common_prev_valid
-        step = signed((self.common_q[p] - s.common_prev) & RATE_MASK, 8)
-        new["rate_up"] = int(pair and step > s.rate)
-        new["rate_down"] = int(pair and step < s.rate)
-        rate = s.rate
-        if not enable:
-            rate = 0
-        elif s.rate_up and s.rate < RATE_MAX:
-            rate = s.rate + 1
-        elif s.rate_down and s.rate > -RATE_MAX - 1:
-            rate = s.rate - 1
-        new["rate"] = rate
-        new["predicted"] = (self.common_q[p] + PREDICTION_WORDS * s.rate) & ANGLE_MASK
-        new["common_prev"] = self.common_q[p] & RATE_MASK
-        new["common_prev_valid"] = self.common_valid_q[p]
 
         # decode the captured commit
         apply = bool(self.commit_valid_q[p] and s.outstanding and enable)
@@ -362,7 +342,9 @@ class Partition:
         # form the offset step, in acquisition also from a sample against the held common phase
         offset_step = 0
         step_acquire = 0
-        if (s.res_valid or (s.res_held and s.acquiring)) and not s.res_flag and not s.outstanding:
+        limit = min(cfg.flag_threshold, FLAG_LIMIT)
+        near = s.acquiring or abs(s.residual) <= limit
+        if (s.res_valid or (s.res_held and s.acquiring)) and not s.res_flag and not s.outstanding and near:
             if s.acquiring:
                 offset_step = ((s.residual << 8) >> cfg.acquire_rate) & OFFSET_MASK
                 step_acquire = 1
@@ -498,7 +480,10 @@ class Top:
         self.partitions = [Partition(k, self.config, table_depth) for k in range(partitions)]
         count = partitions
         self.cycle = 0
-        self.trace_capture = [[(0, 1)] * count for _ in range(2)]
+        self.trace_capture = [[(0, 1, 0)] * count for _ in range(2)]
+        self.predicted = [0, 0]
+        self.rotation = [0, 0]
+        self.stage_a = [([0] * count, 0) for _ in range(2)]
         self.lookup_reg = [[(0, 0)] * count for _ in range(2)]
         self.sums = [(0, 0), (0, 0)]
         self.cordic_reg = [[(0, 0, 0)] * CORDIC_STAGES for _ in range(2)]
@@ -520,8 +505,40 @@ class Top:
         count = len(self.partitions)
 
         # run the common phase pipeline
-        trace_capture = [[(part.trace_phase(p), part.trace_flag(p)) for part in self.partitions] for p in range(2)]
-        lookup_reg = [[lookup(angle, flag) for angle, flag in self.trace_capture[p]] for p in range(2)]
+        trace_capture = [[(part.trace_phase(p), part.trace_flag(p), part.trace_acquiring(p)) for part in self.partitions]
+                         for p in range(2)]
+        lookup_reg = []
+        stage_a = []
+        predicted = list(self.predicted)
+        rotation = list(self.rotation)
+        limit = min(self.config.flag_threshold, FLAG_LIMIT)
+        for p in range(2):
+            # follow the traces near the prediction, or every usable trace when none is near
+            captured = self.trace_capture[p]
+            deviation = [signed12(angle - self.predicted[p]) for angle, _, _ in captured]
+            usable = [not flag for _, flag, _ in captured]
+            near = [usable[k] and abs(deviation[k]) <= limit for k in range(count)]
+            lost = not any(near)
+            followed = [near[k] or (lost and usable[k]) for k in range(count)]
+
+            # average the followed traces and every acquiring one
+            kept = [followed[k] or (usable[k] and acquiring) for k, (_, _, acquiring) in enumerate(captured)]
+            lookup_reg.append([lookup(angle, not kept[k]) for k, (angle, _, _) in enumerate(captured)])
+
+            stage_a.append(([deviation[k] if followed[k] else 0 for k in range(count)], self.predicted[p]))
+
+            # Correct the prediction by an eighth of the followed deviations and advance it two words at the
+            # rotation, which moves by a sixteenth of that correction.
+            deviations, used = self.stage_a[p]
+            rate = (self.rotation[p] >> ROTATION_FRACTION) & ANGLE_MASK
+            predicted[p] = (used + (sum(deviations) >> 3) + PREDICTION_WORDS * rate) & ANGLE_MASK
+            rotation[p] = (self.rotation[p] + sum(deviations)) & ROTATION_MASK
+
+            # start again from 0 while every partition is disabled
+            if not any(self.config.enabled(k) for k in range(count)):
+                predicted[p] = 0
+                rotation[p] = 0
+                stage_a[p] = (stage_a[p][0], 0)
         sums = [(sum(c for c, _ in self.lookup_reg[p]), sum(s for _, s in self.lookup_reg[p])) for p in range(2)]
         cordic_reg = []
         common_phase = list(self.common_phase)
@@ -584,6 +601,9 @@ class Top:
                       self.commit_quadrant[0][k] | (self.commit_quadrant[1][k] << 2))
 
         self.trace_capture = trace_capture
+        self.predicted = predicted
+        self.rotation = rotation
+        self.stage_a = stage_a
         self.lookup_reg = lookup_reg
         self.sums = sums
         self.cordic_reg = cordic_reg

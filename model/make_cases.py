@@ -52,12 +52,26 @@ class Scenario:
         self.laser_start = self.rng.randint(0, 4095)
         self.laser_rate = 0.35
         self.turn = [0.0, 0.0]
+        self.turn_changes = []
         self.random_share = {}
         self.random_from = 0
         self.checks = []
 
     def laser(self, n):
         return self.laser_start + self.laser_rate * n + 150.0 * math.sin(2 * math.pi * n / 2500.0)
+
+    def turned(self, p, n):
+        # The common phase turns at self.turn until the first change, then at each change's rate from its word.
+        total = 0.0
+        word = 0
+        rate = self.turn[p]
+        for start, rates in self.turn_changes:
+            if start >= n:
+                break
+            total += rate * (start - word)
+            word = start
+            rate = rates[p]
+        return total + rate * (n - word)
 
     def steady(self, sigma):
         self.offset = [[0, 0] for _ in range(PARTITIONS)]
@@ -111,7 +125,7 @@ class Scenario:
                 word = 0
                 for p in range(2):
                     noise = self.rng.gauss(0.0, self.sigma(k, p, n))
-                    angle = int(round(laser + self.turn[p] * n + self.offset[k][p] + noise
+                    angle = int(round(laser + self.turned(p, n) + self.offset[k][p] + noise
                                       + self.spikes.get((k, p, n), 0)))
                     angle += 1024 * self.slip_total(k, p, n)
                     share = self.random_share.get((k, p), 0.0) if n >= self.random_from else 0.0
@@ -827,6 +841,44 @@ def common_turn():
     return scenario
 
 
+def turn_slips(name, window, flag, turn, seed):
+    scenario = Scenario(name, 4700, Config(0xFF, 0x00802660 | window, flag), seed)
+    scenario.steady(3.0)
+    scenario.offset = [[scenario.rng.randint(-300, 300) for _ in range(2)] for _ in range(PARTITIONS)]
+    scenario.turn = turn
+    for i in range(8):
+        scenario.slip((3 * i + 3) % PARTITIONS, i % 2, 600 + 500 * i + scenario.rng.randint(0, 40),
+                      [1, -1, 2, 3, -2, 1, -1, 3][i])
+    scenario.checks = [common_valid(600), one_commit_per_slip(scenario), ("every valid word correct", matches_truth)]
+    return scenario
+
+
+def turn_flag_low():
+    # A flag limit below three words of rotation: the prediction must cover the whole trip to the top.
+    return turn_slips("turn_flag_low", 3, 68, [-53.6, 59.2], 1010)
+
+
+def turn_fast():
+    # About a quarter of a quadrant a word, 65 to 68 MHz of residual carrier at 1.0625 GHz.
+    return turn_slips("turn_fast", 1, 0x200, [-262.2, -248.7], 1011)
+
+
+def turn_start():
+    scenario = Scenario("turn_start", 4700, Config(0xFF, 0x00802660, 0x200), 1012)
+    scenario.steady(3.0)
+    scenario.offset = [[scenario.rng.randint(-300, 300) for _ in range(2)] for _ in range(PARTITIONS)]
+
+    # Start, stop, reverse and speed up the common phase, and slip one polarization shortly after each change.
+    changes = [(600, (-48.2, -45.0)), (1100, (0.0, 0.0)), (1600, (45.0, -60.0)), (2100, (-45.0, 60.0)),
+               (2600, (0.0, 0.0)), (3100, (120.0, -150.0)), (3600, (-60.0, 30.0)), (4100, (0.0, 0.0))]
+    scenario.turn_changes = changes
+    delays = [19, 1, 25, 2, 0, 5, 19, 3]
+    for i, (word, _) in enumerate(changes):
+        scenario.slip((5 * i + 5) % PARTITIONS, (i + 1) % 2, word + delays[i], [1, -1, 2, 3, -2, 1, -1, 3][i])
+    scenario.checks = [common_valid(600), one_commit_per_slip(scenario), ("every valid word correct", matches_truth)]
+    return scenario
+
+
 def split_four_high():
     scenario = Scenario("split_four_high", 800, Config(0xFF, 0x00402660, 0x4CD), 1009)
     scenario.steady(6.0)
@@ -861,11 +913,18 @@ def reset_common():
         for p in range(2):
             scenario.random_share[(k, p)] = 0.5
 
+    # No common phase may come before the first word's own, and the phase held until the first valid one is 0.
     def held_at_zero(result):
         history = result["top"].common_history
-        return all(history[n + COMMON_DELAY] == ((0, 0), (0, 0)) for n in range(lead))
+        if any(history[cycle] != ((0, 0), (0, 0)) for cycle in range(COMMON_DELAY)):
+            return False
+        for p in range(2):
+            first = next(cycle for cycle, (_, valid) in enumerate(history) if valid[p])
+            if any(phase[p] != 0 for phase, _ in history[:first]):
+                return False
+        return True
 
-    scenario.checks = [("no common phase valid and the held phase 0 for the first 20 words", held_at_zero)]
+    scenario.checks = [("no common phase before the first word's, and the held phase 0 until the first", held_at_zero)]
     return scenario
 
 
@@ -893,6 +952,9 @@ CASES = {
     "common_turn": common_turn,
     "split_four_high": split_four_high,
     "reset_common": reset_common,
+    "turn_flag_low": turn_flag_low,
+    "turn_fast": turn_fast,
+    "turn_start": turn_start,
 }
 
 

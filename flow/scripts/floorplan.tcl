@@ -211,7 +211,7 @@ place_pin -pin_name clk -layer $pin_layer -location [list $die_width $clock_y] -
 
 # Place spine pins on the east edge, centred and grouped by interface, clear of the clock pin
 set spine_pins {}
-foreach pattern {trace_phase* trace_flag* event_late* proposal_valid* proposal_quadrant* common_phase* common_valid* \
+foreach pattern {trace_phase* trace_flag* trace_acquiring* event_late* proposal_valid* proposal_quadrant* common_phase* common_valid* \
     commit_valid* commit_quadrant* cfg_* rst_n scan_en test_mode scan_in* scan_out*} {
   set group {}
   foreach bterm [$block getBTerms] {

@@ -49,6 +49,6 @@ set_input_delay {*}$outside -max $spine_budget $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 
 # Spine outputs to the top
-set spine_outputs [get_ports {trace_phase[*] trace_flag[*] proposal_valid[*] proposal_quadrant[*] event_late[*] scan_out[*]}]
+set spine_outputs [get_ports {trace_phase[*] trace_flag[*] trace_acquiring[*] proposal_valid[*] proposal_quadrant[*] event_late[*] scan_out[*]}]
 set_output_delay {*}$outside -max $spine_budget $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs

@@ -22,6 +22,7 @@ module phase_tracker (
   input  wire        entries_free,
   output reg  [11:0] trace_phase,
   output reg         trace_flag,
+  output reg         trace_acquiring,
   output reg         proposal_valid,
   output reg  [1:0]  proposal_quadrant,
   output wire        commit_apply,
@@ -44,26 +45,16 @@ module phase_tracker (
   wire [11:0] correction = {committed, 10'd0} + offset[19:8];
   wire [11:0] trace_next = cap_phase - correction;
 
-  // The flag compares each trace with the common phase predicted for its word, which is the latest common phase
-  // advanced at the rate that the common phase turns. A subcarrier that slips is therefore left out of the mean
-  // from the first word of the slip, however fast the common phase turns. A threshold above 512 acts as 512,
-  // because a trace further away lies in another quadrant. Without a valid common phase no trace is flagged for
-  // its distance, so that a polarization whose traces were all flagged forms a valid common phase again.
-  reg  [11:0] predicted;
-  reg         common_valid_q;
-
   wire [10:0] flag_limit = (cfg_flag_threshold > 11'd512) ? 11'd512 : cfg_flag_threshold;
-  wire [11:0] deviation = trace_next - predicted;
-  wire [11:0] deviation_magnitude = deviation[11] ? (12'd0 - deviation) : deviation;
-  wire        deviation_big = common_valid_q & (deviation_magnitude > {1'b0, flag_limit});
 
   // form the trace
   always @(posedge clk) begin
     trace_phase <= trace_next;
+    trace_acquiring <= acquiring;
     if (!rst_n) begin
       trace_flag <= 1'b1;
     end else begin
-      trace_flag <= ~cap_valid | ~cfg_enable | outstanding | (~acquiring & deviation_big);
+      trace_flag <= ~cap_valid | ~cfg_enable | outstanding;
     end
   end
 
@@ -89,6 +80,7 @@ module phase_tracker (
 
   // capture spine inputs
   reg  [11:0] common_q;
+  reg         common_valid_q;
   reg         commit_valid_q;
   reg  [1:0]  commit_quadrant_q;
 
@@ -101,41 +93,6 @@ module phase_tracker (
     end else begin
       common_valid_q <= common_valid;
       commit_valid_q <= commit_valid;
-    end
-  end
-
-  // Follow the rate of the common phase by one LSB a word towards each step between valid common phases in a
-  // row, and predict the common phase sixteen words after the latest one. Steps are taken modulo 256, so the
-  // rate can follow up to 127 LSB a word. The direction is registered before the rate moves, for timing. The
-  // rate starts again from 0 while the partition is disabled.
-  reg  [7:0]  common_previous;
-  reg         common_previous_valid;
-  reg  [7:0]  common_rate;
-  reg         rate_up;
-  reg         rate_down;
-
-  wire [7:0]  common_step = common_q[7:0] - common_previous;
-  wire        step_pair = cfg_enable & common_valid_q & common_previous_valid;
-
-  always @(posedge clk) begin
-    common_previous <= common_q[7:0];
-    predicted <= common_q + {common_rate, 4'd0};
-    if (!rst_n) begin
-      common_previous_valid <= 1'b0;
-      rate_up <= 1'b0;
-      rate_down <= 1'b0;
-      common_rate <= 8'd0;
-    end else begin
-      common_previous_valid <= common_valid_q;
-      rate_up <= step_pair & ($signed(common_step) > $signed(common_rate));
-      rate_down <= step_pair & ($signed(common_step) < $signed(common_rate));
-      if (!cfg_enable) begin
-        common_rate <= 8'd0;
-      end else if (rate_up && common_rate != 8'h7f) begin
-        common_rate <= common_rate + 8'd1;
-      end else if (rate_down && common_rate != 8'h80) begin
-        common_rate <= common_rate - 8'd1;
-      end
     end
   end
 
@@ -180,7 +137,13 @@ module phase_tracker (
   wire signed [19:0] acquire_step = acquire_error >>> cfg_acquire_rate;
   wire signed [19:0] track_step = track_error >>> cfg_offset_rate;
   wire [19:0]        loop_step = acquiring ? acquire_step : track_step;
-  wire               loop_update = (residual_valid | (residual_held & acquiring)) & ~residual_flag & ~outstanding;
+  wire [11:0]        residual_magnitude = residual[11] ? (12'd0 - residual) : residual;
+  wire               residual_near = residual_magnitude <= {1'b0, flag_limit};
+
+  // While tracking, only a sample within the flag limit of its common phase moves the offset, so that a slipped
+  // or wild sample is not learned.
+  wire               loop_update = (residual_valid | (residual_held & acquiring)) & ~residual_flag & ~outstanding
+                                   & (acquiring | residual_near);
 
   // The step is registered before the add because residual, shift and add do not fit in one cycle. A step
   // in flight is dropped when the partition is disabled, as the offset itself is.

@@ -5,6 +5,9 @@ module common_phase (
     input  wire         rst_n,
     input  wire [191:0] trace_phase,
     input  wire [15:0]  trace_flag,
+    input  wire [15:0]  trace_acquiring,
+    input  wire [7:0]   cfg_enable,
+    input  wire [10:0]  cfg_flag_threshold,
     output wire [23:0]  angle,
     output wire [1:0]   resolved
 );
@@ -83,6 +86,8 @@ module common_phase (
         end
     endfunction
 
+    wire [10:0] flag_limit = (cfg_flag_threshold > 11'd512) ? 11'd512 : cfg_flag_threshold;
+
     genvar p;
     genvar k;
     generate
@@ -91,18 +96,54 @@ module common_phase (
             wire [63:0] cos_all;
             wire [63:0] sin_all;
 
+            // prediction of the common phase and its rotation, 7 fraction bits
+            reg  [11:0] predicted;
+            reg  [18:0] rotation;
+            reg  [11:0] predicted_used;
+            wire [11:0] rate = rotation[18:7];
+
+            wire [7:0]  near;
+            wire        lost = ~|near;
+            wire [95:0] deviation_all;
+
             for (k = 0; k < 8; k = k + 1) begin : partition
 
-                wire [7:0]  phase = trace_phase[24*k+12*p+11:24*k+12*p+4];
+                wire [11:0] trace = trace_phase[24*k+12*p+11:24*k+12*p];
+                wire [7:0]  phase = trace[11:4];
                 wire        flag = trace_flag[2*k+p];
                 wire signed [7:0] cos_step = cosine(phase[5:0]);
                 wire signed [7:0] sin_step = cosine(~phase[5:0]);
                 reg  signed [7:0] cos_q;
                 reg  signed [7:0] sin_q;
 
-                // rotate by the quadrant, zero a flagged trace
+                // compare the trace with the prediction
+                wire [11:0] deviation = trace - predicted;
+                wire [11:0] magnitude = deviation[11] ? (12'd0 - deviation) : deviation;
+
+                assign near[k] = ~flag & (magnitude <= {1'b0, flag_limit});
+
+                // Follow the traces near the prediction. When none is near, follow every usable trace, so that the
+                // prediction comes back to the traces after a common slip or a jump of the rotation. An acquiring
+                // trace has not learned its offset yet, so it is averaged but not compared.
+                wire        followed = near[k] | (lost & ~flag);
+                wire        kept = followed | (trace_acquiring[2*k+p] & ~flag);
+
+                // register the followed deviation
+                reg  [11:0] deviation_q;
+
                 always @(posedge clk) begin
-                    if (~rst_n | flag) begin
+                    if (~rst_n) begin
+                        deviation_q <= 12'd0;
+                    end else begin
+                        deviation_q <= followed ? deviation : 12'd0;
+                    end
+                end
+
+                assign deviation_all[12*k+11:12*k] = deviation_q;
+
+                // rotate by the quadrant, zero a trace that is not kept
+                always @(posedge clk) begin
+                    if (~rst_n | ~kept) begin
                         cos_q <= 8'sd0;
                         sin_q <= 8'sd0;
                     end else begin
@@ -130,6 +171,31 @@ module common_phase (
                 assign cos_all[8*k+7:8*k] = cos_q;
                 assign sin_all[8*k+7:8*k] = sin_q;
 
+            end
+
+            // Correct the prediction by an eighth of the followed deviations and advance it two words at the
+            // rotation, which moves by a sixteenth of that correction.
+            reg signed [14:0] deviation_sum;
+            integer j;
+
+            always @* begin
+                deviation_sum = 15'sd0;
+                for (j = 0; j < 8; j = j + 1) begin
+                    deviation_sum = deviation_sum + {{3{deviation_all[12*j+11]}}, deviation_all[12*j+:12]};
+                end
+            end
+
+            // Start the prediction again from 0 while every partition is disabled, as after a reset.
+            always @(posedge clk) begin
+                if (~rst_n | ~|cfg_enable) begin
+                    predicted <= 12'd0;
+                    predicted_used <= 12'd0;
+                    rotation <= 19'd0;
+                end else begin
+                    predicted_used <= predicted;
+                    predicted <= predicted_used + deviation_sum[14:3] + {rate[10:0], 1'b0};
+                    rotation <= rotation + {{4{deviation_sum[14]}}, deviation_sum};
+                end
             end
 
             // add the eight vectors

@@ -109,6 +109,7 @@ module kantele_csd (
     // partition outputs
     wire [191:0] trace_phase;
     wire [15:0]  trace_flag;
+    wire [15:0]  trace_acquiring;
     wire [15:0]  proposal_valid;
     wire [31:0]  proposal_quadrant;
     wire [15:0]  event_late;
@@ -117,6 +118,7 @@ module kantele_csd (
     // formed from the reset values.
     reg [191:0] trace_phase_q;
     reg [15:0]  trace_flag_q;
+    reg [15:0]  trace_acquiring_q;
     reg [15:0]  proposal_valid_q;
     reg [31:0]  proposal_quadrant_q;
     reg [15:0]  event_late_q;
@@ -125,12 +127,14 @@ module kantele_csd (
         if (~top_rst_n) begin
             trace_phase_q <= 192'd0;
             trace_flag_q <= 16'hffff;
+            trace_acquiring_q <= 16'd0;
             proposal_valid_q <= 16'd0;
             proposal_quadrant_q <= 32'd0;
             event_late_q <= 16'd0;
         end else begin
             trace_phase_q <= trace_phase;
             trace_flag_q <= trace_flag;
+            trace_acquiring_q <= trace_acquiring;
             proposal_valid_q <= proposal_valid;
             proposal_quadrant_q <= proposal_quadrant;
             event_late_q <= event_late;
@@ -138,16 +142,21 @@ module kantele_csd (
     end
 
     // common phase
+    wire [7:0]  cfg_enable;
+    wire [10:0] cfg_flag_threshold;
     wire [23:0] angle;
     wire [1:0]  resolved;
 
     common_phase u_common_phase (
-        .clk         (clk),
-        .rst_n       (top_rst_n),
-        .trace_phase (trace_phase_q),
-        .trace_flag  (trace_flag_q),
-        .angle       (angle),
-        .resolved    (resolved)
+        .clk                (clk),
+        .rst_n              (top_rst_n),
+        .trace_phase        (trace_phase_q),
+        .trace_flag         (trace_flag_q),
+        .trace_acquiring    (trace_acquiring_q),
+        .cfg_enable         (cfg_enable),
+        .cfg_flag_threshold (cfg_flag_threshold),
+        .angle              (angle),
+        .resolved           (resolved)
     );
 
     // vote
@@ -170,13 +179,11 @@ module kantele_csd (
     wire [31:0] csr_write_data;
     wire [31:0] csr_read_data;
     wire        irq_pending;
-    wire [7:0]  cfg_enable;
     wire [1:0]  cfg_window;
     wire [2:0]  cfg_share;
     wire [3:0]  cfg_offset_rate;
     wire [3:0]  cfg_acquire_rate;
     wire [11:0] cfg_acquire_length;
-    wire [10:0] cfg_flag_threshold;
 
     reg  [23:0] common_phase_q;
     reg  [1:0]  common_valid_q;
@@ -316,6 +323,7 @@ module kantele_csd (
         .dm_valid           (dm0_valid),
         .trace_phase        (trace_phase[23:0]),
         .trace_flag         (trace_flag[1:0]),
+        .trace_acquiring    (trace_acquiring[1:0]),
         .common_phase       (common_phase_q),
         .common_valid       (common_valid_q),
         .proposal_valid     (proposal_valid[1:0]),
@@ -346,6 +354,7 @@ module kantele_csd (
         .dm_valid           (dm1_valid),
         .trace_phase        (trace_phase[47:24]),
         .trace_flag         (trace_flag[3:2]),
+        .trace_acquiring    (trace_acquiring[3:2]),
         .common_phase       (common_phase_q),
         .common_valid       (common_valid_q),
         .proposal_valid     (proposal_valid[3:2]),
@@ -376,6 +385,7 @@ module kantele_csd (
         .dm_valid           (dm2_valid),
         .trace_phase        (trace_phase[71:48]),
         .trace_flag         (trace_flag[5:4]),
+        .trace_acquiring    (trace_acquiring[5:4]),
         .common_phase       (common_phase_q),
         .common_valid       (common_valid_q),
         .proposal_valid     (proposal_valid[5:4]),
@@ -406,6 +416,7 @@ module kantele_csd (
         .dm_valid           (dm3_valid),
         .trace_phase        (trace_phase[95:72]),
         .trace_flag         (trace_flag[7:6]),
+        .trace_acquiring    (trace_acquiring[7:6]),
         .common_phase       (common_phase_q),
         .common_valid       (common_valid_q),
         .proposal_valid     (proposal_valid[7:6]),
@@ -436,6 +447,7 @@ module kantele_csd (
         .dm_valid           (dm4_valid),
         .trace_phase        (trace_phase[119:96]),
         .trace_flag         (trace_flag[9:8]),
+        .trace_acquiring    (trace_acquiring[9:8]),
         .common_phase       (common_phase_q),
         .common_valid       (common_valid_q),
         .proposal_valid     (proposal_valid[9:8]),
@@ -466,6 +478,7 @@ module kantele_csd (
         .dm_valid           (dm5_valid),
         .trace_phase        (trace_phase[143:120]),
         .trace_flag         (trace_flag[11:10]),
+        .trace_acquiring    (trace_acquiring[11:10]),
         .common_phase       (common_phase_q),
         .common_valid       (common_valid_q),
         .proposal_valid     (proposal_valid[11:10]),
@@ -496,6 +509,7 @@ module kantele_csd (
         .dm_valid           (dm6_valid),
         .trace_phase        (trace_phase[167:144]),
         .trace_flag         (trace_flag[13:12]),
+        .trace_acquiring    (trace_acquiring[13:12]),
         .common_phase       (common_phase_q),
         .common_valid       (common_valid_q),
         .proposal_valid     (proposal_valid[13:12]),
@@ -526,6 +540,7 @@ module kantele_csd (
         .dm_valid           (dm7_valid),
         .trace_phase        (trace_phase[191:168]),
         .trace_flag         (trace_flag[15:14]),
+        .trace_acquiring    (trace_acquiring[15:14]),
         .common_phase       (common_phase_q),
         .common_valid       (common_valid_q),
         .proposal_valid     (proposal_valid[15:14]),

@@ -275,12 +275,13 @@ def test_full_table_holds_proposal():
     assert len(part.commits) == len(part.proposals)
 
 
-def turning_slip(rate, quadrants, start=400, words=700):
-    config = Config.fields(acquire_length=128)
+def turning_slip(rate, quadrants, start=400, words=700, flag=512, turn_from=0):
+    config = Config.fields(acquire_length=128, flag_threshold=flag)
     top = Top(config)
     for n in range(words):
-        x_phase = (300 + rate * n) & 0xFFF
-        y_phase = (300 - rate * n) & 0xFFF
+        turned = rate * max(0, n - turn_from)
+        x_phase = (300 + turned) & 0xFFF
+        y_phase = (300 - turned) & 0xFFF
         slipped = (x_phase + (1024 * quadrants if n >= start else 0)) & 0xFFF
         phases = [x_phase | (y_phase << 12)] * 8
         phases[4] = slipped | (y_phase << 12)
@@ -290,15 +291,31 @@ def turning_slip(rate, quadrants, start=400, words=700):
     return top
 
 
+def assert_one_slip(top, quadrants, start=400, words=700, context=None):
+    commits = [(c["d"], c["start_word"]) for c in top.partitions[4].commits]
+    assert commits == [(quadrants & 3, start)], (context, commits)
+    assert all(r == quadrants & 3 for r in top.partitions[4].rotation[0][start:words]), context
+    assert top.committed_count == [0, 0, 0, 0, 1, 0, 0, 0], context
+
+
 def test_slip_while_common_phase_turns():
-    # X turns one way and Y the other, up to 100 LSB a word
-    for rate in (30, 100):
-        for quadrants in (1, -1):
-            top = turning_slip(rate, quadrants)
-            commits = [(c["d"], c["start_word"]) for c in top.partitions[4].commits]
-            assert commits == [(quadrants & 3, 400)], (rate, quadrants, commits)
-            assert all(r == quadrants & 3 for r in top.partitions[4].rotation[0][400:700])
-            assert top.committed_count == [0, 0, 0, 0, 1, 0, 0, 0]
+    # X turns one way and Y the other, up to a quarter of a quadrant a word
+    for rate in (30, 100, 262):
+        for quadrants in (1, -1, 2):
+            assert_one_slip(turning_slip(rate, quadrants), quadrants, context=(rate, quadrants))
+
+
+def test_slip_with_flag_below_rotation():
+    # a flag limit below one word of rotation
+    for rate, flag in ((60, 40), (120, 68)):
+        assert_one_slip(turning_slip(rate, 1, flag=flag), 1, context=(rate, flag))
+
+
+def test_slip_after_common_phase_starts_turning():
+    # the rotation starts 0 to 25 words before the slip
+    for rate in (-48, 45, 120):
+        for lead in (0, 1, 5, 19, 25):
+            assert_one_slip(turning_slip(rate, 1, turn_from=400 - lead), 1, context=(rate, lead))
 
 
 def main():
