@@ -304,8 +304,9 @@ reference model and the RTL changed together.
      - Four subcarriers slip by +90 degrees at one word. The common phase moves to 45 degrees, both groups propose,
        in quadrants 1 and 3, and the bitwise vote leaves slipped partitions unturned and turns unslipped ones.
      - high
-     - The flag leaves a trace out of the mean from the first word of its slip, so the common phase stays with the
-       partitions that did not slip (with D7 and D8 at any rate of the common phase and any threshold).
+     - A trace far from the predicted common phase of its word is left out of the mean from the first word of its
+       slip, so the common phase stays with the partitions that did not slip (with D7, D8 and D10 at any rotation of
+       the common phase and any threshold).
      - ``+case=vote_split +then=split_four``
    * - D5
      - A write of MON_CTRL whose SETUP phase falls in the release of ``presetn`` ends with ``apb_pslverr`` and is
@@ -326,8 +327,7 @@ reference model and the RTL changed together.
        is valid only on alternate runs of 18 words, and of ten single slips those on X are committed up to seven words
        late and those on Y never.
      - high
-     - The flag compares each trace with the common phase predicted for its word, from the rate at which the common
-       phase has turned.
+     - The top compares each trace with the common phase predicted for its own word (see D10).
      - ``+case=noise_start +then=common_turn``
    * - D8
      - With FLAG at 1024 or more, four partitions slip by +90 degrees at one word. A slipped trace 1024 LSB from the
@@ -341,7 +341,21 @@ reference model and the RTL changed together.
        stepped against 10 instead of 0, and later commits differed from the specified mechanism.
      - medium
      - The trace flags in the top's capture register reset to 1.
-     - ``+case=table_full +then=flag_recover,flag_zero,reset_common``
+     - ``+case=table_full +then=flag_recover,flag_zero,flag_zero_y,reset_common``
+   * - D10
+     - The repair of D7 predicted the common phase 16 words ahead of one 19 words old, at a rate that followed it by
+       1 LSB a word modulo 256. The prediction missed the trace's own word by 3 words of rotation, by 3 times the
+       rotation modulo 4096 above about 170 LSB a word, and by up to 19 times a change of the rotation. At a FLAG
+       below three words of rotation every trace was flagged on alternate runs, and slips were committed late. Above
+       170 LSB a word, or just after the rotation started, the slipped trace alone was near the prediction, so the
+       common phase followed it and the slip was left unturned or turned the wrong way.
+     - high
+     - The top chooses the traces of the mean. It compares each with a prediction of its own word's common phase,
+       formed two words earlier from the followed traces and a rotation that follows them (see *KANTELE-CSD
+       specification*, *Trace selection and prediction*).
+     - ``+case=slip90_w16 +then=turn_flag_low``, ``+case=workload +then=turn_fast``, ``+case=bubbles
+       +then=turn_start``; model tests ``test_slip_while_common_phase_turns`` (262 LSB a word),
+       ``test_slip_with_flag_below_rotation``, ``test_slip_after_common_phase_starts_turning``
 
 Mutant survivors
 ----------------

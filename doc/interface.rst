@@ -160,7 +160,13 @@ use, and its spine outputs come straight from registers. The timing column refer
    * - ``trace_flag``
      - out
      - 2
-     - [1] Y, [0] X. 1 leaves the trace out of the common phase. Registered at edge 2.
+     - [1] Y, [0] X. 1 when the trace cannot be used (no valid word, partition disabled or proposal outstanding), which
+       leaves it out of the common phase. Registered at edge 2.
+   * - ``trace_acquiring``
+     - out
+     - 2
+     - [1] Y, [0] X. 1 while the tracker acquires its offset. The top then averages the trace without comparing it
+       with its prediction. Registered at edge 2.
    * - ``common_phase``
      - in
      - 24
@@ -213,7 +219,8 @@ use, and its spine outputs come straight from registers. The timing column refer
    * - ``cfg_flag_threshold``
      - in
      - 11
-     - Distance from the predicted common phase above which the trace is flagged. Values above 512 act as 512.
+     - Distance from the common phase above which a tracked sample does not move the learned offset. Values above
+       512 act as 512.
    * - ``event_late``
      - out
      - 2
@@ -229,8 +236,8 @@ use, and its spine outputs come straight from registers. The timing column refer
 
 After reset ``dm_symbols``, ``dm_valid``, ``proposal_valid``, ``proposal_quadrant`` and ``event_late`` are 0 and
 ``trace_flag`` is 1, because the capture register holds no valid word. ``dm_symbols`` reads 0 because the reset opens
-the clock gates of the symbol registers and clears them all. ``trace_phase`` is unspecified until the first valid word
-reaches it.
+the clock gates of the symbol registers and clears them all. ``trace_phase`` and ``trace_acquiring`` are unspecified
+until the first valid word reaches them.
 
 The ``cfg_*`` capture registers inside the partition have no reset. They follow the ports one cycle later, also while
 the partition is in reset. The top drives the ``cfg_*`` ports from its own spine register, which adds one more cycle,
@@ -317,7 +324,9 @@ The registers are on APB with a 12-bit byte address and 32-bit data. Bits not li
      - FLAG
      - RW
      - 0x00000200
-     - [10:0] flag threshold (512, 45 degrees). Values above 512 act as 512.
+     - [10:0] flag threshold (512, 45 degrees). A trace further than this from the predicted common phase of its
+       word is left out of the common phase, and a tracked sample further than this from its common phase does not
+       move the learned offset. Values above 512 act as 512.
    * - 0x00C
      - IRQ_STATUS
      - RW1C
@@ -444,8 +453,9 @@ order is free.
        vote of its cycle.
    * - Common phase not valid for a word
      - The word's samples are skipped by the window, the counts and the offset loop, except that an acquiring tracker
-       takes its step against the held common phase. The common phase is held, and no trace is flagged for its
-       distance from it.
+       takes its step against the held common phase. The common phase is held.
+   * - No usable trace of a word near the predicted common phase
+     - Every usable trace of the word goes into the common phase, and the prediction moves to them.
    * - SRAM write and read in one cycle
      - Never the same address. The read address is the write address plus one.
    * - A write to a counter in the same cycle as a counter event

@@ -125,8 +125,8 @@ Phase tracker
 -------------
 
 Each partition has one tracker per polarization. Its state is ``committed`` (2 bits, quadrants), ``offset`` (20 bits,
-[19:8] integer angle, [7:0] fraction), ``acq_left`` (12 bits), ``acquiring``, ``outstanding``, the proposal registers,
-the window, and the rate and prediction of the common phase. All are reset to 0 except ``acq_left`` and ``acquiring``,
+[19:8] integer angle, [7:0] fraction), ``acq_left`` (12 bits), ``acquiring``, ``outstanding``, the proposal registers
+and the window. All are reset to 0 except ``acq_left`` and ``acquiring``,
 which are described under Learned offset and acquisition.
 
 A delay line carries {phase, valid, flag} of each sample from the capture register to edge 19, where the common phase
@@ -137,56 +137,18 @@ timestamp less 19.
 Trace
 ~~~~~
 
-At edge 2 the trace register takes::
+At edge 2 the trace registers take::
 
-    t           = (phase - {committed, 10'b0} - offset[19:8]) mod 4096
-    limit       = min(cfg_flag_threshold, 512)
-    far         = common_valid_q & (|signed12(t - predicted)| > limit)
-    trace_phase <= t
-    trace_flag  <= ~valid | ~cfg_enable | outstanding | (~acquiring & far)
+    t               = (phase - {committed, 10'b0} - offset[19:8]) mod 4096
+    trace_phase     <= t
+    trace_flag      <= ~valid | ~cfg_enable | outstanding
+    trace_acquiring <= acquiring
 
-with ``committed``, ``offset``, ``predicted`` and ``common_valid_q`` as they stand in cycle 1, and ``|-2048|`` = 2048.
-A flagged trace is left out of the common phase. The trace is the phase estimate less the committed quadrants and the
-offset, modulo 4096. An unwrapped 16-bit trace is not built, because every later use of it is modulo one turn.
-
-The flag compares each trace with the common phase predicted for the trace's own word. A subcarrier that slips is
-therefore left out of the mean from the first word of the slip while the common phase turns, and the common phase stays
-with the subcarriers that did not slip, however many of them there are. A threshold above 512 acts as 512, because a
-trace more than half a quadrant from the prediction lies in another quadrant. While the latest common phase is not
-valid, no trace is flagged for its distance, so a polarization whose traces were all flagged forms a valid common phase
-again within about 18 words.
-
-Common phase prediction
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The common phase in the capture register belongs to a word 18 cycles older than the word in the capture register. The
-tracker therefore follows the rate r at which the common phase turns, an 8-bit signed value in LSB a word, and
-advances the latest common phase by 16 words at that rate. At each edge::
-
-    step           = signed8((common_q - previous) mod 256)
-    pair           = cfg_enable & common_valid_q & previous_valid
-    previous       <= common_q mod 256
-    previous_valid <= common_valid_q
-    up             <= pair & (step > r)
-    down           <= pair & (step < r)
-    r              <= 0        if ~cfg_enable
-                      r + 1    else if up & (r != 127)
-                      r - 1    else if down & (r != -128)
-    predicted      <= (common_q + 16 * r) mod 4096
-
-with every value on the right as it stands in the cycle before the edge. ``up`` and ``down`` are registered because
-the comparison and the increment do not fit in one cycle, so r moves one cycle after the pair that moved it. r, ``up``,
-``down`` and ``previous_valid`` reset to 0, r is 0 while the partition is disabled, and it is held while the common
-phase is not valid. Each pair of valid common phases in a row moves r by 1 LSB a word towards their difference, so r
-reaches a constant rotation of n LSB a word after about n such pairs and then stays within 1 or 2 LSB a word of it.
-Because r follows the sign of each difference, a single step of the common phase moves it by 1 only. r can follow
-rotations of up to 127 LSB a word (33 MHz of carrier frequency at 1.0625 GHz).
-
-``common_q`` in cycle 0 belongs to the word 19 cycles older than the word in the capture register in cycle 1, so
-``predicted`` in cycle 1 falls short of that word's common phase by three words of rotation, 3r. At 50 LSB a word that
-is 150 LSB, well inside the flag limit of 512. A prediction of 16 words needs no multiplier. The bench's case
-``common_turn`` slips single subcarriers while the common phase turns by 50 LSB a word, and the model test
-``test_slip_while_common_phase_turns`` slips one at 30 and at 100 LSB a word.
+with ``committed``, ``offset``, ``outstanding`` and ``acquiring`` as they stand in cycle 1. The trace is the phase
+estimate less the committed quadrants and the offset, modulo 4096. An unwrapped 16-bit trace is not built, because
+every later use of it is modulo one turn. A flagged trace cannot be used and is left out of the common phase. Which of
+the usable traces go into the common phase is decided at the top, where the eight traces of a word meet (see Trace
+selection and prediction).
 
 Residual, quadrant and fold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,8 +178,10 @@ Learned offset and acquisition
 
 The offset loop takes two edges, because the residual, the shift and a 20-bit add do not fit in one cycle. At edge
 21 the step register ``offset_step`` takes the step of a sample whose carried trace flag is 0 and that has
-``res_valid``, or ``res_held`` while acquiring. It takes 0 for any other sample or while ``outstanding`` is 1. The shift
-``>>>`` is arithmetic (floor)::
+``res_valid``, or ``res_held`` while acquiring. While tracking, the sample's residual must also lie within the flag
+limit, |e| <= min(``cfg_flag_threshold``, 512) with \|-2048\| = 2048, so that a slipped or wild sample does not move the
+offset. The step register takes 0 for any other sample or while ``outstanding`` is 1. The shift ``>>>`` is arithmetic
+(floor)::
 
     acquiring:  offset_step <= (sext20(e) << 8) >>> cfg_acquire_rate
     tracking:   offset_step <= (sext20(f(e)) << 8) >>> cfg_offset_rate
@@ -308,15 +272,56 @@ The top computes one common phase per polarization from the eight traces of a wo
    * - Edge
      - Step
    * - 3
-     - Capture ``trace_phase`` and ``trace_flag`` of all eight partitions.
+     - Capture ``trace_phase``, ``trace_flag`` and ``trace_acquiring`` of all eight partitions.
    * - 4
-     - Lookup of (c, s) for each partition, (0, 0) for a flagged trace.
+     - Selection of the kept traces against the prediction, and lookup of (c, s) for each partition, (0, 0) for a
+       trace that is not kept.
    * - 5
      - Sums X = Σ c\ :sub:`k` and Y = Σ s\ :sub:`k`, 11-bit signed.
    * - 6 to 17
      - CORDIC vectoring, one iteration per cycle. Iteration i is registered at edge 6 + i.
    * - 18
      - Output register ``common_phase``, ``common_valid``, which feeds all eight partitions.
+
+Trace selection and prediction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The common phase must stay with the subcarriers that did not slip, however many slip at one word and however fast the
+carrier phase turns. The top therefore compares each trace with a prediction P of its own word's common phase, which
+it forms from the traces of the word two cycles older. For each polarization and each partition k, with the captured
+``trace_phase`` t\ :sub:`k`, ``trace_flag`` and ``trace_acquiring`` in cycle 3::
+
+    limit    = min(cfg_flag_threshold, 512)
+    d[k]     = signed12(t[k] - P)
+    near[k]  = ~trace_flag[k] & (|d[k]| <= limit)
+    lost     = no near[k]
+    follow[k] = near[k] | (lost & ~trace_flag[k])
+    kept[k]  = follow[k] | (trace_acquiring[k] & ~trace_flag[k])
+
+with \|-2048\| = 2048. The lookup at edge 4 takes the kept traces. A trace more than the limit from the prediction
+lies in another quadrant when it has slipped, so a threshold above 512 acts as 512. When no usable trace is near the
+prediction, after a common slip or a sudden change of the rotation, every usable trace is followed, and the prediction
+comes back to them. An acquiring trace has not learned its offset yet, so it is averaged but neither compared nor
+followed.
+
+At edge 4 the top registers D[k] = d[k] for each followed trace (0 otherwise) and P\ :sub:`used` = P. At edge 5, with
+S = Σ D[k] (15-bit signed) and the rotation R (19 bits, 7 fraction bits, in LSB a word)::
+
+    P <= (P_used + (S >>> 3) + 2 * R[18:7]) mod 4096
+    R <= (R + sext19(S)) mod 2^19
+
+with the values on the right as they stand in cycle 4. P is then the prediction for the word that is captured at
+edge 5, two words after the one that formed it. The correction is an eighth of the sum of the followed deviations,
+which is their mean when all eight are followed, and the rotation moves by a sixteenth of that correction. The
+prediction therefore follows a steady rotation of any rate below half a turn a word, to within the noise of the
+traces. After a change of the rotation by n LSB a word its error is at most about 2n, in the first two words, and it
+then decays by about an eighth a word. P, R and P\ :sub:`used` reset to 0 and are held at 0 while every partition is disabled, so the prediction
+starts again with the partitions.
+
+In the reference model the median trace stays within 8 LSB of the prediction at 262 LSB a word (68 MHz at
+1.0625 GHz, case ``turn_fast``) and at 50 to 60 LSB a word with a limit of 68, below one word of rotation
+(``turn_flag_low``). When the rotation starts, stops or reverses by 48 to 180 LSB a word, it stays within 364 LSB,
+inside the limit of 512 (``turn_start``). In all three a slip of any size is left out from its first word.
 
 For an angle a (12 bits), qa = a[11:10] and f = a[9:4]. The table holds C[f] = round(127 · cos(2π(16f + 8)/4096)) and
 S[f] = C[63 - f] for f = 0 to 63, rounded half away from zero. The pair (c, s) is (C, S) for qa = 0, (-S, C) for 1,
@@ -336,7 +341,7 @@ valid until the traces of a word give one, and the common phase held after a res
 
 The CORDIC gain is about 1.647, so the threshold of 1024 on x corresponds to a resultant of 1024 / (16 · 1.647) = 39
 in units of the lookup, or 40 once the truncating shifts are counted. That is 0.31 of one trace's vector of 127. One
-unflagged trace is enough to give a common phase. Samples whose common phase is not valid are skipped by the window,
+kept trace is enough to give a common phase. Samples whose common phase is not valid are skipped by the window,
 the counts and the offset loop, except during acquisition (see Learned offset and acquisition).
 
 Vote and commit
@@ -1220,14 +1225,16 @@ The RTL is frozen from the first pass to GDS (runs P4 and T4), which called for 
 needs a reason from a report, a review finding or a failing test. The binding of the vote (finding S3) and the share
 floor of CONFIG (finding F2) changed the top's RTL after the freeze. Faults D1 to D6 changed the phase tracker, the
 APB bridge and the monitor control after release 1.1, and faults D7 to D9 changed the phase tracker's flag and the
-reset of the top's trace capture after that. Both levels were laid out again with each of these changes.
+reset of the top's trace capture after that. Fault D10 moved the choice of the traces in the common phase from the
+partition to the top. Both levels were laid out again with each of these changes.
 
 Known limitations
 -----------------
 
 - A slip shared by five or more subcarriers is left to the pilot logic. Their words leave unturned by it, and the
   subcarriers that did not slip are not turned either (``vote_split``). This holds also when they slip at the same
-  word, because the traces that slip are flagged from their first word and the common phase stays with the others.
+  word, because the traces that slip are left out of the common phase from their first word and the common phase
+  stays with the others.
 - Only the partitions whose level equals v at the majority move are bound. One that slipped with them but still shows
   level 0 then, because no more than half its window has slipped, is answered later by the vote of its own cycle and
   gets d = v. That takes a sixth partition that slips about the threshold less W/2 valid samples or more after the
@@ -1237,10 +1244,11 @@ Known limitations
 - Samples in q ahead of the slip's run can tie with the true start in the running count, and since the first minimum
   is taken the start moves to the earlier one. With W = 8, q = 1 and quadrants 0 0 1 0 1 1 1 1, the start is the third
   sample instead of the fifth.
-- The rate of the prediction moves by 1 LSB a word for each pair of valid common phases. After a change of the
-  common phase's rotation by n LSB a word it takes about n words to follow. Until then a trace more than 512 LSB from
-  the stale prediction is flagged, and a slip in that time can be committed late. Rotations above 127 LSB a word are
-  not followed. Both follow from the update rule and were not simulated.
+- A change of the rotation by more than about 256 LSB a word from one word to the next (a step of 66 MHz in the
+  carrier frequency) moves the prediction more than 512 LSB from the traces. A subcarrier that slips in the next few
+  words by the quadrant that brings it back near the prediction can then be followed alone, and the others be taken to
+  have slipped. A slip and such a change cannot be told apart from the traces. This follows from the update rule and
+  was not simulated.
 - A slip whose proposal completes more than 105 words after its start word is late and is not applied. Long bubble
   runs inside the slip at W = 64 can cause this.
 - The die height of the first estimate (646 um) is 8 um more than its parts add to (638 um). The floorplan computes the
