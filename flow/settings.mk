@@ -140,7 +140,11 @@ CTS_SRAM_BUFFER ?= BUFx12_ASAP7_75t_SL
 # much ahead of the registers that write it
 CTS_SRAM_ADVANCE_LEVELS ?= 0
 # Distance (um) from the SRAM's edge at which its clock buffer stands, or 0 for beside its clock pin
-CTS_SRAM_BUFFER_INSET ?= 0
+# Beside the clock pin the buffer ends a row at the SRAM's halo, where the rail is fed from one side only. In run P18
+# SRAM 1's BUFx12 and a leaf buffer shared such a rail end and dropped 0.405% against 0.4%. With run P18's powers on
+# the tree stage's placement, 4 um in took the worst drop from 0.403% to 0.273%, still at that buffer, so the leaf
+# buffers are left where the tree builder put them.
+CTS_SRAM_BUFFER_INSET ?= 4
 CTS_WIRE_LAYER  ?= M5
 CTS_CLUSTER_SIZE ?= 10
 CTS_CLUSTER_DIAMETER ?= 20

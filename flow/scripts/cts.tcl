@@ -84,10 +84,10 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: $moved buffers moved off the SRAMs toward their loads"
 
-# Give each SRAM a clock buffer of its own at the depth of the nearest ungated leaf
-# A leaf qualifies only if buffers alone lead back to the clock port, since the SRAMs are never gated. Each SRAM's
-# two clock pins load 50 fF, as much as a hundred flops, so on a register leaf they pushed its flops' clock-pin slew
-# to 90 ps in run P4 (limit 60). The buffer takes the leaf's input, so the SRAM is clocked at the leaf's depth.
+# Give each SRAM a clock buffer of its own at the depth of the nearest register leaf
+# Each SRAM's two clock pins load 50 fF, as much as a hundred flops, so on a register leaf they pushed its flops'
+# clock-pin slew to 90 ps in run P4 (limit 60). The buffer takes the leaf's input, so the SRAM is clocked at the
+# leaf's depth.
 proc ungated {inst clock_net} {
   while {1} {
     set input [[$inst findITerm A] getNet]
@@ -106,28 +106,37 @@ proc ungated {inst clock_net} {
     set inst $driver
   }
 }
+
+# Find the register leaves from the flops' clock pins
+# The tree builder gives the clock gates a tree of their own, nearer the root, and its leaves drive no flop. A leaf
+# taken from that tree clocked SRAM 4 some 60 ps ahead of the other SRAMs in run P18, so only leaves that drive flops
+# directly, with buffers alone back to the clock port, are taken.
 set leaves {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ni $::env(CTS_BUFFERS)} continue
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL" || ![ungated $inst $clock_net]} continue
-  set flops 0
-  set branch 0
-  foreach iterm [$output getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set load [[$iterm getInst] getMaster]
-    if {[$load getName] in $::env(CTS_BUFFERS)} {
-      set branch 1
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$load isSequential]} {
-      incr flops
+set seen [dict create]
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
   }
-  if {$flops > 0 && !$branch} {
-    set box [$inst getBBox]
-    lappend leaves [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$driver eq "" || [dict exists $seen [$driver getName]]} continue
+  dict set seen [$driver getName] 1
+  if {[[$driver getMaster] getName] ni $::env(CTS_BUFFERS) || ![ungated $driver $clock_net]} continue
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $::env(CTS_BUFFERS)} {
+      set branch 1
+    }
+  }
+  if {!$branch} {
+    set box [$driver getBBox]
+    lappend leaves [list $driver [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
+puts "Clock tree: [llength $leaves] register leaves for the SRAM clock buffers"
 if {[llength $sram_pins] && ![llength $leaves]} {
   error "Clock tree: no leaf buffer found for the SRAM clock pins"
 }
