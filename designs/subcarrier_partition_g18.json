@@ -54,7 +54,7 @@
    "+case=slip180",
    "+case=bubbles +then=turn_start",
    "+case=offsets +then=offsets_cancel,offsets_spread,offsets_45,offsets_cancel_x",
-   "+case=table_full +then=flag_recover,flag_zero,flag_zero_y,reset_common",
+   "+case=table_full +then=flag_recover,flag_zero,flag_zero_y,reset_common,flag_drift",
    "+case=noise_start +then=common_turn",
    "+case=vote_split +then=split_four,split_four_high",
    "+test=resets +case=slip90",

@@ -53,6 +53,7 @@ class Scenario:
         self.laser_rate = 0.35
         self.turn = [0.0, 0.0]
         self.turn_changes = []
+        self.drifts = []
         self.random_share = {}
         self.random_from = 0
         self.checks = []
@@ -128,6 +129,9 @@ class Scenario:
                     angle = int(round(laser + self.turned(p, n) + self.offset[k][p] + noise
                                       + self.spikes.get((k, p, n), 0)))
                     angle += 1024 * self.slip_total(k, p, n)
+                    for drift_k, drift_p, first, last, rate in self.drifts:
+                        if (drift_k, drift_p) == (k, p) and n > first:
+                            angle += int(round(rate * (min(n, last) - first)))
                     share = self.random_share.get((k, p), 0.0) if n >= self.random_from else 0.0
                     if share and self.rng.random() < share:
                         angle = self.rng.randint(0, 4095)
@@ -879,6 +883,23 @@ def turn_start():
     return scenario
 
 
+def flag_drift():
+    scenario = Scenario("flag_drift", 1400, Config(0xFF, 0x01002661, 40), 1013)
+    scenario.steady(3.0)
+
+    # Drift one subcarrier's phase away from the others by 1 LSB a word. Followed at the offset rate of 1/64, the
+    # residual would lag by 64, beyond the flag limit of 40, so the tracking loop stops learning and the drift grows
+    # into a quadrant, which is proposed and committed as a slip.
+    scenario.drifts = [(2, 1, 400, 1100, 1.0)]
+
+    def one_commit(result):
+        commits = commit_summary(result)
+        return len(commits) == 1 and commits[0][:3] == (2, 1, 1) and commits[0][4] == "table"
+
+    scenario.checks = [("the drift beyond the flag limit is not learned and is committed once on P2Y", one_commit)]
+    return scenario
+
+
 def split_four_high():
     scenario = Scenario("split_four_high", 800, Config(0xFF, 0x00402660, 0x4CD), 1009)
     scenario.steady(6.0)
@@ -955,6 +976,7 @@ CASES = {
     "turn_flag_low": turn_flag_low,
     "turn_fast": turn_fast,
     "turn_start": turn_start,
+    "flag_drift": flag_drift,
 }
 
 
