@@ -149,6 +149,10 @@ CTS_WIRE_LAYER  ?= M5
 CTS_CLUSTER_SIZE ?= 10
 CTS_CLUSTER_DIAMETER ?= 20
 HOLD_MARGIN_PS  ?= 10
+# Hold margin of the repair at global routing
+# In run P19 the path from scan_in[0] lost 12 ps of hold between global routing (+10.1 ps) and extraction (-1.9 ps),
+# through the clock arrival at its flop; run P18 lost 6 ps on a like path.
+GRT_HOLD_MARGIN_PS ?= 16
 SETUP_MARGIN_PS ?= 5
 # Hold buffers: the kit's delay cells give each SRAM input its 50 ps of hold in one or two cells where BUFx2 needs five
 HOLD_CELLS      ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
@@ -173,7 +177,7 @@ ROUTE_THREADS   ?= $(THREADS)
 # side to a write register's D pin on the port side over about 100 um, through the bay above the SRAMs, and read
 # 321.0 ps of slew at SS against 320 ps, on a net that the repair without a margin had passed.
 SLEW_MARGIN     ?= 30
-GRT_SETTINGS     = ROUTE_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_DONT_USE \
+GRT_SETTINGS     = ROUTE_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS REPAIR_DONT_USE \
                    HOLD_CELLS CLOCK_ROUTING_LAYERS GATE_ENABLE_BYPASS SLEW_MARGIN
 ROUTE_SETTINGS   = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 # Attempts of the routing repair, each ended early by a pin without access point

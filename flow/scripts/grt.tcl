@@ -31,13 +31,13 @@ if {$::env(SLEW_MARGIN) > 0} {
   repair_design
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS)
 set bypassed {}
 if {$::env(GATE_ENABLE_BYPASS)} {
   source [file join [file dirname [info script]] gate_enables.tcl]
   set bypassed [bypass_gate_enable_holds $::env(HOLD_CELLS)]
   if {[llength $bypassed]} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+    repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS)
   }
 }
 detailed_placement
