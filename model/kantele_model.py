@@ -7,7 +7,7 @@ OFFSET_MASK = 0xFFFFF
 TS_MASK = 0xFF
 DELAY_STAGES = 18
 FLAG_LIMIT = 512
-PREDICTION_WORDS = 2
+PREDICTION_WORDS = 3
 ROTATION_FRACTION = 7
 ROTATION_MASK = (1 << (12 + ROTATION_FRACTION)) - 1
 WINDOW_ENTRIES = 64
@@ -484,6 +484,7 @@ class Top:
         self.predicted = [0, 0]
         self.rotation = [0, 0]
         self.stage_a = [([0] * count, 0) for _ in range(2)]
+        self.stage_b = [(0, 0) for _ in range(2)]
         self.lookup_reg = [[(0, 0)] * count for _ in range(2)]
         self.sums = [(0, 0), (0, 0)]
         self.cordic_reg = [[(0, 0, 0)] * CORDIC_STAGES for _ in range(2)]
@@ -509,6 +510,7 @@ class Top:
                          for p in range(2)]
         lookup_reg = []
         stage_a = []
+        stage_b = []
         predicted = list(self.predicted)
         rotation = list(self.rotation)
         limit = min(self.config.flag_threshold, FLAG_LIMIT)
@@ -527,18 +529,23 @@ class Top:
 
             stage_a.append(([deviation[k] if followed[k] else 0 for k in range(count)], self.predicted[p]))
 
-            # Correct the prediction by an eighth of the followed deviations and advance it two words at the
-            # rotation, which moves by a sixteenth of that correction.
+            # add the followed deviations
             deviations, used = self.stage_a[p]
+            stage_b.append((sum(deviations), used))
+
+            # Correct the prediction by an eighth of the sum and advance it three words at the rotation, which moves
+            # by a sixteenth of that correction.
+            deviation_sum, used = self.stage_b[p]
             rate = (self.rotation[p] >> ROTATION_FRACTION) & ANGLE_MASK
-            predicted[p] = (used + (sum(deviations) >> 3) + PREDICTION_WORDS * rate) & ANGLE_MASK
-            rotation[p] = (self.rotation[p] + sum(deviations)) & ROTATION_MASK
+            predicted[p] = (used + (deviation_sum >> 3) + PREDICTION_WORDS * rate) & ANGLE_MASK
+            rotation[p] = (self.rotation[p] + deviation_sum) & ROTATION_MASK
 
             # start again from 0 while every partition is disabled
             if not any(self.config.enabled(k) for k in range(count)):
                 predicted[p] = 0
                 rotation[p] = 0
                 stage_a[p] = (stage_a[p][0], 0)
+                stage_b[p] = (0, 0)
         sums = [(sum(c for c, _ in self.lookup_reg[p]), sum(s for _, s in self.lookup_reg[p])) for p in range(2)]
         cordic_reg = []
         common_phase = list(self.common_phase)
@@ -604,6 +611,7 @@ class Top:
         self.predicted = predicted
         self.rotation = rotation
         self.stage_a = stage_a
+        self.stage_b = stage_b
         self.lookup_reg = lookup_reg
         self.sums = sums
         self.cordic_reg = cordic_reg

@@ -103,43 +103,64 @@ module common_phase (
             wire [11:0] rate = rotation[18:7];
 
             wire [7:0]  near;
+            wire [7:0]  usable;
             wire        lost = ~|near;
             wire [95:0] deviation_all;
+
+            // comparison window of the prediction, (limit - P) and (-limit - 1 - P) mod 4096
+            reg  [11:0] window;
+            reg  [11:0] window_low;
+            wire        below = window_low > window;
 
             for (k = 0; k < 8; k = k + 1) begin : partition
 
                 wire [11:0] trace = trace_phase[24*k+12*p+11:24*k+12*p];
-                wire [7:0]  phase = trace[11:4];
                 wire        flag = trace_flag[2*k+p];
-                wire signed [7:0] cos_step = cosine(phase[5:0]);
-                wire signed [7:0] sin_step = cosine(~phase[5:0]);
-                reg  signed [7:0] cos_q;
-                reg  signed [7:0] sin_q;
 
-                // compare the trace with the prediction
+                // Compare the trace with the prediction. With x = (t - P + limit) mod 4096, |t - P| <= limit is
+                // x <= 2 limit, because the limit is at most 512. The carries of t + window and t + window_low, with
+                // window_low = window - 2 limit - 1, decide it without forming x: below says that window_low wrapped.
                 wire [11:0] deviation = trace - predicted;
-                wire [11:0] magnitude = deviation[11] ? (12'd0 - deviation) : deviation;
+                wire [12:0] window_sum = {1'b0, trace} + {1'b0, window};
+                wire [12:0] window_low_sum = {1'b0, trace} + {1'b0, window_low};
+                wire        wrapped = window_sum[12];
+                wire        in_window = (wrapped & below) | ((wrapped ^ below) & ~window_low_sum[12]);
 
-                assign near[k] = ~flag & (magnitude <= {1'b0, flag_limit});
+                reg  [11:0] trace_q;
+                reg  [11:0] deviation_q;
+                reg         usable_q;
+                reg         acquiring_q;
+                reg         near_q;
+
+                always @(posedge clk) begin
+                    trace_q <= trace;
+                    deviation_q <= deviation;
+                    if (~rst_n) begin
+                        usable_q <= 1'b0;
+                        acquiring_q <= 1'b0;
+                        near_q <= 1'b0;
+                    end else begin
+                        usable_q <= ~flag;
+                        acquiring_q <= trace_acquiring[2*k+p];
+                        near_q <= ~flag & in_window;
+                    end
+                end
+
+                assign near[k] = near_q;
+                assign usable[k] = usable_q;
+                assign deviation_all[12*k+11:12*k] = deviation_q;
 
                 // Follow the traces near the prediction. When none is near, follow every usable trace, so that the
                 // prediction comes back to the traces after a common slip or a jump of the rotation. An acquiring
                 // trace has not learned its offset yet, so it is averaged but not compared.
-                wire        followed = near[k] | (lost & ~flag);
-                wire        kept = followed | (trace_acquiring[2*k+p] & ~flag);
+                wire        followed = near_q | (lost & usable_q);
+                wire        kept = followed | (acquiring_q & usable_q);
 
-                // register the followed deviation
-                reg  [11:0] deviation_q;
-
-                always @(posedge clk) begin
-                    if (~rst_n) begin
-                        deviation_q <= 12'd0;
-                    end else begin
-                        deviation_q <= followed ? deviation : 12'd0;
-                    end
-                end
-
-                assign deviation_all[12*k+11:12*k] = deviation_q;
+                wire [7:0]  phase = trace_q[11:4];
+                wire signed [7:0] cos_step = cosine(phase[5:0]);
+                wire signed [7:0] sin_step = cosine(~phase[5:0]);
+                reg  signed [7:0] cos_q;
+                reg  signed [7:0] sin_q;
 
                 // rotate by the quadrant, zero a trace that is not kept
                 always @(posedge clk) begin
@@ -173,27 +194,53 @@ module common_phase (
 
             end
 
-            // Correct the prediction by an eighth of the followed deviations and advance it two words at the
-            // rotation, which moves by a sixteenth of that correction.
-            reg signed [14:0] deviation_sum;
-            integer j;
+            // Add the followed deviations, those of the near traces or, when none is near, of every usable trace.
+            // Both sums are formed as balanced trees, and the one to follow is chosen after them.
+            wire [95:0] near_terms;
+            wire [95:0] usable_terms;
 
-            always @* begin
-                deviation_sum = 15'sd0;
-                for (j = 0; j < 8; j = j + 1) begin
-                    deviation_sum = deviation_sum + {{3{deviation_all[12*j+11]}}, deviation_all[12*j+:12]};
-                end
+            for (k = 0; k < 8; k = k + 1) begin : term
+                assign near_terms[12*k+11:12*k] = near[k] ? deviation_all[12*k+11:12*k] : 12'd0;
+                assign usable_terms[12*k+11:12*k] = usable[k] ? deviation_all[12*k+11:12*k] : 12'd0;
             end
 
-            // Start the prediction again from 0 while every partition is disabled, as after a reset.
+            wire [14:0] near_sum;
+            wire [14:0] usable_sum;
+            reg  [14:0] deviation_sum;
+            reg  [11:0] predicted_later;
+
+            deviation_tree u_near_tree (
+                .terms (near_terms),
+                .sum   (near_sum)
+            );
+
+            deviation_tree u_usable_tree (
+                .terms (usable_terms),
+                .sum   (usable_sum)
+            );
+
+            // Correct the prediction by an eighth of the sum and advance it three words at the rotation, which moves
+            // by a sixteenth of that correction. The prediction starts again from 0 while every partition is
+            // disabled, as after a reset.
+            wire [11:0] advance = deviation_sum[14:3] + {rate[10:0], 1'b0} + rate;
+            wire [11:0] limit = {1'b0, flag_limit};
+
             always @(posedge clk) begin
                 if (~rst_n | ~|cfg_enable) begin
-                    predicted <= 12'd0;
+                    deviation_sum <= 15'd0;
                     predicted_used <= 12'd0;
+                    predicted_later <= 12'd0;
+                    predicted <= 12'd0;
+                    window <= limit;
+                    window_low <= 12'd0 - limit - 12'd1;
                     rotation <= 19'd0;
                 end else begin
+                    deviation_sum <= lost ? usable_sum : near_sum;
                     predicted_used <= predicted;
-                    predicted <= predicted_used + deviation_sum[14:3] + {rate[10:0], 1'b0};
+                    predicted_later <= predicted_used;
+                    predicted <= predicted_later + advance;
+                    window <= limit - predicted_later - advance;
+                    window_low <= 12'd0 - limit - 12'd1 - predicted_later - advance;
                     rotation <= rotation + {{4{deviation_sum[14]}}, deviation_sum};
                 end
             end
@@ -236,5 +283,29 @@ module common_phase (
 
         end
     endgenerate
+
+endmodule
+
+// Sum of eight deviations
+
+module deviation_tree (
+    input  wire [95:0] terms,
+    output wire [14:0] sum
+);
+
+    // add in pairs
+    wire [12:0] pair [0:3];
+    wire [13:0] quad [0:1];
+
+    genvar k;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : pairs
+            assign pair[k] = {terms[24*k+11], terms[24*k+11:24*k]} + {terms[24*k+23], terms[24*k+23:24*k+12]};
+        end
+    endgenerate
+
+    assign quad[0] = {pair[0][12], pair[0]} + {pair[1][12], pair[1]};
+    assign quad[1] = {pair[2][12], pair[2]} + {pair[3][12], pair[3]};
+    assign sum = {quad[0][13], quad[0]} + {quad[1][13], quad[1]};
 
 endmodule

@@ -37,19 +37,20 @@ module cordic_atan (
 
     // The last y is not read, and synthesis removes its register.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [18*13-1:0] y_chain;
+    wire [18*12-1:0] y_chain;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [18*13-1:0] x_chain;
-    wire [12*13-1:0] z_chain;
+    wire [18*12-1:0] x_chain;
+    wire [12*12-1:0] z_chain;
 
     assign x_chain[17:0] = left ? -x_scaled : x_scaled;
     assign y_chain[17:0] = left ? -y_scaled : y_scaled;
     assign z_chain[11:0] = left ? 12'd2048 : 12'd0;
 
-    // one iteration per stage
+    // One iteration per stage, and the last two in the last stage, where the shifts leave a few bits to add. The
+    // stage saved makes room for the trace selection ahead of the lookup.
     genvar s;
     generate
-        for (s = 0; s < 12; s = s + 1) begin : stage
+        for (s = 0; s < 11; s = s + 1) begin : stage
 
             localparam [11:0] ANGLE = arctangent(s);
 
@@ -60,6 +61,9 @@ module cordic_atan (
             reg signed [17:0] x_next;
             reg signed [17:0] y_next;
             reg        [11:0] z_next;
+            reg signed [17:0] x_last;
+            reg signed [17:0] y_last;
+            reg        [11:0] z_last;
 
             always @* begin
                 if (~y_start[17]) begin
@@ -70,6 +74,20 @@ module cordic_atan (
                     x_next = x_start - (y_start >>> s);
                     y_next = y_start + (x_start >>> s);
                     z_next = z_start - ANGLE;
+                end
+                x_last = x_next;
+                y_last = y_next;
+                z_last = z_next;
+                if (s == 10) begin
+                    if (~y_next[17]) begin
+                        x_last = x_next + (y_next >>> 11);
+                        y_last = y_next - (x_next >>> 11);
+                        z_last = z_next + arctangent(11);
+                    end else begin
+                        x_last = x_next - (y_next >>> 11);
+                        y_last = y_next + (x_next >>> 11);
+                        z_last = z_next - arctangent(11);
+                    end
                 end
             end
 
@@ -83,9 +101,9 @@ module cordic_atan (
                     y_q <= 18'sd0;
                     z_q <= 12'd0;
                 end else begin
-                    x_q <= x_next;
-                    y_q <= y_next;
-                    z_q <= z_next;
+                    x_q <= x_last;
+                    y_q <= y_last;
+                    z_q <= z_last;
                 end
             end
 
@@ -97,9 +115,9 @@ module cordic_atan (
     endgenerate
 
     // too short a resultant gives no angle
-    wire signed [17:0] x_final = x_chain[18*12+17:18*12];
+    wire signed [17:0] x_final = x_chain[18*11+17:18*11];
 
-    assign angle = z_chain[12*12+11:12*12];
+    assign angle = z_chain[12*11+11:12*11];
     assign resolved = x_final >= 18'sd1024;
 
 endmodule
