@@ -351,7 +351,7 @@ reference model and the RTL changed together.
        common phase followed it and the slip was left unturned or turned the wrong way.
      - high
      - The top chooses the traces of the mean. It compares each with a prediction of its own word's common phase,
-       formed two words earlier from the followed traces and a rotation that follows them (see *KANTELE-CSD
+       formed three words earlier from the followed traces and a rotation that follows them (see *KANTELE-CSD
        specification*, *Trace selection and prediction*).
      - ``+case=slip90_w16 +then=turn_flag_low``, ``+case=workload +then=turn_fast``, ``+case=bubbles
        +then=turn_start``; model tests ``test_slip_while_common_phase_turns`` (262 LSB a word),

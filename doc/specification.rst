@@ -274,12 +274,14 @@ The top computes one common phase per polarization from the eight traces of a wo
    * - 3
      - Capture ``trace_phase``, ``trace_flag`` and ``trace_acquiring`` of all eight partitions.
    * - 4
-     - Selection of the kept traces against the prediction, and lookup of (c, s) for each partition, (0, 0) for a
-       trace that is not kept.
+     - Comparison of each trace with the prediction.
    * - 5
-     - Sums X = Σ c\ :sub:`k` and Y = Σ s\ :sub:`k`, 11-bit signed.
-   * - 6 to 17
-     - CORDIC vectoring, one iteration per cycle. Iteration i is registered at edge 6 + i.
+     - Lookup of (c, s) for each partition, (0, 0) for a trace that is not kept. Sum of the followed deviations.
+   * - 6
+     - Sums X = Σ c\ :sub:`k` and Y = Σ s\ :sub:`k`, 11-bit signed. Prediction and rotation updated.
+   * - 7 to 17
+     - CORDIC vectoring. Iteration i (0 to 9) is registered at edge 7 + i, and iterations 10 and 11 together at
+       edge 17.
    * - 18
      - Output register ``common_phase``, ``common_valid``, which feeds all eight partitions.
 
@@ -288,40 +290,48 @@ Trace selection and prediction
 
 The common phase must stay with the subcarriers that did not slip, however many slip at one word and however fast the
 carrier phase turns. The top therefore compares each trace with a prediction P of its own word's common phase, which
-it forms from the traces of the word two cycles older. For each polarization and each partition k, with the captured
-``trace_phase`` t\ :sub:`k`, ``trace_flag`` and ``trace_acquiring`` in cycle 3::
+it forms from the traces of the word three cycles older. For each polarization and each partition k, with the
+captured ``trace_phase`` t\ :sub:`k`, ``trace_flag`` and ``trace_acquiring`` in cycle 3 and P as it stands then::
 
-    limit    = min(cfg_flag_threshold, 512)
-    d[k]     = signed12(t[k] - P)
-    near[k]  = ~trace_flag[k] & (|d[k]| <= limit)
-    lost     = no near[k]
+    limit     = min(cfg_flag_threshold, 512)
+    d[k]      = signed12(t[k] - P)
+    near[k]   = ~trace_flag[k] & (|d[k]| <= limit)
+
+with \|-2048\| = 2048, are registered at edge 4. In cycle 4::
+
+    lost      = no near[k]
     follow[k] = near[k] | (lost & ~trace_flag[k])
-    kept[k]  = follow[k] | (trace_acquiring[k] & ~trace_flag[k])
+    kept[k]   = follow[k] | (trace_acquiring[k] & ~trace_flag[k])
 
-with \|-2048\| = 2048. The lookup at edge 4 takes the kept traces. A trace more than the limit from the prediction
-lies in another quadrant when it has slipped, so a threshold above 512 acts as 512. When no usable trace is near the
-prediction, after a common slip or a sudden change of the rotation, every usable trace is followed, and the prediction
-comes back to them. An acquiring trace has not learned its offset yet, so it is averaged but neither compared nor
-followed.
+The lookup at edge 5 takes the kept traces. A trace more than the limit from the prediction lies in another quadrant
+when it has slipped, so a threshold above 512 acts as 512. When no usable trace is near the prediction, after a
+common slip or a sudden change of the rotation, every usable trace is followed, and the prediction comes back to
+them. An acquiring trace has not learned its offset yet, so it is averaged but neither compared nor followed.
 
-At edge 4 the top registers D[k] = d[k] for each followed trace (0 otherwise) and P\ :sub:`used` = P. At edge 5, with
-S = Σ D[k] (15-bit signed) and the rotation R (19 bits, 7 fraction bits, in LSB a word)::
+At edge 5 the top registers S = Σ d[k] over the followed traces (15-bit signed). At edge 6, with the rotation R (19
+bits, 7 fraction bits, in LSB a word) and P\ :sub:`used` the P that the word was compared with::
 
-    P <= (P_used + (S >>> 3) + 2 * R[18:7]) mod 4096
+    P <= (P_used + (S >>> 3) + 3 * R[18:7]) mod 4096
     R <= (R + sext19(S)) mod 2^19
 
-with the values on the right as they stand in cycle 4. P is then the prediction for the word that is captured at
-edge 5, two words after the one that formed it. The correction is an eighth of the sum of the followed deviations,
+with the values on the right as they stand in cycle 5. P is then the prediction for the word that is captured at
+edge 6, three words after the one that formed it. The correction is an eighth of the sum of the followed deviations,
 which is their mean when all eight are followed, and the rotation moves by a sixteenth of that correction. The
 prediction therefore follows a steady rotation of any rate below half a turn a word, to within the noise of the
-traces. After a change of the rotation by n LSB a word its error is at most about 2n, in the first two words, and it
-then decays by about an eighth a word. P, R and P\ :sub:`used` reset to 0 and are held at 0 while every partition is disabled, so the prediction
-starts again with the partitions.
+traces. After a change of the rotation by n LSB a word its error is at most about 3n, in the first three words, and
+it then decays by about an eighth a word. P, R, S and the P\ :sub:`used` in flight reset to 0 and are held at 0
+while every partition is disabled, so the prediction starts again with the partitions.
+
+The comparison is made without forming d: with W = (limit - P) mod 4096 and W\ :sub:`low` = (-limit - 1 - P) mod
+4096, both registered with P, |d| <= limit holds exactly when the carries of t + W and t + W\ :sub:`low` and the
+comparison W\ :sub:`low` > W say so, because the limit is at most 512. The result equals the formula above.
 
 In the reference model the median trace stays within 8 LSB of the prediction at 262 LSB a word (68 MHz at
 1.0625 GHz, case ``turn_fast``) and at 50 to 60 LSB a word with a limit of 68, below one word of rotation
-(``turn_flag_low``). When the rotation starts, stops or reverses by 48 to 180 LSB a word, it stays within 364 LSB,
-inside the limit of 512 (``turn_start``). In all three a slip of any size is left out from its first word.
+(``turn_flag_low``). In ``turn_start`` the rotation starts, stops or reverses by 30 to 180 LSB a word. Up to 150 LSB
+a word the median trace stays within about three times the change of the prediction, inside the limit of 512. At the
+change of 180 LSB a word no trace is near the prediction for two words (544 LSB at most), and every usable trace is
+followed in them. In all three cases every slip is left out from its first word.
 
 For an angle a (12 bits), qa = a[11:10] and f = a[9:4]. The table holds C[f] = round(127 · cos(2π(16f + 8)/4096)) and
 S[f] = C[63 - f] for f = 0 to 63, rounded half away from zero. The pair (c, s) is (C, S) for qa = 0, (-S, C) for 1,
@@ -461,19 +471,22 @@ edge at which its commit takes effect (edge 27).
      - Capture register
    * - 2
      - partition
-     - Trace register ``trace_phase``, ``trace_flag``
+     - Trace register ``trace_phase``, ``trace_flag``, ``trace_acquiring``
    * - 3
      - top
      - Trace capture
    * - 4
      - top
-     - Flag masking and lookup
+     - Comparison with the prediction
    * - 5
      - top
-     - Vector sums
-   * - 6 to 17
+     - Lookup of the kept traces
+   * - 6
      - top
-     - CORDIC, iteration n - 6 at edge n
+     - Vector sums
+   * - 7 to 17
+     - top
+     - CORDIC, iteration n - 7 at edge n, iterations 10 and 11 at edge 17
    * - 18
      - top
      - ``common_phase``, ``common_valid``
@@ -1244,11 +1257,11 @@ Known limitations
 - Samples in q ahead of the slip's run can tie with the true start in the running count, and since the first minimum
   is taken the start moves to the earlier one. With W = 8, q = 1 and quadrants 0 0 1 0 1 1 1 1, the start is the third
   sample instead of the fifth.
-- A change of the rotation by more than about 256 LSB a word from one word to the next (a step of 66 MHz in the
-  carrier frequency) moves the prediction more than 512 LSB from the traces. A subcarrier that slips in the next few
-  words by the quadrant that brings it back near the prediction can then be followed alone, and the others be taken to
-  have slipped. A slip and such a change cannot be told apart from the traces. This follows from the update rule and
-  was not simulated.
+- A change of the rotation by more than about 170 LSB a word from one word to the next (a step of 44 MHz in the
+  carrier frequency) moves the prediction more than 512 LSB from the traces for up to three words. A subcarrier that
+  slips in those words by the quadrant that brings it back near the prediction can then be followed alone, and the
+  others be taken to have slipped. A slip and such a change cannot be told apart from the traces. This follows from
+  the update rule and was not simulated with a slip in those words.
 - A slip whose proposal completes more than 105 words after its start word is late and is not applied. Long bubble
   runs inside the slip at W = 64 can cause this.
 - The die height of the first estimate (646 um) is 8 um more than its parts add to (638 um). The floorplan computes the
