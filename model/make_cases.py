@@ -900,6 +900,22 @@ def flag_drift():
     return scenario
 
 
+def cordic_edge():
+    scenario = Scenario("cordic_edge", 3000, Config(0xFF, 0x00006F60, 300), 1014)
+    scenario.steady(0.0)
+
+    # Without acquisition and with the slowest tracking, Y of one subcarrier stays 512 LSB from the others, on the
+    # quadrant edge. With FLAG 300 it is left out of the common phase, so its residual's quadrant, and each of its
+    # commits, follows the common phase down to the CORDIC's last iteration.
+    scenario.offset[3] = [0, 512]
+
+    def edge_commits(result):
+        return any(k == 3 and c["pol"] == 1 for _, k, c in result["commits"])
+
+    scenario.checks = [("the subcarrier beside the edge commits on Y", edge_commits)]
+    return scenario
+
+
 def split_four_high():
     scenario = Scenario("split_four_high", 800, Config(0xFF, 0x00402660, 0x4CD), 1009)
     scenario.steady(6.0)
@@ -977,6 +993,7 @@ CASES = {
     "turn_fast": turn_fast,
     "turn_start": turn_start,
     "flag_drift": flag_drift,
+    "cordic_edge": cordic_edge,
 }
 
 
