@@ -542,12 +542,57 @@ router's.
      - 0
      - 15,828, 3,440
      - `flag_prediction.rst`_
+   * - P19
+     - subcarrier_partition
+     - 11d1ed0 (trace selection at the top, SRAM clock leaves and inset)
+     - sign-off: FAIL on slack (hold -1.9 ps at FF, scan_in[0]), 26 checks pass, ir 0.230%
+     - +19.7
+     - 0.0
+     - -1.9
+     - 0
+     - 0
+     - 20,999, 3,827
+     - `trace_selection.rst`_
+   * - T23
+     - kantele_csd
+     - 1f699c9 (on P19)
+     - stopped in the global route: -182.2 ps at SS after the tree stage, on the trace selection
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `trace_selection.rst`_
+   * - P20
+     - subcarrier_partition
+     - f599233 (hold margin 16 ps at the global route)
+     - sign-off: PASS, 27 checks
+     - +21.8
+     - 0.0
+     - +10.9
+     - 0
+     - 0
+     - 20,999, 3,868
+     - `trace_selection.rst`_
+   * - T24
+     - kantele_csd
+     - de5efae (on P20; selection registered, CORDIC's last two iterations in one stage)
+     - sign-off: PASS, 28 checks (ECO stage swapped none); every own check passes, flat skew 98.5 ps at SS
+     - +3.5
+     - 0.0
+     - +13.9
+     - 0
+     - 0
+     - 20,855, 4,381
+     - `trace_selection.rst`_
 
 RTL changes after the freeze are recorded apart from the flow runs, in `vote_binding.rst`_ (vote binding and share
 floor, function checks and models only), `tracker_repairs.rst`_ (faults D1 to D6, with their runs) and
-`flag_prediction.rst`_ (faults D7 to D9, with their runs).
+`flag_prediction.rst`_ (faults D7 to D9, with their runs) and `trace_selection.rst`_ (fault D10, with its runs).
 
 .. _flag_prediction.rst: flag_prediction.rst
+.. _trace_selection.rst: trace_selection.rst
 .. _partition_place.rst: partition_place.rst
 .. _top_ir.rst: top_ir.rst
 .. _flat_timing.rst: flat_timing.rst

@@ -107,3 +107,123 @@ tracking loop, and no case changed a word through it. Case ``flag_drift`` was ad
 limit held at 512 the drift is followed and no slip is committed, and the bench fails at word 944 of partition 2 Y.
 At commit 9575404 the partition's survivors are 7, 93, 106 and 111, the same changes as survivors 7, 93, 107 and 112
 of run P18.
+
+The top's draw at commit 9575404 left survivors 13 and 103. Survivor 103 holds partition 4's offset step valid, the
+same change as survivor 104 of run T20 and 105 of run T22. Survivor 13 holds the direction of the CORDIC's iteration
+10 positive on Y, in the stage that now does iterations 10 and 11. It moves the common phase by 2 LSB in some words,
+and no case had a decision that close. Case ``cordic_edge`` keeps Y of one subcarrier 512 LSB from the others, on the
+quadrant edge, with no acquisition, the slowest tracking and FLAG 300, so that it is left out of the common phase and
+its quadrant follows the common phase's last LSB (commit de5efae). The model commits 92 times on it, 78 times with
+the mutant, and the bench fails on the mutant's RTL at word 43 of partition 3 Y.
+
+Clock tree of the partition
+---------------------------
+
+Two items of runs P18 and T22 were open. The tree stage hangs each SRAM's own clock buffer on the net that drives the
+leaf buffer nearest the SRAM. In run P18 that leaf belonged to the clock gates' tree near the root, so SRAM 4 of every
+partition was clocked at 141.4 ps against about 260 ps for the other SRAMs, and flat skew was 134.4 ps at SS. The
+leaves are now found from the flops' clock pins (``all_registers -clock_pins``), which the clock gates' tree does not
+drive. The drop of 0.405% on VDD sat at SRAM 1's buffer and a leaf buffer at the ends of two rows on one rail end; each
+SRAM's buffer now stands 4 um clear of the SRAM (``CTS_SRAM_BUFFER_INSET``), as in the 18 GBd grade. On run P18's
+database from its placement, with the sign-off's own drop script and run P18's powers, this took the worst drop at
+the tree stage from 0.403% to 0.273% on VDD, and the routed result passed the sign-off's ``ir`` (0.273%) and
+``clocks`` checks, with all six SRAMs clocked at 259 to 275 ps after the partition's clock root (commit 4a99560).
+
+Runs P19 and T23
+----------------
+
+One ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran in a clean clone of commit 11d1ed0 from 06:17 UTC on
+2026-12-26. The clone was fast-forwarded to commit 1f699c9 (case ``flag_drift``) before the partition's sign-off.
+Synthesis gave 20,999 cells, and the floorplan 3,379.8 um2 of cells against 3,451.0 in run P18, so the partition's
+core is 62.532 x 156.330 um (62.964 x 157.410 in run P18) and its outline 64.692 x 158.490 um. The partition's
+sign-off (run P19) passed 26 checks, ``ir`` among them at 0.230% on VDD, and failed ``slack``:
+
+.. code-block:: text
+
+   scan_in[0] -> scan_in_0_buffer -> polarization[0].u_tracker.line_phase[209]_reg/SI    hold -1.9 ps at FF
+     the flop's clock at 174.7 ps, 22 ps after the mean arrival that the port budget counts from
+
+The global route had left that path at +10.1 ps or better with its hold margin of 10 ps, so extraction moved it by
+12 ps. A hold repair on the extracted layout, routed again incrementally (``flow/retired/eco_route.tcl``), put one
+buffer on the path and routed 2 nets, but the detailed router's first iteration re-checked the whole layout and stood
+at 633,768 violations at 80% after ten minutes, so it was stopped. The partition's global route now repairs hold with a
+margin of 16 ps (``GRT_HOLD_MARGIN_PS``, commit f599233), as the top's does with 20 ps for the same reason.
+
+The top (run T23) was built on run P19's views meanwhile. Its clock tree stage left -182.2 ps at SS:
+
+.. code-block:: text
+
+   trace_phase_q[12]_reg (clock 534.8 ps) -> deviation, magnitude, comparison, kept -> ...partition[6].cos_q[7]_reg
+   (clock 448.8 + 941 ps): 994 ps of logic, slack -182.2 ps
+
+The comparison, its decision and the lookup were one cycle. Commit 9575404 registers the comparison, decides it from
+two carries, and moves the lookup to the next edge, where the CORDIC gives up one cycle by doing its last two
+iterations in its last stage. The run was stopped in the top's global route.
+
+Runs P20 and T24
+----------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran again in the same clone from 07:44 UTC, at commit f599233, so
+the partition was laid out again from its global route (run P20). The clone was fast-forwarded to commits 9575404,
+4148140 and de5efae before the top's synthesis began. They change the top's RTL, the model, the cases and the
+documents, and no input of the partition's stages, so the top (run T24) was built from synthesis on run P20's views
+with the new selection.
+
+The partition's global route left +1.1 ps of setup and +15.9 ps of hold, and the extracted layout +21.8 ps and
++10.9 ps. The top's tree stage left +0.7 ps at SS and its global route -8.8 ps; after detailed routing the ECO stage
+found +3.5 ps and nothing to swap. Both sign-offs pass:
+
+.. code-block:: text
+
+   SIGNOFF PASS subcarrier_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kantele_csd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   corner    setup_wns   hold_wns  insertion     skew unannotated  result
+   slow            3.2       43.4      563.7     98.5           0  PASS
+   typical       199.3       23.7      447.8     75.1           0  PASS
+   fast          277.6        8.3      385.4     60.4           0  PASS
+   Own checks passed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - runs P18 and T22
+     - runs P20 and T24
+   * - Partition setup, hold (extracted, sign-off)
+     - +18.4 ps, +4.0 ps
+     - +21.8 ps, +10.9 ps
+   * - Partition static drop, VDD and VSS
+     - 0.405% (fail), 0.354%
+     - 0.230%, 0.271%
+   * - Partition cells, area of placed cells, die
+     - 21,577, 3,898 um2, 10,392 um2
+     - 20,999, 3,868 um2, 10,253 um2
+   * - Top setup, hold
+     - +13.6 ps (27 cells to SLVT), +8.8 ps
+     - +3.5 ps (no swap), +13.9 ps
+   * - Top static drop, VDD and VSS
+     - 0.864%, 0.845%
+     - 0.731%, 1.444%
+   * - Top cells synthesized, die
+     - 15,828, 123,351 um2
+     - 20,855, 121,982 um2
+   * - Flat skew at SS, TT, FF
+     - 134.4, 107.2, 92.1 ps (fail)
+     - 98.5, 75.1, 60.4 ps
+   * - Flat setup at SS, hold at FF
+     - +13.4 ps, +4.0 ps
+     - +3.2 ps, +8.3 ps
+   * - Power, partition and block (TT, workload)
+     - 62.5 mW, 517.0 mW
+     - 62.0 mW, 519.3 mW
+
+The flat skew now comes from the top's trace capture registers, the earliest sinks at 465.2 ps at SS, against the
+partitions' latest registers at 563.7 ps. Every SRAM is clocked at 247.5 to 263.7 ps after the partition's clock pin.
+The top's VSS drop rose to 1.444% of 1.6%, at a clock buffer beside pair 1 (111.51, 455.76); the die is smaller by
+the partition's outline, and the bump model was made again on it (57 VDD and 53 VSS bumps). Neither was looked into
+further.
+
+Not run: the 18 GBd grade's layout (its bench runs pass on commit de5efae), and a case for top mutant 13, which
+changes only the final x of the CORDIC and so only the validity of a common phase whose resultant lies within 2 of the
+threshold.
