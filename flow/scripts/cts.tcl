@@ -109,7 +109,7 @@ proc ungated {inst clock_net} {
 
 # Find the register leaves from the flops' clock pins
 # The tree builder gives the clock gates a tree of their own, nearer the root, and its leaves drive no flop. A leaf
-# taken from that tree clocked SRAM 4 some 60 ps ahead of the other SRAMs in run P18, so only leaves that drive flops
+# taken from that tree clocked SRAM 4 about 110 ps ahead of the other SRAMs in run P18, so only leaves that drive flops
 # directly, with buffers alone back to the clock port, are taken.
 set leaves {}
 set seen [dict create]
