@@ -6,23 +6,21 @@ of the hardened partition ``subcarrier_partition`` (``partition_0`` to ``partiti
 and the black-box thermal monitor ``thermal_monitor`` (instance ``u_thermal_monitor``). Its ports and registers are
 given in *KANTELE-CSD interface*, and its function in *KANTELE-CSD specification*.
 
-The results below are those of the RTL with the repairs of faults D1 to D9 (*KANTELE-CSD design review*). The repairs
-change no port, clock or timing budget. The repaired partition synthesizes to more cells, so its outline is 0.108 um
-wider and 0.270 um taller than in release 1.1, and its pins, the top's outline, the partitions' positions and the top's
-side pins have moved with it. The figures come from one ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` in a clone
-of commit fa205df, started at 01:24 UTC on 2026-12-26, which built the partition as run P18 and the top on its views
-as run T22. The clone was fast-forwarded while the run went on, to commit 340d784 at 01:29 UTC and to commit 6e99b2c at
-03:28 UTC. Neither commit changes the RTL or any script that the build runs. The sign-offs that ran after them read
-their bench case ``flag_zero_y``, their bump model (the one written from run T20's grid, commit 03f3189) and their list
-of pending items. Each result names its run.
+The results below are those of the RTL with the repairs of faults D1 to D9 (*KANTELE-CSD design review*) and with the
+trace selection moved from the partitions to the top (*KANTELE-CSD specification*, *Trace selection and prediction*).
+The repairs change no port, clock or timing budget. The move gives the partition a new output ``trace_acquiring[1:0]``
+and a smaller outline, and the partition's pins, the top's outline, the partitions' positions and the top's side pins
+have moved with it. The figures come from one ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone of
+commit f599233, started at 07:44 UTC on 2026-12-26, which laid out the partition from its global route as run P20.
+Before the top's synthesis the clone was fast-forwarded to commits 9575404, 4148140 and de5efae. They change the top's
+RTL, the model, the bench cases and the documents, and no input of the partition's stages, so the top is run T24 at
+commit de5efae, built on the views of run P20. Each result names its run.
 
-The design is not signed off on this run. The partition's static drop on VDD is over its limit, and flat timing of both
-levels fails on skew. The partition's sign-off reads SIGNOFF FAIL (run P18), with 26 checks passed and ir failed at
-0.405% against 0.4% on VDD. The top's sign-off reads SIGNOFF OPEN (run T22), with 27 checks passed and levels open,
-because the top is built and judged on the views of that partition. The own checks fail on flat timing, whose skew is
-134.4 ps at SS and 107.2 ps at TT against 100 ps. The other own checks pass, among them the floorplan checks of both
-levels, scan shift, the drop at the monitor's pins and the four-state reset simulation. Known limitations lists what
-failed and what was not checked. A figure marked as an estimate comes from placement, from global routing or from a
+The design is signed off on these runs. The partition's sign-off reads SIGNOFF PASS (run P20) with 27 checks passed,
+and the top's sign-off reads SIGNOFF PASS (run T24) with 28 checks passed, among them levels, which reads the
+partition's report. The own checks pass on both levels: the floorplan checks, the SLVT share, scan shift, flat timing
+at SS, TT and FF, the drop at the monitor's pins and the four-state reset simulation. Known limitations lists what was
+not checked. A figure marked as an estimate comes from placement, from global routing or from a
 model, and not from the extracted layout.
 
 Outline and pins
@@ -31,20 +29,20 @@ Outline and pins
 =========================== ======================= ====================== ============== ==========
 Level                       Outline (um)            Signal routing         Supply pins    Run
 =========================== ======================= ====================== ============== ==========
-``kantele_csd``             182.304 x 676.620       M2 to M7               M9             T22
-``subcarrier_partition``    65.124 x 159.570        M2 to M5               M5             P18
+``kantele_csd``             181.440 x 672.300       M2 to M7               M9             T24
+``subcarrier_partition``    64.692 x 158.490        M2 to M5               M5             P20
 =========================== ======================= ====================== ============== ==========
 
-The top's M8 and M9 carry its power mesh and no signals. The top is 123,351 um² against the goal of 125,000 um², and the
-partition 10,392 um² against 10,400 um².
+The top's M8 and M9 carry its power mesh and no signals. The top is 121,982 um² against the goal of 125,000 um², and the
+partition 10,253 um² against 10,400 um².
 
 The partitions stand in four mirrored pairs, pair 0 at the north. Even partitions are placed on the west at x = 4.000 um
-(R0) and odd ones on the east at x = 113.180 um (MY), so each copy faces its symbol pins to the nearer die edge. The
-pairs' lower edges are at y = 513.072, 343.488, 173.904 and 4.320 um, which leaves a 4 um strip at each die edge and
-channels of 10.014 um between pairs (limit 12 um). The spine between the columns runs from x = 69.124 to 113.180 um
-and holds all top logic and the monitor (run T22).
+(R0) and odd ones on the east at x = 112.748 um (MY), so each copy faces its symbol pins to the nearer die edge. The
+pairs' lower edges are at y = 509.808, 341.328, 172.848 and 4.320 um, which leaves a 4 um strip at each die edge. The
+channel below pairs 0 and 1 is 9.990 um and the one below pair 2 is 10.038 um (limit 12 um). The spine between the
+columns runs from x = 68.692 to 112.748 um and holds all top logic and the monitor (run T24).
 
-Top pins, run T22:
+Top pins, run T24:
 
 ===================================== ===== ===== ==============================================================
 Ports                                 Edge  Layer Placement
@@ -52,23 +50,23 @@ Ports                                 Edge  Layer Placement
 ``cr<k>_*``, ``dm<k>_*``, even k      west  M4    beside partition k at the height of its pin, 0.144 um pitch
 ``cr<k>_*``, ``dm<k>_*``, odd k       east  M4    as on the west
 ``clk``, ``rst_n``                    north M5    x = 1.980 and 2.172 um
-``pclk``, ``presetn``, APB, ``irq``   north M5    190 pins at 0.192 um pitch from x = 73.020 um, centred on the
+``pclk``, ``presetn``, APB, ``irq``   north M5    190 pins at 0.192 um pitch from x = 72.588 um, centred on the
                                                   spine, with ``test_mode``, ``scan_en`` and the 52 chains' ports
 ``VDD``, ``VSS``                      area  M9    the straps of the mesh (see Supply grid)
 ===================================== ===== ===== ==============================================================
 
 The south edge has no pins. The partition is drawn below as the west copy, and the east copies are its mirror image.
 
-Partition pins, run P18:
+Partition pins, run P20:
 
 ===================================== ===== ===== ==============================================================
 Ports                                 Edge  Layer Placement
 ===================================== ===== ===== ==============================================================
-Symbol ports (794)                    west  M4    0.144 um pitch from y = 22.668 to 136.860 um, lane by lane, X
+Symbol ports (794)                    west  M4    0.144 um pitch from y = 22.140 to 136.332 um, lane by lane, X
                                                   symbols in the north half, Y in the south, phase and valid in
                                                   the middle
-``clk``                               east  M4    y = 101.100 um, in the northern channel between SRAM pairs
-Spine ports (118)                     east  M4    0.48 um pitch from y = 50.940 to 108.060 um, clear of ``clk``
+``clk``                               east  M4    y = 100.524 um, in the northern channel between SRAM pairs
+Spine ports (120)                     east  M4    0.48 um pitch from y = 49.932 to 108.012 um, clear of ``clk``
 ``VDD``, ``VSS``                      area  M5    full-height stripes, 0.12 um wide on a 2.976 um pitch
 ===================================== ===== ===== ==============================================================
 
@@ -82,48 +80,51 @@ Clock
 east along the north margin on M6 and down the spine on M7, with a repeater at most every 130 um, to a split 4 um north
 of the monitor's clock-buffer zone. Below the split an H-tree serves the four pairs. A north and a south branch each
 carry one repeater and end in a sub-split midway between their two pairs, and one tap per pair drives the two partition
-clock pins of that pair. Each partition clock pin is seven buffers and about 685 um of wire from the port. The split
-stands 17.7 um north of the pairs' centre, because the zone holds no buffer, so the north branch's repeater is set
-17.7 um sideways in the spine and both branches carry 187 um. The south branch crosses the zone on M7 without a buffer
-(run T22).
+clock pins of that pair. Each partition clock pin is seven buffers from the port, behind a feed of 383.7 um in three
+segments and a branch of 186.2 um. The split stands 17.7 um north of the pairs' centre, because the zone holds no
+buffer, so the north branch's repeater is set 17.7 um sideways in the spine and both branches carry the same length.
+The south branch crosses the zone on M7 without a buffer (run T24).
 
 The trunk is routed at three times the minimum width with double spacing (rule ``clock_trunk``, 0.096 um wide and
 0.064 um apart on M6 and M7), because the deck bars a width that is an even multiple of the minimum. Run T8, routed at
-double width, left 24 markers of M6.W.3 and 4 of M7.W.3 on its trunk, and run T22 has none in the windows that the deck
-drew (see Known limitations). In run T22 the trunk and both branches run on M6 and M7, and each pair's tap net reaches
+double width, left 24 markers of M6.W.3 and 4 of M7.W.3 on its trunk, and run T24 has none in the windows that the deck
+drew (see Known limitations). In run T24 the trunk and both branches run on M6 and M7, and each pair's tap net reaches
 its two partition clock pins on M2 to M4.
 
 Each pair's tap net also drives the tree of the spine flops nearest that pair, and delay stages in front of it bring
 those flops to within 40 ps of the partitions' flops. The top's tree takes each partition clock pin as a sink with the
-clock-tree latency of the partition's slow timing view, 254.3 ps for a rising edge (run P18). The partition's own SLVT
-tree reaches its registers at a mean of 263.5 ps at SS with 55.3 ps of skew (run P18, partition sign-off). In run T22
-the top's tree reached the partition clock pins at 292.2 to 293.5 ps at SS (tree estimate), with 32 delay stages.
+clock-tree latency of the partition's slow timing view, 267.8 ps for a rising edge (run P20). The partition's own SLVT
+tree reaches its registers at a mean of 269.9 ps at SS with 63.8 ps of skew, and its port registers lie within 39.9 ps
+of that mean (limit 47.1 ps, run P20, partition sign-off). Each SRAM has a clock buffer of its own that takes its input
+from a register leaf of the tree, so the SRAMs are clocked at the depth of the registers. The buffer stands 4 um clear of
+the SRAM's edge (``CTS_SRAM_BUFFER_INSET``), where the rows end and the rails are fed from one side only. In run T24
+the top's tree reached the partition clock pins at 291.5 to 292.8 ps at SS (tree estimate), with 31 delay stages.
 
 ``pclk`` has a tree of its own. Beside the port, ``pclk_root`` drives the tree of the 95 ``pclk`` registers at the
-north end, and a repeated line of BUFx12f (``pclk_feed_0`` to ``pclk_feed_3``, 321.4 um in three segments) runs down
-the spine to the north edge of the monitor's zone, where its last buffer drives the monitor's clock pin (run T22).
+north end, and a repeated line of BUFx12f (``pclk_feed_0`` to ``pclk_feed_3``, 319.2 um in three segments) runs down
+the spine to the north edge of the monitor's zone, where its last buffer drives the monitor's clock pin (run T24).
 
 The limits apply from the ``clk`` port to any flop or SRAM clock pin, at all corners, with the 5% late derate, as flat
 timing of both levels reports them. The mean arrival at the top's registers is the reference of the port budgets below.
-Flat timing of runs P18 and T22, with the mean arrival from run T22's sign-off:
+Flat timing of runs P20 and T24, with the mean arrival from run T24's sign-off:
 
 ========== ================ ============ ============================== ============
 Corner     Insertion        Skew         Mean arrival, top's registers  Status
 ========== ================ ============ ============================== ============
-SS         546.4 ps         134.4 ps     454.1 ps                       fail
-TT         437.5 ps         107.2 ps     362.6 ps                       fail
-FF         378.9 ps         92.1 ps      315.4 ps                       pass
+SS         563.7 ps         98.5 ps      483.3 ps                       pass
+TT         447.8 ps         75.1 ps      386.5 ps                       pass
+FF         385.4 ps         60.4 ps      336.8 ps                       pass
 Limit      595 ps           100 ps
 ========== ================ ============ ============================== ============
 
-In run T22 the latest sink at SS is a register of ``partition_1``
-(``polarization[0].u_tracker.u_slip_window.entry_ts[9]``) at 546.4 ps, and the earliest is the write clock pin of
-SRAM 4 in ``partition_0`` (``u_buffer.ram[4]``) at 412.1 ps. The skew between them fails the limit at SS, and at TT
-the same two pins are 107.2 ps apart. The partitions clock their registers and SRAMs 141.4 to 273.7 ps after their
-clock pin at SS, the SRAMs alone at 141.4 to 267.4 ps, and the top's registers lie at 457.1 to 513.0 ps. You must
-balance your registers on ``cr*`` and ``dm*`` against the mean arrival above. The top's sign-off reads 31.7 ps of
-clock-pin slew at TT (limit 60 ps), and the ``pclk`` port registers are within 3.9 ps of their mean at SS (limit
-200 ps), both run T22.
+In runs P20 and T24 the latest sink at every corner is a register of ``partition_4``
+(``polarization[1].u_tracker.u_slip_window.entry_quadrant[93]``), at 563.7 ps at SS, and the earliest is the top's
+register ``trace_phase_q[186]``, at 465.2 ps at SS. The skew at SS is 98.5 ps, 1.5 ps inside the limit. The partitions
+clock their registers and SRAMs 220.1 to 288.8 ps after their clock pin at SS, the SRAMs alone at 247.5 to 263.7 ps,
+and the top's registers lie at 465.2 to 542.0 ps. You must balance your registers on ``cr*`` and ``dm*`` against the
+mean arrival above. The top's sign-off reads 32.1 ps of clock-pin slew at TT (limit 60 ps), and the ``pclk`` port
+registers are within 2.4 ps of their mean at SS (limit 200 ps), both run T24. The partition's clock-pin slew is
+19.7 ps at TT (run P20).
 
 Port budgets
 ------------
@@ -157,7 +158,7 @@ data input to 80 ps (``VIEW_INPUT_MAX_TRANSITION_PS``), and the top's repair kee
 ``cfg_*``, ``common_*`` and ``commit_*`` input of the partition starts with a hold buffer, because its minimum input
 delay is 0 ps, and that buffer slows down most behind a slow edge. Before the limit, run T5 left 410 ps at the cfg pins
 of ``partition_7``, and on the worst path flat timing read 152.5 ps less than the top with the partition's view (run
-record *Flat setup into the south pair*). The views of run P18 carry the limit.
+record *Flat setup into the south pair*). The views of run P20 carry the limit.
 
 The timer's estimate keeps a wire's input slew at its far end and so hides the slew of a long wire. Every repair at
 the top therefore keeps wires under 80 um (``TOP_MAX_WIRE_LENGTH``), the setup repair at global routing removes no
@@ -167,8 +168,8 @@ buffer, and global routing places a buffer beside every partition input pin that
 The partition's views carry its timing derates in their setup and hold values. ``write_timing_model`` writes a view
 without them, so that a top that derates the view's delay arcs does not derate them twice, but no derate at the top
 reaches a timing check. ``make views`` therefore adds to each input's setup and hold values what the derates take
-from that input's slack in the partition alone, with an input delay of 0 ps: at most 24.4 ps at SS and 13.8 ps at FF
-on the partition of run P18. Do not derate the views' check arcs again. With the derates in the views the top's
+from that input's slack in the partition alone, with an input delay of 0 ps: at most 26.4 ps at SS and 14.6 ps at FF
+on the partition of run P20. Do not derate the views' check arcs again. With the derates in the views the top's
 sign-off and flat timing agreed within 0.3 ps at SS in run T11, against 9.5 ps without them (run T11b).
 
 After detailed routing two ECO stages work on the routed top. ``top_extract.tcl`` extracts the wires in a session of its
@@ -180,38 +181,38 @@ destroys the wires of the nets whose pins changed, and routes them with an incre
 router. Without such misses the database passes through unchanged. The detailed router still sweeps the whole die, so a
 triggered ECO costs about as much as the first detailed route. Before its repair, the routed ECO puts a BUFx4 beside the
 slew-failing loads of any net whose driver stands more than 20 um from them (``TOP_ECO_FAR_LOAD_UM``), because the
-repair judges a net by its own estimate of the route and not by the routed wire. In run T22 the swaps took setup at SS
-from -16.0 ps (TNS -29.3 ps) to +13.6 ps with 27 cells, and the routed ECO found no slew, capacitance or hold miss and
-passed the database through. At 889 ps (run T15) the swaps took setup from -28.2 ps (TNS -192.0 ps) to +2.1 ps with
+repair judges a net by its own estimate of the route and not by the routed wire. Run T24 reached the ECO stage with +3.5 ps of setup
+at SS, so the swaps changed no cell, and the routed ECO found no slew, capacitance or hold miss and passed the database
+through. At 889 ps (run T15) the swaps took setup from -28.2 ps (TNS -192.0 ps) to +2.1 ps with
 124 cells, and the routed ECO buffered 28 scan-enable pins whose driver stood 73 um away (run T15c); in run T17 they
-took -28.2 ps (TNS -104.5 ps) to +3.0 ps with 78 cells, and the routed ECO had nothing to repair. SLVT is 3.7% of
-the partition's cells (run P18) and 5.3% of the top's (run T22), against a limit of 25%.
+took -28.2 ps (TNS -104.5 ps) to +3.0 ps with 78 cells, and the routed ECO had nothing to repair. SLVT is 2.9% of
+the partition's cells (run P20) and 8.1% of the top's (run T24), against a limit of 25%.
 
 ==================================== ============================== ======================== ========== ==============
 Analysis                             Setup at SS                    Hold                     Run        Status
 ==================================== ============================== ======================== ========== ==============
-Partition, extracted                 +18.4 ps                       +4.0 ps at FF            P18        pass
-Top, partitions by their views       +13.6 ps                       +8.8 ps at FF            T22        pass
-Flat, both levels extracted          +13.4 ps                       +28.1, +16.7, +4.0 ps at P18, T22   pass
+Partition, extracted                 +21.8 ps                       +10.9 ps at FF           P20        pass
+Top, partitions by their views       +3.5 ps                        +13.9 ps at FF           T24        pass
+Flat, both levels extracted          +3.2 ps                        +43.4, +23.7, +8.3 ps at P20, T24   pass
                                                                     SS, TT, FF
 ==================================== ============================== ======================== ========== ==============
 
-In run T22 the worst setup path of both analyses is the same path inside the spine, from ``trace_phase_q[125]`` into
-``u_common_phase.polarization[0].partition[5].cos_q[5]``, at +13.6 ps in the top's sign-off and +13.4 ps in flat
-timing. Flat setup is +213.9 ps at TT and +288.8 ps at FF. The top's worst hold path at FF is the scan path from
-``proposal_quadrant_q[6]`` into ``proposal_valid_q[2]`` (+8.8 ps). The next ones are the chain input ``scan_in[48]``
-into the scan input of ``u_apb_bridge.address_q[8]`` (+9.8 ps) and ``cr*`` symbol inputs into ``partition_4`` and
-``partition_1`` (+10.1 ps and more), timed with the 0 ps minimum delay above. These ports lose hold between global
-routing and extraction, so the repair at global routing keeps 20 ps of hold margin. Flat hold at FF is worst inside
-``partition_5``, on the scan path from ``gate[1].output_half[191]`` into
-``polarization[0].u_tracker.u_slip_window.entry_quadrant[65]`` (+4.0 ps). The monitor's pins are timed by its Liberty,
-and every path of run T22 that touches them passes.
+In run T24 the worst setup path of both analyses is the same path inside the spine, from ``commit_quadrant_q[20]``
+into ``u_csr.partition[5].committed[3]``, at +3.5 ps in the top's sign-off and +3.2 ps in flat timing. Flat setup is
++199.3 ps at TT and +277.6 ps at FF. The top's worst hold paths at FF are ``cr*`` symbol inputs into ``partition_4``
+and ``partition_5``, timed with the 0 ps minimum delay above: ``cr4_phase[7]`` into ``partition_4/cr_phase[7]``
+(+13.9 ps), then ``cr4_phase[13]`` and ``cr5_phase[7]`` (+14.4 ps). The APB write data inputs follow at +18.6 ps.
+These ports lose hold between global routing and extraction, so the repair at global routing keeps 20 ps of hold
+margin. Flat hold at FF is worst on the same input, from ``cr4_phase[7]`` into ``partition_4/capture_phase[7]``
+(+8.3 ps). At SS it is worst inside ``partition_3``, on the scan path from ``gate[0].output_half[10]`` into
+``gate[0].capture_half[3]`` (+43.4 ps). The monitor's pins are timed by its Liberty, and every path of run T24 that
+touches them passes.
 
 Supply grid
 -----------
 
 The partition's grid is M1 and M2 rails under M5 stripes, which also cross each SRAM to reach its M4 supply pins. The
-top's grid, as run T22 was built:
+top's grid, as run T24 was built:
 
 ======== ===================================== =============================================================
 Layer    Straps                                Use
@@ -229,18 +230,18 @@ the partition's abstract lists each supply stripe also as 5.4 um segments that o
 The IR analysis feeds the top through M9 at 16 um bumps on a 50 um grid for each rail, each bump modelled as five source
 points on each M9 strap of its rail beneath the pad. Both rails stand in the same columns, VSS half a pitch higher than
 VDD, which gives 57 VDD and 53 VSS bumps, and one VDD and VSS pair stands directly over the monitor. ``make bumps``
-writes this model (``signoff/kantele_csd.bumps.toml``) as 855 VDD and 665 VSS source points from the grid of run T20,
-which run T22 shares.
+wrote this model (``signoff/kantele_csd.bumps.toml``) again for the 181.440 x 672.300 um die at commit f599233, and the
+sign-off of run T24 feeds VDD at 850 and VSS at 665 of its source points.
 The bump grid is an assumption, and you must confirm it with the package team.
 
 The static drop limit is 2% per rail, and the drops of the two levels add. It is split as 0.4% inside a partition
 (2.8 mV at 0.7 V) and 1.6% at the top (11.2 mV), and the monitor's pins may see at most 1% (7 mV) from the top's mesh
-alone. Each partition draws 62.5 mW (run P18), and the whole block 517.0 mW at TT on the workload case, of which the
-top's own cells take 15.0 mW (run T22). The top's analysis loads each partition with its own run's power and the monitor
+alone. Each partition draws 62.0 mW (run P20), and the whole block 519.3 mW at TT on the workload case, of which the
+top's own cells take 21.3 mW (run T24). The top's analysis loads each partition with its own run's power and the monitor
 with 0.84 mW.
 
-Of each partition's 62.5 mW, 44.3 mW is the SRAM model and the rest is logic (clock 6.4 mW, registers 8.0 mW,
-combinational 3.8 mW, run P18). Of the SRAM share, 35.3 mW is the regfile Liberty's internal power at one read and one
+Of each partition's 62.0 mW, 44.3 mW is the SRAM model and the rest is logic (clock 6.1 mW, registers 7.9 mW,
+combinational 3.7 mW, run P20). Of the SRAM share, 35.3 mW is the regfile Liberty's internal power at one read and one
 write a cycle, to which the sign-off adds its 1.5 mW a macro for the drop estimate. Each SRAM therefore loads the IR
 analysis with about 7.4 mW, not 1.5 mW, and the drops below are computed with that heavier load. The 18 GBd grade's
 figures are in *18 GBd grade* below.
@@ -248,16 +249,16 @@ figures are in *18 GBd grade* below.
 ============================== =========================== ====== ========================== ========
 Where                          Drop                        Limit  Run                        Status
 ============================== =========================== ====== ========================== ========
-Partition                      0.405% VDD, 0.35% VSS       0.4%   P18, sign-off              fail
-Top                            0.86% VDD, 0.85% VSS        1.6%   T22, sign-off              pass
-Monitor's pins                 0.053% VDD, 0.067% VSS      1%     T22, ``make monitor_ir``   pass
+Partition                      0.230% VDD, 0.271% VSS      0.4%   P20, sign-off              pass
+Top                            0.731% VDD, 1.444% VSS      1.6%   T24, sign-off              pass
+Monitor's pins                 0.127% VDD, 0.028% VSS      1%     T24, ``make monitor_ir``   pass
 ============================== =========================== ====== ========================== ========
 
-The two levels add up to 1.27% on VDD and 1.20% on VSS. The top's worst node on both rails is a spine clock buffer
-beside pair 1 (x = 112.05 um, y = 445.8 um, run T22). The partition's worst node on both rails is the clock buffer of an
-SRAM (run P18). On VDD it is ``clkbuf_sram_4``, the buffer of SRAM 1, at x = 43.47 um, y = 137.43 um. It shares that
-end of its VDD rail with the clock leaf buffer ``clkbuf_leaf_39_clk_regs`` in the row above, and the drop there is
-0.405% (2.83 mV) against the limit of 0.4%.
+The two levels add up to 0.96% on VDD and 1.71% on VSS, against 2%. The top's worst node on both rails is the spine
+clock buffer ``clkbuf_4_11_0_clk_flops_1_out_split_0_split_0_split_0`` beside pair 1 (x = 111.51 um, y = 455.76 um on
+VSS, run T24). Its VSS drop of 1.444% (10.1 mV) leaves 0.16% of the top's limit. The partition's worst node on VDD is
+SRAM 2 (``u_buffer.ram[2]``, 1.61 mV at x = 28.156 um, y = 79.44 um) and on VSS the SRAM clock buffer ``clkbuf_sram_2``
+(1.90 mV at x = 45.144 um, y = 94.50 um), both run P20.
 
 18 GBd grade
 ------------
@@ -266,39 +267,38 @@ The 18 GBd grade (``clk`` at 889 ps, ``GRADE=g18``) is not signed off: the parti
 of routed slew, and no ``make signoff`` of both grades has passed on one commit. Use its figures to plan, not to sign
 off. They come from run P11 (partition, commit f8c57d0) and run T17 (top on run P11's views, commit 34b0619), each
 with its full sign-off, and from ``make flat_timing`` on those final views. Both runs predate the repairs of faults D1
-to D9, and the 17 GBd figures are those of runs P18 and T22 above, which fail the partition's static drop and the flat
-skew at SS and TT. The port budgets are those above, with the spine budget at 533 ps on the top's side and the top's
+to D9 and the move of the trace selection to the top, and the 17 GBd figures are those of runs P20 and T24 above. The port budgets are those above, with the spine budget at 533 ps on the top's side and the top's
 scan ports at 444 ps (*18 GBd grade* in the specification).
 
 ========================================== ========================= ========================= ============== ========
 Figure                                     17 GBd (941 ps)           18 GBd (889 ps)           Limit          18 GBd
 ========================================== ========================= ========================= ============== ========
-Insertion at SS, flat                      546.4 ps                  538.7 ps                  595 ps         pass
-Skew, flat, at SS, TT, FF                  134.4, 107.2, 92.1 ps     85.3, 71.1, 62.3 ps       100 ps         pass
-Mean arrival, top's registers, SS          454.1 ps                  448.7 ps
-Partition's own latency, slow view         254.3 ps                  243.8 ps
-Setup at SS: partition, top, flat          +18.4, +13.6, +13.4 ps    +25.8, +3.0, +3.2 ps      0 ps           pass
-Hold at FF: partition, top, flat           +4.0, +8.8, +4.0 ps       +6.6, +6.1, +6.9 ps       0 ps           pass
+Insertion at SS, flat                      563.7 ps                  538.7 ps                  595 ps         pass
+Skew, flat, at SS, TT, FF                  98.5, 75.1, 60.4 ps       85.3, 71.1, 62.3 ps       100 ps         pass
+Mean arrival, top's registers, SS          483.3 ps                  448.7 ps
+Partition's own latency, slow view         267.8 ps                  243.8 ps
+Setup at SS: partition, top, flat          +21.8, +3.5, +3.2 ps      +25.8, +3.0, +3.2 ps      0 ps           pass
+Hold at FF: partition, top, flat           +10.9, +13.9, +8.3 ps     +6.6, +6.1, +6.9 ps       0 ps           pass
 Slew, partition, extracted                 within 320 ps             3 pins at up to 351.6 ps  320 ps         fail
-Partition power, TT, workload              62.5 mW                   65.7 mW (46.3 SRAM model)
-Block power, TT, workload                  517.0 mW                  544.9 mW
-Static drop, partition                     0.405%                    0.242% (1.69 mV)          0.4%           pass
-Static drop, top                           0.86%                     0.83% (5.81 mV)           1.6%           pass
-Drop at the monitor's pins                 0.067%                    0.081%                    1%             pass
+Partition power, TT, workload              62.0 mW                   65.7 mW (46.3 SRAM model)
+Block power, TT, workload                  519.3 mW                  544.9 mW
+Static drop, partition                     0.271%                    0.242% (1.69 mV)          0.4%           pass
+Static drop, top                           1.444%                    0.83% (5.81 mV)           1.6%           pass
+Drop at the monitor's pins                 0.127%                    0.081%                    1%             pass
 ========================================== ========================= ========================= ============== ========
 
 In the 18 GBd grade the partition clocks its SRAMs two tree levels ahead of their writers, which puts them at 200.9
 to 213.8 ps inside the partition at SS against 261.8 to 264.1 ps for its latest registers, and the top clocks its
-spine registers at 453.4 to 509.1 ps at SS (flat timing of run T17), against 457.1 to 513.0 ps in run T22. You
+spine registers at 453.4 to 509.1 ps at SS (flat timing of run T17), against 465.2 to 542.0 ps in run T24. You
 balance your registers on ``cr*`` and ``dm*`` against the mean arrival above. Run record *18 GBd grade* gives the
 paths and the attempts.
 
 Thermal monitor
 ---------------
 
-The monitor is a 24 x 30 um black box driven by ``monitor_if`` on ``pclk``. In run T22 it is placed mid-spine at
-(79.152, 323.472) um, R0, centred on the channel between pairs 1 and 2. The top's floorplan keeps the rules below, and
-``make final_top_floorplan`` checks the first three on the routed top (pass in run T22):
+The monitor is a 24 x 30 um black box driven by ``monitor_if`` on ``pclk``. In run T24 it is placed mid-spine at
+(78.720, 321.312) um, R0, centred on the channel between pairs 1 and 2. The top's floorplan keeps the rules below, and
+``make final_top_floorplan`` checks the first three on the routed top (pass in run T24):
 
 - A placement halo of 6 um holds no cells.
 - No signal is routed over it below M7. Its LEF obstructs M1 to M6, and the M5 obstruction stops 0.5 um short of the
@@ -317,8 +317,8 @@ Pin (M5, north edge)       Dir   Timing to the monitor's ``clk`` (``pclk``)
 
 The same figures hold at SS, TT and FF, so the constraints derate the monitor's delays by 10% either way. Before
 repair the flow moves any ``pclk`` register that lies more than 60 um from the median of the ``pclk`` registers to that
-median. In run T22 the registers of ``monitor_if`` therefore stand with the others near the north edge (y = 640 to
-666 um), about 300 um from the monitor's pins, with buffered nets between them.
+median. In run T24 the registers of ``monitor_if`` therefore stand with the others near the north edge (y = 655.0 to
+663.7 um), about 300 um from the monitor's pins, with buffered nets between them.
 
 Test
 ----
@@ -331,12 +331,12 @@ have no lockup latches.
 =================== ================= ======== ========================================== =====
 Ports               Chains            Clock    Flops per chain (limit 1,000)              Run
 =================== ================= ======== ========================================== =====
-``scan_*[6k+5:6k]`` 6 of partition k  ``clk``  at most 864, 5,179 in each partition       P18
-``scan_*[50:48]``   3 of the top      ``clk``  678 each                                   T22
-``scan_*[51]``      1 of the top      ``pclk`` 93                                         T22
+``scan_*[6k+5:6k]`` 6 of partition k  ``clk``  at most 855, 5,127 in each partition       P20
+``scan_*[50:48]``   3 of the top      ``clk``  865, 866 and 866                           T24
+``scan_*[51]``      1 of the top      ``pclk`` 93                                         T24
 =================== ================= ======== ========================================== =====
 
-``make scan_shift`` found each chain's length and inversion right on both final netlists (runs P18 and T22). In
+``make scan_shift`` found each chain's length and inversion right on both final netlists (runs P20 and T24). In
 functional operation you hold ``scan_en`` and ``test_mode`` at 0, as the constraints do. With ``test_mode`` at 1 both
 reset synchronizers pass their pin straight through, so the tester controls the resets. ``scan_en`` at 1 selects the
 chains and enables all clock gates, so gated registers shift too. The shift mode clocks ``clk`` and ``pclk`` at 100 MHz,
@@ -383,7 +383,7 @@ SPEF and the SDC of the ``func`` and ``shift`` modes. For the partition you also
 views at SS, TT and FF and the port budgets, and for the monitor its LEF, Liberty views and behavioural model. A summary
 of flat timing and a manifest with the sha256 of each file complete the set. ``make check_handoff`` reads all views
 back. It passed all 112 checks on the views of release 1.1 (run record *Hand-off of release 1.1*) and has not been run
-on runs P18 and T22.
+on runs P20 and T24.
 
 ``make views`` writes the partition's Liberty views from its final database and SPEF with propagated clocks, one corner
 per OpenROAD session, because with several corners loaded each view took the slow corner's clock-to-output. It reads the
@@ -407,15 +407,16 @@ Note the following when you use the views:
 Known limitations
 -----------------
 
-Run P18 fails the partition's ir check, with a static drop of 0.405% on VDD against 0.4% (see Supply grid). Run T22
-leaves its levels check open, because the top is built and judged on that partition's views. Flat timing of runs P18
-and T22 fails on skew, with 134.4 ps at SS and 107.2 ps at TT against 100 ps (see Clock). The two slew items of run
-T10, at ``partition_4/cfg_acquire_rate[0]`` and on the ``pclk`` port net, are gone. In run T22 no pin is over its slew
-limit at any corner, and the worst is ``partition_2/test_mode`` with 47.0 ps at SS against 80 ps. The run record
+Runs P20 and T24 fail no check. The narrowest margins are the top's static drop on VSS, 1.444% against 1.6% (see
+Supply grid), and the flat skew at SS, 98.5 ps against 100 ps (see Clock). The checks lock, frozen, antenna, rebuilt,
+faults and record do not apply to either level, and levels does not apply to the partition. The top's equivalence check
+is not a full proof, because 32 of its 15,263 compare points rest on 20,000 random cycles (run T24). The two slew items
+of run T10, at ``partition_4/cfg_acquire_rate[0]`` and on the ``pclk`` port net, are gone. In run T24 no pin is over its
+slew limit at any corner, and the worst is ``partition_2/test_mode`` with 53.6 ps at SS against 80 ps. The run record
 *Runs T11 and T11b* gives the causes of the two items and their fixes.
 
 The DRC deck ran on the windows that the sign-off draws, 259 of the top's 1,292 and 36 of the partition's 112, and the
-rest of each layout was not checked (runs T22 and P18).
+rest of each layout was not checked (runs T24 and P20).
 
 The bump grid is an assumption, and the SRAM timing and power are estimates (see SRAM estimates). The limitations of
 the function, such as the vote split and the unsupported ``cfg_share`` values, are listed in *KANTELE-CSD
