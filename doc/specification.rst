@@ -179,7 +179,7 @@ Learned offset and acquisition
 The offset loop takes two edges, because the residual, the shift and a 20-bit add do not fit in one cycle. At edge
 21 the step register ``offset_step`` takes the step of a sample whose carried trace flag is 0 and that has
 ``res_valid``, or ``res_held`` while acquiring. While tracking, the sample's residual must also lie within the flag
-limit, |e| <= min(``cfg_flag_threshold``, 512) with \|-2048\| = 2048, so that a slipped or wild sample does not move the
+limit, ``|e| <= min(cfg_flag_threshold, 512)`` with ``|-2048|`` = 2048, so that a slipped or wild sample does not move the
 offset. The step register takes 0 for any other sample or while ``outstanding`` is 1. The shift ``>>>`` is arithmetic
 (floor)::
 
@@ -323,7 +323,7 @@ it then decays by about an eighth a word. P, R, S and the P\ :sub:`used` in flig
 while every partition is disabled, so the prediction starts again with the partitions.
 
 The comparison is made without forming d: with W = (limit - P) mod 4096 and W\ :sub:`low` = (-limit - 1 - P) mod
-4096, both registered with P, |d| <= limit holds exactly when the carries of t + W and t + W\ :sub:`low` and the
+4096, both registered with P, ``|d| <= limit`` holds exactly when the carries of t + W and t + W\ :sub:`low` and the
 comparison W\ :sub:`low` > W say so, because the limit is at most 512. The result equals the formula above.
 
 In the reference model the median trace stays within 8 LSB of the prediction at 262 LSB a word (68 MHz at
