@@ -515,12 +515,13 @@ class Top:
         rotation = list(self.rotation)
         limit = min(self.config.flag_threshold, FLAG_LIMIT)
         for p in range(2):
-            # follow the traces near the prediction, or every usable trace when none is near
+            # Follow the traces near the prediction, unless a single one is near while three or more are usable:
+            # follow every usable trace then, as when none is near.
             captured = self.trace_capture[p]
             deviation = [signed12(angle - self.predicted[p]) for angle, _, _ in captured]
             usable = [not flag for _, flag, _ in captured]
             near = [usable[k] and abs(deviation[k]) <= limit for k in range(count)]
-            lost = not any(near)
+            lost = sum(near) < 2 and 2 * sum(near) < sum(usable)
             followed = [near[k] or (lost and usable[k]) for k in range(count)]
 
             # average the followed traces and every acquiring one

@@ -883,6 +883,23 @@ def turn_start():
     return scenario
 
 
+def turn_jump():
+    scenario = Scenario("turn_jump", 4700, Config(0xFF, 0x00802661, 0x200), 1015)
+    scenario.steady(3.0)
+    scenario.offset = [[scenario.rng.randint(-300, 300) for _ in range(2)] for _ in range(PARTITIONS)]
+
+    # Change the rotation by 200 to 2000 LSB a word from one word to the next, and slip one polarization 0 to 3
+    # words later, by the quadrants that bring it back near a prediction that has not yet seen the change.
+    changes = [(600, (-300.0, 250.0)), (1100, (0.0, 0.0)), (1600, (200.0, -450.0)), (2100, (-700.0, 700.0)),
+               (2600, (0.0, 0.0)), (3100, (1000.0, -1000.0)), (3600, (-250.0, 300.0)), (4100, (0.0, 0.0))]
+    scenario.turn_changes = changes
+    slips = [(0, 2, 1), (1, 1, 1), (0, 3, -1), (1, 0, -1), (0, 1, 1), (1, 2, 1), (0, 2, 1), (1, 0, 1)]
+    for i, ((word, _), (pol, delay, quadrants)) in enumerate(zip(changes, slips)):
+        scenario.slip((3 * i + 2) % PARTITIONS, pol, word + delay, quadrants)
+    scenario.checks = [common_valid(600), one_commit_per_slip(scenario), ("every valid word correct", matches_truth)]
+    return scenario
+
+
 def flag_drift():
     scenario = Scenario("flag_drift", 1400, Config(0xFF, 0x01002661, 40), 1013)
     scenario.steady(3.0)
@@ -992,6 +1009,7 @@ CASES = {
     "turn_flag_low": turn_flag_low,
     "turn_fast": turn_fast,
     "turn_start": turn_start,
+    "turn_jump": turn_jump,
     "flag_drift": flag_drift,
     "cordic_edge": cordic_edge,
 }

@@ -86,6 +86,17 @@ module common_phase (
         end
     endfunction
 
+    // number of ones in eight bits
+    function [3:0] count8;
+        input [7:0] bits;
+        integer b;
+        begin
+            count8 = 4'd0;
+            for (b = 0; b < 8; b = b + 1)
+                count8 = count8 + {3'd0, bits[b]};
+        end
+    endfunction
+
     wire [10:0] flag_limit = (cfg_flag_threshold > 11'd512) ? 11'd512 : cfg_flag_threshold;
 
     genvar p;
@@ -104,7 +115,9 @@ module common_phase (
 
             wire [7:0]  near;
             wire [7:0]  usable;
-            wire        lost = ~|near;
+            wire [3:0]  near_count = count8(near);
+            wire [3:0]  usable_count = count8(usable);
+            wire        lost = (near_count == 4'd0) | ((near_count == 4'd1) & (usable_count >= 4'd3));
             wire [95:0] deviation_all;
 
             // comparison window of the prediction, (limit - P) and (-limit - 1 - P) mod 4096
@@ -150,9 +163,11 @@ module common_phase (
                 assign usable[k] = usable_q;
                 assign deviation_all[12*k+11:12*k] = deviation_q;
 
-                // Follow the traces near the prediction. When none is near, follow every usable trace, so that the
-                // prediction comes back to the traces after a common slip or a jump of the rotation. An acquiring
-                // trace has not learned its offset yet, so it is averaged but not compared.
+                // Follow the traces near the prediction. When none is near, or a single one while three or more are
+                // usable, follow every usable trace: the prediction then comes back to the traces after a common slip
+                // or a jump of the rotation, and a slipped trace that such a jump brings near the prediction is not
+                // followed alone. An acquiring trace has not learned its offset yet, so it is averaged but not
+                // compared.
                 wire        followed = near_q | (lost & usable_q);
                 wire        kept = followed | (acquiring_q & usable_q);
 
@@ -194,7 +209,8 @@ module common_phase (
 
             end
 
-            // Add the followed deviations, those of the near traces or, when none is near, of every usable trace.
+            // Add the followed deviations, those of the near traces or, when none or a single one is near, of every
+            // usable trace.
             // Both sums are formed as balanced trees, and the one to follow is chosen after them.
             wire [95:0] near_terms;
             wire [95:0] usable_terms;

@@ -318,6 +318,13 @@ def test_slip_after_common_phase_starts_turning():
             assert_one_slip(turning_slip(rate, 1, turn_from=400 - lead), 1, context=(rate, lead))
 
 
+def test_slip_after_rotation_jumps():
+    # the rotation jumps from rest to 200 to 1000 LSB a word 0 to 3 words before a slip that brings the slipped trace
+    # near a prediction that has not seen the jump yet
+    for rate, lead, quadrants in ((-200, 1, 1), (-300, 3, 1), (300, 0, -1), (700, 2, 2), (1000, 1, 1), (1000, 3, 2)):
+        assert_one_slip(turning_slip(rate, quadrants, turn_from=400 - lead), quadrants, context=(rate, lead, quadrants))
+
+
 def main():
     tests = [(name, value) for name, value in sorted(globals().items()) if name.startswith("test_")]
     failures = 0
