@@ -454,7 +454,7 @@ order is free.
    * - Common phase not valid for a word
      - The word's samples are skipped by the window, the counts and the offset loop, except that an acquiring tracker
        takes its step against the held common phase. The common phase is held.
-   * - No usable trace of a word near the predicted common phase
+   * - No usable trace of a word near the predicted common phase, or a single one while three or more are usable
      - Every usable trace of the word goes into the common phase, and the prediction moves to them.
    * - SRAM write and read in one cycle
      - Never the same address. The read address is the write address plus one.

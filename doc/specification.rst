@@ -299,14 +299,20 @@ captured ``trace_phase`` t\ :sub:`k`, ``trace_flag`` and ``trace_acquiring`` in 
 
 with \|-2048\| = 2048, are registered at edge 4. In cycle 4::
 
-    lost      = no near[k]
+    lost      = (no near[k]) | (one near[k] & three or more ~trace_flag[k])
     follow[k] = near[k] | (lost & ~trace_flag[k])
     kept[k]   = follow[k] | (trace_acquiring[k] & ~trace_flag[k])
 
 The lookup at edge 5 takes the kept traces. A trace more than the limit from the prediction lies in another quadrant
 when it has slipped, so a threshold above 512 acts as 512. When no usable trace is near the prediction, after a
 common slip or a sudden change of the rotation, every usable trace is followed, and the prediction comes back to
-them. An acquiring trace has not learned its offset yet, so it is averaged but neither compared nor followed.
+them. The same holds when a single trace is near while three or more are usable: a change of the rotation that moves
+the prediction more than the limit from the traces can bring a trace that slips in those words back near it, and one
+trace alone does not tell a slip from such a change. Followed with the others, the slipped trace weighs an eighth in
+the mean (128 LSB for a quadrant), and its residual still lies in its slipped quadrant. Two or more near traces are
+followed, so that the common phase stays with the subcarriers that did not move when five or more slip (see Known
+limitations). An acquiring trace has not learned its offset yet, so it is averaged but neither compared nor
+followed.
 
 At edge 5 the top registers S = Σ d[k] over the followed traces (15-bit signed). At edge 6, with the rotation R (19
 bits, 7 fraction bits, in LSB a word) and P\ :sub:`used` the P that the word was compared with::
@@ -331,7 +337,10 @@ In the reference model the median trace stays within 8 LSB of the prediction at 
 (``turn_flag_low``). In ``turn_start`` the rotation starts, stops or reverses by 30 to 180 LSB a word. Up to 150 LSB
 a word the median trace stays within about three times the change of the prediction, inside the limit of 512. At the
 change of 180 LSB a word no trace is near the prediction for two words (544 LSB at most), and every usable trace is
-followed in them. In all three cases every slip is left out from its first word.
+followed in them. In all three cases every slip is left out from its first word. In ``turn_jump`` the rotation steps
+by 200 to 1,000 LSB a word from one word to the next, and one subcarrier slips 0 to 3 words after each step by the
+quadrants that bring it back near the prediction. Every slip is committed at its start word and every valid word
+leaves right.
 
 For an angle a (12 bits), qa = a[11:10] and f = a[9:4]. The table holds C[f] = round(127 · cos(2π(16f + 8)/4096)) and
 S[f] = C[63 - f] for f = 0 to 63, rounded half away from zero. The pair (c, s) is (C, S) for qa = 0, (-S, C) for 1,
@@ -1258,10 +1267,10 @@ Known limitations
   is taken the start moves to the earlier one. With W = 8, q = 1 and quadrants 0 0 1 0 1 1 1 1, the start is the third
   sample instead of the fifth.
 - A change of the rotation by more than about 170 LSB a word from one word to the next (a step of 44 MHz in the
-  carrier frequency) moves the prediction more than 512 LSB from the traces for up to three words. A subcarrier that
-  slips in those words by the quadrant that brings it back near the prediction can then be followed alone, and the
-  others be taken to have slipped. A slip and such a change cannot be told apart from the traces. This follows from
-  the update rule and was not simulated with a slip in those words.
+  carrier frequency) moves the prediction more than 512 LSB from the traces for up to three words. If two or more
+  subcarriers slip in those words, each by the quadrants that bring it back near the prediction, they are followed
+  and the others are taken to have slipped, as when the others slip together (first item). One such slip is turned
+  back (``turn_jump``). This follows from the selection rule and was not simulated.
 - A slip whose proposal completes more than 105 words after its start word is late and is not applied. Long bubble
   runs inside the slip at W = 64 can cause this.
 - The die height of the first estimate (646 um) is 8 um more than its parts add to (638 um). The floorplan computes the

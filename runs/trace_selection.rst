@@ -227,3 +227,42 @@ further.
 Not run: the 18 GBd grade's layout (its bench runs pass on commit de5efae), and a case for top mutant 13, which
 changes only the final x of the CORDIC and so only the validity of a common phase whose resultant lies within 2 of the
 threshold.
+
+Steps of the rotation
+---------------------
+
+After run T24 the specification listed one limitation of the prediction: a change of the rotation by more than about
+170 LSB a word from one word to the next moves the prediction more than 512 LSB from the traces for up to three
+words, and a subcarrier that slips in those words by the quadrants that bring it back near the prediction was the
+only trace near it. It was then followed alone, and the other subcarriers were taken to have slipped.
+
+A probe of the model (the model test's single-slip input: eight equal traces, X turning at r LSB a word and Y at -r,
+partition 4 slipping on X at word 400) started the rotation from rest at r = ±200, ±300, ±450, ±700 and ±1000 LSB a
+word, 0 to 5 words before slips of +1, -1 and +2 quadrants: 64 of the 150 runs committed late, the wrong way or
+not at all.
+
+Commit 34ced21 follows every usable trace when a single one is near the prediction while three or more are usable,
+as it did when none is near. The slipped trace then weighs an eighth in the mean (128 LSB for a quadrant), and its
+residual stays in its slipped quadrant, so it is turned back by its own commit. Two or more near traces are still
+followed: a rule that follows every usable trace whenever the near ones are fewer than half was tried in the model
+first, and it failed ``vote_split``, where five subcarriers slip by +1 and one by -1, so that the mean of all eight
+falls midway between two quadrants. With the rule of the commit the same probe passes in all 150 runs, and every case
+check passes. The cases whose expected words changed are ``cordic_edge``, ``offsets`` and ``slip180`` (30,837 wrong
+words under strong noise, against 30,850).
+
+Case ``turn_jump`` (W = 16, FLAG 0x200) steps the rotation every 500 words from word 600, to -300/+250,
+0/0, +200/-450, -700/+700, 0/0, +1000/-1000, -250/+300 and 0/0 LSB a word on X/Y, and slips one polarization 0 to 3
+words after each step. It fails two of its checks on the model before the change (539 wrong words, four slips
+committed late) and on the bench against the RTL of commit 19b3b3a:
+
+.. code-block:: text
+
+   +case=turn_jump:  ERROR ... mismatch partition 2 word 602 (in cycle 944) polarization X: expected rotation 1, seen 0
+
+Model test ``test_slip_after_rotation_jumps`` (steps of -200 to 1,000 LSB a word, 0 to 3 words ahead of the slip)
+fails before the change and passes after it. The thirteen bench runs pass with Verilator at 941 ps.
+
+Two or more slips in the three words after such a step, each back near the prediction, are still followed as the
+common phase. From the traces of those words that is the same picture as the other subcarriers slipping together,
+which the vote treats as a slip of the majority (*KANTELE-CSD specification*, *Known limitations*). It was not
+simulated.
