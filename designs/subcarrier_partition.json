@@ -53,7 +53,7 @@
    "+case=offsets +then=offsets_cancel,offsets_spread,offsets_45,offsets_cancel_x",
    "+case=table_full +then=flag_recover,flag_zero,flag_zero_y,reset_common,flag_drift",
    "+case=noise_start +then=common_turn",
-   "+case=vote_split +then=split_four,split_four_high,cordic_edge",
+   "+case=vote_split +then=split_four,split_four_high,cordic_edge,cordic_threshold",
    "+test=resets +case=slip90",
    "+test=apb +case=bubbles",
    "+test=disable +case=deep_start +after=held_start"

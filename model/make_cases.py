@@ -51,6 +51,7 @@ class Scenario:
         self.probe = None
         self.laser_start = self.rng.randint(0, 4095)
         self.laser_rate = 0.35
+        self.laser_swing = 150.0
         self.turn = [0.0, 0.0]
         self.turn_changes = []
         self.drifts = []
@@ -59,7 +60,7 @@ class Scenario:
         self.checks = []
 
     def laser(self, n):
-        return self.laser_start + self.laser_rate * n + 150.0 * math.sin(2 * math.pi * n / 2500.0)
+        return self.laser_start + self.laser_rate * n + self.laser_swing * math.sin(2 * math.pi * n / 2500.0)
 
     def turned(self, p, n):
         # The common phase turns at self.turn until the first change, then at each change's rate from its word.
@@ -933,6 +934,32 @@ def cordic_edge():
     return scenario
 
 
+def cordic_threshold():
+    scenario = Scenario("cordic_threshold", 600, Config(0xFF, 0x00006F60, 0), 1016)
+    scenario.steady(0.0)
+    scenario.laser_start = 0
+    scenario.laser_rate = 0.0
+    scenario.laser_swing = 0.0
+
+    # Eight still traces, four pairs nearly half a turn apart, whose looked-up vectors add to (7, 38). The CORDIC's x
+    # then ends at 1024, the least that makes the common phase valid, after an iteration 10 with y < 0. With FLAG 0,
+    # no acquisition and the slowest tracking, every trace is followed and none is learned, so the common phase stays
+    # valid from the first word's common phase until the partitions that lie a quadrant from it commit.
+    angles = [3528, 1499, 3115, 1299, 1426, 3587, 1013, 3406]
+    scenario.offset = [[(angle + 587) % 4096] * 2 for angle in angles]
+
+    def valid_at_threshold(result):
+        history = result["top"].common_history
+        return all(valid == (1, 1) for _, valid in history[COMMON_DELAY:COMMON_DELAY + 25])
+
+    def commits(result):
+        return len(result["commits"]) > 0
+
+    scenario.checks = [("the common phase at the least valid resultant is valid on both polarizations", valid_at_threshold),
+                       ("the partitions a quadrant from it commit", commits)]
+    return scenario
+
+
 def split_four_high():
     scenario = Scenario("split_four_high", 800, Config(0xFF, 0x00402660, 0x4CD), 1009)
     scenario.steady(6.0)
@@ -1012,6 +1039,7 @@ CASES = {
     "turn_jump": turn_jump,
     "flag_drift": flag_drift,
     "cordic_edge": cordic_edge,
+    "cordic_threshold": cordic_threshold,
 }
 
 

@@ -260,9 +260,32 @@ committed late) and on the bench against the RTL of commit 19b3b3a:
    +case=turn_jump:  ERROR ... mismatch partition 2 word 602 (in cycle 944) polarization X: expected rotation 1, seen 0
 
 Model test ``test_slip_after_rotation_jumps`` (steps of -200 to 1,000 LSB a word, 0 to 3 words ahead of the slip)
-fails before the change and passes after it. The thirteen bench runs pass with Verilator at 941 ps.
+fails before the change and passes after it. The twelve bench runs, one of them now with ``turn_jump``, pass with
+Verilator at 941 ps.
 
 Two or more slips in the three words after such a step, each back near the prediction, are still followed as the
 common phase. From the traces of those words that is the same picture as the other subcarriers slipping together,
 which the vote treats as a slip of the majority (*KANTELE-CSD specification*, *Known limitations*). It was not
 simulated.
+
+The CORDIC's validity threshold
+-------------------------------
+
+Top mutant 13 of run T24 holds the direction of the CORDIC's iteration 10 on Y positive for the x value alone. With
+y < 0 at that iteration, y >>> 10 is -1, so the mutant's final x is 2 less, and the common phase's validity changes
+only where the final x is 1024 or 1025. Of the sums X, Y of the eight looked-up vectors within ±80, eight give such
+an x: (±38, ∓7), (±38, ∓8), (±7, ±38), (±8, ±38) in the pairs that the CORDIC's rotation needs. A search over four
+pairs of traces nearly half a turn apart, turned through all 4,096 angles, found the set 3528, 1499, 3115, 1299,
+1426, 3587, 1013 and 3406, which adds to (7, 38) when turned by 587.
+
+Case ``cordic_threshold`` holds those eight traces still on both polarizations (no noise, no laser drift, FLAG 0, no
+acquisition, the slowest tracking), so that every trace is followed and none is learned. The common phase is valid
+from the first word's on both polarizations, and the four partitions a quadrant from it commit at cycle 33. With the
+mutant the model's common phase is never valid and nothing commits: both checks of the case fail. The bench built
+with the mutant's ``cordic_atan.v`` fails at word 0:
+
+.. code-block:: text
+
+   ERROR ... mismatch partition 0 word 0 (in cycle 342) polarization X: expected rotation 2, seen 0
+
+The case runs after ``cordic_edge`` in the bench run ``+case=vote_split``, which passes at 941 and 889 ps.
