@@ -97,6 +97,23 @@ module common_phase (
         end
     endfunction
 
+    // whether at least one ({.., 1}) and at least two ({1, ..}) of eight bits are set, as a balanced tree
+    function [1:0] some2;
+        input [1:0] a;
+        input [1:0] b;
+        begin
+            some2 = {a[1] | b[1] | (a[0] & b[0]), a[0] | b[0]};
+        end
+    endfunction
+
+    function [1:0] some8;
+        input [7:0] bits;
+        begin
+            some8 = some2(some2({bits[0] & bits[1], bits[0] | bits[1]}, {bits[2] & bits[3], bits[2] | bits[3]}),
+                          some2({bits[4] & bits[5], bits[4] | bits[5]}, {bits[6] & bits[7], bits[6] | bits[7]}));
+        end
+    endfunction
+
     wire [10:0] flag_limit = (cfg_flag_threshold > 11'd512) ? 11'd512 : cfg_flag_threshold;
 
     genvar p;
@@ -115,9 +132,23 @@ module common_phase (
 
             wire [7:0]  near;
             wire [7:0]  usable;
-            wire [3:0]  near_count = count8(near);
-            wire [3:0]  usable_count = count8(usable);
-            wire        lost = (near_count == 4'd0) | ((near_count == 4'd1) & (usable_count >= 4'd3));
+            wire [1:0]  near_some = some8(near);
+
+            // three or more usable traces, counted from the flags and registered with them
+            wire [7:0]  flags = {trace_flag[14+p], trace_flag[12+p], trace_flag[10+p], trace_flag[8+p],
+                                 trace_flag[6+p], trace_flag[4+p], trace_flag[2+p], trace_flag[p]};
+            reg         usable_three_q;
+
+            always @(posedge clk) begin
+                if (~rst_n) begin
+                    usable_three_q <= 1'b0;
+                end else begin
+                    usable_three_q <= count8(~flags) >= 4'd3;
+                end
+            end
+
+            // none near, or a single one while three or more are usable
+            wire        lost = ~near_some[0] | (~near_some[1] & usable_three_q);
             wire [95:0] deviation_all;
 
             // comparison window of the prediction, (limit - P) and (-limit - 1 - P) mod 4096
