@@ -330,7 +330,9 @@ while every partition is disabled, so the prediction starts again with the parti
 
 The comparison is made without forming d: with W = (limit - P) mod 4096 and W\ :sub:`low` = (-limit - 1 - P) mod
 4096, both registered with P, ``|d| <= limit`` holds exactly when the carries of t + W and t + W\ :sub:`low` and the
-comparison W\ :sub:`low` > W say so, because the limit is at most 512. The result equals the formula above.
+comparison W\ :sub:`low` > W say so, because the limit is at most 512. The result equals the formula above. That
+three or more traces are usable is counted from the captured flags and registered at edge 4 beside them, so that
+cycle 4 only decides whether none, one or more of the near bits are set.
 
 In the reference model the median trace stays within 8 LSB of the prediction at 262 LSB a word (68 MHz at
 1.0625 GHz, case ``turn_fast``) and at 50 to 60 LSB a word with a limit of 68, below one word of rotation

@@ -274,7 +274,7 @@ The CORDIC's validity threshold
 Top mutant 13 of run T24 holds the direction of the CORDIC's iteration 10 on Y positive for the x value alone. With
 y < 0 at that iteration, y >>> 10 is -1, so the mutant's final x is 2 less, and the common phase's validity changes
 only where the final x is 1024 or 1025. Of the sums X, Y of the eight looked-up vectors within ±80, eight give such
-an x: (±38, ∓7), (±38, ∓8), (±7, ±38), (±8, ±38) in the pairs that the CORDIC's rotation needs. A search over four
+an x with y < 0 at iteration 10: (38, -7), (38, -8), (7, 38), (8, 38), (-38, 7), (-38, 8), (-7, -38) and (-8, -38). A search over four
 pairs of traces nearly half a turn apart, turned through all 4,096 angles, found the set 3528, 1499, 3115, 1299,
 1426, 3587, 1013 and 3406, which adds to (7, 38) when turned by 587.
 
@@ -289,3 +289,23 @@ with the mutant's ``cordic_atan.v`` fails at word 0:
    ERROR ... mismatch partition 0 word 0 (in cycle 342) polarization X: expected rotation 2, seen 0
 
 The case runs after ``cordic_edge`` in the bench run ``+case=vote_split``, which passes at 941 and 889 ps.
+
+Run T25
+-------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran in the clone of runs P20 and T24 from 11:50 UTC at commit
+34ced21, fast-forwarded to 47ea2dd before the top's sign-off would have begun. The partition's RTL and flow inputs
+are those of run P20 except a comment in the clock tree script: the tree stage ran again, gave the same database
+(its checksum left every later stage in place), and the partition's sign-off passed again with run P20's figures
+(27 checks). The top was built from synthesis (run T25). Its clock tree stage left -6.9 ps at SS, and its global
+route -28.7 ps, both on the new selection:
+
+.. code-block:: text
+
+   polarization[1].partition[0].usable_q_reg (clock 531.2 ps) -> OR4, AND3, OR3 (count of usable traces), lost
+     -> adder tree -> polarization[1].deviation_sum[14]_reg (clock 427.6 + 941 ps)    slack -28.7 ps
+
+Synthesis had moved the choice between the near and the usable sums ahead of one shared adder tree, so the counts
+stood in front of it. The run was stopped in detailed routing. Commit 53f561a counts the usable traces from the
+captured flags a cycle earlier (``usable_three_q``, registered at edge 4 beside ``usable_q``) and decides none, one
+or more near traces from a three-level tree; the function is unchanged and the twelve bench runs pass.
