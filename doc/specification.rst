@@ -1272,7 +1272,9 @@ Known limitations
   carrier frequency) moves the prediction more than 512 LSB from the traces for up to three words. If two or more
   subcarriers slip in those words, each by the quadrants that bring it back near the prediction, they are followed
   and the others are taken to have slipped, as when the others slip together (first item). One such slip is turned
-  back (``turn_jump``). This follows from the selection rule and was not simulated.
+  back (``turn_jump``). In a model probe with two subcarriers slipping by the same quadrant at one word or one word
+  apart, 0 to 2 words after the rotation steps from rest to 300 to 1,000 LSB a word, 38 of 72 runs left words
+  wrong.
 - A slip whose proposal completes more than 105 words after its start word is late and is not applied. Long bubble
   runs inside the slip at W = 64 can cause this.
 - The die height of the first estimate (646 um) is 8 um more than its parts add to (638 um). The floorplan computes the
