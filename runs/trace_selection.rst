@@ -267,7 +267,7 @@ Two or more slips in the three words after such a step, each back near the predi
 common phase. From the traces of those words that is the same picture as the other subcarriers slipping together,
 which the vote treats as a slip of the majority (*KANTELE-CSD specification*, *Known limitations*). A second probe
 of the model slipped partitions 4 and 5 on X by the same quadrant (+1 or -1), at one word or one word apart, 0 to 2
-words after the rotation stepped from rest to ±300, 450, 700 or 1,000 LSB a word: 38 of 72 runs left words of a
+words after the rotation stepped from rest to -700, -300, 300, 450, 700 or 1,000 LSB a word: 38 of 72 runs left words of a
 slipped subcarrier wrong, against 41 with the rule of commit 19b3b3a. Telling these apart needs each trace's own
 history: a slip moves a trace by a quadrant from one word to the next, while a step of the rotation below 512 LSB a
 word moves every trace by less. That is not built.
