@@ -586,6 +586,30 @@ router's.
      - 0
      - 20,855, 4,381
      - `trace_selection.rst`_
+   * - T25
+     - kantele_csd
+     - 47ea2dd (on P20; a single near trace is not followed alone)
+     - stopped in detailed routing: -28.7 ps at SS after the global route, on the count of usable traces ahead of the
+       shared adder tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `trace_selection.rst`_
+   * - T26
+     - kantele_csd
+     - 53f561a (on P20; usable count registered with the flags)
+     - sign-off: PASS, 28 checks (ECO stage swapped 23 cells to SLVT from -7.6 ps); every own check passes, flat skew
+       91.1 ps at SS; the partition's sign-off passed again on run P20's layout
+     - +7.0
+     - 0.0
+     - +11.5
+     - 0
+     - 0
+     - 20,926, 4,394
+     - `trace_selection.rst`_
 
 RTL changes after the freeze are recorded apart from the flow runs, in `vote_binding.rst`_ (vote binding and share
 floor, function checks and models only), `tracker_repairs.rst`_ (faults D1 to D6, with their runs) and

@@ -2,19 +2,19 @@ name,figure,value
 kantele_csd,bench_commit_latency_cycles,25
 kantele_csd,bench_symbol_latency_cycles,133
 kantele_csd,bench_throughput_words_per_cycle,1
-kantele_csd,cell_area_um2,4381.14
+kantele_csd,cell_area_um2,4394.44
 kantele_csd,core_area_um2,121982
 kantele_csd,die_area_um2,121982
 kantele_csd,excepted_endpoints,408
 kantele_csd,exceptions,17
-kantele_csd,hold_slack_ns,0.013913
+kantele_csd,hold_slack_ns,0.011508
 kantele_csd,max_delays_ns,10.941
 kantele_csd,period_ns,0.941
-kantele_csd,power_mw,519.266
-kantele_csd,setup_slack_ns,0.00349
-kantele_csd,synth_cells,20855
-kantele_csd,timed_endpoints,24747
-kantele_csd,wire_length_um,287035
+kantele_csd,power_mw,519.122
+kantele_csd,setup_slack_ns,0.007002
+kantele_csd,synth_cells,20926
+kantele_csd,timed_endpoints,24755
+kantele_csd,wire_length_um,285713
 subcarrier_partition,bench_commit_latency_cycles,25
 subcarrier_partition,bench_symbol_latency_cycles,133
 subcarrier_partition,bench_throughput_words_per_cycle,1

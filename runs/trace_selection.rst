@@ -267,10 +267,10 @@ Two or more slips in the three words after such a step, each back near the predi
 common phase. From the traces of those words that is the same picture as the other subcarriers slipping together,
 which the vote treats as a slip of the majority (*KANTELE-CSD specification*, *Known limitations*). A second probe
 of the model slipped partitions 4 and 5 on X by the same quadrant (+1 or -1), at one word or one word apart, 0 to 2
-words after the rotation stepped from rest to -700, -300, 300, 450, 700 or 1,000 LSB a word: 38 of 72 runs left words of a
-slipped subcarrier wrong, against 41 with the rule of commit 19b3b3a. Telling these apart needs each trace's own
-history: a slip moves a trace by a quadrant from one word to the next, while a step of the rotation below 512 LSB a
-word moves every trace by less. That is not built.
+words after the rotation stepped from rest to -700, -300, 300, 450, 700 or 1,000 LSB a word: 38 of 72 runs left
+words of a slipped subcarrier wrong, against 41 with the rule of commit 19b3b3a. Telling these apart needs each
+trace's own history: a slip moves a trace by a quadrant from one word to the next, while a step of the rotation
+below 512 LSB a word moves every trace by less. That is not built.
 
 The CORDIC's validity threshold
 -------------------------------
@@ -278,9 +278,9 @@ The CORDIC's validity threshold
 Top mutant 13 of run T24 holds the direction of the CORDIC's iteration 10 on Y positive for the x value alone. With
 y < 0 at that iteration, y >>> 10 is -1, so the mutant's final x is 2 less, and the common phase's validity changes
 only where the final x is 1024 or 1025. Of the sums X, Y of the eight looked-up vectors within ±80, eight give such
-an x with y < 0 at iteration 10: (38, -7), (38, -8), (7, 38), (8, 38), (-38, 7), (-38, 8), (-7, -38) and (-8, -38). A search over four
-pairs of traces nearly half a turn apart, turned through all 4,096 angles, found the set 3528, 1499, 3115, 1299,
-1426, 3587, 1013 and 3406, which adds to (7, 38) when turned by 587.
+an x with y < 0 at iteration 10: (38, -7), (38, -8), (7, 38), (8, 38), (-38, 7), (-38, 8), (-7, -38) and (-8, -38).
+A search over four pairs of traces nearly half a turn apart, turned through all 4,096 angles, found the set 3528,
+1499, 3115, 1299, 1426, 3587, 1013 and 3406, which adds to (7, 38) when turned by 587.
 
 Case ``cordic_threshold`` holds those eight traces still on both polarizations (no noise, no laser drift, FLAG 0, no
 acquisition, the slowest tracking), so that every trace is followed and none is learned. The common phase is valid
@@ -313,3 +313,58 @@ Synthesis had moved the choice between the near and the usable sums ahead of one
 stood in front of it. The run was stopped in detailed routing. Commit 53f561a counts the usable traces from the
 captured flags a cycle earlier (``usable_three_q``, registered at edge 4 beside ``usable_q``) and decides none, one
 or more near traces from a three-level tree; the function is unchanged and the twelve bench runs pass.
+
+Run T26
+-------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran again in the same clone from 12:50 UTC at commit 53f561a. The
+partition kept every stage of run P20 and passed its sign-off again with the same figures. The top was built from
+synthesis on run P20's views. Its tree stage left +2.2 ps at SS on ``usable_q`` into ``deviation_sum``, and the
+global route -21.9 ps on the vote's path from ``proposal_quadrant_q[8]`` to ``commit_quadrant_q[0]``, which crosses
+the spine through 200 ps of wire buffers. Detailed routing left -7.6 ps, and the ECO stage swapped 23 cells of that
+path to SLVT, for +7.0 ps. Both sign-offs pass:
+
+.. code-block:: text
+
+   SIGNOFF PASS subcarrier_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kantele_csd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   corner    setup_wns   hold_wns  insertion     skew unannotated  result
+   slow            7.4       38.7      562.3     91.1           0  PASS
+   typical       199.8       21.3      446.4     70.1           0  PASS
+   fast          277.1        7.4      384.2     56.7           0  PASS
+   Own checks passed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - run T24
+     - run T26
+   * - Top setup, hold (extracted, sign-off)
+     - +3.5 ps (no swap), +13.9 ps
+     - +7.0 ps (23 cells to SLVT), +11.5 ps
+   * - Top static drop, VDD and VSS
+     - 0.731%, 1.444%
+     - 0.764%, 1.019%
+   * - Top cells synthesized, placed area
+     - 20,855, 4,381 um2
+     - 20,926, 4,394 um2
+   * - Flat setup at SS, hold at FF
+     - +3.2 ps, +8.3 ps
+     - +7.4 ps, +7.4 ps
+   * - Flat insertion and skew at SS
+     - 563.7 ps, 98.5 ps
+     - 562.3 ps, 91.1 ps
+   * - Power, block (TT, workload)
+     - 519.3 mW
+     - 519.1 mW
+   * - Top mutants (all, control)
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+
+The flat setup path now ends at the selection's comparison register
+(``trace_phase_q[181]_reg`` to ``polarization[1].partition[7].near_q_reg``, +7.4 ps at SS). The top's worst VSS
+node is the same clock buffer beside pair 1 at (111.51, 456.3). Top mutant 13 is caught by ``cordic_threshold``, and
+the draw's only survivor is 103, as in run T24. The 18 GBd grade's bench runs pass at commit 53f561a (``signoff run
+signoff/kantele_csd_g18.toml --only lock,design,bench``); its layout was not run.
