@@ -340,7 +340,7 @@ In the reference model the median trace stays within 8 LSB of the prediction at 
 a word the median trace stays within about three times the change of the prediction, inside the limit of 512. At the
 change of 180 LSB a word no trace is near the prediction for two words (544 LSB at most), and every usable trace is
 followed in them. In all three cases every slip is left out from its first word. In ``turn_jump`` the rotation steps
-by 200 to 1,000 LSB a word from one word to the next, and one subcarrier slips 0 to 3 words after each step by the
+by 200 to 1,300 LSB a word from one word to the next, and one subcarrier slips 0 to 3 words after each step by the
 quadrants that bring it back near the prediction. Every slip is committed at its start word and every valid word
 leaves right.
 

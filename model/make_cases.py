@@ -889,7 +889,7 @@ def turn_jump():
     scenario.steady(3.0)
     scenario.offset = [[scenario.rng.randint(-300, 300) for _ in range(2)] for _ in range(PARTITIONS)]
 
-    # Change the rotation by 200 to 2000 LSB a word from one word to the next, and slip one polarization 0 to 3
+    # Change the rotation by 200 to 1300 LSB a word from one word to the next, and slip one polarization 0 to 3
     # words later, by the quadrants that bring it back near a prediction that has not yet seen the change.
     changes = [(600, (-300.0, 250.0)), (1100, (0.0, 0.0)), (1600, (200.0, -450.0)), (2100, (-700.0, 700.0)),
                (2600, (0.0, 0.0)), (3100, (1000.0, -1000.0)), (3600, (-250.0, 300.0)), (4100, (0.0, 0.0))]
