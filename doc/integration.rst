@@ -10,14 +10,15 @@ The results below are those of the RTL with the repairs of faults D1 to D9 (*KAN
 trace selection moved from the partitions to the top (*KANTELE-CSD specification*, *Trace selection and prediction*).
 The repairs change no port, clock or timing budget. The move gives the partition a new output ``trace_acquiring[1:0]``
 and a smaller outline, and the partition's pins, the top's outline, the partitions' positions and the top's side pins
-have moved with it. The figures come from one ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone of
-commit f599233, started at 07:44 UTC on 2026-12-26, which laid out the partition from its global route as run P20.
-Before the top's synthesis the clone was fast-forwarded to commits 9575404, 4148140 and de5efae. They change the top's
-RTL, the model, the bench cases and the documents, and no input of the partition's stages, so the top is run T24 at
-commit de5efae, built on the views of run P20. Each result names its run.
+have moved with it. The partition is run P20, laid out from its global route by a ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone of commit f599233, started at 07:44 UTC on 2026-12-26. The top is
+run T26, built at commit 53f561a from synthesis on run P20's views, in one ``make signoff SIGNOFF_FLAGS=--record
+THREADS=8`` started at 12:50 UTC on 2026-12-26. That run restored the partition's stages by checksum, so the
+partition's layout, views and figures are those of run P20, and its sign-off passed again with the same figures. Each
+result names its run.
 
 The design is signed off on these runs. The partition's sign-off reads SIGNOFF PASS (run P20) with 27 checks passed,
-and the top's sign-off reads SIGNOFF PASS (run T24) with 28 checks passed, among them levels, which reads the
+and the top's sign-off reads SIGNOFF PASS (run T26) with 28 checks passed, among them levels, which reads the
 partition's report. The own checks pass on both levels: the floorplan checks, the SLVT share, scan shift, flat timing
 at SS, TT and FF, the drop at the monitor's pins and the four-state reset simulation. Known limitations lists what was
 not checked. A figure marked as an estimate comes from placement, from global routing or from a
@@ -29,7 +30,7 @@ Outline and pins
 =========================== ======================= ====================== ============== ==========
 Level                       Outline (um)            Signal routing         Supply pins    Run
 =========================== ======================= ====================== ============== ==========
-``kantele_csd``             181.440 x 672.300       M2 to M7               M9             T24
+``kantele_csd``             181.440 x 672.300       M2 to M7               M9             T26
 ``subcarrier_partition``    64.692 x 158.490        M2 to M5               M5             P20
 =========================== ======================= ====================== ============== ==========
 
@@ -40,9 +41,9 @@ The partitions stand in four mirrored pairs, pair 0 at the north. Even partition
 (R0) and odd ones on the east at x = 112.748 um (MY), so each copy faces its symbol pins to the nearer die edge. The
 pairs' lower edges are at y = 509.808, 341.328, 172.848 and 4.320 um, which leaves a 4 um strip at each die edge. The
 channel below pairs 0 and 1 is 9.990 um and the one below pair 2 is 10.038 um (limit 12 um). The spine between the
-columns runs from x = 68.692 to 112.748 um and holds all top logic and the monitor (run T24).
+columns runs from x = 68.692 to 112.748 um and holds all top logic and the monitor (run T26).
 
-Top pins, run T24:
+Top pins, run T26:
 
 ===================================== ===== ===== ==============================================================
 Ports                                 Edge  Layer Placement
@@ -83,12 +84,12 @@ carry one repeater and end in a sub-split midway between their two pairs, and on
 clock pins of that pair. Each partition clock pin is seven buffers from the port, behind a feed of 383.7 um in three
 segments and a branch of 186.2 um. The split stands 17.7 um north of the pairs' centre, because the zone holds no
 buffer, so the north branch's repeater is set 17.7 um sideways in the spine and both branches carry the same length.
-The south branch crosses the zone on M7 without a buffer (run T24).
+The south branch crosses the zone on M7 without a buffer (run T26).
 
 The trunk is routed at three times the minimum width with double spacing (rule ``clock_trunk``, 0.096 um wide and
 0.064 um apart on M6 and M7), because the deck bars a width that is an even multiple of the minimum. Run T8, routed at
-double width, left 24 markers of M6.W.3 and 4 of M7.W.3 on its trunk, and run T24 has none in the windows that the deck
-drew (see Known limitations). In run T24 the trunk and both branches run on M6 and M7, and each pair's tap net reaches
+double width, left 24 markers of M6.W.3 and 4 of M7.W.3 on its trunk, and run T26 has none in the windows that the deck
+drew (see Known limitations). In run T26 the trunk and both branches run on M6 and M7, and each pair's tap net reaches
 its two partition clock pins on M2 to M4.
 
 Each pair's tap net also drives the tree of the spine flops nearest that pair, and delay stages in front of it bring
@@ -97,34 +98,34 @@ clock-tree latency of the partition's slow timing view, 267.8 ps for a rising ed
 tree reaches its registers at a mean of 269.9 ps at SS with 63.8 ps of skew, and its port registers lie within 39.9 ps
 of that mean (limit 47.1 ps, run P20, partition sign-off). Each SRAM has a clock buffer of its own that takes its input
 from a register leaf of the tree, so the SRAMs are clocked at the depth of the registers. The buffer stands 4 um clear of
-the SRAM's edge (``CTS_SRAM_BUFFER_INSET``), where the rows end and the rails are fed from one side only. In run T24
-the top's tree reached the partition clock pins at 291.5 to 292.8 ps at SS (tree estimate), with 31 delay stages.
+the SRAM's edge (``CTS_SRAM_BUFFER_INSET``), where the rows end and the rails are fed from one side only. In run T26
+the top's tree reached the partition clock pins at 291.6 to 292.5 ps at SS (tree estimate), with 35 delay stages.
 
 ``pclk`` has a tree of its own. Beside the port, ``pclk_root`` drives the tree of the 95 ``pclk`` registers at the
 north end, and a repeated line of BUFx12f (``pclk_feed_0`` to ``pclk_feed_3``, 319.2 um in three segments) runs down
-the spine to the north edge of the monitor's zone, where its last buffer drives the monitor's clock pin (run T24).
+the spine to the north edge of the monitor's zone, where its last buffer drives the monitor's clock pin (run T26).
 
 The limits apply from the ``clk`` port to any flop or SRAM clock pin, at all corners, with the 5% late derate, as flat
 timing of both levels reports them. The mean arrival at the top's registers is the reference of the port budgets below.
-Flat timing of runs P20 and T24, with the mean arrival from run T24's sign-off:
+Flat timing of runs P20 and T26, with the mean arrival from run T26's sign-off:
 
 ========== ================ ============ ============================== ============
 Corner     Insertion        Skew         Mean arrival, top's registers  Status
 ========== ================ ============ ============================== ============
-SS         563.7 ps         98.5 ps      483.3 ps                       pass
-TT         447.8 ps         75.1 ps      386.5 ps                       pass
-FF         385.4 ps         60.4 ps      336.8 ps                       pass
+SS         562.3 ps         91.1 ps      478.0 ps                       pass
+TT         446.4 ps         70.1 ps      382.2 ps                       pass
+FF         384.2 ps         56.7 ps      333.2 ps                       pass
 Limit      595 ps           100 ps
 ========== ================ ============ ============================== ============
 
-In runs P20 and T24 the latest sink at every corner is a register of ``partition_4``
-(``polarization[1].u_tracker.u_slip_window.entry_quadrant[93]``), at 563.7 ps at SS, and the earliest is the top's
-register ``trace_phase_q[186]``, at 465.2 ps at SS. The skew at SS is 98.5 ps, 1.5 ps inside the limit. The partitions
-clock their registers and SRAMs 220.1 to 288.8 ps after their clock pin at SS, the SRAMs alone at 247.5 to 263.7 ps,
-and the top's registers lie at 465.2 to 542.0 ps. You must balance your registers on ``cr*`` and ``dm*`` against the
-mean arrival above. The top's sign-off reads 32.1 ps of clock-pin slew at TT (limit 60 ps), and the ``pclk`` port
-registers are within 2.4 ps of their mean at SS (limit 200 ps), both run T24. The partition's clock-pin slew is
-19.7 ps at TT (run P20).
+In runs P20 and T26 the latest sink is the partition register
+``polarization[1].u_tracker.u_slip_window.entry_quadrant[93]``, in ``partition_5`` at SS (562.3 ps) and in
+``partition_4`` at TT and FF. The earliest at every corner is the top's register ``trace_acquiring_q[15]``, at 471.2 ps
+at SS. The skew at SS is 91.1 ps, 8.9 ps inside the limit. The partitions clock their registers and SRAMs 220.1 to
+288.4 ps after their clock pin at SS, the SRAMs alone at 247.5 to 263.4 ps, and the top's registers lie at 471.2 to
+536.6 ps. You must balance your registers on ``cr*`` and ``dm*`` against the mean arrival above. The top's sign-off
+reads 36.9 ps of clock-pin slew at TT (limit 60 ps), and the ``pclk`` port registers are within 2.3 ps of their mean at
+SS (limit 200 ps), both run T26. The partition's clock-pin slew is 19.7 ps at TT (run P20).
 
 Port budgets
 ------------
@@ -181,38 +182,42 @@ destroys the wires of the nets whose pins changed, and routes them with an incre
 router. Without such misses the database passes through unchanged. The detailed router still sweeps the whole die, so a
 triggered ECO costs about as much as the first detailed route. Before its repair, the routed ECO puts a BUFx4 beside the
 slew-failing loads of any net whose driver stands more than 20 um from them (``TOP_ECO_FAR_LOAD_UM``), because the
-repair judges a net by its own estimate of the route and not by the routed wire. Run T24 reached the ECO stage with +3.5 ps of setup
-at SS, so the swaps changed no cell, and the routed ECO found no slew, capacitance or hold miss and passed the database
-through. At 889 ps (run T15) the swaps took setup from -28.2 ps (TNS -192.0 ps) to +2.1 ps with
-124 cells, and the routed ECO buffered 28 scan-enable pins whose driver stood 73 um away (run T15c); in run T17 they
-took -28.2 ps (TNS -104.5 ps) to +3.0 ps with 78 cells, and the routed ECO had nothing to repair. SLVT is 2.9% of
-the partition's cells (run P20) and 8.1% of the top's (run T24), against a limit of 25%.
+repair judges a net by its own estimate of the route and not by the routed wire. Run T26 reached the ECO stage with
+-7.6 ps of setup at SS (TNS -24.3 ps), and the swaps took it to +7.0 ps with 23 cells, none of them taken back for hold.
+The routed ECO found no slew, capacitance or hold miss and passed the database through. At 889 ps (run T15) the swaps
+took setup from -28.2 ps (TNS -192.0 ps) to +2.1 ps with 124 cells, and the routed ECO buffered 28 scan-enable pins
+whose driver stood 73 um away (run T15c); in run T17 they took -28.2 ps (TNS -104.5 ps) to +3.0 ps with 78 cells, and
+the routed ECO had nothing to repair. SLVT is 2.9% of the partition's cells (run P20) and 8.0% of the top's (run T26),
+against a limit of 25%.
 
 ==================================== ============================== ======================== ========== ==============
 Analysis                             Setup at SS                    Hold                     Run        Status
 ==================================== ============================== ======================== ========== ==============
 Partition, extracted                 +21.8 ps                       +10.9 ps at FF           P20        pass
-Top, partitions by their views       +3.5 ps                        +13.9 ps at FF           T24        pass
-Flat, both levels extracted          +3.2 ps                        +43.4, +23.7, +8.3 ps at P20, T24   pass
+Top, partitions by their views       +7.0 ps                        +11.5 ps at FF           T26        pass
+Flat, both levels extracted          +7.4 ps                        +38.7, +21.3, +7.4 ps at P20, T26   pass
                                                                     SS, TT, FF
 ==================================== ============================== ======================== ========== ==============
 
-In run T24 the worst setup path of both analyses is the same path inside the spine, from ``commit_quadrant_q[20]``
-into ``u_csr.partition[5].committed[3]``, at +3.5 ps in the top's sign-off and +3.2 ps in flat timing. Flat setup is
-+199.3 ps at TT and +277.6 ps at FF. The top's worst hold paths at FF are ``cr*`` symbol inputs into ``partition_4``
-and ``partition_5``, timed with the 0 ps minimum delay above: ``cr4_phase[7]`` into ``partition_4/cr_phase[7]``
-(+13.9 ps), then ``cr4_phase[13]`` and ``cr5_phase[7]`` (+14.4 ps). The APB write data inputs follow at +18.6 ps.
-These ports lose hold between global routing and extraction, so the repair at global routing keeps 20 ps of hold
-margin. Flat hold at FF is worst on the same input, from ``cr4_phase[7]`` into ``partition_4/capture_phase[7]``
-(+8.3 ps). At SS it is worst inside ``partition_3``, on the scan path from ``gate[0].output_half[10]`` into
-``gate[0].capture_half[3]`` (+43.4 ps). The monitor's pins are timed by its Liberty, and every path of run T24 that
-touches them passes.
+In run T26 the worst setup path of the top's sign-off runs from the spine register ``cfg_flag_threshold_q[9]`` to the
+pin ``partition_7/cfg_flag_threshold[9]`` (+7.0 ps). Flat timing follows it to the partition's register at +10.9 ps, and
+its worst path lies inside the spine, from ``trace_phase_q[181]`` into
+``u_common_phase.polarization[1].partition[7].near_q`` (+7.4 ps, and +7.6 ps in the top's sign-off). Flat setup is
++199.8 ps at TT and +277.1 ps at FF. The top's worst hold path at FF is the scan input ``scan_in[48]`` into the SI pin
+of ``u_apb_bridge.address_q[11]`` (+11.5 ps), and the ``cr*`` symbol inputs follow: ``cr4_phase[7]`` into
+``partition_4/cr_phase[7]`` (+11.6 ps), ``cr5_phase[7]`` (+11.7 ps), then ``cr6_phase[7]`` and ``cr4_phase[13]``
+(+12.0 ps). All are timed with the 0 ps minimum delay above. The APB write data inputs follow at +17.9 ps. These ports
+lose hold between global routing and extraction, so the repair at global routing keeps 20 ps of hold margin. Flat hold
+at FF is worst on ``cr4_phase[7]``, into ``partition_4/capture_phase[7]`` (+7.4 ps). At SS and TT it is worst on the
+top's scan path from ``proposal_quadrant_q[8]`` into ``proposal_quadrant_q[10]`` (+38.7 and +21.3 ps), which the top's
+sign-off reads the same. The monitor's pins are timed by its Liberty, and every path of run T26 that touches them
+passes.
 
 Supply grid
 -----------
 
 The partition's grid is M1 and M2 rails under M5 stripes, which also cross each SRAM to reach its M4 supply pins. The
-top's grid, as run T24 was built:
+top's grid, as run T26 was built:
 
 ======== ===================================== =============================================================
 Layer    Straps                                Use
@@ -231,13 +236,13 @@ The IR analysis feeds the top through M9 at 16 um bumps on a 50 um grid for each
 points on each M9 strap of its rail beneath the pad. Both rails stand in the same columns, VSS half a pitch higher than
 VDD, which gives 57 VDD and 53 VSS bumps, and one VDD and VSS pair stands directly over the monitor. ``make bumps``
 wrote this model (``signoff/kantele_csd.bumps.toml``) again for the 181.440 x 672.300 um die at commit f599233, and the
-sign-off of run T24 feeds VDD at 850 and VSS at 665 of its source points.
+sign-off of run T26 feeds VDD at 850 and VSS at 665 of its source points.
 The bump grid is an assumption, and you must confirm it with the package team.
 
 The static drop limit is 2% per rail, and the drops of the two levels add. It is split as 0.4% inside a partition
 (2.8 mV at 0.7 V) and 1.6% at the top (11.2 mV), and the monitor's pins may see at most 1% (7 mV) from the top's mesh
-alone. Each partition draws 62.0 mW (run P20), and the whole block 519.3 mW at TT on the workload case, of which the
-top's own cells take 21.3 mW (run T24). The top's analysis loads each partition with its own run's power and the monitor
+alone. Each partition draws 62.0 mW (run P20), and the whole block 519.1 mW at TT on the workload case, of which the
+top's own cells take 21.2 mW (run T26). The top's analysis loads each partition with its own run's power and the monitor
 with 0.84 mW.
 
 Of each partition's 62.0 mW, 44.3 mW is the SRAM model and the rest is logic (clock 6.1 mW, registers 7.9 mW,
@@ -250,15 +255,16 @@ figures are in *18 GBd grade* below.
 Where                          Drop                        Limit  Run                        Status
 ============================== =========================== ====== ========================== ========
 Partition                      0.230% VDD, 0.271% VSS      0.4%   P20, sign-off              pass
-Top                            0.731% VDD, 1.444% VSS      1.6%   T24, sign-off              pass
-Monitor's pins                 0.127% VDD, 0.028% VSS      1%     T24, ``make monitor_ir``   pass
+Top                            0.764% VDD, 1.019% VSS      1.6%   T26, sign-off              pass
+Monitor's pins                 0.127% VDD, 0.028% VSS      1%     T26, ``make monitor_ir``   pass
 ============================== =========================== ====== ========================== ========
 
-The two levels add up to 0.96% on VDD and 1.71% on VSS, against 2%. The top's worst node on both rails is the spine
-clock buffer ``clkbuf_4_11_0_clk_flops_1_out_split_0_split_0_split_0`` beside pair 1 (x = 111.51 um, y = 455.76 um on
-VSS, run T24). Its VSS drop of 1.444% (10.1 mV) leaves 0.16% of the top's limit. The partition's worst node on VDD is
-SRAM 2 (``u_buffer.ram[2]``, 1.61 mV at x = 28.156 um, y = 79.44 um) and on VSS the SRAM clock buffer ``clkbuf_sram_2``
-(1.90 mV at x = 45.144 um, y = 94.50 um), both run P20.
+The two levels add up to 0.99% on VDD and 1.29% on VSS, against 2%. The top's worst nodes are spine clock buffers
+beside pair 1, ``clkbuf_4_8_0_clk_flops_1_out_split_0_split_0_split_0`` on VDD (5.35 mV at x = 111.51 um,
+y = 462.51 um) and ``clkbuf_4_10_0_clk_flops_1_out_split_0_split_0_split_0`` on VSS (7.13 mV at x = 111.51 um,
+y = 456.3 um), both run T26. The VSS drop of 1.019% leaves 0.58% of the top's limit. The partition's worst node on VDD
+is SRAM 2 (``u_buffer.ram[2]``, 1.61 mV at x = 28.156 um, y = 79.44 um) and on VSS the SRAM clock buffer
+``clkbuf_sram_2`` (1.90 mV at x = 45.144 um, y = 94.50 um), both run P20.
 
 18 GBd grade
 ------------
@@ -267,38 +273,38 @@ The 18 GBd grade (``clk`` at 889 ps, ``GRADE=g18``) is not signed off: the parti
 of routed slew, and no ``make signoff`` of both grades has passed on one commit. Use its figures to plan, not to sign
 off. They come from run P11 (partition, commit f8c57d0) and run T17 (top on run P11's views, commit 34b0619), each
 with its full sign-off, and from ``make flat_timing`` on those final views. Both runs predate the repairs of faults D1
-to D9 and the move of the trace selection to the top, and the 17 GBd figures are those of runs P20 and T24 above. The port budgets are those above, with the spine budget at 533 ps on the top's side and the top's
+to D9 and the move of the trace selection to the top, and the 17 GBd figures are those of runs P20 and T26 above. The port budgets are those above, with the spine budget at 533 ps on the top's side and the top's
 scan ports at 444 ps (*18 GBd grade* in the specification).
 
 ========================================== ========================= ========================= ============== ========
 Figure                                     17 GBd (941 ps)           18 GBd (889 ps)           Limit          18 GBd
 ========================================== ========================= ========================= ============== ========
-Insertion at SS, flat                      563.7 ps                  538.7 ps                  595 ps         pass
-Skew, flat, at SS, TT, FF                  98.5, 75.1, 60.4 ps       85.3, 71.1, 62.3 ps       100 ps         pass
-Mean arrival, top's registers, SS          483.3 ps                  448.7 ps
+Insertion at SS, flat                      562.3 ps                  538.7 ps                  595 ps         pass
+Skew, flat, at SS, TT, FF                  91.1, 70.1, 56.7 ps       85.3, 71.1, 62.3 ps       100 ps         pass
+Mean arrival, top's registers, SS          478.0 ps                  448.7 ps
 Partition's own latency, slow view         267.8 ps                  243.8 ps
-Setup at SS: partition, top, flat          +21.8, +3.5, +3.2 ps      +25.8, +3.0, +3.2 ps      0 ps           pass
-Hold at FF: partition, top, flat           +10.9, +13.9, +8.3 ps     +6.6, +6.1, +6.9 ps       0 ps           pass
+Setup at SS: partition, top, flat          +21.8, +7.0, +7.4 ps      +25.8, +3.0, +3.2 ps      0 ps           pass
+Hold at FF: partition, top, flat           +10.9, +11.5, +7.4 ps     +6.6, +6.1, +6.9 ps       0 ps           pass
 Slew, partition, extracted                 within 320 ps             3 pins at up to 351.6 ps  320 ps         fail
 Partition power, TT, workload              62.0 mW                   65.7 mW (46.3 SRAM model)
-Block power, TT, workload                  519.3 mW                  544.9 mW
+Block power, TT, workload                  519.1 mW                  544.9 mW
 Static drop, partition                     0.271%                    0.242% (1.69 mV)          0.4%           pass
-Static drop, top                           1.444%                    0.83% (5.81 mV)           1.6%           pass
+Static drop, top                           1.019%                    0.83% (5.81 mV)           1.6%           pass
 Drop at the monitor's pins                 0.127%                    0.081%                    1%             pass
 ========================================== ========================= ========================= ============== ========
 
 In the 18 GBd grade the partition clocks its SRAMs two tree levels ahead of their writers, which puts them at 200.9
 to 213.8 ps inside the partition at SS against 261.8 to 264.1 ps for its latest registers, and the top clocks its
-spine registers at 453.4 to 509.1 ps at SS (flat timing of run T17), against 465.2 to 542.0 ps in run T24. You
+spine registers at 453.4 to 509.1 ps at SS (flat timing of run T17), against 471.2 to 536.6 ps in run T26. You
 balance your registers on ``cr*`` and ``dm*`` against the mean arrival above. Run record *18 GBd grade* gives the
 paths and the attempts.
 
 Thermal monitor
 ---------------
 
-The monitor is a 24 x 30 um black box driven by ``monitor_if`` on ``pclk``. In run T24 it is placed mid-spine at
+The monitor is a 24 x 30 um black box driven by ``monitor_if`` on ``pclk``. In run T26 it is placed mid-spine at
 (78.720, 321.312) um, R0, centred on the channel between pairs 1 and 2. The top's floorplan keeps the rules below, and
-``make final_top_floorplan`` checks the first three on the routed top (pass in run T24):
+``make final_top_floorplan`` checks the first three on the routed top (pass in run T26):
 
 - A placement halo of 6 um holds no cells.
 - No signal is routed over it below M7. Its LEF obstructs M1 to M6, and the M5 obstruction stops 0.5 um short of the
@@ -317,8 +323,8 @@ Pin (M5, north edge)       Dir   Timing to the monitor's ``clk`` (``pclk``)
 
 The same figures hold at SS, TT and FF, so the constraints derate the monitor's delays by 10% either way. Before
 repair the flow moves any ``pclk`` register that lies more than 60 um from the median of the ``pclk`` registers to that
-median. In run T24 the registers of ``monitor_if`` therefore stand with the others near the north edge (y = 655.0 to
-663.7 um), about 300 um from the monitor's pins, with buffered nets between them.
+median. In run T26 the registers of ``monitor_if`` therefore stand with the others near the north edge (y = 653.9 to
+663.9 um), about 300 um from the monitor's pins, with buffered nets between them.
 
 Test
 ----
@@ -332,11 +338,11 @@ have no lockup latches.
 Ports               Chains            Clock    Flops per chain (limit 1,000)              Run
 =================== ================= ======== ========================================== =====
 ``scan_*[6k+5:6k]`` 6 of partition k  ``clk``  at most 855, 5,127 in each partition       P20
-``scan_*[50:48]``   3 of the top      ``clk``  865, 866 and 866                           T24
-``scan_*[51]``      1 of the top      ``pclk`` 93                                         T24
+``scan_*[50:48]``   3 of the top      ``clk``  866, 866 and 867                           T26
+``scan_*[51]``      1 of the top      ``pclk`` 93                                         T26
 =================== ================= ======== ========================================== =====
 
-``make scan_shift`` found each chain's length and inversion right on both final netlists (runs P20 and T24). In
+``make scan_shift`` found each chain's length and inversion right on both final netlists (runs P20 and T26). In
 functional operation you hold ``scan_en`` and ``test_mode`` at 0, as the constraints do. With ``test_mode`` at 1 both
 reset synchronizers pass their pin straight through, so the tester controls the resets. ``scan_en`` at 1 selects the
 chains and enables all clock gates, so gated registers shift too. The shift mode clocks ``clk`` and ``pclk`` at 100 MHz,
@@ -383,7 +389,7 @@ SPEF and the SDC of the ``func`` and ``shift`` modes. For the partition you also
 views at SS, TT and FF and the port budgets, and for the monitor its LEF, Liberty views and behavioural model. A summary
 of flat timing and a manifest with the sha256 of each file complete the set. ``make check_handoff`` reads all views
 back. It passed all 112 checks on the views of release 1.1 (run record *Hand-off of release 1.1*) and has not been run
-on runs P20 and T24.
+on runs P20 and T26.
 
 ``make views`` writes the partition's Liberty views from its final database and SPEF with propagated clocks, one corner
 per OpenROAD session, because with several corners loaded each view took the slow corner's clock-to-output. It reads the
@@ -407,16 +413,17 @@ Note the following when you use the views:
 Known limitations
 -----------------
 
-Runs P20 and T24 fail no check. The narrowest margins are the top's static drop on VSS, 1.444% against 1.6% (see
-Supply grid), and the flat skew at SS, 98.5 ps against 100 ps (see Clock). The checks lock, frozen, antenna, rebuilt,
-faults and record do not apply to either level, and levels does not apply to the partition. The top's equivalence check
-is not a full proof, because 32 of its 15,263 compare points rest on 20,000 random cycles (run T24). The two slew items
-of run T10, at ``partition_4/cfg_acquire_rate[0]`` and on the ``pclk`` port net, are gone. In run T24 no pin is over its
-slew limit at any corner, and the worst is ``partition_2/test_mode`` with 53.6 ps at SS against 80 ps. The run record
+Runs P20 and T26 fail no check. The narrowest margins are the top's setup at SS, +7.0 ps after the ECO stage's 23
+swaps to SLVT, and flat setup at SS and flat hold at FF, +7.4 ps each (see Port budgets). The flat skew at SS is 91.1 ps
+against 100 ps (see Clock). The checks lock, frozen, antenna, rebuilt, faults and record do not apply to either level,
+and levels does not apply to the partition. The top's equivalence check is not a full proof, because 32 of its 15,269
+compare points rest on 20,000 random cycles (run T26). The two slew items of run T10, at
+``partition_4/cfg_acquire_rate[0]`` and on the ``pclk`` port net, are gone. In run T26 no pin is over its slew limit at
+any corner, and the worst is ``partition_2/test_mode`` with 51.2 ps at SS against 80 ps. The run record
 *Runs T11 and T11b* gives the causes of the two items and their fixes.
 
 The DRC deck ran on the windows that the sign-off draws, 259 of the top's 1,292 and 36 of the partition's 112, and the
-rest of each layout was not checked (runs T24 and P20).
+rest of each layout was not checked (runs T26 and P20).
 
 The bump grid is an assumption, and the SRAM timing and power are estimates (see SRAM estimates). The limitations of
 the function, such as the vote split and the unsupported ``cfg_share`` values, are listed in *KANTELE-CSD
