@@ -60,7 +60,7 @@
   "seconds": 40,
   "plusargs": [
    "+case=workload +then=turn_fast",
-   "+case=slip90 +then=turn_jump",
+   "+case=slip90 +then=turn_jump,turn_pair",
    "+case=slip90_w16 +then=turn_flag_low",
    "+case=slip180",
    "+case=bubbles +then=turn_start",

@@ -7,6 +7,7 @@ OFFSET_MASK = 0xFFFFF
 TS_MASK = 0xFF
 DELAY_STAGES = 18
 FLAG_LIMIT = 512
+JUMP_LIMIT = 512
 PREDICTION_WORDS = 3
 ROTATION_FRACTION = 7
 ROTATION_MASK = (1 << (12 + ROTATION_FRACTION)) - 1
@@ -483,6 +484,8 @@ class Top:
         self.trace_capture = [[(0, 1, 0)] * count for _ in range(2)]
         self.predicted = [0, 0]
         self.rotation = [0, 0]
+        self.quadrant_base = [[0] * count for _ in range(2)]
+        self.jump_window = [[JUMP_LIMIT] * count for _ in range(2)]
         self.stage_a = [([0] * count, 0) for _ in range(2)]
         self.stage_b = [(0, 0) for _ in range(2)]
         self.lookup_reg = [[(0, 0)] * count for _ in range(2)]
@@ -514,15 +517,51 @@ class Top:
         predicted = list(self.predicted)
         rotation = list(self.rotation)
         limit = min(self.config.flag_threshold, FLAG_LIMIT)
+        quadrant_base = [list(row) for row in self.quadrant_base]
+        jump_window = [list(row) for row in self.jump_window]
         for p in range(2):
-            # Follow the traces near the prediction, unless a single one is near while three or more are usable:
-            # follow every usable trace then, as when none is near.
             captured = self.trace_capture[p]
+            rate = (self.rotation[p] >> ROTATION_FRACTION) & ANGLE_MASK
             deviation = [signed12(angle - self.predicted[p]) for angle, _, _ in captured]
             usable = [not flag for _, flag, _ in captured]
-            near = [usable[k] and abs(deviation[k]) <= limit for k in range(count)]
+            in_window = [usable[k] and abs(deviation[k]) <= limit for k in range(count)]
+
+            # The quadrant of each trace against its last usable word advanced at the rate. A slip moves it by whole
+            # quadrants, a change of the rotation by less than half a quadrant a word does not. A trace is steady
+            # while its quadrant count is 0. An acquiring trace is not counted.
+            quadrant = []
+            for k, (angle, _, acquiring) in enumerate(captured):
+                step = ((angle + self.jump_window[p][k]) & ANGLE_MASK) >> 10
+                if acquiring and usable[k]:
+                    quadrant.append(0)
+                elif usable[k]:
+                    quadrant.append((self.quadrant_base[p][k] + step) & 3)
+                else:
+                    quadrant.append(self.quadrant_base[p][k])
+                if usable[k]:
+                    jump_window[p][k] = (JUMP_LIMIT - rate - angle) & ANGLE_MASK
+                else:
+                    jump_window[p][k] = (self.jump_window[p][k] - rate) & ANGLE_MASK
+            steady = [usable[k] and quadrant[k] == 0 for k in range(count)]
+
+            # Follow the steady traces near the prediction. When none is near, or a single one while three or more
+            # are usable, follow every steady trace, and when none is steady, or a single one while three or more
+            # are usable, every usable trace.
+            near = [steady[k] and in_window[k] for k in range(count)]
             lost = sum(near) < 2 and 2 * sum(near) < sum(usable)
-            followed = [near[k] or (lost and usable[k]) for k in range(count)]
+            lost_steady = sum(steady) < 2 and 2 * sum(steady) < sum(usable)
+            if not lost:
+                followed = near
+            elif not lost_steady:
+                followed = steady
+            else:
+                followed = usable
+
+            # A usable trace starts its count again from 0 when every usable trace is followed, and when it is near
+            # the prediction while steady traces are near it.
+            for k in range(count):
+                restart = usable[k] and (lost_steady or (not lost and in_window[k]))
+                quadrant_base[p][k] = 0 if restart else quadrant[k]
 
             # average the followed traces and every acquiring one
             kept = [followed[k] or (usable[k] and acquiring) for k, (_, _, acquiring) in enumerate(captured)]
@@ -547,6 +586,8 @@ class Top:
                 rotation[p] = 0
                 stage_a[p] = (stage_a[p][0], 0)
                 stage_b[p] = (0, 0)
+                quadrant_base[p] = [0] * count
+                jump_window[p] = [JUMP_LIMIT] * count
         sums = [(sum(c for c, _ in self.lookup_reg[p]), sum(s for _, s in self.lookup_reg[p])) for p in range(2)]
         cordic_reg = []
         common_phase = list(self.common_phase)
@@ -611,6 +652,8 @@ class Top:
         self.trace_capture = trace_capture
         self.predicted = predicted
         self.rotation = rotation
+        self.quadrant_base = quadrant_base
+        self.jump_window = jump_window
         self.stage_a = stage_a
         self.stage_b = stage_b
         self.lookup_reg = lookup_reg

@@ -901,6 +901,26 @@ def turn_jump():
     return scenario
 
 
+def turn_pair():
+    scenario = Scenario("turn_pair", 4700, Config(0xFF, 0x00802661, 0x200), 1016)
+    scenario.steady(3.0)
+    scenario.offset = [[scenario.rng.randint(-300, 300) for _ in range(2)] for _ in range(PARTITIONS)]
+
+    # Change the rotation by 200 to 480 LSB a word from one word to the next, and slip two subcarriers on one
+    # polarization 1 or 2 words later, at one word or one word apart, by the quadrant that brings them near a
+    # prediction that has not yet seen the change.
+    changes = [(600, (-300.0, 250.0)), (1100, (0.0, 0.0)), (1600, (200.0, -450.0)), (2100, (-250.0, 0.0)),
+               (2600, (0.0, 0.0)), (3100, (480.0, -480.0)), (3600, (100.0, -100.0)), (4100, (-380.0, 380.0))]
+    scenario.turn_changes = changes
+    pairs = [(1, 2, 0, -1), (0, 2, 1, -1), (1, 1, 1, 1), (0, 1, 0, 1), (0, 2, 0, -1), (0, 1, 1, -1), (1, 2, 1, -1),
+             (0, 1, 0, 1)]
+    for i, ((word, _), (pol, delay, gap, quadrants)) in enumerate(zip(changes, pairs)):
+        scenario.slip((3 * i + 1) % PARTITIONS, pol, word + delay, quadrants)
+        scenario.slip((3 * i + 4) % PARTITIONS, pol, word + delay + gap, quadrants)
+    scenario.checks = [common_valid(600), one_commit_per_slip(scenario), ("every valid word correct", matches_truth)]
+    return scenario
+
+
 def flag_drift():
     scenario = Scenario("flag_drift", 1400, Config(0xFF, 0x01002661, 40), 1013)
     scenario.steady(3.0)
@@ -1037,6 +1057,7 @@ CASES = {
     "turn_fast": turn_fast,
     "turn_start": turn_start,
     "turn_jump": turn_jump,
+    "turn_pair": turn_pair,
     "flag_drift": flag_drift,
     "cordic_edge": cordic_edge,
     "cordic_threshold": cordic_threshold,

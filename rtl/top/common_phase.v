@@ -116,6 +116,10 @@ module common_phase (
 
     wire [10:0] flag_limit = (cfg_flag_threshold > 11'd512) ? 11'd512 : cfg_flag_threshold;
 
+    // half a quadrant: a trace that moves by more than this from one word to the next, beside the rotation, moves by
+    // a slip
+    localparam [11:0] JUMP_LIMIT = 12'd512;
+
     genvar p;
     genvar k;
     generate
@@ -131,8 +135,10 @@ module common_phase (
             wire [11:0] rate = rotation[18:7];
 
             wire [7:0]  near;
+            wire [7:0]  steady;
             wire [7:0]  usable;
             wire [1:0]  near_some = some8(near);
+            wire [1:0]  steady_some = some8(steady);
 
             // three or more usable traces, counted from the flags and registered with them
             wire [7:0]  flags = {trace_flag[14+p], trace_flag[12+p], trace_flag[10+p], trace_flag[8+p],
@@ -147,8 +153,9 @@ module common_phase (
                 end
             end
 
-            // none near, or a single one while three or more are usable
+            // none near, or a single one while three or more are usable; the same of the steady traces
             wire        lost = ~near_some[0] | (~near_some[1] & usable_three_q);
+            wire        lost_steady = ~steady_some[0] | (~steady_some[1] & usable_three_q);
             wire [95:0] deviation_all;
 
             // comparison window of the prediction, (limit - P) and (-limit - 1 - P) mod 4096
@@ -170,11 +177,27 @@ module common_phase (
                 wire        wrapped = window_sum[12];
                 wire        in_window = (wrapped & below) | ((wrapped ^ below) & ~window_low_sum[12]);
 
+                wire        acquiring = trace_acquiring[2*k+p];
+
                 reg  [11:0] trace_q;
                 reg  [11:0] deviation_q;
                 reg         usable_q;
                 reg         acquiring_q;
-                reg         near_q;
+                reg         in_window_q;
+                reg         steady_q;
+                reg  [1:0]  quadrant_q;
+                reg  [11:0] jump_window;
+
+                // Count the quadrants by which the trace has moved from its last usable word advanced at the rate:
+                // with x = (t - t_last - rate + 512) mod 4096, x[11:10] is the quadrant of the move, 0 for a move
+                // of less than half a quadrant. jump_window = (512 - t_last - rate) mod 4096 advances by the rate in
+                // every word. The count starts again from 0 (restart) when every usable trace was followed in the
+                // word before, or when this trace was then near the prediction while steady traces were near it. An
+                // acquiring trace is not counted.
+                wire        restart;
+                wire [11:0] jump_sum = trace + jump_window;
+                wire [1:0]  quadrant_base = restart ? 2'd0 : quadrant_q;
+                wire [1:0]  quadrant_moved = quadrant_base + jump_sum[11:10];
 
                 always @(posedge clk) begin
                     trace_q <= trace;
@@ -182,24 +205,39 @@ module common_phase (
                     if (~rst_n) begin
                         usable_q <= 1'b0;
                         acquiring_q <= 1'b0;
-                        near_q <= 1'b0;
+                        in_window_q <= 1'b0;
+                        steady_q <= 1'b0;
                     end else begin
                         usable_q <= ~flag;
-                        acquiring_q <= trace_acquiring[2*k+p];
-                        near_q <= ~flag & in_window;
+                        acquiring_q <= acquiring;
+                        in_window_q <= ~flag & in_window;
+                        steady_q <= ~flag & (acquiring | (quadrant_moved == 2'd0));
                     end
                 end
 
-                assign near[k] = near_q;
+                always @(posedge clk) begin
+                    if (~rst_n | ~|cfg_enable) begin
+                        quadrant_q <= 2'd0;
+                        jump_window <= JUMP_LIMIT;
+                    end else begin
+                        quadrant_q <= flag ? quadrant_base : (acquiring ? 2'd0 : quadrant_moved);
+                        jump_window <= flag ? jump_window - rate : JUMP_LIMIT - rate - trace;
+                    end
+                end
+
+                assign near[k] = in_window_q & steady_q;
+                assign steady[k] = steady_q;
                 assign usable[k] = usable_q;
                 assign deviation_all[12*k+11:12*k] = deviation_q;
+                assign restart = usable_q & (lost_steady | (~lost & in_window_q));
 
-                // Follow the traces near the prediction. When none is near, or a single one while three or more are
-                // usable, follow every usable trace: the prediction then comes back to the traces after a common slip
-                // or a jump of the rotation, and a slipped trace that such a jump brings near the prediction is not
-                // followed alone. An acquiring trace has not learned its offset yet, so it is averaged but not
+                // Follow the steady traces near the prediction. When none is near, or a single one while three or
+                // more are usable, follow every steady trace, and when none is steady, or a single one while three or
+                // more are usable, every usable trace: the prediction then comes back to the traces after a common
+                // slip or a change of the rotation, and a slipped trace that such a change brings near the prediction
+                // is not followed. An acquiring trace has not learned its offset yet, so it is averaged but not
                 // compared.
-                wire        followed = near_q | (lost & usable_q);
+                wire        followed = near[k] | (lost & (lost_steady ? usable_q : steady_q));
                 wire        kept = followed | (acquiring_q & usable_q);
 
                 wire [7:0]  phase = trace_q[11:4];
@@ -240,18 +278,20 @@ module common_phase (
 
             end
 
-            // Add the followed deviations, those of the near traces or, when none or a single one is near, of every
-            // usable trace.
-            // Both sums are formed as balanced trees, and the one to follow is chosen after them.
+            // Add the followed deviations, those of the near traces, of the steady traces or of every usable trace.
+            // The three sums are formed as balanced trees, and the one to follow is chosen after them.
             wire [95:0] near_terms;
+            wire [95:0] steady_terms;
             wire [95:0] usable_terms;
 
             for (k = 0; k < 8; k = k + 1) begin : term
                 assign near_terms[12*k+11:12*k] = near[k] ? deviation_all[12*k+11:12*k] : 12'd0;
+                assign steady_terms[12*k+11:12*k] = steady[k] ? deviation_all[12*k+11:12*k] : 12'd0;
                 assign usable_terms[12*k+11:12*k] = usable[k] ? deviation_all[12*k+11:12*k] : 12'd0;
             end
 
             wire [14:0] near_sum;
+            wire [14:0] steady_sum;
             wire [14:0] usable_sum;
             reg  [14:0] deviation_sum;
             reg  [11:0] predicted_later;
@@ -259,6 +299,11 @@ module common_phase (
             deviation_tree u_near_tree (
                 .terms (near_terms),
                 .sum   (near_sum)
+            );
+
+            deviation_tree u_steady_tree (
+                .terms (steady_terms),
+                .sum   (steady_sum)
             );
 
             deviation_tree u_usable_tree (
@@ -282,7 +327,8 @@ module common_phase (
                     window_low <= 12'd0 - limit - 12'd1;
                     rotation <= 19'd0;
                 end else begin
-                    deviation_sum <= lost ? usable_sum : near_sum;
+                    deviation_sum <= ({15{~lost}} & near_sum) | ({15{lost & ~lost_steady}} & steady_sum)
+                                   | ({15{lost & lost_steady}} & usable_sum);
                     predicted_used <= predicted;
                     predicted_later <= predicted_used;
                     predicted <= predicted_later + advance;

@@ -325,6 +325,39 @@ def test_slip_after_rotation_jumps():
         assert_one_slip(turning_slip(rate, quadrants, turn_from=400 - lead), quadrants, context=(rate, lead, quadrants))
 
 
+def turning_pair(rate, lead, gap, quadrants, start=400, words=700):
+    # X of partitions 2 and 5 slip 'lead' and 'lead + gap' words after the rotation steps from rest to 'rate'
+    top = Top(Config.fields(acquire_length=128))
+    first = start - lead
+    for n in range(words):
+        turned = rate * max(0, n - first)
+        x_phase = (300 + turned) & 0xFFF
+        y_phase = (300 - turned) & 0xFFF
+        phases = [x_phase | (y_phase << 12)] * 8
+        for k, slip_word in ((2, start), (5, start + gap)):
+            if n >= slip_word:
+                phases[k] = ((x_phase + 1024 * quadrants) & 0xFFF) | (y_phase << 12)
+        top.step(phases, [1] * 8)
+    for _ in range(140):
+        top.step([0] * 8, [0] * 8)
+    return top
+
+
+def test_two_slips_after_rotation_steps():
+    # Two traces slip 1 or 2 words after the rotation steps from rest by up to 480 LSB a word, at one word or one
+    # word apart, by the quadrant that brings them near a prediction that has not seen the step. Each is turned back
+    # from its first word, and no other partition is turned.
+    for rate, lead, gap in ((-300, 1, 0), (300, 2, 1), (-450, 1, 1), (480, 2, 0), (250, 2, 0)):
+        quadrants = 1 if rate < 0 else -1
+        top = turning_pair(rate, lead, gap, quadrants)
+        context = (rate, lead, gap)
+        for k, start in ((2, 400), (5, 400 + gap)):
+            commits = [(c["d"], c["start_word"]) for c in top.partitions[k].commits]
+            assert commits == [(quadrants & 3, start)], (context, k, commits)
+            assert all(r == quadrants & 3 for r in top.partitions[k].rotation[0][start:700]), (context, k)
+        assert top.committed_count == [0, 0, 1, 0, 0, 1, 0, 0], context
+
+
 def main():
     tests = [(name, value) for name, value in sorted(globals().items()) if name.startswith("test_")]
     failures = 0
