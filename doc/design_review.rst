@@ -351,14 +351,17 @@ reference model and the RTL changed together.
        common phase followed it and the slip was left unturned or turned the wrong way.
      - high
      - The top chooses the traces of the mean. It compares each with a prediction of its own word's common phase,
-       formed three words earlier from the followed traces and a rotation that follows them. When none, or a
-       single one while three or more are usable, is near the prediction, it follows every usable trace, so that a
-       step of the rotation cannot leave a slipped trace followed alone (see *KANTELE-CSD specification*, *Trace
-       selection and prediction*).
+       formed three words earlier from the followed traces and a rotation that follows them, and it counts the
+       quadrants by which each trace moves from its own last usable word beside that rotation. It follows the steady
+       traces (count 0) near the prediction; when none, or a single one while three or more are usable, is near, every
+       steady trace; and when none, or a single one, is steady, every usable trace. So a slipped trace that a change
+       of the rotation brings near the prediction is not followed, alone or with other slipped traces (see
+       *KANTELE-CSD specification*, *Trace selection and prediction*).
      - ``+case=slip90_w16 +then=turn_flag_low``, ``+case=workload +then=turn_fast``, ``+case=bubbles
-       +then=turn_start``, ``+case=slip90 +then=turn_jump``; model tests ``test_slip_while_common_phase_turns``
-       (262 LSB a word), ``test_slip_with_flag_below_rotation``, ``test_slip_after_common_phase_starts_turning``,
-       ``test_slip_after_rotation_jumps``
+       +then=turn_start``, ``+case=slip90 +then=turn_jump,turn_pair``; model tests
+       ``test_slip_while_common_phase_turns`` (262 LSB a word), ``test_slip_with_flag_below_rotation``,
+       ``test_slip_after_common_phase_starts_turning``, ``test_slip_after_rotation_jumps``,
+       ``test_two_slips_after_rotation_steps``
 
 Mutant survivors
 ----------------

@@ -454,8 +454,15 @@ order is free.
    * - Common phase not valid for a word
      - The word's samples are skipped by the window, the counts and the offset loop, except that an acquiring tracker
        takes its step against the held common phase. The common phase is held.
-   * - No usable trace of a word near the predicted common phase, or a single one while three or more are usable
-     - Every usable trace of the word goes into the common phase, and the prediction moves to them.
+   * - A trace moves from its last usable word, beside the rotation, by half a quadrant or more
+     - The move is counted in quadrants. The trace is left out of the common phase until a move of the other sense
+       (the commit of its slip) brings the count back to 0, or it is near the predicted common phase while steady
+       traces are near it.
+   * - No steady trace of a word near the predicted common phase, or a single one while three or more are usable
+     - Every steady trace of the word goes into the common phase, and the prediction moves to them.
+   * - No steady trace of a word, or a single one while three or more are usable
+     - Every usable trace of the word goes into the common phase, the prediction moves to them, and their counts start
+       again from 0.
    * - SRAM write and read in one cycle
      - Never the same address. The read address is the write address plus one.
    * - A write to a counter in the same cycle as a counter event

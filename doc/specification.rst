@@ -274,7 +274,7 @@ The top computes one common phase per polarization from the eight traces of a wo
    * - 3
      - Capture ``trace_phase``, ``trace_flag`` and ``trace_acquiring`` of all eight partitions.
    * - 4
-     - Comparison of each trace with the prediction.
+     - Comparison of each trace with the prediction, and with its own last usable word.
    * - 5
      - Lookup of (c, s) for each partition, (0, 0) for a trace that is not kept. Sum of the followed deviations.
    * - 6
@@ -289,30 +289,51 @@ Trace selection and prediction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The common phase must stay with the subcarriers that did not slip, however many slip at one word and however fast the
-carrier phase turns. The top therefore compares each trace with a prediction P of its own word's common phase, which
-it forms from the traces of the word three cycles older. For each polarization and each partition k, with the
-captured ``trace_phase`` t\ :sub:`k`, ``trace_flag`` and ``trace_acquiring`` in cycle 3 and P as it stands then::
+carrier phase turns. The top therefore tells a slip from the carrier's motion in two ways. It compares each trace with
+a prediction P of its own word's common phase, which it forms from the traces of the word three cycles older. And it
+counts, for each trace, the quadrants by which the trace has moved from its own last usable word, beside the rotation:
+a slip moves a trace by whole quadrants in one word, and the carrier moves every trace alike. For each polarization
+and each partition k, with the captured ``trace_phase`` t\ :sub:`k`, ``trace_flag`` and ``trace_acquiring`` in cycle
+3, and P, the rotation rate r = R[18:7] (below) and the trace's registers J[k], K[k] and q[k] as they stand then::
 
     limit     = min(cfg_flag_threshold, 512)
     d[k]      = signed12(t[k] - P)
-    near[k]   = ~trace_flag[k] & (|d[k]| <= limit)
+    window[k] = ~trace_flag[k] & (|d[k]| <= limit)
+    m[k]      = K[k] ? ((t[k] + J[k]) mod 4096)[11:10] : 0    quadrants moved, 0 for less than half a quadrant
+    b[k]      = restart[k] ? 0 : q[k]
+    steady[k] = ~trace_flag[k] & (trace_acquiring[k] | (b[k] + m[k] = 0 mod 4))
 
-with \|-2048\| = 2048, are registered at edge 4. In cycle 4::
+with \|-2048\| = 2048, are registered at edge 4, together with::
 
-    lost      = (no near[k]) | (one near[k] & three or more ~trace_flag[k])
-    follow[k] = near[k] | (lost & ~trace_flag[k])
-    kept[k]   = follow[k] | (trace_acquiring[k] & ~trace_flag[k])
+    q[k] <= trace_flag[k] ? b[k] : (trace_acquiring[k] ? 0 : (b[k] + m[k]) mod 4)
+    J[k] <= trace_flag[k] ? (J[k] - r) mod 4096 : (512 - r - t[k]) mod 4096
+    K[k] <= K[k] | ~trace_flag[k]
 
-The lookup at edge 5 takes the kept traces. A trace more than the limit from the prediction lies in another quadrant
-when it has slipped, so a threshold above 512 acts as 512. When no usable trace is near the prediction, after a
-common slip or a sudden change of the rotation, every usable trace is followed, and the prediction comes back to
-them. The same holds when a single trace is near while three or more are usable: a change of the rotation that moves
-the prediction more than the limit from the traces can bring a trace that slips in those words back near it, and one
-trace alone does not tell a slip from such a change. Followed with the others, the slipped trace weighs an eighth in
-the mean (128 LSB for a quadrant), and its residual still lies in its slipped quadrant. Two or more near traces are
-followed, so that the common phase stays with the subcarriers that did not move when five or more slip (see Known
-limitations). An acquiring trace has not learned its offset yet, so it is averaged but neither compared nor
-followed.
+J[k] is 512 less the trace's last usable word advanced by r in every word since, so (t[k] + J[k]) mod 4096 is the
+trace's move plus 512, and its two top bits are the quadrants of the move, rounded. K[k] says that the trace has had
+a usable word since the reset, so that the first one is not counted against the reset value of J[k]. In cycle 4::
+
+    near[k]     = window[k] & steady[k]
+    lost        = (no near[k]) | (one near[k] & three or more ~trace_flag[k])
+    lost_steady = (no steady[k]) | (one steady[k] & three or more ~trace_flag[k])
+    follow[k]   = ~lost ? near[k] : (~lost_steady ? steady[k] : ~trace_flag[k])
+    kept[k]     = follow[k] | (trace_acquiring[k] & ~trace_flag[k])
+    restart[k]  = ~trace_flag[k] & (lost_steady | (~lost & window[k]))
+
+and restart[k] sets the b[k] of the next word. The lookup at edge 5 takes the kept traces. A trace more than the limit
+from the prediction lies in another quadrant when it has slipped, so a threshold above 512 acts as 512.
+
+A trace that slips is no longer steady from its first word, whatever the prediction does then, and stays so until a
+move of the other sense brings its count back to 0: the commit of its slip, which the partition takes out of its
+trace, or a slip back. While its proposal is outstanding its trace is flagged, and J[k] keeps its last usable word, so
+the move is counted when the flag falls. The steady traces near the prediction are followed. When none is near, or a
+single one while three or more are usable, after a change of the rotation, every steady trace is followed, and the
+prediction comes back to them. When none is steady, or a single one while three or more are usable, after a common
+slip or a change of the rotation of half a quadrant a word or more, every usable trace is followed and their counts
+start again from 0. A trace near the prediction while steady traces are near it starts again from 0 as well, so that a
+count that a rounding at half a quadrant left on a trace that moved with the others does not stay. Two or more near steady traces are followed, so that the
+common phase stays with the subcarriers that did not move when five or more slip (see Known limitations). An
+acquiring trace has not learned its offset yet, so it is averaged but not compared, and its count is held at 0.
 
 At edge 5 the top registers S = Σ d[k] over the followed traces (15-bit signed). At edge 6, with the rotation R (19
 bits, 7 fraction bits, in LSB a word) and P\ :sub:`used` the P that the word was compared with::
@@ -325,24 +346,29 @@ edge 6, three words after the one that formed it. The correction is an eighth of
 which is their mean when all eight are followed, and the rotation moves by a sixteenth of that correction. The
 prediction therefore follows a steady rotation of any rate below half a turn a word, to within the noise of the
 traces. After a change of the rotation by n LSB a word its error is at most about 3n, in the first three words, and
-it then decays by about an eighth a word. P, R, S and the P\ :sub:`used` in flight reset to 0 and are held at 0
-while every partition is disabled, so the prediction starts again with the partitions.
+it then decays by about an eighth a word. A trace's move beside r is about n in each word until R has followed the
+change, so a change of the rotation by less than half a quadrant (512 LSB) a word is never counted as a slip. P, R, S
+and the P\ :sub:`used` in flight reset to 0, J[k] to 512 and K[k] and q[k] to 0, and they are held there while every
+partition is disabled, so the prediction starts again with the partitions.
 
-The comparison is made without forming d: with W = (limit - P) mod 4096 and W\ :sub:`low` = (-limit - 1 - P) mod
+The comparison with P is made without forming d: with W = (limit - P) mod 4096 and W\ :sub:`low` = (-limit - 1 - P) mod
 4096, both registered with P, ``|d| <= limit`` holds exactly when the carries of t + W and t + W\ :sub:`low` and the
 comparison W\ :sub:`low` > W say so, because the limit is at most 512. The result equals the formula above. That
 three or more traces are usable is counted from the captured flags and registered at edge 4 beside them, so that
-cycle 4 only decides whether none, one or more of the near bits are set.
+cycle 4 only decides whether none, one or more of the near and of the steady bits are set. The three candidate sums S
+(of the near, the steady and the usable traces) are formed side by side and one is chosen after them.
 
 In the reference model the median trace stays within 8 LSB of the prediction at 262 LSB a word (68 MHz at
 1.0625 GHz, case ``turn_fast``) and at 50 to 60 LSB a word with a limit of 68, below one word of rotation
 (``turn_flag_low``). In ``turn_start`` the rotation starts, stops or reverses by 30 to 180 LSB a word. Up to 150 LSB
 a word the median trace stays within about three times the change of the prediction, inside the limit of 512. At the
-change of 180 LSB a word no trace is near the prediction for two words (544 LSB at most), and every usable trace is
+change of 180 LSB a word no trace is near the prediction for two words (544 LSB at most), and every steady trace is
 followed in them. In all three cases every slip is left out from its first word. In ``turn_jump`` the rotation steps
 by 200 to 1,300 LSB a word from one word to the next, and one subcarrier slips 0 to 3 words after each step by the
-quadrants that bring it back near the prediction. Every slip is committed at its start word and every valid word
-leaves right.
+quadrants that bring it back near the prediction. In ``turn_pair`` the rotation steps by 200 to 480 LSB a word, and
+two subcarriers of one polarization slip 1 or 2 words after each step, at one word or one word apart, by the quadrant
+that brings them near the prediction. In both, every slip is committed at its start word and every valid word leaves
+right.
 
 For an angle a (12 bits), qa = a[11:10] and f = a[9:4]. The table holds C[f] = round(127 · cos(2π(16f + 8)/4096)) and
 S[f] = C[63 - f] for f = 0 to 63, rounded half away from zero. The pair (c, s) is (C, S) for qa = 0, (-S, C) for 1,
@@ -1268,13 +1294,17 @@ Known limitations
 - Samples in q ahead of the slip's run can tie with the true start in the running count, and since the first minimum
   is taken the start moves to the earlier one. With W = 8, q = 1 and quadrants 0 0 1 0 1 1 1 1, the start is the third
   sample instead of the fifth.
-- A change of the rotation by more than about 170 LSB a word from one word to the next (a step of 44 MHz in the
-  carrier frequency) moves the prediction more than 512 LSB from the traces for up to three words. If two or more
-  subcarriers slip in those words, each by the quadrants that bring it back near the prediction, they are followed
-  and the others are taken to have slipped, as when the others slip together (first item). One such slip is turned
-  back (``turn_jump``). In a model probe with two subcarriers slipping by the same quadrant at one word or one word
-  apart, 0 to 2 words after the rotation steps from rest to 300 to 1,000 LSB a word, 38 of 72 runs left words
-  wrong.
+- A change of the rotation by half a quadrant (512 LSB) a word or more from one word to the next, a step of 133 MHz
+  in the carrier frequency within one word, moves every trace as far as a slip would: a change of 1,024 LSB a word is
+  a common slip of one quadrant. Until the rotation R has followed such a change (about three words after a change of
+  1,000 LSB a word), the move of every trace is counted as a slip, every usable trace is followed and the counts start
+  again from 0 in each word. If two or more subcarriers slip in those words by the quadrant that brings their move
+  back within half a quadrant, they are taken for the ones that did not move and followed, and the others are taken
+  to have slipped, as when the others slip together (first item). One such slip is turned back (``turn_jump``). In the
+  model probe ``runs/probe_pair.py``, with two subcarriers slipping by that quadrant at one word or one word apart,
+  0 to 2 words after the rotation steps by 520 to 1,000 LSB a word either way, 30 of 72 runs leave words wrong. Below
+  512 LSB a word the same probe leaves no word wrong in 72 runs (steps of 200, 300, 400 and 480 LSB a word up and of
+  300 and 480 down; ``turn_pair``).
 - A slip whose proposal completes more than 105 words after its start word is late and is not applied. Long bubble
   runs inside the slip at W = 64 can cause this.
 - The die height of the first estimate (646 um) is 8 um more than its parts add to (638 um). The floorplan computes the

@@ -486,6 +486,7 @@ class Top:
         self.rotation = [0, 0]
         self.quadrant_base = [[0] * count for _ in range(2)]
         self.jump_window = [[JUMP_LIMIT] * count for _ in range(2)]
+        self.jump_known = [[0] * count for _ in range(2)]
         self.stage_a = [([0] * count, 0) for _ in range(2)]
         self.stage_b = [(0, 0) for _ in range(2)]
         self.lookup_reg = [[(0, 0)] * count for _ in range(2)]
@@ -519,6 +520,7 @@ class Top:
         limit = min(self.config.flag_threshold, FLAG_LIMIT)
         quadrant_base = [list(row) for row in self.quadrant_base]
         jump_window = [list(row) for row in self.jump_window]
+        jump_known = [list(row) for row in self.jump_known]
         for p in range(2):
             captured = self.trace_capture[p]
             rate = (self.rotation[p] >> ROTATION_FRACTION) & ANGLE_MASK
@@ -526,12 +528,13 @@ class Top:
             usable = [not flag for _, flag, _ in captured]
             in_window = [usable[k] and abs(deviation[k]) <= limit for k in range(count)]
 
-            # The quadrant of each trace against its last usable word advanced at the rate. A slip moves it by whole
-            # quadrants, a change of the rotation by less than half a quadrant a word does not. A trace is steady
-            # while its quadrant count is 0. An acquiring trace is not counted.
+            # The quadrants by which each trace has moved from its last usable word advanced at the rate. A slip moves
+            # it by whole quadrants, a change of the rotation by less than half a quadrant a word does not. A trace is
+            # steady while its count is 0. An acquiring trace, and the first usable word since a reset, are not
+            # counted.
             quadrant = []
             for k, (angle, _, acquiring) in enumerate(captured):
-                step = ((angle + self.jump_window[p][k]) & ANGLE_MASK) >> 10
+                step = ((angle + self.jump_window[p][k]) & ANGLE_MASK) >> 10 if self.jump_known[p][k] else 0
                 if acquiring and usable[k]:
                     quadrant.append(0)
                 elif usable[k]:
@@ -540,6 +543,7 @@ class Top:
                     quadrant.append(self.quadrant_base[p][k])
                 if usable[k]:
                     jump_window[p][k] = (JUMP_LIMIT - rate - angle) & ANGLE_MASK
+                    jump_known[p][k] = 1
                 else:
                     jump_window[p][k] = (self.jump_window[p][k] - rate) & ANGLE_MASK
             steady = [usable[k] and quadrant[k] == 0 for k in range(count)]
@@ -588,6 +592,7 @@ class Top:
                 stage_b[p] = (0, 0)
                 quadrant_base[p] = [0] * count
                 jump_window[p] = [JUMP_LIMIT] * count
+                jump_known[p] = [0] * count
         sums = [(sum(c for c, _ in self.lookup_reg[p]), sum(s for _, s in self.lookup_reg[p])) for p in range(2)]
         cordic_reg = []
         common_phase = list(self.common_phase)
@@ -654,6 +659,7 @@ class Top:
         self.rotation = rotation
         self.quadrant_base = quadrant_base
         self.jump_window = jump_window
+        self.jump_known = jump_known
         self.stage_a = stage_a
         self.stage_b = stage_b
         self.lookup_reg = lookup_reg

@@ -368,3 +368,44 @@ The flat setup path now ends at the selection's comparison register
 node is the same clock buffer beside pair 1 at (111.51, 456.3). Top mutant 13 is caught by ``cordic_threshold``, and
 the draw's only survivor is 103, as in run T24. The 18 GBd grade's bench runs pass at commit 53f561a (``signoff run
 signoff/kantele_csd_g18.toml --only lock,design,bench``); its layout was not run.
+
+Steady traces
+-------------
+
+The selection of runs T24 and T26 compared each trace only with the prediction, which is formed three words earlier.
+After a change of the rotation by more than about 170 LSB a word, the prediction is more than 512 LSB from the traces
+for up to three words, and a subcarrier that slips in those words by the quadrant that brings it back near the
+prediction looks like the one that did not move. One such trace was followed with all the others (the rule of commit
+34ced21), but two or more were followed alone, and the others were then taken to have slipped.
+
+Commit 5af7a4c adds a second test that does not depend on the prediction. Each trace's move from its own last usable
+word, less the rotation rate R[18:7] for every word between, is rounded to quadrants and counted (registers J and q
+beside the comparison, registered at edge 4). A slip moves a trace by whole quadrants in one word; the carrier moves
+every trace alike, and a change of the rotation of less than 512 LSB a word never rounds to a quadrant. The top
+follows the steady traces (count 0) near the prediction, every steady trace when none or a single one is near, and
+every usable trace when none or a single one is steady, which is a common slip or a change of the rotation of half a
+quadrant a word or more; their counts then start again from 0. A count goes back to 0 with the commit of the slip,
+which the partition takes out of its trace, and a trace found near the prediction while steady traces are near it
+starts again from 0, so that a count left by a rounding at the boundary does not stay.
+
+Function at commit 5af7a4c and its successor:
+
+- Case ``turn_pair`` (eight steps of the rotation by 200 to 480 LSB a word, after each of them two subcarriers of
+  one polarization slip 1 or 2 words later, at one word or one word apart, by the quadrant that brings them near the
+  prediction): the model before the change leaves 8,462 valid words wrong and fails both of its slip checks; the
+  bench against the RTL of commit 6626a05 fails at partitions 1 and 4, word 602 Y. Both pass now. The case runs after
+  ``turn_jump`` in the bench run ``+case=slip90``, in all four design descriptions.
+- Model test ``test_two_slips_after_rotation_steps`` (steps of 250 to 480 LSB a word either way) fails on the model
+  before the change and passes after it; 24 of 24 model tests pass.
+- Model probe ``runs/probe_pair.py`` (two subcarriers, 0 to 2 words after the step, at one word or one word apart,
+  from rest and from 150 LSB a word): with steps of 200, 300, 400 and 480 LSB a word up and 300 and 480 down, 72 of 72
+  runs left words wrong before the change and none after it. With steps of 520, 600, 800 and 1,000 up and 600 and
+  1,000 down, 66 of 72 before and 30 of 72 after (*KANTELE-CSD specification*, *Known limitations*).
+- All 30 case checks pass. The expected words of ``noise_start``, ``offsets`` and ``slip180`` changed: ``offsets``
+  still leaves no valid word wrong (its slips' start words moved by up to 17 words and are still committed),
+  ``noise_start`` leaves 2,452 (2,616 before) and ``slip180`` 30,984 (30,837 before).
+- The first usable word of a trace after a reset is not counted (register K), since its move would be measured from
+  the reset value of J. Without K, case ``cordic_threshold`` (FLAG 0, no acquisition) followed another four of its
+  eight traces from the first word, and other partitions committed; its checks passed either way.
+- The bench passes at both levels (``signoff run --only lock,design,bench``, 16 of 16 runs at the top) and in the
+  18 GBd configuration.

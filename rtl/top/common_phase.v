@@ -187,17 +187,18 @@ module common_phase (
                 reg         steady_q;
                 reg  [1:0]  quadrant_q;
                 reg  [11:0] jump_window;
+                reg         jump_known;
 
                 // Count the quadrants by which the trace has moved from its last usable word advanced at the rate:
                 // with x = (t - t_last - rate + 512) mod 4096, x[11:10] is the quadrant of the move, 0 for a move
                 // of less than half a quadrant. jump_window = (512 - t_last - rate) mod 4096 advances by the rate in
                 // every word. The count starts again from 0 (restart) when every usable trace was followed in the
                 // word before, or when this trace was then near the prediction while steady traces were near it. An
-                // acquiring trace is not counted.
+                // acquiring trace, and the first usable word since a reset (jump_known 0), are not counted.
                 wire        restart;
                 wire [11:0] jump_sum = trace + jump_window;
                 wire [1:0]  quadrant_base = restart ? 2'd0 : quadrant_q;
-                wire [1:0]  quadrant_moved = quadrant_base + jump_sum[11:10];
+                wire [1:0]  quadrant_moved = quadrant_base + (jump_sum[11:10] & {2{jump_known}});
 
                 always @(posedge clk) begin
                     trace_q <= trace;
@@ -219,9 +220,11 @@ module common_phase (
                     if (~rst_n | ~|cfg_enable) begin
                         quadrant_q <= 2'd0;
                         jump_window <= JUMP_LIMIT;
+                        jump_known <= 1'b0;
                     end else begin
                         quadrant_q <= flag ? quadrant_base : (acquiring ? 2'd0 : quadrant_moved);
                         jump_window <= flag ? jump_window - rate : JUMP_LIMIT - rate - trace;
+                        jump_known <= jump_known | ~flag;
                     end
                 end
 
