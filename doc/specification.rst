@@ -294,7 +294,8 @@ a prediction P of its own word's common phase, which it forms from the traces of
 counts, for each trace, the quadrants by which the trace has moved from its own last usable word, beside the rotation:
 a slip moves a trace by whole quadrants in one word, and the carrier moves every trace alike. For each polarization
 and each partition k, with the captured ``trace_phase`` t\ :sub:`k`, ``trace_flag`` and ``trace_acquiring`` in cycle
-3, and P, the rotation rate r = R[18:7] (below) and the trace's registers J[k], K[k] and q[k] as they stand then::
+3, and P, the rotation rate r and the trace's registers J[k], K[k] and q[k] as they stand then, where r is R[18:7]
+(below) of the cycle before, held in a register of its own so that its wires to the sixteen counts have a cycle::
 
     limit     = min(cfg_flag_threshold, 512)
     d[k]      = signed12(t[k] - P)
@@ -348,7 +349,7 @@ prediction therefore follows a steady rotation of any rate below half a turn a w
 traces. After a change of the rotation by n LSB a word its error is at most about 3n, in the first three words, and
 it then decays by about an eighth a word. A trace's move beside r is about n in each word until R has followed the
 change, so a change of the rotation by less than half a quadrant (512 LSB) a word is never counted as a slip. P, R, S
-and the P\ :sub:`used` in flight reset to 0, J[k] to 512 and K[k] and q[k] to 0, and they are held there while every
+and the P\ :sub:`used` in flight reset to 0, r to 0, J[k] to 512 and K[k] and q[k] to 0, and they are held there while every
 partition is disabled, so the prediction starts again with the partitions.
 
 The comparison with P is made without forming d: with W = (limit - P) mod 4096 and W\ :sub:`low` = (-limit - 1 - P) mod
@@ -1302,7 +1303,7 @@ Known limitations
   back within half a quadrant, they are taken for the ones that did not move and followed, and the others are taken
   to have slipped, as when the others slip together (first item). One such slip is turned back (``turn_jump``). In the
   model probe ``runs/probe_pair.py``, with two subcarriers slipping by that quadrant at one word or one word apart,
-  0 to 2 words after the rotation steps by 520 to 1,000 LSB a word either way, 30 of 72 runs leave words wrong. Below
+  0 to 2 words after the rotation steps by 520 to 1,000 LSB a word either way, 26 of 72 runs leave words wrong. Below
   512 LSB a word the same probe leaves no word wrong in 72 runs (steps of 200, 300, 400 and 480 LSB a word up and of
   300 and 480 down; ``turn_pair``).
 - A slip whose proposal completes more than 105 words after its start word is late and is not applied. Long bubble

@@ -487,6 +487,7 @@ class Top:
         self.quadrant_base = [[0] * count for _ in range(2)]
         self.jump_window = [[JUMP_LIMIT] * count for _ in range(2)]
         self.jump_known = [[0] * count for _ in range(2)]
+        self.rate_delayed = [0, 0]
         self.stage_a = [([0] * count, 0) for _ in range(2)]
         self.stage_b = [(0, 0) for _ in range(2)]
         self.lookup_reg = [[(0, 0)] * count for _ in range(2)]
@@ -521,9 +522,9 @@ class Top:
         quadrant_base = [list(row) for row in self.quadrant_base]
         jump_window = [list(row) for row in self.jump_window]
         jump_known = [list(row) for row in self.jump_known]
+        rate_delayed = list(self.rate_delayed)
         for p in range(2):
             captured = self.trace_capture[p]
-            rate = (self.rotation[p] >> ROTATION_FRACTION) & ANGLE_MASK
             deviation = [signed12(angle - self.predicted[p]) for angle, _, _ in captured]
             usable = [not flag for _, flag, _ in captured]
             in_window = [usable[k] and abs(deviation[k]) <= limit for k in range(count)]
@@ -541,11 +542,12 @@ class Top:
                     quadrant.append((self.quadrant_base[p][k] + step) & 3)
                 else:
                     quadrant.append(self.quadrant_base[p][k])
+                # the rate of the cycle before, as its register gives it
                 if usable[k]:
-                    jump_window[p][k] = (JUMP_LIMIT - rate - angle) & ANGLE_MASK
+                    jump_window[p][k] = (JUMP_LIMIT - self.rate_delayed[p] - angle) & ANGLE_MASK
                     jump_known[p][k] = 1
                 else:
-                    jump_window[p][k] = (self.jump_window[p][k] - rate) & ANGLE_MASK
+                    jump_window[p][k] = (self.jump_window[p][k] - self.rate_delayed[p]) & ANGLE_MASK
             steady = [usable[k] and quadrant[k] == 0 for k in range(count)]
 
             # Follow the steady traces near the prediction. When none is near, or a single one while three or more
@@ -583,6 +585,7 @@ class Top:
             rate = (self.rotation[p] >> ROTATION_FRACTION) & ANGLE_MASK
             predicted[p] = (used + (deviation_sum >> 3) + PREDICTION_WORDS * rate) & ANGLE_MASK
             rotation[p] = (self.rotation[p] + deviation_sum) & ROTATION_MASK
+            rate_delayed[p] = rate
 
             # start again from 0 while every partition is disabled
             if not any(self.config.enabled(k) for k in range(count)):
@@ -593,6 +596,7 @@ class Top:
                 quadrant_base[p] = [0] * count
                 jump_window[p] = [JUMP_LIMIT] * count
                 jump_known[p] = [0] * count
+                rate_delayed[p] = 0
         sums = [(sum(c for c, _ in self.lookup_reg[p]), sum(s for _, s in self.lookup_reg[p])) for p in range(2)]
         cordic_reg = []
         common_phase = list(self.common_phase)
@@ -660,6 +664,7 @@ class Top:
         self.quadrant_base = quadrant_base
         self.jump_window = jump_window
         self.jump_known = jump_known
+        self.rate_delayed = rate_delayed
         self.stage_a = stage_a
         self.stage_b = stage_b
         self.lookup_reg = lookup_reg

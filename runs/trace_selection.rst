@@ -388,7 +388,7 @@ quadrant a word or more; their counts then start again from 0. A count goes back
 which the partition takes out of its trace, and a trace found near the prediction while steady traces are near it
 starts again from 0, so that a count left by a rounding at the boundary does not stay.
 
-Function at commit 5af7a4c and its successor:
+Function at the last of these commits:
 
 - Case ``turn_pair`` (eight steps of the rotation by 200 to 480 LSB a word, after each of them two subcarriers of
   one polarization slip 1 or 2 words later, at one word or one word apart, by the quadrant that brings them near the
@@ -400,10 +400,13 @@ Function at commit 5af7a4c and its successor:
 - Model probe ``runs/probe_pair.py`` (two subcarriers, 0 to 2 words after the step, at one word or one word apart,
   from rest and from 150 LSB a word): with steps of 200, 300, 400 and 480 LSB a word up and 300 and 480 down, 72 of 72
   runs left words wrong before the change and none after it. With steps of 520, 600, 800 and 1,000 up and 600 and
-  1,000 down, 66 of 72 before and 30 of 72 after (*KANTELE-CSD specification*, *Known limitations*).
+  1,000 down, 66 of 72 before and 26 of 72 after (*KANTELE-CSD specification*, *Known limitations*).
 - All 30 case checks pass. The expected words of ``noise_start``, ``offsets`` and ``slip180`` changed: ``offsets``
   still leaves no valid word wrong (its slips' start words moved by up to 17 words and are still committed),
-  ``noise_start`` leaves 2,452 (2,616 before) and ``slip180`` 30,984 (30,837 before).
+  ``noise_start`` leaves 2,639 (2,616 before) and ``slip180`` 30,926 (30,837 before).
+- The rate reaches the counts through a register of its own (commit after bbf6514). In the first top layout of the
+  change (run T27, below) the global route left -64.8 ps on the rate's wires from ``rotation`` to the sixteen
+  ``jump_window`` registers along the spine, which are clocked with the trace capture about 100 ps early.
 - The first usable word of a trace after a reset is not counted (register K), since its move would be measured from
   the reset value of J. Without K, case ``cordic_threshold`` (FLAG 0, no acquisition) followed another four of its
   eight traces from the first word, and other partitions committed; its checks passed either way.

@@ -134,6 +134,10 @@ module common_phase (
             reg  [11:0] predicted_used;
             wire [11:0] rate = rotation[18:7];
 
+            // The rate reaches the traces' move counts a cycle later, through a register of its own, so that its
+            // wires to the sixteen counts along the spine have a cycle to themselves.
+            reg  [11:0] rate_q;
+
             wire [7:0]  near;
             wire [7:0]  steady;
             wire [7:0]  usable;
@@ -192,7 +196,7 @@ module common_phase (
                 // Count the quadrants by which the trace has moved from its last usable word advanced at the rate:
                 // with x = (t - t_last - rate + 512) mod 4096, x[11:10] is the quadrant of the move, 0 for a move
                 // of less than half a quadrant. jump_window = (512 - t_last - rate) mod 4096 advances by the rate in
-                // every word. The count starts again from 0 (restart) when every usable trace was followed in the
+                // every word, with the rate of the cycle before (rate_q). The count starts again from 0 (restart) when every usable trace was followed in the
                 // word before, or when this trace was then near the prediction while steady traces were near it. An
                 // acquiring trace, and the first usable word since a reset (jump_known 0), are not counted.
                 wire        restart;
@@ -223,7 +227,7 @@ module common_phase (
                         jump_known <= 1'b0;
                     end else begin
                         quadrant_q <= flag ? quadrant_base : (acquiring ? 2'd0 : quadrant_moved);
-                        jump_window <= flag ? jump_window - rate : JUMP_LIMIT - rate - trace;
+                        jump_window <= flag ? jump_window - rate_q : JUMP_LIMIT - rate_q - trace;
                         jump_known <= jump_known | ~flag;
                     end
                 end
@@ -329,6 +333,7 @@ module common_phase (
                     window <= limit;
                     window_low <= 12'd0 - limit - 12'd1;
                     rotation <= 19'd0;
+                    rate_q <= 12'd0;
                 end else begin
                     deviation_sum <= ({15{~lost}} & near_sum) | ({15{lost & ~lost_steady}} & steady_sum)
                                    | ({15{lost & lost_steady}} & usable_sum);
@@ -338,6 +343,7 @@ module common_phase (
                     window <= limit - predicted_later - advance;
                     window_low <= 12'd0 - limit - 12'd1 - predicted_later - advance;
                     rotation <= rotation + {{4{deviation_sum[14]}}, deviation_sum};
+                    rate_q <= rate;
                 end
             end
 
