@@ -23,6 +23,13 @@ override THREADS := $(TOP_THREADS)
 ifdef TOP_SYNTH_VT
 SYNTH_VT = $(TOP_SYNTH_VT)
 endif
+# ABC's delay target for the top, 200 ps inside the clock period. ABC sees neither the spine's wires nor the skew
+# between the spine's flop trees, about 95 ps from the deviation registers to their sum in run T28. At the period it
+# traded the adders of the deviation sums for area, and run T28's global route left -55.7 ps on them. At 600 or
+# 750 ps the netlist is the same size and its sums are about 90 ps faster before placement (SS, no wires: -85 against
+# -173 ps on deviation_sum).
+TOP_SYNTH_DELAY_PS ?= $(shell echo $$(($(CLK_PERIOD_PS) - 200)))
+SYNTH_DELAY_PS = $(TOP_SYNTH_DELAY_PS)
 export TOP_SYNTH_DEFINES ?=
 
 # Partition views
