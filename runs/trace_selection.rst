@@ -412,3 +412,47 @@ Function at the last of these commits:
   eight traces from the first word, and other partitions committed; its checks passed either way.
 - The bench passes at both levels (``signoff run --only lock,design,bench``, 16 of 16 runs at the top) and in the
   18 GBd configuration.
+
+Run P21
+-------
+
+The build folder of runs P20 and T26 was gone with its machine, so ``make LEVEL=subcarrier_partition final views
+THREADS=8`` built the partition again in a clean clone at commit 6626a05, from 16:41 UTC. Its inputs are those of run
+P20, and its sign-off (``signoff run signoff/subcarrier_partition.toml --record``, in each of the ``make signoff``
+runs below) passed with run P20's figures: SIGNOFF PASS with 27 checks, setup +21.8 ps, hold +10.9 ps, 20,999 cells
+synthesized, 3,868.1 um2 of cells, 62.035 mW. The partition's RTL did not change in this record.
+
+Run T27
+-------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from 17:10 UTC at commit bbf6514, on run P21's views. The top's
+placement ended at -9.4 ps and the scan chains' repair at -88.2 ps. Before its repair the clock tree stage had
+-144.4 ps on ``jump_window``, and after it -32.1 ps on the vote's path from ``proposal_quadrant_q[1]`` to
+``commit_quadrant_q[5]``. The global route left -64.8 ps:
+
+.. code-block:: text
+
+   polarization[1].rotation[8]_reg (clock 522.1 ps) -> 350 ps of wire buffers -> 3-input adder
+     -> polarization[1].partition[3].jump_window[11]_reg (clock 423.9 + 941 ps)    slack -64.8 ps
+
+The rate fanned out from the prediction logic to the sixteen move counts along the spine, whose registers sit with
+the trace capture and are clocked about 100 ps early, and the repair pulled ``rotation`` toward them (-65.4 ps on its
+own update at the start of the second repair round). The run was stopped in detailed routing. Commit 4665ac6 gives
+the rate a register of its own (``rate_q``), so that its wires have a cycle.
+
+Run T28
+-------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from 17:53 UTC at commit 4665ac6. The clock tree stage left
+-29.8 ps and the global route -55.7 ps, now on the deviation sums:
+
+.. code-block:: text
+
+   polarization[1].partition[4].deviation_q[0]_reg (clock 520.7 ps) -> gating, 8-input adder tree
+     -> polarization[1].deviation_sum[14]_reg (clock 425.8 + 941 ps)    slack -55.7 ps
+
+The sum's registers are clocked 95 ps before the deviations' (47.9 ps of it returned as reconvergence pessimism),
+and the tree's final adder was a ripple chain. The netlist of synthesis shows why: ABC maps against a delay target of
+the clock period and sees neither wires nor skew, so it traded the adders for area. The run was stopped in detailed
+routing. Commit 704e05d sets the top's target 200 ps inside the period (``TOP_SYNTH_DELAY_PS``); the netlist keeps its
+size and its sums are about 90 ps faster before placement.
