@@ -331,6 +331,7 @@ check:
 	python3 tests/views/check_monitor_views.py
 	$(PYTHON_EXE) tests/handoff/test_check_handoff.py
 	tests/reset/run_four_state.sh
+	tests/tree/run_tree.sh
 	signoff lock
 	signoff run signoff/subcarrier_partition.toml --only $(SIGNOFF_FUNCTION) --out build/ci/partition_function
 	signoff run signoff/kantele_csd.toml --only $(SIGNOFF_FUNCTION) --out build/ci/top_function

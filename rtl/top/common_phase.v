@@ -134,9 +134,11 @@ module common_phase (
             reg  [11:0] predicted_used;
             wire [11:0] rate = rotation[18:7];
 
-            // The rate reaches the traces' move counts a cycle later, through a register of its own, so that its
-            // wires to the sixteen counts along the spine have a cycle to themselves.
-            reg  [11:0] rate_q;
+            // The rate reaches the traces' move counts a cycle later, through registers of its own, so that its
+            // wires to the sixteen counts along the spine have a cycle to themselves: rate_negated = -rate and
+            // rate_window = 512 - rate, both modulo 4096.
+            reg  [11:0] rate_negated;
+            reg  [11:0] rate_window;
 
             wire [7:0]  near;
             wire [7:0]  steady;
@@ -196,9 +198,10 @@ module common_phase (
                 // Count the quadrants by which the trace has moved from its last usable word advanced at the rate:
                 // with x = (t - t_last - rate + 512) mod 4096, x[11:10] is the quadrant of the move, 0 for a move
                 // of less than half a quadrant. jump_window = (512 - t_last - rate) mod 4096 advances by the rate in
-                // every word, with the rate of the cycle before (rate_q). The count starts again from 0 (restart) when every usable trace was followed in the
-                // word before, or when this trace was then near the prediction while steady traces were near it. An
-                // acquiring trace, and the first usable word since a reset (jump_known 0), are not counted.
+                // every word, with the rate of the cycle before. The count starts again from 0 (restart) when every
+                // usable trace was followed in the word before, or when this trace was then near the prediction while
+                // steady traces were near it. An acquiring trace, and the first usable word since a reset (jump_known
+                // 0), are not counted.
                 wire        restart;
                 wire [11:0] jump_sum = trace + jump_window;
                 wire [1:0]  quadrant_base = restart ? 2'd0 : quadrant_q;
@@ -227,7 +230,7 @@ module common_phase (
                         jump_known <= 1'b0;
                     end else begin
                         quadrant_q <= flag ? quadrant_base : (acquiring ? 2'd0 : quadrant_moved);
-                        jump_window <= flag ? jump_window - rate_q : JUMP_LIMIT - rate_q - trace;
+                        jump_window <= flag ? jump_window + rate_negated : rate_window - trace;
                         jump_known <= jump_known | ~flag;
                     end
                 end
@@ -333,7 +336,8 @@ module common_phase (
                     window <= limit;
                     window_low <= 12'd0 - limit - 12'd1;
                     rotation <= 19'd0;
-                    rate_q <= 12'd0;
+                    rate_negated <= 12'd0;
+                    rate_window <= JUMP_LIMIT;
                 end else begin
                     deviation_sum <= ({15{~lost}} & near_sum) | ({15{lost & ~lost_steady}} & steady_sum)
                                    | ({15{lost & lost_steady}} & usable_sum);
@@ -343,7 +347,8 @@ module common_phase (
                     window <= limit - predicted_later - advance;
                     window_low <= 12'd0 - limit - 12'd1 - predicted_later - advance;
                     rotation <= rotation + {{4{deviation_sum[14]}}, deviation_sum};
-                    rate_q <= rate;
+                    rate_negated <= 12'd0 - rate;
+                    rate_window <= JUMP_LIMIT - rate;
                 end
             end
 
@@ -395,19 +400,54 @@ module deviation_tree (
     output wire [14:0] sum
 );
 
-    // add in pairs
-    wire [12:0] pair [0:3];
-    wire [13:0] quad [0:1];
+    // Reduce the eight terms to two by carry-save adders, then add the two with a Kogge-Stone carry tree. Written
+    // out, because synthesis made the sum's last adder a ripple chain, and the sum is on the top's slowest paths.
+    function [29:0] compress;
+        input [14:0] a;
+        input [14:0] b;
+        input [14:0] c;
+        begin
+            compress = {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+        end
+    endfunction
+
+    wire [14:0] term [0:7];
+    wire [29:0] level1_a;
+    wire [29:0] level1_b;
+    wire [29:0] level2_a;
+    wire [29:0] level2_b;
+    wire [29:0] level3;
+    wire [29:0] level4;
 
     genvar k;
     generate
-        for (k = 0; k < 4; k = k + 1) begin : pairs
-            assign pair[k] = {terms[24*k+11], terms[24*k+11:24*k]} + {terms[24*k+23], terms[24*k+23:24*k+12]};
+        for (k = 0; k < 8; k = k + 1) begin : terms_15
+            assign term[k] = {{3{terms[12*k+11]}}, terms[12*k+11:12*k]};
         end
     endgenerate
 
-    assign quad[0] = {pair[0][12], pair[0]} + {pair[1][12], pair[1]};
-    assign quad[1] = {pair[2][12], pair[2]} + {pair[3][12], pair[3]};
-    assign sum = {quad[0][13], quad[0]} + {quad[1][13], quad[1]};
+    // eight terms to six, four, three and two
+    assign level1_a = compress(term[0], term[1], term[2]);
+    assign level1_b = compress(term[3], term[4], term[5]);
+    assign level2_a = compress(level1_a[14:0], level1_a[29:15], level1_b[14:0]);
+    assign level2_b = compress(level1_b[29:15], term[6], term[7]);
+    assign level3 = compress(level2_a[14:0], level2_a[29:15], level2_b[14:0]);
+    assign level4 = compress(level3[14:0], level3[29:15], level2_b[29:15]);
+
+    // add the last two
+    wire [14:0] left = level4[14:0];
+    wire [14:0] right = level4[29:15];
+    wire [14:0] propagate = left ^ right;
+    wire [14:0] generate_0 = left & right;
+    wire [14:0] propagate_0 = propagate;
+    wire [14:0] generate_1 = generate_0 | (propagate_0 & {generate_0[13:0], 1'b0});
+    wire [14:0] propagate_1 = propagate_0 & {propagate_0[13:0], 1'b0};
+    wire [14:0] generate_2 = generate_1 | (propagate_1 & {generate_1[12:0], 2'b0});
+    wire [14:0] propagate_2 = propagate_1 & {propagate_1[12:0], 2'b0};
+    wire [14:0] generate_4 = generate_2 | (propagate_2 & {generate_2[10:0], 4'b0});
+    wire [14:0] propagate_4 = propagate_2 & {propagate_2[10:0], 4'b0};
+    wire [14:0] generate_8 = generate_4 | (propagate_4 & {generate_4[6:0], 8'b0});
+
+    assign sum = propagate ^ {generate_8[13:0], 1'b0};
 
 endmodule

@@ -1,0 +1,11 @@
+#!/usr/bin/env bash
+# Deviation tree against a plain sum (Icarus)
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+# build and run
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+iverilog -g2005 -s deviation_tree_tb -o "$work/tree" tests/tree/deviation_tree_tb.v rtl/top/common_phase.v rtl/top/cordic_atan.v
+vvp -n "$work/tree" | tee "$work/tree.log"
+grep -q "^DEVIATION TREE PASS$" "$work/tree.log"
