@@ -610,6 +610,50 @@ router's.
      - 0
      - 20,926, 4,394
      - `trace_selection.rst`_
+   * - P21
+     - subcarrier_partition
+     - 6626a05 (the partition of run P20, built again on a new machine)
+     - sign-off: PASS, 27 checks, with run P20's figures
+     - +21.8
+     - 0.0
+     - +10.9
+     - 0
+     - 0
+     - 20,999, 3,868
+     - `trace_selection.rst`_
+   * - T27
+     - kantele_csd
+     - bbf6514 (on P21; steady traces, move counts)
+     - stopped in detailed routing: -64.8 ps at SS after the global route, on the rate's wires to the move counts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `trace_selection.rst`_
+   * - T28
+     - kantele_csd
+     - 4665ac6 (on P21; rate register for the counts)
+     - stopped in detailed routing: -55.7 ps at SS after the global route, on the deviation sums
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `trace_selection.rst`_
+   * - T29
+     - kantele_csd
+     - 704e05d (on P21; synthesis target 741 ps)
+     - stopped in detailed routing: -47.4 ps at SS after the global route, on the rate's negation ahead of the counts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `trace_selection.rst`_
 
 RTL changes after the freeze are recorded apart from the flow runs, in `vote_binding.rst`_ (vote binding and share
 floor, function checks and models only), `tracker_repairs.rst`_ (faults D1 to D6, with their runs) and

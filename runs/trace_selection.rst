@@ -456,3 +456,21 @@ and the tree's final adder was a ripple chain. The netlist of synthesis shows wh
 the clock period and sees neither wires nor skew, so it traded the adders for area. The run was stopped in detailed
 routing. Commit 704e05d sets the top's target 200 ps inside the period (``TOP_SYNTH_DELAY_PS``); the netlist keeps its
 size and its sums are about 90 ps faster before placement.
+
+Run T29
+-------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from 18:44 UTC at commit 704e05d. Placement ended at -2.6 ps and
+the clock tree stage at -3.2 ps, both better than in run T28. The global route left -47.4 ps on the move counts
+again, now behind ``rate_q``:
+
+.. code-block:: text
+
+   polarization[1].rate_q[1]_reg (clock 538.8 ps) -> AND chain (the rate's negation, shared) -> wires
+     -> adder -> polarization[0].partition[7].jump_window[11]_reg (clock 424.0 + 941 ps)    slack -47.4 ps
+
+The deviation sums stood at -15.2 ps after the first repair round and at -13.7 ps after the second, on their own
+parasitics. The run was stopped in detailed routing. Commit 7bf6f95 registers the two negations of the rate that
+the counts use (``rate_negated`` = -r, ``rate_window`` = 512 - r), and writes the deviation sums as carry-save adders
+with a Kogge-Stone final adder. The function is the same, and ``tests/tree/run_tree.sh`` compares the new tree with a
+plain sum.
