@@ -94,6 +94,43 @@ for {set round 0} {$round < $::env(TOP_ECO_ROUNDS)} {incr round} {
   if {[llength $changed] == 0} break
 }
 
+# Slow a cell of each failing hold path at FF
+# The tree stage and the global route repair hold with a margin, but the routed wires can still leave a miss: in run
+# T30, -0.8 ps from scan_in[49] to a CORDIC register's scan input, and the routed ECO's hold buffer on that pin could
+# not be reached by the router (DRT-1231). A slower flavour of one cell on the path (SLVT to LVT, LVT to RVT) adds
+# delay at FF without changing a wire. A swap that takes setup at SS below where it stood is taken back.
+proc slower_of {cell} {
+  if {[regsub {_ASAP7_75t_SL$} $cell {_ASAP7_75t_L} name]} { return $name }
+  if {[regsub {_ASAP7_75t_L$} $cell {_ASAP7_75t_R} name]} { return $name }
+  return ""
+}
+set setup_floor [expr {min(0.0, [lindex [slacks] 0])}]
+set slowed [dict create]
+for {set round 0} {$round < $::env(TOP_ECO_ROUNDS)} {incr round} {
+  set holding [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max 0]
+  set changed 0
+  foreach path_end $holding {
+    if {[$path_end slack] >= 0} continue
+    foreach inst [data_cells $path_end] {
+      set old [get_property $inst ref_name]
+      set new [slower_of $old]
+      if {$new eq ""} continue
+      replace_cell $inst [lindex [get_lib_cells */$new] 0]
+      if {1e12 * [sta::worst_slack_scene $slow max] < $setup_floor} {
+        replace_cell $inst [lindex [get_lib_cells */$old] 0]
+        continue
+      }
+      dict set slowed [get_full_name $inst] [list $old $new]
+      incr changed
+      break
+    }
+  }
+  lassign [slacks] setup hold tns
+  puts [format "ECO: hold round %d, %d cells slowed, setup %.1f ps, hold %.1f ps" $round $changed $setup $hold]
+  if {$changed == 0} break
+}
+
 # Share of SLVT cells among the top's own standard cells
 set total 0
 set slvt 0
@@ -113,9 +150,13 @@ puts $report [format "slvt_cells %d of %d (%.2f%%)" $slvt $total [expr {100.0 * 
 dict for {name old} $swapped {
   puts $report "swap $name $old [slvt_of $old]"
 }
+puts $report "slowed_cells [dict size $slowed]"
+dict for {name cells} $slowed {
+  puts $report "slow $name [join $cells { }]"
+}
 close $report
-puts [format "ECO: after, setup %.1f ps at SS, hold %.1f ps at FF, TNS %.1f ps; %d cells swapped, %d taken back" \
-  $setup_after $hold_after $tns_after [dict size $swapped] $reverted]
+puts [format "ECO: after, setup %.1f ps at SS, hold %.1f ps at FF, TNS %.1f ps; %d cells swapped, %d taken back, %d slowed" \
+  $setup_after $hold_after $tns_after [dict size $swapped] $reverted [dict size $slowed]]
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > [file join $reports eco_worst_path.txt]
 report_check_types -max_slew -max_capacitance -violators > [file join $reports eco_electrical.txt]
 
