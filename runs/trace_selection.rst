@@ -474,3 +474,15 @@ parasitics. The run was stopped in detailed routing. Commit 7bf6f95 registers th
 the counts use (``rate_negated`` = -r, ``rate_window`` = 512 - r), and writes the deviation sums as carry-save adders
 with a Kogge-Stone final adder. The function is the same, and ``tests/tree/run_tree.sh`` compares the new tree with a
 plain sum.
+
+Run T30
+-------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from 19:54 UTC at commit 7bf6f95. Synthesis gave 25,043 cells.
+Placement ended at -5.6 ps, the clock tree stage at -5.6 ps (on ``rotation``) and the global route at -36.8 ps, on
+the wires from ``rate_window`` to the move counts and their subtraction; the repair rounds had brought the deviation
+sums to -0.03 and -1.5 ps on their own parasitics. Detailed routing was clean, and the ECO stage swapped 144 cells
+to SLVT, from -42.6 to +1.3 ps at SS. A hold miss of -0.8 ps at FF, from ``scan_in[49]`` to the scan input of
+``polarization[0].u_cordic.stage[3].z_q[6]``, went on to the routed ECO. Its hold buffer on that pin left the router
+with no access point (DRT-1231), and ``make signoff`` stopped there. Commit 73dcde3 lets the ECO stage slow one cell
+of a failing hold path by one flavour instead, which changes no wire.
