@@ -11,17 +11,19 @@ trace selection moved from the partitions to the top (*KANTELE-CSD specification
 The repairs change no port, clock or timing budget. The move gives the partition a new output ``trace_acquiring[1:0]``
 and a smaller outline, and the partition's pins, the top's outline, the partitions' positions and the top's side pins
 have moved with it. The partition is run P20, laid out from its global route by a ``make signoff
-SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone of commit f599233, started at 07:44 UTC on 2026-12-26. The top is
-run T26, built at commit 53f561a from synthesis on run P20's views, in one ``make signoff SIGNOFF_FLAGS=--record
-THREADS=8`` started at 12:50 UTC on 2026-12-26. That run restored the partition's stages by checksum, so the
-partition's layout, views and figures are those of run P20, and its sign-off passed again with the same figures. Each
-result names its run.
+SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone of commit f599233, started at 07:44 UTC on 2026-12-26, and built
+again with the same figures as run P21. The top of the current RTL, with the trace selection's move counts, is run
+T31: commit 73dcde3, on run P21's views, from the routed database of run T30 (synthesis at commit 7bf6f95), in a
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` started at 21:13 UTC on 2026-12-26. The floorplan, pins, clock
+trunk and grid scripts did not change after run T26, so the die, the pins and the trunk below are the same in run
+T31; where a figure names run T26 it was not read again from run T31. Each result names its run.
 
-The design is signed off on these runs. The partition's sign-off reads SIGNOFF PASS (run P20) with 27 checks passed,
-and the top's sign-off reads SIGNOFF PASS (run T26) with 28 checks passed, among them levels, which reads the
-partition's report. The own checks pass on both levels: the floorplan checks, the SLVT share, scan shift, flat timing
-at SS, TT and FF, the drop at the monitor's pins and the four-state reset simulation. Known limitations lists what was
-not checked. A figure marked as an estimate comes from placement, from global routing or from a
+The design passes the sign-off command on these runs, but not every own check. The partition's sign-off reads SIGNOFF
+PASS (run P21) with 27 checks passed, and the top's sign-off reads SIGNOFF PASS (run T31) with 28 checks passed, among
+them levels, which reads the partition's report. Of the own checks, the floorplan checks, the SLVT share, scan shift,
+the drop at the monitor's pins and the four-state reset simulation pass, and flat timing passes setup and hold at SS,
+TT and FF but fails the clock skew at SS (112.3 ps against 100 ps, see Clock). Known limitations lists what was not
+checked. A figure marked as an estimate comes from placement, from global routing or from a
 model, and not from the extracted layout.
 
 Outline and pins
@@ -107,23 +109,24 @@ the spine to the north edge of the monitor's zone, where its last buffer drives 
 
 The limits apply from the ``clk`` port to any flop or SRAM clock pin, at all corners, with the 5% late derate, as flat
 timing of both levels reports them. The mean arrival at the top's registers is the reference of the port budgets below.
-Flat timing of runs P20 and T26, with the mean arrival from run T26's sign-off:
+Flat timing of runs P21 and T31, with the mean arrival from run T31's sign-off:
 
 ========== ================ ============ ============================== ============
 Corner     Insertion        Skew         Mean arrival, top's registers  Status
 ========== ================ ============ ============================== ============
-SS         562.3 ps         91.1 ps      478.0 ps                       pass
-TT         446.4 ps         70.1 ps      382.2 ps                       pass
-FF         384.2 ps         56.7 ps      333.2 ps                       pass
+SS         571.0 ps         112.3 ps     479.7 ps                       fail (skew)
+TT         454.4 ps         87.8 ps      383.4 ps                       pass
+FF         391.8 ps         72.8 ps      334.1 ps                       pass
 Limit      595 ps           100 ps
 ========== ================ ============ ============================== ============
 
-In runs P20 and T26 the latest sink is the partition register
-``polarization[1].u_tracker.u_slip_window.entry_quadrant[93]``, in ``partition_5`` at SS (562.3 ps) and in
-``partition_4`` at TT and FF. The earliest at every corner is the top's register ``trace_acquiring_q[15]``, at 471.2 ps
-at SS. The skew at SS is 91.1 ps, 8.9 ps inside the limit. The partitions clock their registers and SRAMs 220.1 to
+In runs P21 and T31 the latest sink at every corner is the partition register
+``polarization[1].u_tracker.u_slip_window.entry_quadrant[93]`` in ``partition_6`` (571.0 ps at SS). The earliest is
+the top's move-count register ``u_common_phase.polarization[1].partition[6].jump_window[3]`` (458.7 ps at SS). The skew at SS is 112.3 ps, 12.3 ps over
+the limit, and this own check fails. The figures below the table that name run T26 are those of the top before the
+move counts (skew 91.1 ps at SS, earliest sink the trace capture at 471.2 ps). The partitions clock their registers and SRAMs 220.1 to
 288.4 ps after their clock pin at SS, the SRAMs alone at 247.5 to 263.4 ps, and the top's registers lie at 471.2 to
-536.6 ps. You must balance your registers on ``cr*`` and ``dm*`` against the mean arrival above. The top's sign-off
+536.6 ps (runs P20 and T26). You must balance your registers on ``cr*`` and ``dm*`` against the mean arrival above. The top's sign-off
 reads 36.9 ps of clock-pin slew at TT (limit 60 ps), and the ``pclk`` port registers are within 2.3 ps of their mean at
 SS (limit 200 ps), both run T26. The partition's clock-pin slew is 19.7 ps at TT (run P20).
 
@@ -193,24 +196,20 @@ against a limit of 25%.
 ==================================== ============================== ======================== ========== ==============
 Analysis                             Setup at SS                    Hold                     Run        Status
 ==================================== ============================== ======================== ========== ==============
-Partition, extracted                 +21.8 ps                       +10.9 ps at FF           P20        pass
-Top, partitions by their views       +7.0 ps                        +11.5 ps at FF           T26        pass
-Flat, both levels extracted          +7.4 ps                        +38.7, +21.3, +7.4 ps at P20, T26   pass
+Partition, extracted                 +21.8 ps                       +10.9 ps at FF           P21        pass
+Top, partitions by their views       +1.3 ps                        +2.9 ps at FF            T31        pass
+Flat, both levels extracted          +1.3 ps                        +36.6, +19.5, +3.8 ps at P21, T31   pass
                                                                     SS, TT, FF
 ==================================== ============================== ======================== ========== ==============
 
-In run T26 the worst setup path of the top's sign-off runs from the spine register ``cfg_flag_threshold_q[9]`` to the
-pin ``partition_7/cfg_flag_threshold[9]`` (+7.0 ps). Flat timing follows it to the partition's register at +10.9 ps, and
-its worst path lies inside the spine, from ``trace_phase_q[181]`` into
-``u_common_phase.polarization[1].partition[7].near_q`` (+7.4 ps, and +7.6 ps in the top's sign-off). Flat setup is
-+199.8 ps at TT and +277.1 ps at FF. The top's worst hold path at FF is the scan input ``scan_in[48]`` into the SI pin
-of ``u_apb_bridge.address_q[11]`` (+11.5 ps), and the ``cr*`` symbol inputs follow: ``cr4_phase[7]`` into
-``partition_4/cr_phase[7]`` (+11.6 ps), ``cr5_phase[7]`` (+11.7 ps), then ``cr6_phase[7]`` and ``cr4_phase[13]``
-(+12.0 ps). All are timed with the 0 ps minimum delay above. The APB write data inputs follow at +17.9 ps. These ports
-lose hold between global routing and extraction, so the repair at global routing keeps 20 ps of hold margin. Flat hold
-at FF is worst on ``cr4_phase[7]``, into ``partition_4/capture_phase[7]`` (+7.4 ps). At SS and TT it is worst on the
-top's scan path from ``proposal_quadrant_q[8]`` into ``proposal_quadrant_q[10]`` (+38.7 and +21.3 ps), which the top's
-sign-off reads the same. The monitor's pins are timed by its Liberty, and every path of run T26 that touches them
+In run T31 the worst setup path of the top's sign-off runs inside the spine, from
+``u_common_phase.polarization[0].partition[6].steady_q`` into ``polarization[0].deviation_sum[12]`` (+1.3 ps, after the
+ECO stage's 144 swaps to SLVT), and flat timing reads the same path and slack. Flat setup is +198.9 ps at TT and
++276.8 ps at FF. The top's worst hold path at FF is the scan input ``scan_in[49]`` into the SI pin of
+``polarization[0].u_cordic.stage[3].z_q[6]`` (+2.9 ps, after the ECO stage slowed one buffer of it from LVT to RVT).
+All are timed with the 0 ps minimum delay above. Flat hold at FF is worst on ``cr6_phase[7]``, into
+``partition_6/capture_phase[7]`` (+3.8 ps), and at SS and TT on a scan path inside the spine (+36.6 and +19.5 ps).
+The monitor's pins are timed by its Liberty, and every path of run T31 that touches them
 passes.
 
 Supply grid
@@ -254,9 +253,9 @@ figures are in *18 GBd grade* below.
 ============================== =========================== ====== ========================== ========
 Where                          Drop                        Limit  Run                        Status
 ============================== =========================== ====== ========================== ========
-Partition                      0.230% VDD, 0.271% VSS      0.4%   P20, sign-off              pass
-Top                            0.764% VDD, 1.019% VSS      1.6%   T26, sign-off              pass
-Monitor's pins                 0.127% VDD, 0.028% VSS      1%     T26, ``make monitor_ir``   pass
+Partition                      0.230% VDD, 0.271% VSS      0.4%   P21, sign-off              pass
+Top                            0.765% VDD, 0.881% VSS      1.6%   T31, sign-off              pass
+Monitor's pins                 0.128%                      1%     T31, ``make monitor_ir``   pass
 ============================== =========================== ====== ========================== ========
 
 The two levels add up to 0.99% on VDD and 1.29% on VSS, against 2%. The top's worst nodes are spine clock buffers
@@ -337,12 +336,12 @@ have no lockup latches.
 =================== ================= ======== ========================================== =====
 Ports               Chains            Clock    Flops per chain (limit 1,000)              Run
 =================== ================= ======== ========================================== =====
-``scan_*[6k+5:6k]`` 6 of partition k  ``clk``  at most 855, 5,127 in each partition       P20
-``scan_*[50:48]``   3 of the top      ``clk``  866, 866 and 867                           T26
-``scan_*[51]``      1 of the top      ``pclk`` 93                                         T26
+``scan_*[6k+5:6k]`` 6 of partition k  ``clk``  at most 855, 5,127 in each partition       P21
+``scan_*[50:48]``   3 of the top      ``clk``  961, 962 and 962                           T31
+``scan_*[51]``      1 of the top      ``pclk`` 93                                         T31
 =================== ================= ======== ========================================== =====
 
-``make scan_shift`` found each chain's length and inversion right on both final netlists (runs P20 and T26). In
+``make scan_shift`` found each chain's length and inversion right on both final netlists (runs P21 and T31). In
 functional operation you hold ``scan_en`` and ``test_mode`` at 0, as the constraints do. With ``test_mode`` at 1 both
 reset synchronizers pass their pin straight through, so the tester controls the resets. ``scan_en`` at 1 selects the
 chains and enables all clock gates, so gated registers shift too. The shift mode clocks ``clk`` and ``pclk`` at 100 MHz,
@@ -413,17 +412,17 @@ Note the following when you use the views:
 Known limitations
 -----------------
 
-Runs P20 and T26 fail no check. The narrowest margins are the top's setup at SS, +7.0 ps after the ECO stage's 23
-swaps to SLVT, and flat setup at SS and flat hold at FF, +7.4 ps each (see Port budgets). The flat skew at SS is 91.1 ps
-against 100 ps (see Clock). The checks lock, frozen, antenna, rebuilt, faults and record do not apply to either level,
-and levels does not apply to the partition. The top's equivalence check is not a full proof, because 32 of its 15,269
-compare points rest on 20,000 random cycles (run T26). The two slew items of run T10, at
-``partition_4/cfg_acquire_rate[0]`` and on the ``pclk`` port net, are gone. In run T26 no pin is over its slew limit at
-any corner, and the worst is ``partition_2/test_mode`` with 51.2 ps at SS against 80 ps. The run record
+Runs P21 and T31 fail one own check: the flat skew at SS is 112.3 ps against 100 ps (see Clock). The narrowest
+margins are the top's setup at SS, +1.3 ps after the ECO stage's 144 swaps to SLVT, its hold at FF, +2.9 ps, and flat
+hold at FF, +3.8 ps (see Port budgets). The checks lock, frozen, antenna, rebuilt, faults and record do not apply to either level,
+and levels does not apply to the partition. The top's equivalence check of run T26 was not a full proof, because 32 of its 15,269
+compare points rested on 20,000 random cycles; that count was not read again for run T31. The two slew items of run
+T10, at ``partition_4/cfg_acquire_rate[0]`` and on the ``pclk`` port net, are gone. In run T31 no pin is over its slew
+limit at any corner, and the worst is ``partition_2/test_mode`` with 55.5 ps at SS against 80 ps. The run record
 *Runs T11 and T11b* gives the causes of the two items and their fixes.
 
 The DRC deck ran on the windows that the sign-off draws, 259 of the top's 1,292 and 36 of the partition's 112, and the
-rest of each layout was not checked (runs T26 and P20).
+rest of each layout was not checked (runs T31 and P21).
 
 The bump grid is an assumption, and the SRAM timing and power are estimates (see SRAM estimates). The limitations of
 the function, such as the vote split and the unsupported ``cfg_share`` values, are listed in *KANTELE-CSD

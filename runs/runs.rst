@@ -654,6 +654,30 @@ router's.
      - n/a
      - n/a
      - `trace_selection.rst`_
+   * - T30
+     - kantele_csd
+     - 7bf6f95 (on P21; counts' rate negations registered, carry-save deviation sums)
+     - stopped at the routed ECO: its hold buffer on a scan input had no router access point (DRT-1231); setup +1.3 ps
+       after 144 SLVT swaps, hold -0.8 ps at FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `trace_selection.rst`_
+   * - T31
+     - kantele_csd
+     - 73dcde3 (run T30 through routing; ECO mends hold by a slower flavour)
+     - sign-off: PASS, 28 checks (ECO stage swapped 144 cells to SLVT from -42.6 ps, slowed one); own checks: flat skew
+       112.3 ps at SS fails, every other passes; the partition's sign-off passed again on run P21's layout
+     - +1.3
+     - 0.0
+     - +2.9
+     - 0
+     - 0
+     - 25,034, 5,075
+     - `trace_selection.rst`_
 
 RTL changes after the freeze are recorded apart from the flow runs, in `vote_binding.rst`_ (vote binding and share
 floor, function checks and models only), `tracker_repairs.rst`_ (faults D1 to D6, with their runs) and

@@ -486,3 +486,61 @@ to SLVT, from -42.6 to +1.3 ps at SS. A hold miss of -0.8 ps at FF, from ``scan_
 ``polarization[0].u_cordic.stage[3].z_q[6]``, went on to the routed ECO. Its hold buffer on that pin left the router
 with no access point (DRT-1231), and ``make signoff`` stopped there. Commit 73dcde3 lets the ECO stage slow one cell
 of a failing hold path by one flavour instead, which changes no wire.
+
+Run T31
+-------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from 21:13 UTC at commit 73dcde3, in the same clone. Every top stage
+through detailed routing kept run T30's database by checksum. The ECO stage swapped the same 144 cells to SLVT and
+slowed one LVT buffer of the hold path to RVT (``wire23495``, from -0.8 to +2.9 ps at FF, setup unchanged at +1.3 ps),
+and the routed ECO then had nothing to repair. The partition's sign-off ran again on run P21's layout with its
+figures.
+
+.. code-block:: text
+
+   SIGNOFF PASS subcarrier_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kantele_csd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   corner    setup_wns   hold_wns  insertion     skew unannotated  result
+   slow            1.3       36.6      571.0    112.3           0  FAIL
+   typical       198.9       19.5      454.4     87.8           0  PASS
+   fast          276.8        3.8      391.8     72.8           0  PASS
+   Own checks failed: flat_timing
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - run T26
+     - run T31
+   * - Top setup, hold (extracted, sign-off)
+     - +7.0 ps (23 cells to SLVT), +11.5 ps
+     - +1.3 ps (144 cells to SLVT, one slowed), +2.9 ps
+   * - Top static drop, VDD and VSS
+     - 0.764%, 1.019%
+     - 0.765%, 0.881%
+   * - Top cells synthesized, cell area after the ECO
+     - 20,926, 4,394 um2
+     - 25,034, 5,075 um2
+   * - Flat setup at SS, hold at FF
+     - +7.4 ps, +7.4 ps
+     - +1.3 ps, +3.8 ps
+   * - Flat insertion and skew at SS
+     - 562.3 ps, 91.1 ps
+     - 571.0 ps, 112.3 ps (fails)
+   * - Top SLVT share
+     - 8.0%
+     - 8.8%
+   * - Power, block (TT, workload)
+     - 519.1 mW
+     - 521.6 mW
+   * - Top mutants (all, control)
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+
+The earliest clock sink is now one of the move counts' registers, ``polarization[1].partition[6].jump_window[3]`` at
+458.7 ps at SS, and the latest a partition register at 571.0 ps, so flat skew at SS fails by 12.3 ps while every setup
+and hold path passes. The top's control survivor is 105, the same change as survivor 103 of the draw before
+(``step_valid`` of partition 4 Y stuck at 1, equivalent, *KANTELE-CSD design review*, *Mutant survivors*). Not done:
+the top from its clock tree stage with the spine's flops levelled later (``TOP_CTS_FLOP_OFFSET_PS``) for the skew, and
+the 18 GBd grade's layout. The 18 GBd grade's bench runs pass on the RTL of run T31.
