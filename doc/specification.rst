@@ -295,7 +295,8 @@ counts, for each trace, the quadrants by which the trace has moved from its own 
 a slip moves a trace by whole quadrants in one word, and the carrier moves every trace alike. For each polarization
 and each partition k, with the captured ``trace_phase`` t\ :sub:`k`, ``trace_flag`` and ``trace_acquiring`` in cycle
 3, and P, the rotation rate r and the trace's registers J[k], K[k] and q[k] as they stand then, where r is R[18:7]
-(below) of the cycle before, held in a register of its own so that its wires to the sixteen counts have a cycle::
+(below) of the cycle before, held as -r and 512 - r in registers of their own so that the wires to the sixteen
+counts have a cycle::
 
     limit     = min(cfg_flag_threshold, 512)
     d[k]      = signed12(t[k] - P)
