@@ -60,12 +60,12 @@
   "seconds": 40,
   "plusargs": [
    "+case=workload +then=turn_fast",
-   "+case=slip90 +then=turn_jump,turn_pair",
+   "+case=slip90 +then=turn_jump,turn_pair,step_pair",
    "+case=slip90_w16 +then=turn_flag_low",
    "+case=slip180",
    "+case=bubbles +then=turn_start",
    "+case=offsets +then=offsets_cancel,offsets_spread,offsets_45,offsets_cancel_x",
-   "+case=table_full +then=flag_recover,flag_zero,flag_zero_y,reset_common,flag_drift",
+   "+case=table_full +then=flag_recover,flag_zero,flag_zero_y,reset_common,flag_drift,fade",
    "+case=noise_start +then=common_turn",
    "+case=vote_split +then=split_four,split_four_high,cordic_edge,cordic_threshold",
    "+test=resets +case=slip90",

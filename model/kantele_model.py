@@ -7,8 +7,7 @@ OFFSET_MASK = 0xFFFFF
 TS_MASK = 0xFF
 DELAY_STAGES = 18
 FLAG_LIMIT = 512
-JUMP_LIMIT = 512
-PREDICTION_WORDS = 3
+PREDICTION_WORDS = 4
 ROTATION_FRACTION = 7
 ROTATION_MASK = (1 << (12 + ROTATION_FRACTION)) - 1
 WINDOW_ENTRIES = 64
@@ -484,11 +483,10 @@ class Top:
         self.trace_capture = [[(0, 1, 0)] * count for _ in range(2)]
         self.predicted = [0, 0]
         self.rotation = [0, 0]
-        self.quadrant_base = [[0] * count for _ in range(2)]
-        self.jump_window = [[JUMP_LIMIT] * count for _ in range(2)]
-        self.jump_known = [[0] * count for _ in range(2)]
-        self.rate_delayed = [0, 0]
+        self.steady_state = [[1] * count for _ in range(2)]
+        self.steady_used = [[1] * count for _ in range(2)]
         self.stage_a = [([0] * count, 0) for _ in range(2)]
+        self.stage_rows = [(0, 0) for _ in range(2)]
         self.stage_b = [(0, 0) for _ in range(2)]
         self.lookup_reg = [[(0, 0)] * count for _ in range(2)]
         self.sums = [(0, 0), (0, 0)]
@@ -515,59 +513,62 @@ class Top:
                          for p in range(2)]
         lookup_reg = []
         stage_a = []
+        stage_rows = []
         stage_b = []
         predicted = list(self.predicted)
         rotation = list(self.rotation)
         limit = min(self.config.flag_threshold, FLAG_LIMIT)
-        quadrant_base = [list(row) for row in self.quadrant_base]
-        jump_window = [list(row) for row in self.jump_window]
-        jump_known = [list(row) for row in self.jump_known]
-        rate_delayed = list(self.rate_delayed)
+        steady_state = [list(row) for row in self.steady_state]
         for p in range(2):
             captured = self.trace_capture[p]
             deviation = [signed12(angle - self.predicted[p]) for angle, _, _ in captured]
             usable = [not flag for _, flag, _ in captured]
             in_window = [usable[k] and abs(deviation[k]) <= limit for k in range(count)]
 
-            # The quadrants by which each trace has moved from its last usable word advanced at the rate. A slip moves
-            # it by whole quadrants, a change of the rotation by less than half a quadrant a word does not. A trace is
-            # steady while its count is 0. An acquiring trace, and the first usable word since a reset, are not
-            # counted.
-            quadrant = []
-            for k, (angle, _, acquiring) in enumerate(captured):
-                step = ((angle + self.jump_window[p][k]) & ANGLE_MASK) >> 10 if self.jump_known[p][k] else 0
-                if acquiring and usable[k]:
-                    quadrant.append(0)
-                elif usable[k]:
-                    quadrant.append((self.quadrant_base[p][k] + step) & 3)
-                else:
-                    quadrant.append(self.quadrant_base[p][k])
-                # the rate of the cycle before, as its register gives it
-                if usable[k]:
-                    jump_window[p][k] = (JUMP_LIMIT - self.rate_delayed[p] - angle) & ANGLE_MASK
-                    jump_known[p][k] = 1
-                else:
-                    jump_window[p][k] = (self.jump_window[p][k] - self.rate_delayed[p]) & ANGLE_MASK
-            steady = [usable[k] and quadrant[k] == 0 for k in range(count)]
+            # Two traces agree when they lie within half a quadrant of each other: the lower-numbered trace less
+            # the other is in -512 to 511.
+            agree = [[True] * count for _ in range(count)]
+            for j in range(count):
+                for k in range(j + 1, count):
+                    difference = (captured[j][0] - captured[k][0]) & ANGLE_MASK
+                    agree[j][k] = agree[k][j] = (difference >> 9) in (0, 7)
 
-            # Follow the steady traces near the prediction. When none is near, or a single one while three or more
-            # are usable, follow every steady trace, and when none is steady, or a single one while three or more
-            # are usable, every usable trace.
+            # The majority of the steady traces, and of every usable trace: the traces that agree with more than
+            # half of the set. The steady set is the one formed two words before.
+            steady = [usable[k] and self.steady_used[p][k] for k in range(count)]
+            steady_majority = [steady[k] and 2 * sum(steady[j] and agree[j][k] for j in range(count)) > sum(steady)
+                               for k in range(count)]
+            usable_majority = [usable[k] and 2 * sum(usable[j] and agree[j][k] for j in range(count)) > sum(usable)
+                               for k in range(count)]
+
+            # Follow the majority of the steady traces, only those near the prediction when enough of them are near.
+            # Enough is two, or one while fewer than three traces are usable. Without a majority, follow the steady
+            # traces near the prediction when enough are near, and else the majority of every usable trace, in the
+            # same way. Without any of these, follow no trace.
+            def enough(chosen):
+                return sum(chosen) >= 2 or 2 * sum(chosen) >= sum(usable)
+
+            def near_or_all(majority):
+                near_majority = [majority[k] and in_window[k] for k in range(count)]
+                return near_majority if enough(near_majority) else majority
+
             near = [steady[k] and in_window[k] for k in range(count)]
-            lost = sum(near) < 2 and 2 * sum(near) < sum(usable)
-            lost_steady = sum(steady) < 2 and 2 * sum(steady) < sum(usable)
-            if not lost:
+            if any(steady_majority):
+                followed = near_or_all(steady_majority)
+            elif enough(near):
                 followed = near
-            elif not lost_steady:
-                followed = steady
+            elif any(usable_majority):
+                followed = near_or_all(usable_majority)
             else:
-                followed = usable
+                followed = [False] * count
 
-            # A usable trace starts its count again from 0 when every usable trace is followed, and when it is near
-            # the prediction while steady traces are near it.
-            for k in range(count):
-                restart = usable[k] and (lost_steady or (not lost and in_window[k]))
-                quadrant_base[p][k] = 0 if restart else quadrant[k]
+            # A usable trace is steady from here on when it agrees with a followed trace. An acquiring trace is
+            # always steady, and the others keep their state while no trace is followed.
+            for k, (_, _, acquiring) in enumerate(captured):
+                if acquiring:
+                    steady_state[p][k] = 1
+                elif usable[k] and any(followed):
+                    steady_state[p][k] = int(any(followed[j] and agree[j][k] for j in range(count)))
 
             # average the followed traces and every acquiring one
             kept = [followed[k] or (usable[k] and acquiring) for k, (_, _, acquiring) in enumerate(captured)]
@@ -575,28 +576,26 @@ class Top:
 
             stage_a.append(([deviation[k] if followed[k] else 0 for k in range(count)], self.predicted[p]))
 
-            # add the followed deviations
+            # add the followed deviations, as two rows in one cycle and their sum in the next
             deviations, used = self.stage_a[p]
-            stage_b.append((sum(deviations), used))
+            stage_rows.append((sum(deviations), used))
+            stage_b.append(self.stage_rows[p])
 
-            # Correct the prediction by an eighth of the sum and advance it three words at the rotation, which moves
+            # Correct the prediction by an eighth of the sum and advance it four words at the rotation, which moves
             # by a sixteenth of that correction.
             deviation_sum, used = self.stage_b[p]
             rate = (self.rotation[p] >> ROTATION_FRACTION) & ANGLE_MASK
             predicted[p] = (used + (deviation_sum >> 3) + PREDICTION_WORDS * rate) & ANGLE_MASK
             rotation[p] = (self.rotation[p] + deviation_sum) & ROTATION_MASK
-            rate_delayed[p] = rate
 
             # start again from 0 while every partition is disabled
             if not any(self.config.enabled(k) for k in range(count)):
                 predicted[p] = 0
                 rotation[p] = 0
                 stage_a[p] = (stage_a[p][0], 0)
+                stage_rows[p] = (0, 0)
                 stage_b[p] = (0, 0)
-                quadrant_base[p] = [0] * count
-                jump_window[p] = [JUMP_LIMIT] * count
-                jump_known[p] = [0] * count
-                rate_delayed[p] = 0
+                steady_state[p] = [1] * count
         sums = [(sum(c for c, _ in self.lookup_reg[p]), sum(s for _, s in self.lookup_reg[p])) for p in range(2)]
         cordic_reg = []
         common_phase = list(self.common_phase)
@@ -661,11 +660,10 @@ class Top:
         self.trace_capture = trace_capture
         self.predicted = predicted
         self.rotation = rotation
-        self.quadrant_base = quadrant_base
-        self.jump_window = jump_window
-        self.jump_known = jump_known
-        self.rate_delayed = rate_delayed
+        self.steady_used = self.steady_state
+        self.steady_state = steady_state
         self.stage_a = stage_a
+        self.stage_rows = stage_rows
         self.stage_b = stage_b
         self.lookup_reg = lookup_reg
         self.sums = sums

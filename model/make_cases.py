@@ -921,6 +921,57 @@ def turn_pair():
     return scenario
 
 
+def fade():
+    scenario = Scenario("fade", 4200, Config(0xFF, 0x00402673, 0x200), 1017)
+    scenario.steady(5.0)
+
+    # Part the subcarriers into two groups 120 degrees apart for 1 to 60 words, the odd ones at +60 degrees and
+    # the even ones at -60 degrees, with no slip. Then slip one polarization 320 words after each fade.
+    lengths = [1, 20, 55, 56, 57, 60]
+    first = 500
+    spacing = 600
+    for i, length in enumerate(lengths):
+        fade_word = first + spacing * i
+        for n in range(fade_word, fade_word + length):
+            for k in range(PARTITIONS):
+                for p in range(2):
+                    scenario.spikes[(k, p, n)] = (683 if k % 2 else -683) + scenario.rng.randint(-4, 4)
+        scenario.slip((3 * i + 2) % PARTITIONS, i % 2, fade_word + 320, [1, -1, 2][i % 3])
+
+    # the common phase is valid again from 30 words after each fade to the next one
+    def valid_between_fades(result):
+        history = result["top"].common_history
+        for i, length in enumerate(lengths):
+            end = first + spacing * (i + 1) if i + 1 < len(lengths) else scenario.words
+            words = range(first + spacing * i + length + 30, end)
+            if not all(history[n + COMMON_DELAY][1] == (1, 1) for n in words):
+                return False
+        return True
+
+    scenario.checks = [("common phase valid on both polarizations from 30 words after each fade", valid_between_fades),
+                       only_slip_commits(scenario), ("every valid word correct", matches_truth)]
+    return scenario
+
+
+def step_pair():
+    scenario = Scenario("step_pair", 4700, Config(0xFF, 0x00802662, 0x200), 1018)
+    scenario.steady(3.0)
+    scenario.offset = [[scenario.rng.randint(-300, 300) for _ in range(2)] for _ in range(PARTITIONS)]
+
+    # Change the rotation by 520 to 1,000 LSB a word from one word to the next, and slip two subcarriers on one
+    # polarization 0 to 2 words later, at one word or one word apart, by the quadrant that brings their move back.
+    changes = [(640, (-549.3, 0.0)), (940, (0.0, -731.8)), (1400, (800.0, 0.0)), (1900, (-200.0, 520.0)),
+               (2400, (400.0, -480.0)), (2900, (-600.0, 200.0)), (3400, (0.0, -700.0)), (3900, (520.0, 300.0))]
+    scenario.turn_changes = changes
+    pairs = [(0, 1, 3, 4, 0, 1), (1, 2, 4, 6, 0, 1), (0, 0, 1, 6, 1, -1), (0, 2, 0, 5, 0, 1), (1, 1, 2, 7, 1, 1),
+             (0, 0, 3, 5, 1, 1), (1, 1, 0, 2, 0, 1), (0, 2, 6, 7, 1, -1)]
+    for (word, _), (pol, delay, first, second, gap, quadrants) in zip(changes, pairs):
+        scenario.slip(first, pol, word + delay, quadrants)
+        scenario.slip(second, pol, word + delay + gap, quadrants)
+    scenario.checks = [common_valid(600), one_commit_per_slip(scenario), ("every valid word correct", matches_truth)]
+    return scenario
+
+
 def flag_drift():
     scenario = Scenario("flag_drift", 1400, Config(0xFF, 0x01002661, 40), 1013)
     scenario.steady(3.0)
@@ -955,16 +1006,17 @@ def cordic_edge():
 
 
 def cordic_threshold():
-    scenario = Scenario("cordic_threshold", 600, Config(0xFF, 0x00006F60, 0), 1016)
+    scenario = Scenario("cordic_threshold", 600, Config(0xFF, 0x01006F60, 0), 1016)
     scenario.steady(0.0)
     scenario.laser_start = 0
     scenario.laser_rate = 0.0
     scenario.laser_swing = 0.0
 
     # Eight still traces, four pairs nearly half a turn apart, whose looked-up vectors add to (7, 38). The CORDIC's x
-    # then ends at 1024, the least that makes the common phase valid, after an iteration 10 with y < 0. With FLAG 0,
-    # no acquisition and the slowest tracking, every trace is followed and none is learned, so the common phase stays
-    # valid from the first word's common phase until the partitions that lie a quadrant from it commit.
+    # then ends at 1024, the least that makes the common phase valid, after an iteration 10 with y < 0. Every trace
+    # is acquiring, so every trace is averaged, and the traces stay still until the first acquisition steps reach
+    # them. The common phase is therefore valid at that least resultant for the first 21 words, and valid from then
+    # on as the offsets are learned. No subcarrier slips, so no partition commits.
     angles = [3528, 1499, 3115, 1299, 1426, 3587, 1013, 3406]
     scenario.offset = [[(angle + 587) % 4096] * 2 for angle in angles]
 
@@ -972,11 +1024,11 @@ def cordic_threshold():
         history = result["top"].common_history
         return all(valid == (1, 1) for _, valid in history[COMMON_DELAY:COMMON_DELAY + 25])
 
-    def commits(result):
-        return len(result["commits"]) > 0
+    def no_commit(result):
+        return len(result["commits"]) == 0
 
     scenario.checks = [("the common phase at the least valid resultant is valid on both polarizations", valid_at_threshold),
-                       ("the partitions a quadrant from it commit", commits)]
+                       ("no partition commits", no_commit)]
     return scenario
 
 
@@ -1058,6 +1110,8 @@ CASES = {
     "turn_start": turn_start,
     "turn_jump": turn_jump,
     "turn_pair": turn_pair,
+    "fade": fade,
+    "step_pair": step_pair,
     "flag_drift": flag_drift,
     "cordic_edge": cordic_edge,
     "cordic_threshold": cordic_threshold,

@@ -116,12 +116,9 @@ module common_phase (
 
     wire [10:0] flag_limit = (cfg_flag_threshold > 11'd512) ? 11'd512 : cfg_flag_threshold;
 
-    // half a quadrant: a trace that moves by more than this from one word to the next, beside the rotation, moves by
-    // a slip
-    localparam [11:0] JUMP_LIMIT = 12'd512;
-
     genvar p;
     genvar k;
+    genvar j;
     generate
         for (p = 0; p < 2; p = p + 1) begin : polarization
 
@@ -133,18 +130,6 @@ module common_phase (
             reg  [18:0] rotation;
             reg  [11:0] predicted_used;
             wire [11:0] rate = rotation[18:7];
-
-            // The rate reaches the traces' move counts a cycle later, through registers of its own, so that its
-            // wires to the sixteen counts along the spine have a cycle to themselves: rate_negated = -rate and
-            // rate_window = 512 - rate, both modulo 4096.
-            reg  [11:0] rate_negated;
-            reg  [11:0] rate_window;
-
-            wire [7:0]  near;
-            wire [7:0]  steady;
-            wire [7:0]  usable;
-            wire [1:0]  near_some = some8(near);
-            wire [1:0]  steady_some = some8(steady);
 
             // three or more usable traces, counted from the flags and registered with them
             wire [7:0]  flags = {trace_flag[14+p], trace_flag[12+p], trace_flag[10+p], trace_flag[8+p],
@@ -159,10 +144,48 @@ module common_phase (
                 end
             end
 
-            // none near, or a single one while three or more are usable; the same of the steady traces
-            wire        lost = ~near_some[0] | (~near_some[1] & usable_three_q);
-            wire        lost_steady = ~steady_some[0] | (~steady_some[1] & usable_three_q);
+            // Two traces agree when they lie within half a quadrant of each other: the lower-numbered trace less the
+            // other is in -512 to 511. The matrix is symmetric, with ones on its diagonal.
+            wire [63:0] agree;
+            wire [63:0] agree_q;
+
+            for (k = 0; k < 8; k = k + 1) begin : row
+                for (j = 0; j < 8; j = j + 1) begin : column
+                    if (j == k) begin : diagonal
+                        assign agree[8*k+j] = 1'b1;
+                        assign agree_q[8*k+j] = 1'b1;
+                    end else if (k < j) begin : pair
+                        wire [11:0] difference = trace_phase[24*k+12*p+11:24*k+12*p]
+                                               - trace_phase[24*j+12*p+11:24*j+12*p];
+                        reg         agree_pair_q;
+
+                        always @(posedge clk) begin
+                            agree_pair_q <= (difference[11:9] == 3'b000) | (difference[11:9] == 3'b111);
+                        end
+
+                        assign agree[8*k+j] = (difference[11:9] == 3'b000) | (difference[11:9] == 3'b111);
+                        assign agree_q[8*k+j] = agree_pair_q;
+                    end else begin : mirror
+                        assign agree[8*k+j] = agree[8*j+k];
+                        assign agree_q[8*k+j] = agree_q[8*j+k];
+                    end
+                end
+            end
+
+            // the steady set formed two words before, and the usable traces, of this word
+            wire [7:0]  steady_state;
+            wire [7:0]  steady_now = steady_state & ~flags;
+            wire [3:0]  steady_total = count8(steady_now);
+            wire [3:0]  usable_total = count8(~flags);
+
+            wire [7:0]  near;
+            wire [7:0]  steady_majority;
+            wire [7:0]  usable_majority;
+            wire [7:0]  near_steady_majority;
+            wire [7:0]  near_usable_majority;
             wire [95:0] deviation_all;
+            wire [7:0]  followed_set;
+            wire        some_followed;
 
             // comparison window of the prediction, (limit - P) and (-limit - 1 - P) mod 4096
             reg  [11:0] window;
@@ -185,27 +208,20 @@ module common_phase (
 
                 wire        acquiring = trace_acquiring[2*k+p];
 
+                // A trace belongs to the majority of a set when it agrees with more than half of the set's traces,
+                // itself included.
+                wire [3:0]  steady_agree = count8(agree[8*k+7:8*k] & steady_now);
+                wire [3:0]  usable_agree = count8(agree[8*k+7:8*k] & ~flags);
+
                 reg  [11:0] trace_q;
                 reg  [11:0] deviation_q;
                 reg         usable_q;
                 reg         acquiring_q;
                 reg         in_window_q;
                 reg         steady_q;
-                reg  [1:0]  quadrant_q;
-                reg  [11:0] jump_window;
-                reg         jump_known;
-
-                // Count the quadrants by which the trace has moved from its last usable word advanced at the rate:
-                // with x = (t - t_last - rate + 512) mod 4096, x[11:10] is the quadrant of the move, 0 for a move
-                // of less than half a quadrant. jump_window = (512 - t_last - rate) mod 4096 advances by the rate in
-                // every word, with the rate of the cycle before. The count starts again from 0 (restart) when every
-                // usable trace was followed in the word before, or when this trace was then near the prediction while
-                // steady traces were near it. An acquiring trace, and the first usable word since a reset (jump_known
-                // 0), are not counted.
-                wire        restart;
-                wire [11:0] jump_sum = trace + jump_window;
-                wire [1:0]  quadrant_base = restart ? 2'd0 : quadrant_q;
-                wire [1:0]  quadrant_moved = quadrant_base + (jump_sum[11:10] & {2{jump_known}});
+                reg         steady_majority_q;
+                reg         usable_majority_q;
+                reg         steady_state_q;
 
                 always @(posedge clk) begin
                     trace_q <= trace;
@@ -215,39 +231,43 @@ module common_phase (
                         acquiring_q <= 1'b0;
                         in_window_q <= 1'b0;
                         steady_q <= 1'b0;
+                        steady_majority_q <= 1'b0;
+                        usable_majority_q <= 1'b0;
                     end else begin
                         usable_q <= ~flag;
                         acquiring_q <= acquiring;
                         in_window_q <= ~flag & in_window;
-                        steady_q <= ~flag & (acquiring | (quadrant_moved == 2'd0));
+                        steady_q <= steady_now[k];
+                        steady_majority_q <= steady_now[k] & ({steady_agree, 1'b0} > {1'b0, steady_total});
+                        usable_majority_q <= ~flag & ({usable_agree, 1'b0} > {1'b0, usable_total});
                     end
                 end
+
+                assign near[k] = steady_q & in_window_q;
+                assign steady_majority[k] = steady_majority_q;
+                assign usable_majority[k] = usable_majority_q;
+                assign near_steady_majority[k] = steady_majority_q & in_window_q;
+                assign near_usable_majority[k] = usable_majority_q & in_window_q;
+                assign deviation_all[12*k+11:12*k] = deviation_q;
+
+                // A usable trace is steady from here on when it agrees with a followed trace. An acquiring trace is
+                // always steady, and the others keep their state while no trace is followed.
+                wire        followed = followed_set[k];
+                wire        joins = |(followed_set & agree_q[8*k+7:8*k]);
 
                 always @(posedge clk) begin
                     if (~rst_n | ~|cfg_enable) begin
-                        quadrant_q <= 2'd0;
-                        jump_window <= JUMP_LIMIT;
-                        jump_known <= 1'b0;
-                    end else begin
-                        quadrant_q <= flag ? quadrant_base : (acquiring ? 2'd0 : quadrant_moved);
-                        jump_window <= flag ? jump_window + rate_negated : rate_window - trace;
-                        jump_known <= jump_known | ~flag;
+                        steady_state_q <= 1'b1;
+                    end else if (acquiring_q) begin
+                        steady_state_q <= 1'b1;
+                    end else if (usable_q & some_followed) begin
+                        steady_state_q <= joins;
                     end
                 end
 
-                assign near[k] = in_window_q & steady_q;
-                assign steady[k] = steady_q;
-                assign usable[k] = usable_q;
-                assign deviation_all[12*k+11:12*k] = deviation_q;
-                assign restart = usable_q & (lost_steady | (~lost & in_window_q));
+                assign steady_state[k] = steady_state_q;
 
-                // Follow the steady traces near the prediction. When none is near, or a single one while three or
-                // more are usable, follow every steady trace, and when none is steady, or a single one while three or
-                // more are usable, every usable trace: the prediction then comes back to the traces after a common
-                // slip or a change of the rotation, and a slipped trace that such a change brings near the prediction
-                // is not followed. An acquiring trace has not learned its offset yet, so it is averaged but not
-                // compared.
-                wire        followed = near[k] | (lost & (lost_steady ? usable_q : steady_q));
+                // An acquiring trace has not learned its offset yet, so it is averaged but not compared.
                 wire        kept = followed | (acquiring_q & usable_q);
 
                 wire [7:0]  phase = trace_q[11:4];
@@ -288,67 +308,86 @@ module common_phase (
 
             end
 
-            // Add the followed deviations, those of the near traces, of the steady traces or of every usable trace.
-            // The three sums are formed as balanced trees, and the one to follow is chosen after them.
-            wire [95:0] near_terms;
-            wire [95:0] steady_terms;
-            wire [95:0] usable_terms;
+            // Follow the majority of the steady traces, only those near the prediction when enough of them are near.
+            // Enough is two, or one while fewer than three traces are usable. Without a majority, follow the steady
+            // traces near the prediction when enough are near, and else the majority of every usable trace in the
+            // same way as the steady one. Without any of these, follow no trace.
+            wire [1:0]  near_some = some8(near);
+            wire [1:0]  near_steady_majority_some = some8(near_steady_majority);
+            wire [1:0]  near_usable_majority_some = some8(near_usable_majority);
+            wire        steady_majority_any = |steady_majority;
+            wire        usable_majority_any = |usable_majority;
+            wire        near_enough = near_some[1] | (near_some[0] & ~usable_three_q);
+            wire        near_steady_majority_enough = near_steady_majority_some[1]
+                                                    | (near_steady_majority_some[0] & ~usable_three_q);
+            wire        near_usable_majority_enough = near_usable_majority_some[1]
+                                                    | (near_usable_majority_some[0] & ~usable_three_q);
 
-            for (k = 0; k < 8; k = k + 1) begin : term
-                assign near_terms[12*k+11:12*k] = near[k] ? deviation_all[12*k+11:12*k] : 12'd0;
-                assign steady_terms[12*k+11:12*k] = steady[k] ? deviation_all[12*k+11:12*k] : 12'd0;
-                assign usable_terms[12*k+11:12*k] = usable[k] ? deviation_all[12*k+11:12*k] : 12'd0;
-            end
+            wire        follow_near_steady_majority = steady_majority_any & near_steady_majority_enough;
+            wire        follow_steady_majority = steady_majority_any & ~near_steady_majority_enough;
+            wire        follow_near = ~steady_majority_any & near_enough;
+            wire        follow_usable = ~steady_majority_any & ~near_enough & usable_majority_any;
+            wire        follow_near_usable_majority = follow_usable & near_usable_majority_enough;
+            wire        follow_usable_majority = follow_usable & ~near_usable_majority_enough;
+            assign some_followed = steady_majority_any | near_enough | usable_majority_any;
 
-            wire [14:0] near_sum;
-            wire [14:0] steady_sum;
-            wire [14:0] usable_sum;
+            assign followed_set = ({8{follow_near_steady_majority}} & near_steady_majority)
+                                     | ({8{follow_steady_majority}} & steady_majority)
+                                     | ({8{follow_near}} & near)
+                                     | ({8{follow_near_usable_majority}} & near_usable_majority)
+                                     | ({8{follow_usable_majority}} & usable_majority);
+
+            // Add the followed deviations: reduce them to two rows in the cycle after the choice, and add the rows in
+            // the next.
+            wire [95:0] followed_terms;
+            wire [29:0] rows;
+            wire [14:0] rows_sum;
+            reg  [29:0] deviation_rows;
             reg  [14:0] deviation_sum;
+            reg  [11:0] predicted_held;
             reg  [11:0] predicted_later;
 
-            deviation_tree u_near_tree (
-                .terms (near_terms),
-                .sum   (near_sum)
+            for (k = 0; k < 8; k = k + 1) begin : term
+                assign followed_terms[12*k+11:12*k] = followed_set[k] ? deviation_all[12*k+11:12*k] : 12'd0;
+            end
+
+            deviation_tree u_tree (
+                .terms (followed_terms),
+                .rows  (rows)
             );
 
-            deviation_tree u_steady_tree (
-                .terms (steady_terms),
-                .sum   (steady_sum)
+            deviation_add u_add (
+                .rows (deviation_rows),
+                .sum  (rows_sum)
             );
 
-            deviation_tree u_usable_tree (
-                .terms (usable_terms),
-                .sum   (usable_sum)
-            );
-
-            // Correct the prediction by an eighth of the sum and advance it three words at the rotation, which moves
+            // Correct the prediction by an eighth of the sum and advance it four words at the rotation, which moves
             // by a sixteenth of that correction. The prediction starts again from 0 while every partition is
             // disabled, as after a reset.
-            wire [11:0] advance = deviation_sum[14:3] + {rate[10:0], 1'b0} + rate;
+            wire [11:0] advance = deviation_sum[14:3] + {rate[9:0], 2'b0};
             wire [11:0] limit = {1'b0, flag_limit};
 
             always @(posedge clk) begin
                 if (~rst_n | ~|cfg_enable) begin
+                    deviation_rows <= 30'd0;
                     deviation_sum <= 15'd0;
                     predicted_used <= 12'd0;
+                    predicted_held <= 12'd0;
                     predicted_later <= 12'd0;
                     predicted <= 12'd0;
                     window <= limit;
                     window_low <= 12'd0 - limit - 12'd1;
                     rotation <= 19'd0;
-                    rate_negated <= 12'd0;
-                    rate_window <= JUMP_LIMIT;
                 end else begin
-                    deviation_sum <= ({15{~lost}} & near_sum) | ({15{lost & ~lost_steady}} & steady_sum)
-                                   | ({15{lost & lost_steady}} & usable_sum);
+                    deviation_rows <= rows;
+                    deviation_sum <= rows_sum;
                     predicted_used <= predicted;
-                    predicted_later <= predicted_used;
+                    predicted_held <= predicted_used;
+                    predicted_later <= predicted_held;
                     predicted <= predicted_later + advance;
                     window <= limit - predicted_later - advance;
                     window_low <= 12'd0 - limit - 12'd1 - predicted_later - advance;
                     rotation <= rotation + {{4{deviation_sum[14]}}, deviation_sum};
-                    rate_negated <= 12'd0 - rate;
-                    rate_window <= JUMP_LIMIT - rate;
                 end
             end
 
@@ -393,15 +432,14 @@ module common_phase (
 
 endmodule
 
-// Sum of eight deviations
+// Sum of eight deviations as two rows
 
 module deviation_tree (
     input  wire [95:0] terms,
-    output wire [14:0] sum
+    output wire [29:0] rows
 );
 
-    // Reduce the eight terms to two by carry-save adders, then add the two with a Kogge-Stone carry tree. Written
-    // out, because synthesis made the sum's last adder a ripple chain, and the sum is on the top's slowest paths.
+    // reduce eight terms to two by carry-save adders
     function [29:0] compress;
         input [14:0] a;
         input [14:0] b;
@@ -417,7 +455,6 @@ module deviation_tree (
     wire [29:0] level2_a;
     wire [29:0] level2_b;
     wire [29:0] level3;
-    wire [29:0] level4;
 
     genvar k;
     generate
@@ -432,11 +469,20 @@ module deviation_tree (
     assign level2_a = compress(level1_a[14:0], level1_a[29:15], level1_b[14:0]);
     assign level2_b = compress(level1_b[29:15], term[6], term[7]);
     assign level3 = compress(level2_a[14:0], level2_a[29:15], level2_b[14:0]);
-    assign level4 = compress(level3[14:0], level3[29:15], level2_b[29:15]);
+    assign rows = compress(level3[14:0], level3[29:15], level2_b[29:15]);
 
-    // add the last two
-    wire [14:0] left = level4[14:0];
-    wire [14:0] right = level4[29:15];
+endmodule
+
+// Sum of two rows
+
+module deviation_add (
+    input  wire [29:0] rows,
+    output wire [14:0] sum
+);
+
+    // Add the two rows with a Kogge-Stone carry tree, written out because synthesis made this adder a ripple chain
+    wire [14:0] left = rows[14:0];
+    wire [14:0] right = rows[29:15];
     wire [14:0] propagate = left ^ right;
     wire [14:0] generate_0 = left & right;
     wire [14:0] propagate_0 = propagate;

@@ -5,15 +5,21 @@
 module deviation_tree_tb;
 
     reg  [95:0] terms;
+    wire [29:0] rows;
     wire [14:0] sum;
     reg  [14:0] expected;
     integer     vector;
     integer     k;
     integer     failures;
 
-    deviation_tree dut (
+    deviation_tree dut_tree (
         .terms (terms),
-        .sum   (sum)
+        .rows  (rows)
+    );
+
+    deviation_add dut_add (
+        .rows (rows),
+        .sum  (sum)
     );
 
     // random terms, and every term at its most negative and most positive value
