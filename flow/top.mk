@@ -107,11 +107,12 @@ TOP_CTS_CLUSTER_DIAMETER ?= 20
 TOP_CLOCK_BUFFER_REACH ?= 15
 TOP_SETUP_MARGIN_PS ?= 5
 TOP_HOLD_MARGIN_PS ?= 10
-# Added to the spine's flop groups' arrival when the trees are levelled: a negative offset clocks them later
-TOP_CTS_FLOP_OFFSET_PS ?= 0
-# A spine leaf whose earliest flop is more than this ahead of the partitions' flops gets one more stage: one and a
-# half stages of the trunk buffer's 40 ps
-TOP_CTS_TRIM_LEAD_PS ?= 60
+# Level the spine's flops later, and give every spine leaf more than 20 ps ahead of the partitions' flops a stage
+# The offset is added to the spine's flop groups' arrival when the trees are levelled, so a negative one clocks them
+# later. With 0 and a lead of 60 ps (one and a half stages of the trunk buffer's 40 ps), flat timing of run T31 read
+# 112.3 ps of skew at SS: the earliest sink was a spine flop at 458.7 ps and the latest a partition flop at 571.0 ps.
+TOP_CTS_FLOP_OFFSET_PS ?= -20
+TOP_CTS_TRIM_LEAD_PS ?= 20
 TOP_CTS_SETTINGS = TOP_MAX_WIRE_LENGTH TOP_CLOCK_BUFFER_REACH TOP_TRUNK_BUFFER TOP_TRUNK_SPACING TOP_TRUNK_LAYERS TOP_CTS_BUFFERS TOP_CLOCK_WIRE_LAYERS TOP_CTS_CLUSTER_SIZE \
                    TOP_CTS_CLUSTER_DIAMETER TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS REPAIR_DONT_USE CTS_LEAF_SLEW_PS TOP_CTS_FLOP_OFFSET_PS \
                    TOP_CTS_TRIM_LEAD_PS
