@@ -304,9 +304,10 @@ reference model and the RTL changed together.
      - Four subcarriers slip by +90 degrees at one word. The common phase moves to 45 degrees, both groups propose,
        in quadrants 1 and 3, and the bitwise vote leaves slipped partitions unturned and turns unslipped ones.
      - high
-     - A trace far from the predicted common phase of its word is left out of the mean from the first word of its
-       slip, so the common phase stays with the partitions that did not slip (with D7, D8 and D10 at any rotation of
-       the common phase and any threshold).
+     - A trace that slips leaves the steady set from its first word. With four of eight slipped the steady traces have
+       no majority, and those near the predicted common phase of the word are followed, so the common phase stays
+       with the partitions that did not slip (with D7, D8, D10 and D12 at any rotation of the common phase and any
+       threshold).
      - ``+case=vote_split +then=split_four``
    * - D5
      - A write of MON_CTRL whose SETUP phase falls in the release of ``presetn`` ends with ``apb_pslverr`` and is
@@ -350,18 +351,36 @@ reference model and the RTL changed together.
        170 LSB a word, or just after the rotation started, the slipped trace alone was near the prediction, so the
        common phase followed it and the slip was left unturned or turned the wrong way.
      - high
-     - The top chooses the traces of the mean. It compares each with a prediction of its own word's common phase,
-       formed three words earlier from the followed traces and a rotation that follows them, and it counts the
-       quadrants by which each trace moves from its own last usable word beside that rotation. It follows the steady
-       traces (count 0) near the prediction; when none, or a single one while three or more are usable, is near, every
-       steady trace; and when none, or a single one, is steady, every usable trace. So a slipped trace that a change
-       of the rotation brings near the prediction is not followed, alone or with other slipped traces (see
-       *KANTELE-CSD specification*, *Trace selection and prediction*).
+     - The top chooses the traces of the mean by comparing them with each other (see D12), and uses a prediction of
+       each word's own common phase, formed four words earlier from the followed traces and a rotation that follows
+       them, only where the traces have no majority (see *KANTELE-CSD specification*, *Trace selection and
+       prediction*).
      - ``+case=slip90_w16 +then=turn_flag_low``, ``+case=workload +then=turn_fast``, ``+case=bubbles
        +then=turn_start``, ``+case=slip90 +then=turn_jump,turn_pair``; model tests
        ``test_slip_while_common_phase_turns`` (262 LSB a word), ``test_slip_with_flag_below_rotation``,
        ``test_slip_after_common_phase_starts_turning``, ``test_slip_after_rotation_jumps``,
        ``test_two_slips_after_rotation_steps``
+   * - D11
+     - For 56 words or more the odd subcarriers read +60 degrees and the even ones -60 degrees (W = 64, share 7/8). No
+       trace was near the prediction, every trace was followed, their mean stayed at 0, and every window filled with
+       two thirds of a quadrant. Partitions 0, 2, 4 and 6 were committed with d = 2, and their vectors then cancelled
+       the others', so the common phase stayed not valid and they stayed turned by 180 degrees.
+     - high
+     - No trace is followed when neither a majority of the steady traces, nor the steady traces near the prediction,
+       nor a majority of the usable traces choose one. The common phase is then not valid, and no residual enters a
+       window.
+     - ``+case=table_full +then=flag_recover,flag_zero,flag_zero_y,reset_common,flag_drift,fade``; model test ``test_fade_turns_no_word``
+   * - D12
+     - The rotation steps by -549 LSB a word, and two subcarriers slip by +1 quadrant one word later. Until the
+       rotation followed the step, every trace that did not slip was counted as moved, and the two slipped traces were
+       the only steady ones. They were followed, the six others proposed, and the vote took theirs for a common slip:
+       the two slipped partitions were never turned back (the case of the earlier known limitation on steps of 512 LSB
+       a word or more).
+     - high
+     - The top follows the majority of the steady traces, the traces that agree within half a quadrant with more than
+       half of them in the same word, so a change of the rotation of any size leaves the traces that did not slip
+       together. The move counts are gone.
+     - ``+case=slip90 +then=turn_jump,turn_pair,step_pair``; model test ``test_two_slips_after_large_rotation_steps``
 
 Mutant survivors
 ----------------

@@ -454,15 +454,15 @@ order is free.
    * - Common phase not valid for a word
      - The word's samples are skipped by the window, the counts and the offset loop, except that an acquiring tracker
        takes its step against the held common phase. The common phase is held.
-   * - A trace moves from its last usable word, beside the rotation, by half a quadrant or more
-     - The move is counted in quadrants. The trace is left out of the common phase until a move of the other sense
-       (the commit of its slip) brings the count back to 0, or it is near the predicted common phase while steady
-       traces are near it.
-   * - No steady trace of a word near the predicted common phase, or a single one while three or more are usable
-     - Every steady trace of the word goes into the common phase, and the prediction moves to them.
-   * - No steady trace of a word, or a single one while three or more are usable
-     - Every usable trace of the word goes into the common phase, the prediction moves to them, and their counts start
-       again from 0.
+   * - A trace of a word lies half a quadrant or more from the majority of the steady traces
+     - The trace is left out of the common phase and out of the steady set until it agrees with the followed traces
+       again (after the commit of its slip).
+   * - The steady traces of a word have no majority (four or more of them moved)
+     - The steady traces near the predicted common phase go into the common phase, when two or more are near, or one
+       while fewer than three traces are usable.
+   * - No majority of the steady traces and too few of them near the prediction
+     - The majority of the usable traces goes into the common phase. Without one, no trace does, and the common phase
+       of the word is not valid.
    * - SRAM write and read in one cycle
      - Never the same address. The read address is the write address plus one.
    * - A write to a counter in the same cycle as a counter event

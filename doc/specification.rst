@@ -274,14 +274,15 @@ The top computes one common phase per polarization from the eight traces of a wo
    * - 3
      - Capture ``trace_phase``, ``trace_flag`` and ``trace_acquiring`` of all eight partitions.
    * - 4
-     - Comparison of each trace with the prediction, and with its own last usable word.
+     - Comparison of each trace with the prediction and with every other trace.
    * - 5
-     - Lookup of (c, s) for each partition, (0, 0) for a trace that is not kept. Sum of the followed deviations.
+     - Lookup of (c, s) for each partition, (0, 0) for a trace that is not kept. The followed deviations reduced to
+       two rows. Steady set updated.
    * - 6
-     - Sums X = Σ c\ :sub:`k` and Y = Σ s\ :sub:`k`, 11-bit signed. Prediction and rotation updated.
+     - Sums X = Σ c\ :sub:`k` and Y = Σ s\ :sub:`k`, 11-bit signed. Sum of the two rows.
    * - 7 to 17
      - CORDIC vectoring. Iteration i (0 to 9) is registered at edge 7 + i, and iterations 10 and 11 together at
-       edge 17.
+       edge 17. Prediction and rotation updated at edge 7.
    * - 18
      - Output register ``common_phase``, ``common_valid``, which feeds all eight partitions.
 
@@ -289,88 +290,88 @@ Trace selection and prediction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The common phase must stay with the subcarriers that did not slip, however many slip at one word and however fast the
-carrier phase turns. The top therefore tells a slip from the carrier's motion in two ways. It compares each trace with
-a prediction P of its own word's common phase, which it forms from the traces of the word three cycles older. And it
-counts, for each trace, the quadrants by which the trace has moved from its own last usable word, beside the rotation:
-a slip moves a trace by whole quadrants in one word, and the carrier moves every trace alike. For each polarization
-and each partition k, with the captured ``trace_phase`` t\ :sub:`k`, ``trace_flag`` and ``trace_acquiring`` in cycle
-3, and P, the rotation rate r and the trace's registers J[k], K[k] and q[k] as they stand then, where r is R[18:7]
-(below) of the cycle before, held as -r and 512 - r in registers of their own so that the wires to the sixteen
-counts have a cycle::
+carrier phase turns, and it must not be formed from traces that disagree. The top therefore compares the traces of a
+word with each other and with a prediction P of the word's common phase, and it keeps a steady set G of the traces
+that agreed with the followed traces when they were last usable. For each polarization and each partition k, with the
+captured ``trace_phase`` t\ :sub:`k`, ``trace_flag`` and ``trace_acquiring`` in cycle 3, and P and G as they stand
+then::
 
     limit     = min(cfg_flag_threshold, 512)
+    u[k]      = ~trace_flag[k]
     d[k]      = signed12(t[k] - P)
-    window[k] = ~trace_flag[k] & (|d[k]| <= limit)
-    m[k]      = K[k] ? ((t[k] + J[k]) mod 4096)[11:10] : 0    quadrants moved, 0 for less than half a quadrant
-    b[k]      = restart[k] ? 0 : q[k]
-    steady[k] = ~trace_flag[k] & (trace_acquiring[k] | (b[k] + m[k] = 0 mod 4))
+    window[k] = u[k] & (|d[k]| <= limit)
+    a[j][k]   = ((t[j] - t[k]) mod 4096)[11:9] is 000 or 111      for j < k, with a[k][j] = a[j][k] and a[k][k] = 1
+    s[k]      = u[k] & G[k]
+    ms[k]     = s[k] & (2 * (sum over j of a[j][k] & s[j]) > (sum over j of s[j]))
+    mu[k]     = u[k] & (2 * (sum over j of a[j][k] & u[j]) > (sum over j of u[j]))
 
-with \|-2048\| = 2048, are registered at edge 4, together with::
+with \|-2048\| = 2048, are registered at edge 4. Two traces agree (a = 1) when the lower-numbered one less the other
+lies in -512 to 511, that is within half a quadrant. A trace is in the majority of the steady traces (ms) when it
+agrees with more than half of them, itself included, and in the majority of the usable traces (mu) in the same way. In
+cycle 4, where a set is enough when it holds two or more traces, or one while fewer than three traces are usable::
 
-    q[k] <= trace_flag[k] ? b[k] : (trace_acquiring[k] ? 0 : (b[k] + m[k]) mod 4)
-    J[k] <= trace_flag[k] ? (J[k] - r) mod 4096 : (512 - r - t[k]) mod 4096
-    K[k] <= K[k] | ~trace_flag[k]
+    near[k]   = s[k] & window[k]
+    trim(m)   = (m & window) when that is enough, else m
+    follow    = trim(ms)   when any ms[k] is set
+              = near       else, when near is enough
+              = trim(mu)   else, when any mu[k] is set
+              = no trace   else
+    kept[k]   = follow[k] | (trace_acquiring[k] & u[k])
 
-J[k] is 512 less the trace's last usable word advanced by r in every word since, so (t[k] + J[k]) mod 4096 is the
-trace's move plus 512, and its two top bits are the quadrants of the move, rounded. K[k] says that the trace has had
-a usable word since the reset, so that the first one is not counted against the reset value of J[k]. In cycle 4::
+The lookup at edge 5 takes the kept traces. At edge 5 the steady set is written::
 
-    near[k]     = window[k] & steady[k]
-    lost        = (no near[k]) | (one near[k] & three or more ~trace_flag[k])
-    lost_steady = (no steady[k]) | (one steady[k] & three or more ~trace_flag[k])
-    follow[k]   = ~lost ? near[k] : (~lost_steady ? steady[k] : ~trace_flag[k])
-    kept[k]     = follow[k] | (trace_acquiring[k] & ~trace_flag[k])
-    restart[k]  = ~trace_flag[k] & (lost_steady | (~lost & window[k]))
+    G[k] <= trace_acquiring[k] ? 1 : (u[k] & any follow[j]) ? (OR over j of follow[j] & a[j][k]) : G[k]
 
-and restart[k] sets the b[k] of the next word. The lookup at edge 5 takes the kept traces. A trace more than the limit
-from the prediction lies in another quadrant when it has slipped, so a threshold above 512 acts as 512.
+G resets to 1 and is held at 1 while every partition is disabled. The G that a word is compared with in cycle 3 was
+written at its capture edge, from the word two before it.
 
-A trace that slips is no longer steady from its first word, whatever the prediction does then, and stays so until a
-move of the other sense brings its count back to 0: the commit of its slip, which the partition takes out of its
-trace, or a slip back. While its proposal is outstanding its trace is flagged, and J[k] keeps its last usable word, so
-the move is counted when the flag falls. The steady traces near the prediction are followed. When none is near, or a
-single one while three or more are usable, after a change of the rotation, every steady trace is followed, and the
-prediction comes back to them. When none is steady, or a single one while three or more are usable, after a common
-slip or a change of the rotation of half a quadrant a word or more, every usable trace is followed and their counts
-start again from 0. A trace near the prediction while steady traces are near it starts again from 0 as well, so that a
-count that a rounding at half a quadrant left on a trace that moved with the others does not stay. Two or more near steady traces are followed, so that the
-common phase stays with the subcarriers that did not move when five or more slip (see Known limitations). An
-acquiring trace has not learned its offset yet, so it is averaged but not compared, and its count is held at 0.
+A slip moves a trace a quadrant or more away from the others within one word, so from its first word the trace is in
+no majority with them and leaves the steady set. It stays out until it agrees with the followed traces again, after
+the commit of its slip (which the partition takes out of its trace) or a slip back. The carrier's motion moves every
+trace alike, so a change of the rotation of any size from one word to the next leaves the traces that did not slip
+together in the majority, and slips in the same or the next words leave them. The prediction decides only when the
+steady set has no majority, as after four of its subcarriers slipped at one word or one after another: the steady
+traces near the prediction are then followed. Within a majority, a trace more than the limit from the prediction is
+left out while two or more are near it, so that a trace that drifts away from the others slowly is not averaged once
+it is beyond the limit. When neither the steady set, nor the prediction, nor a majority of the usable traces can
+choose, for example while the traces stand in two groups more than half a quadrant apart, no trace is followed. The
+common phase is then not valid, so no residual enters a window and no word is turned. An acquiring trace is averaged
+whether it is followed or not, and it is always in the steady set.
 
-At edge 5 the top registers S = Σ d[k] over the followed traces (15-bit signed). At edge 6, with the rotation R (19
-bits, 7 fraction bits, in LSB a word) and P\ :sub:`used` the P that the word was compared with::
+A threshold above 512 acts as 512, so that a trace in another quadrant is never near the prediction. The agreement of
+two traces does not depend on the threshold.
 
-    P <= (P_used + (S >>> 3) + 3 * R[18:7]) mod 4096
+At edge 5 the top reduces the followed deviations d[k] to two rows by carry-save adders, and at edge 6 it registers
+their sum S (15-bit signed). At edge 7, with the rotation R (19 bits, 7 fraction bits, in LSB a word) and P\ :sub:`used`
+the P that the word was compared with::
+
+    P <= (P_used + (S >>> 3) + 4 * R[18:7]) mod 4096
     R <= (R + sext19(S)) mod 2^19
 
-with the values on the right as they stand in cycle 5. P is then the prediction for the word that is captured at
-edge 6, three words after the one that formed it. The correction is an eighth of the sum of the followed deviations,
+with the values on the right as they stand in cycle 6. P is then the prediction for the word that is captured at
+edge 7, four words after the one that formed it. The correction is an eighth of the sum of the followed deviations,
 which is their mean when all eight are followed, and the rotation moves by a sixteenth of that correction. The
 prediction therefore follows a steady rotation of any rate below half a turn a word, to within the noise of the
-traces. After a change of the rotation by n LSB a word its error is at most about 3n, in the first three words, and
-it then decays by about an eighth a word. A trace's move beside r is about n in each word until R has followed the
-change, so a change of the rotation by less than half a quadrant (512 LSB) a word is never counted as a slip. P, R, S
-and the P\ :sub:`used` in flight reset to 0, r to 0, J[k] to 512 and K[k] and q[k] to 0, and they are held there while every
-partition is disabled, so the prediction starts again with the partitions.
+traces. After a change of the rotation by n LSB a word its error is at most about 4n, in the first four words, and it
+then decays by about an eighth a word. P, R, S, the two rows and the P\ :sub:`used` in flight reset to 0, and they are
+held there while every partition is disabled, so the prediction starts again with the partitions.
 
 The comparison with P is made without forming d: with W = (limit - P) mod 4096 and W\ :sub:`low` = (-limit - 1 - P) mod
 4096, both registered with P, ``|d| <= limit`` holds exactly when the carries of t + W and t + W\ :sub:`low` and the
 comparison W\ :sub:`low` > W say so, because the limit is at most 512. The result equals the formula above. That
 three or more traces are usable is counted from the captured flags and registered at edge 4 beside them, so that
-cycle 4 only decides whether none, one or more of the near and of the steady bits are set. The three candidate sums S
-(of the near, the steady and the usable traces) are formed side by side and one is chosen after them.
+cycle 4 only decides whether none, one or more bits of each set are set.
 
-In the reference model the median trace stays within 8 LSB of the prediction at 262 LSB a word (68 MHz at
-1.0625 GHz, case ``turn_fast``) and at 50 to 60 LSB a word with a limit of 68, below one word of rotation
-(``turn_flag_low``). In ``turn_start`` the rotation starts, stops or reverses by 30 to 180 LSB a word. Up to 150 LSB
-a word the median trace stays within about three times the change of the prediction, inside the limit of 512. At the
-change of 180 LSB a word no trace is near the prediction for two words (544 LSB at most), and every steady trace is
-followed in them. In all three cases every slip is left out from its first word. In ``turn_jump`` the rotation steps
-by 200 to 1,300 LSB a word from one word to the next, and one subcarrier slips 0 to 3 words after each step by the
-quadrants that bring it back near the prediction. In ``turn_pair`` the rotation steps by 200 to 480 LSB a word, and
-two subcarriers of one polarization slip 1 or 2 words after each step, at one word or one word apart, by the quadrant
-that brings them near the prediction. In both, every slip is committed at its start word and every valid word leaves
-right.
+The reference model's cases show the selection at work. In ``turn_fast`` the rotation is 262 LSB a word, and in
+``turn_flag_low`` 50 to 60 LSB a word with a limit of 68. In ``turn_start`` the rotation starts, stops or reverses by
+30 to 180 LSB a word, and one subcarrier slips shortly after each change. In ``turn_jump`` the rotation steps by 200 to
+1,300 LSB a word from one word to the next, and one subcarrier slips 0 to 3 words after each step. In ``turn_pair``
+(steps of 200 to 480 LSB a word) and ``step_pair`` (steps of 520 to 1,000 LSB a word, either way) two subcarriers of
+one polarization slip 0 to 2 words after each step, at one word or one word apart, by the quadrant that brings their
+move back. In all of these every slip is committed at its start word and every valid word leaves right. In ``fade``
+the subcarriers stand in two groups 120 degrees apart (+60 and -60 degrees) for 1 to 60 words: no trace is followed
+then, no word is turned, the common phase is valid again within 30 words after each fade, and a slip 320 words
+after each fade is committed at its start word.
 
 For an angle a (12 bits), qa = a[11:10] and f = a[9:4]. The table holds C[f] = round(127 · cos(2π(16f + 8)/4096)) and
 S[f] = C[63 - f] for f = 0 to 63, rounded half away from zero. The pair (c, s) is (C, S) for qa = 0, (-S, C) for 1,
@@ -1278,15 +1279,18 @@ needs a reason from a report, a review finding or a failing test. The binding of
 floor of CONFIG (finding F2) changed the top's RTL after the freeze. Faults D1 to D6 changed the phase tracker, the
 APB bridge and the monitor control after release 1.1, and faults D7 to D9 changed the phase tracker's flag and the
 reset of the top's trace capture after that. Fault D10 moved the choice of the traces in the common phase from the
-partition to the top. Both levels were laid out again with each of these changes.
+partition to the top, and faults D11 and D12 changed that choice to the majority of the steady traces. Both levels
+were laid out again with each of these changes.
 
 Known limitations
 -----------------
 
-- A slip shared by five or more subcarriers is left to the pilot logic. Their words leave unturned by it, and the
-  subcarriers that did not slip are not turned either (``vote_split``). This holds also when they slip at the same
-  word, because the traces that slip are left out of the common phase from their first word and the common phase
-  stays with the others.
+- A slip shared by five or more subcarriers is left to the pilot logic. When they slip at the same word, the majority
+  of the traces moves with them and so does the common phase, so the subcarriers that did not slip are answered with
+  the opposite quadrant and turned to match: every subcarrier then leaves with the same slip. When they slip at
+  different words, each leaves the steady set at its own first word, the common phase stays with the others, and the
+  vote answers the slipped partitions with d = 0 (``vote_split``): their words leave unturned by it, and the
+  subcarriers that did not slip are not turned either.
 - Only the partitions whose level equals v at the majority move are bound. One that slipped with them but still shows
   level 0 then, because no more than half its window has slipped, is answered later by the vote of its own cycle and
   gets d = v. That takes a sixth partition that slips about the threshold less W/2 valid samples or more after the
@@ -1296,17 +1300,6 @@ Known limitations
 - Samples in q ahead of the slip's run can tie with the true start in the running count, and since the first minimum
   is taken the start moves to the earlier one. With W = 8, q = 1 and quadrants 0 0 1 0 1 1 1 1, the start is the third
   sample instead of the fifth.
-- A change of the rotation by half a quadrant (512 LSB) a word or more from one word to the next, a step of 133 MHz
-  in the carrier frequency within one word, moves every trace as far as a slip would: a change of 1,024 LSB a word is
-  a common slip of one quadrant. Until the rotation R has followed such a change (about three words after a change of
-  1,000 LSB a word), the move of every trace is counted as a slip, every usable trace is followed and the counts start
-  again from 0 in each word. If two or more subcarriers slip in those words by the quadrant that brings their move
-  back within half a quadrant, they are taken for the ones that did not move and followed, and the others are taken
-  to have slipped, as when the others slip together (first item). One such slip is turned back (``turn_jump``). In the
-  model probe ``runs/probe_pair.py``, with two subcarriers slipping by that quadrant at one word or one word apart,
-  0 to 2 words after the rotation steps by 520 to 1,000 LSB a word either way, 26 of 72 runs leave words wrong. Below
-  512 LSB a word the same probe leaves no word wrong in 72 runs (steps of 200, 300, 400 and 480 LSB a word up and of
-  300 and 480 down; ``turn_pair``).
 - A slip whose proposal completes more than 105 words after its start word is late and is not applied. Long bubble
   runs inside the slip at W = 64 can cause this.
 - The die height of the first estimate (646 um) is 8 um more than its parts add to (638 um). The floorplan computes the

@@ -1,43 +1,49 @@
-# Model probe: two subcarriers of one polarization slip 0 to 2 words after a step of the rotation, at one word or one
-# word apart, by the quadrant that brings them near a prediction that has not seen the step. Counts the runs that leave
-# valid words wrong against the unslipped symbols.
+# Model probe: the rotation of one polarization steps by STEP LSB a word, either way, and two subcarriers of that
+# polarization slip 0 to 2 words later, at one word or one word apart, by the quadrant that brings their move back.
+# Runs at rest and at 150 LSB a word before the step, on X and on Y, and counts the runs that leave valid words wrong
+# against the unslipped symbols.
 #
-# usage: python3 runs/probe_pair.py REPOSITORY STEPS    for example: python3 runs/probe_pair.py . 200,300,400,480
+# usage: python3 runs/probe_pair.py REPOSITORY STEPS    for example: python3 runs/probe_pair.py . 520,650,800,1000
 import sys
 sys.path.insert(0, sys.argv[1] + "/model")
 import make_cases as mc
 from kantele_model import Top, Config
 
-def run(step, delay, gap, seed, base=0.0, quad=None):
-    sc = mc.Scenario("probe", 1400, Config(0xFF, 0x00802661, 0x200), seed)
-    sc.steady(3.0)
-    sc.offset = [[sc.rng.randint(-300, 300) for _ in range(2)] for _ in range(mc.PARTITIONS)]
-    sc.turn = [base, base]
-    sc.turn_changes = [(700, (base + step, base + step))]
-    e = [step * (i + 1) for i in range(3)]
-    q = quad if quad is not None else -round(e[min(delay, 2)] / 1024.0)
-    if q == 0:
-        q = -1 if step > 0 else 1
-    sc.slip(2, 0, 700 + delay, q)
-    sc.slip(5, 0, 700 + delay + gap, q)
-    phases, valids = sc.build()
-    top = Top(sc.config)
-    for n in range(sc.words):
+
+def run(step, delay, gap, seed, base, pol):
+    scenario = mc.Scenario("probe", 1100, Config(0xFF, 0x00802662, 0x200), seed)
+    scenario.steady(3.0)
+    scenario.offset = [[scenario.rng.randint(-300, 300) for _ in range(2)] for _ in range(mc.PARTITIONS)]
+    scenario.turn = [base, -base]
+    rates = [base, -base]
+    rates[pol] += step
+    scenario.turn_changes = [(640, tuple(rates))]
+    quadrants = -1 if step > 0 else 1
+    scenario.slip(3, pol, 640 + delay, quadrants)
+    scenario.slip(4 + seed % 4, pol, 640 + delay + gap, quadrants)
+    phases, valids = scenario.build()
+    top = Top(scenario.config)
+    for n in range(scenario.words):
         top.step(phases[n], valids[n])
     for _ in range(mc.TAIL):
         top.step([0] * 8, [0] * 8)
-    rot = top.rotations(sc.words)
-    wrong = sum(1 for n in range(sc.words) for k in range(8) for p in range(2)
-                if valids[n][k] and rot[n][k][p] != sc.truth(k, p, n))
-    return wrong
+    rotations = top.rotations(scenario.words)
+    return sum(1 for n in range(scenario.words) for k in range(8) for p in range(2)
+               if valids[n][k] and rotations[n][k][p] != scenario.truth(k, p, n))
+
 
 steps = [int(x) for x in sys.argv[2].split(",")]
-bad = 0; total = 0
-for step in steps:
-    for delay in range(3):
-        for gap in range(2):
-            for base in (0.0, 150.0):
-                w = run(step, delay, gap, 7 + delay + 3 * gap, base)
-                total += 1; bad += w > 0
-                if w: print(f"step {step} base {base} delay {delay} gap {gap}: {w} wrong")
+bad = 0
+total = 0
+for size in steps:
+    for step in (size, -size):
+        for delay in range(3):
+            for gap in range(2):
+                for base in (0.0, 150.0):
+                    for pol in (0, 1):
+                        wrong = run(step, delay, gap, 11 + delay + 3 * gap + pol, base, pol)
+                        total += 1
+                        bad += wrong > 0
+                        print(f"step {step} base {base} delay {delay} gap {gap} pol {'XY'[pol]}: {wrong} wrong",
+                              flush=True)
 print(f"{bad} of {total} runs leave words wrong")

@@ -358,6 +358,89 @@ def test_two_slips_after_rotation_steps():
         assert top.committed_count == [0, 0, 1, 0, 0, 1, 0, 0], context
 
 
+
+def fade_run(length, fade_word=500, slip_word=820, words=1300, seed=1):
+    # Eight still traces with 5 LSB of noise. For 'length' words the odd subcarriers read +60 degrees and the even
+    # ones -60 degrees, each within 4 LSB, and X of partition 2 slips by +1 quadrant at slip_word.
+    import random
+    rng = random.Random(seed)
+    top = Top(Config(0xFF, 0x00402673, 0x200))
+    for n in range(words):
+        phases = []
+        for k in range(8):
+            word = 0
+            for p in range(2):
+                angle = int(round(rng.gauss(0.0, 5.0)))
+                if fade_word <= n < fade_word + length:
+                    angle += (683 if k % 2 else -683) + rng.randint(-4, 4)
+                if (k, p) == (2, 0) and n >= slip_word:
+                    angle += 1024
+                word |= (angle & 0xFFF) << (12 * p)
+            phases.append(word)
+        top.step(phases, [1] * 8)
+    for _ in range(140):
+        top.step([0] * 8, [0] * 8)
+    return top
+
+
+def test_fade_turns_no_word():
+    # Two groups 120 degrees apart for 1 to 60 words, with no slip: no word is turned, and the slip after the fade is
+    # turned back from its first word.
+    for length in (1, 20, 55, 56, 57, 60):
+        top = fade_run(length)
+        for k in range(8):
+            commits = [(c["pol"], c["d"], c["start_word"]) for c in top.partitions[k].commits]
+            assert commits == ([(0, 1, 820)] if k == 2 else []), (length, k, commits)
+            for p in range(2):
+                wanted = [1 if (k, p) == (2, 0) and n >= 820 else 0 for n in range(1300)]
+                assert top.partitions[k].rotation[p][:1300] == wanted, (length, k, p)
+
+
+def stepping_pair(rate, pol, first, second, lead, gap, words=1000, seed=1):
+    # The rotation of one polarization steps from rest to 'rate' at word 640, and the two subcarriers slip by the
+    # quadrant that brings their move back 'lead' and 'lead + gap' words later. Offsets within 300 LSB, 3 LSB of noise.
+    import random
+    rng = random.Random(seed)
+    offsets = [[rng.randint(-300, 300) for _ in range(2)] for _ in range(8)]
+    quadrants = 1 if rate < 0 else -1
+    top = Top(Config(0xFF, 0x00802662, 0x200))
+    for n in range(words):
+        phases = []
+        for k in range(8):
+            word = 0
+            for p in range(2):
+                angle = offsets[k][p] + rng.gauss(0.0, 3.0)
+                if p == pol:
+                    angle += rate * max(0, n - 640)
+                for partition, start in ((first, 640 + lead), (second, 640 + lead + gap)):
+                    if (k, p) == (partition, pol) and n >= start:
+                        angle += 1024 * quadrants
+                word |= (int(round(angle)) & 0xFFF) << (12 * p)
+            phases.append(word)
+        top.step(phases, [1] * 8)
+    for _ in range(140):
+        top.step([0] * 8, [0] * 8)
+    return top, quadrants & 3
+
+
+def test_two_slips_after_large_rotation_steps():
+    # Steps of the rotation by 520 to 1,000 LSB a word either way, and two slips of one polarization 0 to 2 words
+    # later, at one word or one word apart: each slip is turned back from its first word and no other partition is
+    # turned. The first two are the X and Y inputs of a repaired fault.
+    cases = [(-549.3, 0, 3, 4, 1, 0), (-731.8, 1, 4, 6, 2, 0), (520, 0, 1, 5, 0, 1), (-1000, 1, 2, 7, 1, 1),
+             (800, 0, 0, 6, 2, 1), (-650, 0, 3, 5, 0, 0)]
+    for seed in (1, 2):
+        for rate, pol, first, second, lead, gap in cases:
+            top, d = stepping_pair(rate, pol, first, second, lead, gap, seed=seed)
+            context = (seed, rate, pol, lead, gap)
+            for k in range(8):
+                start = {first: 640 + lead, second: 640 + lead + gap}.get(k)
+                commits = [(c["pol"], c["d"], c["start_word"]) for c in top.partitions[k].commits]
+                assert commits == ([(pol, d, start)] if start is not None else []), (context, k, commits)
+                wanted = [d if start is not None and n >= start else 0 for n in range(1000)]
+                assert top.partitions[k].rotation[pol][:1000] == wanted, (context, k)
+
+
 def main():
     tests = [(name, value) for name, value in sorted(globals().items()) if name.startswith("test_")]
     failures = 0
