@@ -534,9 +534,11 @@ class Top:
                     agree[j][k] = agree[k][j] = (difference >> 9) in (0, 7)
 
             # The majority of the steady traces, and of every usable trace: the traces that agree with more than
-            # half of the set. The steady set is the one formed two words before.
+            # half of the set. The steady set is the one formed two words before, and its half is taken of its enabled
+            # members, usable in this word or not.
             steady = [usable[k] and self.steady_used[p][k] for k in range(count)]
-            steady_majority = [steady[k] and 2 * sum(steady[j] and agree[j][k] for j in range(count)) > sum(steady)
+            members = sum(1 for k in range(count) if self.steady_used[p][k] and self.config.enabled(k))
+            steady_majority = [steady[k] and 2 * sum(steady[j] and agree[j][k] for j in range(count)) > members
                                for k in range(count)]
             usable_majority = [usable[k] and 2 * sum(usable[j] and agree[j][k] for j in range(count)) > sum(usable)
                                for k in range(count)]

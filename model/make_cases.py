@@ -1006,29 +1006,32 @@ def cordic_edge():
 
 
 def cordic_threshold():
-    scenario = Scenario("cordic_threshold", 600, Config(0xFF, 0x01006F60, 0), 1016)
+    scenario = Scenario("cordic_threshold", 550, Config(0xFF, 0x0100F660, 0), 1016)
     scenario.steady(0.0)
     scenario.laser_start = 0
     scenario.laser_rate = 0.0
     scenario.laser_swing = 0.0
 
-    # Eight still traces, four pairs nearly half a turn apart, whose looked-up vectors add to (7, 38). The CORDIC's x
-    # then ends at 1024, the least that makes the common phase valid, after an iteration 10 with y < 0. Every trace
-    # is acquiring, so every trace is averaged, and the traces stay still until the first acquisition steps reach
-    # them. The common phase is therefore valid at that least resultant for the first 21 words, and valid from then
-    # on as the offsets are learned. No subcarrier slips, so no partition commits.
-    angles = [3528, 1499, 3115, 1299, 1426, 3587, 1013, 3406]
-    scenario.offset = [[(angle + 587) % 4096] * 2 for angle in angles]
+    # Seven still traces in two groups nearly half a turn apart, whose looked-up vectors add to (7, 38). The CORDIC's
+    # x then ends at 1024, the least that makes the common phase valid, after an iteration 10 with y < 0. Partitions
+    # 0 to 6 start 300 words late, so that they are still acquiring, and averaged, while partition 7 tracks. With the
+    # slowest acquisition they stay nearly still. Partition 7 lies a quadrant from their common phase, is followed by
+    # no rule (FLAG 0), and commits +1 from its first word after they start, only if that common phase is valid.
+    first = 300
+    angles = [2648, 2616, 2792, 1000, 584, 984, 4088, 1928]
+    scenario.offset = [[angle, angle] for angle in angles]
+    for k in range(7):
+        scenario.bubbles(k, 0, first - 1)
 
     def valid_at_threshold(result):
         history = result["top"].common_history
-        return all(valid == (1, 1) for _, valid in history[COMMON_DELAY:COMMON_DELAY + 25])
+        return all(valid == (1, 1) for _, valid in history[first + COMMON_DELAY:first + COMMON_DELAY + 25])
 
-    def no_commit(result):
-        return len(result["commits"]) == 0
+    def partition_7_commits(result):
+        return sorted(commit_summary(result)) == [(7, 0, 1, first, "table"), (7, 1, 1, first, "table")]
 
     scenario.checks = [("the common phase at the least valid resultant is valid on both polarizations", valid_at_threshold),
-                       ("no partition commits", no_commit)]
+                       ("partition 7 alone commits, +1 from the first word of the others", partition_7_commits)]
     return scenario
 
 

@@ -172,10 +172,12 @@ module common_phase (
                 end
             end
 
-            // the steady set formed two words before, and the usable traces, of this word
+            // The steady set formed two words before, and the usable traces, of this word. A majority of the steady
+            // set is more than half of its enabled members, usable in this word or not, so that traces that slip
+            // while steady ones are in bubbles do not outvote them.
             wire [7:0]  steady_state;
             wire [7:0]  steady_now = steady_state & ~flags;
-            wire [3:0]  steady_total = count8(steady_now);
+            wire [3:0]  steady_total = count8(steady_state & cfg_enable);
             wire [3:0]  usable_total = count8(~flags);
 
             wire [7:0]  near;
