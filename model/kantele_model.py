@@ -484,7 +484,6 @@ class Top:
         self.predicted = [0, 0]
         self.rotation = [0, 0]
         self.steady_state = [[1] * count for _ in range(2)]
-        self.steady_used = [[1] * count for _ in range(2)]
         self.stage_a = [([0] * count, 0) for _ in range(2)]
         self.stage_rows = [(0, 0) for _ in range(2)]
         self.stage_b = [(0, 0) for _ in range(2)]
@@ -533,11 +532,11 @@ class Top:
                     difference = (captured[j][0] - captured[k][0]) & ANGLE_MASK
                     agree[j][k] = agree[k][j] = (difference >> 9) in (0, 7)
 
-            # The majority of the steady traces, and of every usable trace: the traces that agree with more than
-            # half of the set. The steady set is the one formed two words before, and its half is taken of its enabled
-            # members, usable in this word or not.
-            steady = [usable[k] and self.steady_used[p][k] for k in range(count)]
-            members = sum(1 for k in range(count) if self.steady_used[p][k] and self.config.enabled(k))
+            # The majority of the steady traces: the steady traces that agree with steady usable traces, themselves
+            # included, of more than half of the enabled partitions. The steady set is the one formed from the word
+            # before. The majority of every usable trace: those that agree with more than half of the usable traces.
+            steady = [usable[k] and self.steady_state[p][k] for k in range(count)]
+            members = sum(1 for k in range(count) if self.config.enabled(k))
             steady_majority = [steady[k] and 2 * sum(steady[j] and agree[j][k] for j in range(count)) > members
                                for k in range(count)]
             usable_majority = [usable[k] and 2 * sum(usable[j] and agree[j][k] for j in range(count)) > sum(usable)
@@ -662,7 +661,6 @@ class Top:
         self.trace_capture = trace_capture
         self.predicted = predicted
         self.rotation = rotation
-        self.steady_used = self.steady_state
         self.steady_state = steady_state
         self.stage_a = stage_a
         self.stage_rows = stage_rows

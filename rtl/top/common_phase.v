@@ -86,14 +86,78 @@ module common_phase (
         end
     endfunction
 
-    // number of ones in eight bits
+    // number of ones in eight bits, as a balanced tree
     function [3:0] count8;
         input [7:0] bits;
-        integer b;
+        reg   [1:0] pair0;
+        reg   [1:0] pair1;
+        reg   [1:0] pair2;
+        reg   [1:0] pair3;
+        reg   [2:0] half0;
+        reg   [2:0] half1;
         begin
-            count8 = 4'd0;
-            for (b = 0; b < 8; b = b + 1)
-                count8 = count8 + {3'd0, bits[b]};
+            pair0 = {1'b0, bits[0]} + {1'b0, bits[1]};
+            pair1 = {1'b0, bits[2]} + {1'b0, bits[3]};
+            pair2 = {1'b0, bits[4]} + {1'b0, bits[5]};
+            pair3 = {1'b0, bits[6]} + {1'b0, bits[7]};
+            half0 = {1'b0, pair0} + {1'b0, pair1};
+            half1 = {1'b0, pair2} + {1'b0, pair3};
+            count8 = {1'b0, half0} + {1'b0, half1};
+        end
+    endfunction
+
+    // Sort eight bits, ones first, by Batcher's odd-even merge network: bit m - 1 of the result says that m or more
+    // bits are set. Its six levels of AND and OR are shorter than a count and a comparison.
+    function [7:0] sort8;
+        input [7:0] bits;
+        reg   [7:0] s;
+        begin
+            s = bits;
+            s = {s[7] & s[6], s[7] | s[6], s[5] & s[4], s[5] | s[4], s[3] & s[2], s[3] | s[2], s[1] & s[0], s[1] | s[0]};
+            s = {s[7] & s[5], s[6] & s[4], s[7] | s[5], s[6] | s[4], s[3] & s[1], s[2] & s[0], s[3] | s[1], s[2] | s[0]};
+            s = {s[7], s[6] & s[5], s[6] | s[5], s[4], s[3], s[2] & s[1], s[2] | s[1], s[0]};
+            s = {s[7] & s[3], s[6] & s[2], s[5] & s[1], s[4] & s[0], s[7] | s[3], s[6] | s[2], s[5] | s[1], s[4] | s[0]};
+            s = {s[7], s[6], s[5] & s[3], s[4] & s[2], s[5] | s[3], s[4] | s[2], s[1], s[0]};
+            s = {s[7], s[6] & s[5], s[6] | s[5], s[4] & s[3], s[4] | s[3], s[2] & s[1], s[2] | s[1], s[0]};
+            sort8 = s;
+        end
+    endfunction
+
+    // Whether two angles lie within half a quadrant: (a - b) mod 4096 has its top three bits at 000 or 111. Those
+    // bits are the difference of the top three bits less the borrow of the low nine, so the borrow is formed as a
+    // comparison tree, not through a subtraction.
+    function less9;
+        input [8:0] a;
+        input [8:0] b;
+        reg   [8:0] less;
+        reg   [8:0] equal;
+        reg   [4:0] less_2;
+        reg   [4:0] equal_2;
+        reg   [2:0] less_4;
+        reg   [2:0] equal_4;
+        reg   [1:0] less_8;
+        begin
+            less = ~a & b;
+            equal = ~(a ^ b);
+            less_2 = {less[8], less[7] | (equal[7] & less[6]), less[5] | (equal[5] & less[4]),
+                      less[3] | (equal[3] & less[2]), less[1] | (equal[1] & less[0])};
+            equal_2 = {equal[8], equal[7] & equal[6], equal[5] & equal[4], equal[3] & equal[2], equal[1] & equal[0]};
+            less_4 = {less_2[4], less_2[3] | (equal_2[3] & less_2[2]), less_2[1] | (equal_2[1] & less_2[0])};
+            equal_4 = {equal_2[4], equal_2[3] & equal_2[2], equal_2[1] & equal_2[0]};
+            less_8 = {less_4[2], less_4[1] | (equal_4[1] & less_4[0])};
+            less9 = less_8[1] | (equal_4[2] & less_8[0]);
+        end
+    endfunction
+
+    function agree_pair;
+        input [11:0] a;
+        input [11:0] b;
+        reg         borrow;
+        reg   [2:0] top;
+        begin
+            borrow = less9(a[8:0], b[8:0]);
+            top = a[11:9] - b[11:9];
+            agree_pair = (top == 3'd0) | (borrow ? (top == 3'd1) : (top == 3'd7));
         end
     endfunction
 
@@ -131,54 +195,58 @@ module common_phase (
             reg  [11:0] predicted_used;
             wire [11:0] rate = rotation[18:7];
 
-            // three or more usable traces, counted from the flags and registered with them
+            // Count the usable traces from the flags and register the counts with them: three or more, and the
+            // agreeing traces that make more than half. More than half of the enabled partitions is registered too.
             wire [7:0]  flags = {trace_flag[14+p], trace_flag[12+p], trace_flag[10+p], trace_flag[8+p],
                                  trace_flag[6+p], trace_flag[4+p], trace_flag[2+p], trace_flag[p]};
+            // Each need is one-hot: bit m - 1 for m agreeing traces.
+            wire [3:0]  usable_count = count8(~flags);
+            wire [3:0]  enabled_count = count8(cfg_enable);
             reg         usable_three_q;
+            reg  [7:0]  usable_need_q;
+            reg  [7:0]  steady_need_q;
 
             always @(posedge clk) begin
                 if (~rst_n) begin
                     usable_three_q <= 1'b0;
+                    usable_need_q <= 8'd1;
+                    steady_need_q <= 8'd1;
                 end else begin
-                    usable_three_q <= count8(~flags) >= 4'd3;
+                    usable_three_q <= usable_count >= 4'd3;
+                    usable_need_q <= 8'd1 << usable_count[3:1];
+                    steady_need_q <= 8'd1 << enabled_count[3:1];
                 end
             end
 
             // Two traces agree when they lie within half a quadrant of each other: the lower-numbered trace less the
             // other is in -512 to 511. The matrix is symmetric, with ones on its diagonal.
-            wire [63:0] agree;
             wire [63:0] agree_q;
 
             for (k = 0; k < 8; k = k + 1) begin : row
                 for (j = 0; j < 8; j = j + 1) begin : column
                     if (j == k) begin : diagonal
-                        assign agree[8*k+j] = 1'b1;
                         assign agree_q[8*k+j] = 1'b1;
                     end else if (k < j) begin : pair
-                        wire [11:0] difference = trace_phase[24*k+12*p+11:24*k+12*p]
-                                               - trace_phase[24*j+12*p+11:24*j+12*p];
                         reg         agree_pair_q;
 
                         always @(posedge clk) begin
-                            agree_pair_q <= (difference[11:9] == 3'b000) | (difference[11:9] == 3'b111);
+                            agree_pair_q <= agree_pair(trace_phase[24*k+12*p+11:24*k+12*p],
+                                                       trace_phase[24*j+12*p+11:24*j+12*p]);
                         end
 
-                        assign agree[8*k+j] = (difference[11:9] == 3'b000) | (difference[11:9] == 3'b111);
                         assign agree_q[8*k+j] = agree_pair_q;
                     end else begin : mirror
-                        assign agree[8*k+j] = agree[8*j+k];
                         assign agree_q[8*k+j] = agree_q[8*j+k];
                     end
                 end
             end
 
-            // The steady set formed two words before, and the usable traces, of this word. A majority of the steady
-            // set is more than half of its enabled members, usable in this word or not, so that traces that slip
-            // while steady ones are in bubbles do not outvote them.
+            // The steady set formed from the word before, and the usable traces of this word. A majority of the
+            // steady traces is more than half of the enabled partitions, usable in this word or not, so that traces
+            // that slip while steady ones are in bubbles do not outvote them.
             wire [7:0]  steady_state;
-            wire [7:0]  steady_now = steady_state & ~flags;
-            wire [3:0]  steady_total = count8(steady_state & cfg_enable);
-            wire [3:0]  usable_total = count8(~flags);
+            wire [7:0]  usable;
+            wire [7:0]  steady_now = steady_state & usable;
 
             wire [7:0]  near;
             wire [7:0]  steady_majority;
@@ -210,19 +278,11 @@ module common_phase (
 
                 wire        acquiring = trace_acquiring[2*k+p];
 
-                // A trace belongs to the majority of a set when it agrees with more than half of the set's traces,
-                // itself included.
-                wire [3:0]  steady_agree = count8(agree[8*k+7:8*k] & steady_now);
-                wire [3:0]  usable_agree = count8(agree[8*k+7:8*k] & ~flags);
-
                 reg  [11:0] trace_q;
                 reg  [11:0] deviation_q;
                 reg         usable_q;
                 reg         acquiring_q;
                 reg         in_window_q;
-                reg         steady_q;
-                reg         steady_majority_q;
-                reg         usable_majority_q;
                 reg         steady_state_q;
 
                 always @(posedge clk) begin
@@ -232,24 +292,23 @@ module common_phase (
                         usable_q <= 1'b0;
                         acquiring_q <= 1'b0;
                         in_window_q <= 1'b0;
-                        steady_q <= 1'b0;
-                        steady_majority_q <= 1'b0;
-                        usable_majority_q <= 1'b0;
                     end else begin
                         usable_q <= ~flag;
                         acquiring_q <= acquiring;
                         in_window_q <= ~flag & in_window;
-                        steady_q <= steady_now[k];
-                        steady_majority_q <= steady_now[k] & ({steady_agree, 1'b0} > {1'b0, steady_total});
-                        usable_majority_q <= ~flag & ({usable_agree, 1'b0} > {1'b0, usable_total});
                     end
                 end
 
-                assign near[k] = steady_q & in_window_q;
-                assign steady_majority[k] = steady_majority_q;
-                assign usable_majority[k] = usable_majority_q;
-                assign near_steady_majority[k] = steady_majority_q & in_window_q;
-                assign near_usable_majority[k] = usable_majority_q & in_window_q;
+                // sort the traces that agree with this one, itself included, to compare them with the needs
+                wire [7:0]  steady_agree = sort8(agree_q[8*k+7:8*k] & steady_now);
+                wire [7:0]  usable_agree = sort8(agree_q[8*k+7:8*k] & usable);
+
+                assign usable[k] = usable_q;
+                assign near[k] = steady_now[k] & in_window_q;
+                assign steady_majority[k] = steady_now[k] & |(steady_agree & steady_need_q);
+                assign usable_majority[k] = usable_q & |(usable_agree & usable_need_q);
+                assign near_steady_majority[k] = steady_majority[k] & in_window_q;
+                assign near_usable_majority[k] = usable_majority[k] & in_window_q;
                 assign deviation_all[12*k+11:12*k] = deviation_q;
 
                 // A usable trace is steady from here on when it agrees with a followed trace. An acquiring trace is
@@ -339,12 +398,11 @@ module common_phase (
                                      | ({8{follow_near_usable_majority}} & near_usable_majority)
                                      | ({8{follow_usable_majority}} & usable_majority);
 
-            // Add the followed deviations: reduce them to two rows in the cycle after the choice, and add the rows in
-            // the next.
+            // Add the followed deviations in the cycle after the choice: reduce them to two rows and add those.
             wire [95:0] followed_terms;
+            reg  [95:0] followed_terms_q;
             wire [29:0] rows;
             wire [14:0] rows_sum;
-            reg  [29:0] deviation_rows;
             reg  [14:0] deviation_sum;
             reg  [11:0] predicted_held;
             reg  [11:0] predicted_later;
@@ -354,12 +412,12 @@ module common_phase (
             end
 
             deviation_tree u_tree (
-                .terms (followed_terms),
+                .terms (followed_terms_q),
                 .rows  (rows)
             );
 
             deviation_add u_add (
-                .rows (deviation_rows),
+                .rows (rows),
                 .sum  (rows_sum)
             );
 
@@ -371,7 +429,7 @@ module common_phase (
 
             always @(posedge clk) begin
                 if (~rst_n | ~|cfg_enable) begin
-                    deviation_rows <= 30'd0;
+                    followed_terms_q <= 96'd0;
                     deviation_sum <= 15'd0;
                     predicted_used <= 12'd0;
                     predicted_held <= 12'd0;
@@ -381,7 +439,7 @@ module common_phase (
                     window_low <= 12'd0 - limit - 12'd1;
                     rotation <= 19'd0;
                 end else begin
-                    deviation_rows <= rows;
+                    followed_terms_q <= followed_terms;
                     deviation_sum <= rows_sum;
                     predicted_used <= predicted;
                     predicted_held <= predicted_used;
