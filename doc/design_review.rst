@@ -369,7 +369,8 @@ reference model and the RTL changed together.
      - No trace is followed when neither a majority of the steady traces, nor the steady traces near the prediction,
        nor a majority of the usable traces choose one. The common phase is then not valid, and no residual enters a
        window.
-     - ``+case=table_full +then=flag_recover,flag_zero,flag_zero_y,reset_common,flag_drift,fade``; model test ``test_fade_turns_no_word``
+     - ``+case=table_full +then=flag_recover,flag_zero,flag_zero_y,reset_common,flag_drift,fade``; model test
+       ``test_fade_turns_no_word``
    * - D12
      - The rotation steps by -549 LSB a word, and two subcarriers slip by +1 quadrant one word later. Until the
        rotation followed the step, every trace that did not slip was counted as moved, and the two slipped traces were
@@ -377,9 +378,9 @@ reference model and the RTL changed together.
        the two slipped partitions were never turned back (the case of the earlier known limitation on steps of 512 LSB
        a word or more).
      - high
-     - The top follows the majority of the steady traces, the traces that agree within half a quadrant with more than
-       half of them in the same word, so a change of the rotation of any size leaves the traces that did not slip
-       together. The move counts are gone.
+     - The top follows the majority of the steady traces: those that agree within half a quadrant, in the same word,
+       with steady traces that make more than half of the enabled partitions. A change of the rotation of any size
+       leaves the traces that did not slip together. The move counts are gone.
      - ``+case=slip90 +then=turn_jump,turn_pair,step_pair``; model test ``test_two_slips_after_large_rotation_steps``
 
 Mutant survivors

@@ -276,10 +276,10 @@ The top computes one common phase per polarization from the eight traces of a wo
    * - 4
      - Comparison of each trace with the prediction and with every other trace.
    * - 5
-     - Lookup of (c, s) for each partition, (0, 0) for a trace that is not kept. The followed deviations reduced to
-       two rows. Steady set updated.
+     - Lookup of (c, s) for each partition, (0, 0) for a trace that is not kept. Followed deviations. Steady set
+       updated.
    * - 6
-     - Sums X = Σ c\ :sub:`k` and Y = Σ s\ :sub:`k`, 11-bit signed. Sum of the two rows.
+     - Sums X = Σ c\ :sub:`k` and Y = Σ s\ :sub:`k`, 11-bit signed. Sum of the followed deviations.
    * - 7 to 17
      - CORDIC vectoring. Iteration i (0 to 9) is registered at edge 7 + i, and iterations 10 and 11 together at
        edge 17. Prediction and rotation updated at edge 7.
@@ -293,23 +293,22 @@ The common phase must stay with the subcarriers that did not slip, however many 
 carrier phase turns, and it must not be formed from traces that disagree. The top therefore compares the traces of a
 word with each other and with a prediction P of the word's common phase, and it keeps a steady set G of the traces
 that agreed with the followed traces when they were last usable. For each polarization and each partition k, with the
-captured ``trace_phase`` t\ :sub:`k`, ``trace_flag`` and ``trace_acquiring`` in cycle 3, and P and G as they stand
-then::
+captured ``trace_phase`` t\ :sub:`k`, ``trace_flag`` and ``trace_acquiring`` in cycle 3, and P as it stands then::
 
     limit     = min(cfg_flag_threshold, 512)
     u[k]      = ~trace_flag[k]
     d[k]      = signed12(t[k] - P)
     window[k] = u[k] & (|d[k]| <= limit)
     a[j][k]   = ((t[j] - t[k]) mod 4096)[11:9] is 000 or 111      for j < k, with a[k][j] = a[j][k] and a[k][k] = 1
+
+with \|-2048\| = 2048, are registered at edge 4, together with the count of usable traces. Two traces agree (a = 1)
+when the lower-numbered one less the other lies in -512 to 511, that is within half a quadrant. In cycle 4, with G as
+it stands then, and where a set is enough when it holds two or more traces, or one while fewer than three traces are
+usable::
+
     s[k]      = u[k] & G[k]
-    ms[k]     = s[k] & (2 * (sum over j of a[j][k] & s[j]) > (sum over j of s[j]))
+    ms[k]     = s[k] & (2 * (sum over j of a[j][k] & s[j]) > (number of partitions enabled in CTRL))
     mu[k]     = u[k] & (2 * (sum over j of a[j][k] & u[j]) > (sum over j of u[j]))
-
-with \|-2048\| = 2048, are registered at edge 4. Two traces agree (a = 1) when the lower-numbered one less the other
-lies in -512 to 511, that is within half a quadrant. A trace is in the majority of the steady traces (ms) when it
-agrees with more than half of them, itself included, and in the majority of the usable traces (mu) in the same way. In
-cycle 4, where a set is enough when it holds two or more traces, or one while fewer than three traces are usable::
-
     near[k]   = s[k] & window[k]
     trim(m)   = (m & window) when that is enough, else m
     follow    = trim(ms)   when any ms[k] is set
@@ -318,12 +317,17 @@ cycle 4, where a set is enough when it holds two or more traces, or one while fe
               = no trace   else
     kept[k]   = follow[k] | (trace_acquiring[k] & u[k])
 
-The lookup at edge 5 takes the kept traces. At edge 5 the steady set is written::
+A trace is in the majority of the steady traces (ms) when the steady usable traces that agree with it, itself
+included, are more than half of the enabled partitions. Steady traces in a bubble therefore count against traces that
+slip while they are away. A trace is in the majority of the usable traces (mu) when the usable traces that agree with
+it are more than half of the usable traces. The lookup at edge 5 takes the kept traces. At edge 5 the steady set is
+written::
 
     G[k] <= trace_acquiring[k] ? 1 : (u[k] & any follow[j]) ? (OR over j of follow[j] & a[j][k]) : G[k]
 
-G resets to 1 and is held at 1 while every partition is disabled. The G that a word is compared with in cycle 3 was
-written at its capture edge, from the word two before it.
+so the next word is compared with the steady set formed from this one. G resets to 1 and is held at 1 while every
+partition is disabled. The RTL registers each half as a one-hot need and tests the agreeing traces, sorted by an
+odd-even merge network, against it, which equals the sums above.
 
 A slip moves a trace a quadrant or more away from the others within one word, so from its first word the trace is in
 no majority with them and leaves the steady set. It stays out until it agrees with the followed traces again, after
@@ -341,9 +345,9 @@ whether it is followed or not, and it is always in the steady set.
 A threshold above 512 acts as 512, so that a trace in another quadrant is never near the prediction. The agreement of
 two traces does not depend on the threshold.
 
-At edge 5 the top reduces the followed deviations d[k] to two rows by carry-save adders, and at edge 6 it registers
-their sum S (15-bit signed). At edge 7, with the rotation R (19 bits, 7 fraction bits, in LSB a word) and P\ :sub:`used`
-the P that the word was compared with::
+At edge 5 the top registers the followed deviations d[k], 0 for a trace that is not followed, and at edge 6 their sum
+S (15-bit signed), formed by carry-save adders and a Kogge-Stone adder. At edge 7, with the rotation R (19 bits, 7
+fraction bits, in LSB a word) and P\ :sub:`used` the P that the word was compared with::
 
     P <= (P_used + (S >>> 3) + 4 * R[18:7]) mod 4096
     R <= (R + sext19(S)) mod 2^19
@@ -353,8 +357,8 @@ edge 7, four words after the one that formed it. The correction is an eighth of 
 which is their mean when all eight are followed, and the rotation moves by a sixteenth of that correction. The
 prediction therefore follows a steady rotation of any rate below half a turn a word, to within the noise of the
 traces. After a change of the rotation by n LSB a word its error is at most about 4n, in the first four words, and it
-then decays by about an eighth a word. P, R, S, the two rows and the P\ :sub:`used` in flight reset to 0, and they are
-held there while every partition is disabled, so the prediction starts again with the partitions.
+then decays by about an eighth a word. P, R, S, the followed deviations and the P\ :sub:`used` in flight reset to 0,
+and they are held there while every partition is disabled, so the prediction starts again with the partitions.
 
 The comparison with P is made without forming d: with W = (limit - P) mod 4096 and W\ :sub:`low` = (-limit - 1 - P) mod
 4096, both registered with P, ``|d| <= limit`` holds exactly when the carries of t + W and t + W\ :sub:`low` and the
@@ -1300,6 +1304,12 @@ Known limitations
 - Samples in q ahead of the slip's run can tie with the true start in the running count, and since the first minimum
   is taken the start moves to the earlier one. With W = 8, q = 1 and quadrants 0 0 1 0 1 1 1 1, the start is the third
   sample instead of the fifth.
+- While steady subcarriers are in bubbles, slips at one word can leave no majority of the steady set in sight. The
+  steady traces near the prediction are then followed, and without two of them the majority of the usable traces. If
+  that majority is made of the traces that slipped, the common phase follows them until the bubbles end. In the
+  model, with four subcarriers in a bubble of 41 words and three of the other four slipping at its eleventh word,
+  124 valid words leave wrong (the bubble probe of the run record *Trace selection at the top*, *Majority of the
+  steady traces*). With three in bubbles and three slipping, or four in bubbles and two slipping, no word is wrong.
 - A slip whose proposal completes more than 105 words after its start word is late and is not applied. Long bubble
   runs inside the slip at W = 64 can cause this.
 - The die height of the first estimate (646 um) is 8 um more than its parts add to (638 um). The floorplan computes the
