@@ -1308,7 +1308,7 @@ Known limitations
   steady traces near the prediction are then followed, and without two of them the majority of the usable traces. If
   that majority is made of the traces that slipped, the common phase follows them until the bubbles end. In the
   model, with four subcarriers in a bubble of 41 words and three of the other four slipping at its eleventh word,
-  124 valid words leave wrong (the bubble probe of the run record *Trace selection at the top*, *Majority of the
+  136 valid words leave wrong (``runs/probe_bubbles.py``, run record *Trace selection at the top*, *Majority of the
   steady traces*). With three in bubbles and three slipping, or four in bubbles and two slipping, no word is wrong.
 - A slip whose proposal completes more than 105 words after its start word is late and is not applied. Long bubble
   runs inside the slip at W = 64 can cause this.

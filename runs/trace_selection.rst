@@ -544,3 +544,76 @@ and hold path passes. The top's control survivor is 105, the same change as surv
 (``step_valid`` of partition 4 Y stuck at 1, equivalent, *KANTELE-CSD design review*, *Mutant survivors*). Not done:
 the top from its clock tree stage with the spine's flops levelled later (``TOP_CTS_FLOP_OFFSET_PS``) for the skew, and
 the 18 GBd grade's layout. The 18 GBd grade's bench runs pass on the RTL of run T31.
+
+Majority of the steady traces
+-----------------------------
+
+Two faults of the move counts left data wrong on input that the interface allows.
+
+- A fade of 56 words or more in which the odd subcarriers read +60 degrees and the even ones -60 degrees (CONFIG
+  0x00402673) left no trace near the prediction, and from its second word every trace was steady again, since each
+  move is counted from the trace's own last usable word. Every trace was followed, the mean stayed at 0, and the
+  windows filled with two thirds of a quadrant. Partitions 0, 2, 4 and 6 were committed with d = 2, their vectors
+  then cancelled the others', and they stayed turned by 180 degrees (fault D11).
+- After a step of the rotation by half a quadrant a word or more, every trace that did not slip showed a quadrant in
+  its count until the rotation followed, and two traces that slipped back in those words were the only steady ones.
+  They were followed, and the six others were answered as a common slip (fault D12, the case of the former known
+  limitation).
+
+Commit 51299bd replaces the move counts by a comparison of every pair of traces of a polarization: two agree when
+their difference is within half a quadrant. The top keeps a steady set, follows its majority (trimmed to the traces
+near the prediction when two or more are), then the steady traces near the prediction, then the majority of the
+usable traces, and otherwise no trace, so the common phase is not valid and nothing is turned. A usable trace stays in
+the steady set while it agrees with a followed trace. Commits 4b2678a and 8f627f0 take the majority of the steady
+traces against half of the enabled partitions, so that steady traces in a bubble still count, and move the majorities
+to the cycle after the registered agreement (below).
+
+Function on the RTL of commit 8f627f0:
+
+- Case ``fade`` (fades of 1, 20, 55, 56, 57 and 60 words, each followed 320 words later by a slip): the bench against
+  the RTL of commit cbc4b9c fails at word 2300, the fade of 57 words (``partition 0 word 2300 polarization X: expected
+  rotation 2, seen 0``, 5 errors before the bench stops). Case ``step_pair`` (eight steps of 520 to 1,000 LSB a word
+  either way, two slips of one polarization 0 to 2 words after each, by the quadrant that brings their move back, the
+  first step and slips being the X input of fault D12): the same bench fails at word 641 (``partition 3 word 641
+  polarization X: expected rotation 1, seen 0`` and the same for partition 4). Both pass now; the cases run in the
+  bench runs ``+case=table_full`` and ``+case=slip90`` of all four design descriptions.
+- Model tests ``test_fade_turns_no_word`` and ``test_two_slips_after_large_rotation_steps`` (the X and Y inputs of
+  fault D12 among six steps, two seeds) fail with the model of commit cbc4b9c and pass now; 26 of 26 model tests pass.
+- Model probes: ``runs/probe_fade.py`` leaves no valid word wrong in 60 runs (fades of 1 to 60 words, one slip after
+  each, every partition and polarization in turn); ``runs/probe_pair.py`` none in 384 runs at steps of 520 to 1,000
+  LSB a word either way (266 of 384 with the model of cbc4b9c) and none in 240 at 150 to 480 LSB a word.
+- ``runs/probe_bubbles.py`` (subcarriers in a bubble of 41 words, others slipping at its eleventh word): with the half
+  taken of the usable steady traces, three slips while three partitions were in bubbles were followed as the
+  majority and left 6,227 words wrong; against half of the enabled partitions none is wrong. With four in bubbles and
+  three of the other four slipping, 136 words are wrong (6,196 with the model of cbc4b9c), listed in *KANTELE-CSD
+  specification*, *Known limitations*.
+- The checks of all 32 cases pass (81 checks). ``noise_start`` leaves 2,566 valid words wrong and ``slip180`` 30,854
+  (2,639 and 30,926 before). Case ``cordic_threshold`` followed all eight of its scattered traces only through fault
+  D11, and its second check asked for the commits that the fault made. Its traces now acquire: partitions 0 to 6 start
+  300 words late with the slowest acquisition, their vectors add to (7, 38) and the CORDIC's x ends at 1024, while
+  partition 7 tracks a quadrant away and commits only if that common phase is valid. This catches the top's mutant 13
+  (stage 10's x chosen as if y >= 0), which the first version of the new case let survive; the top's draw is now
+  caught 30 of 30 (all) and 19 of 20 (control, survivor 103, equivalent).
+- The bench passes at both levels and in the 18 GBd configuration; coverage passes.
+
+Post-synthesis timing at SS with ideal clocks (``sta`` on ``1_synth.v``), worst path of the selection:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Commit
+     - Structure
+     - Worst path of the selection
+   * - 51299bd
+     - 12-bit pairwise subtraction, count and comparison in the cycle of the capture
+     - -65.6 ps (subtraction as a ripple chain)
+   * - not committed
+     - agreement by a comparison tree, registered; counts in the next cycle
+     - -77.5 ps (counts as XNOR chains)
+   * - 8f627f0
+     - halves registered one-hot, agreeing traces sorted by Batcher's network
+     - -24.4 ps (update of the steady set)
+
+In the netlist of commit 8f627f0 the CORDIC's stages, which did not change, read -48.6 ps, and synthesis gives 23,466
+cells (25,043 at commit cbc4b9c).
