@@ -139,7 +139,9 @@ TOP_GRT_SETTINGS = TOP_MAX_WIRE_LENGTH TOP_SLEW_MARGIN TOP_GRT_REPAIR_ROUNDS TOP
 TOP_ROUTE_SETTINGS = TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER
 # Top ECO: rounds of threshold swaps on the routed top's failing setup paths
 TOP_ECO_ROUNDS ?= 8
-TOP_ECO_SETTINGS = TOP_ECO_ROUNDS
+# Hold slack at FF below which a path from an input port gets a slower cell
+TOP_ECO_PORT_HOLD_MARGIN_PS ?= 20
+TOP_ECO_SETTINGS = TOP_ECO_ROUNDS TOP_ECO_PORT_HOLD_MARGIN_PS
 # The routed ECO buffers a net's slew-failing loads beside them when their driver is this far (um, Manhattan)
 TOP_ECO_FAR_LOAD_UM ?= 20
 TOP_ECO_LOAD_BUFFER ?= BUFx4_ASAP7_75t_R

@@ -98,20 +98,26 @@ for {set round 0} {$round < $::env(TOP_ECO_ROUNDS)} {incr round} {
 # The tree stage and the global route repair hold with a margin, but the routed wires can still leave a miss: in run
 # T30, -0.8 ps from scan_in[49] to a CORDIC register's scan input, and the routed ECO's hold buffer on that pin could
 # not be reached by the router (DRT-1231). A slower flavour of one cell on the path (SLVT to LVT, LVT to RVT) adds
-# delay at FF without changing a wire. A swap that takes setup at SS below where it stood is taken back.
+# delay at FF without changing a wire. A swap that takes setup at SS below where it stood is taken back. A path from
+# an input port is mended below a margin (TOP_ECO_PORT_HOLD_MARGIN_PS): flat timing counts port budgets from the mean
+# clock arrival of both levels, and in run T32 it read -4.8 ps at FF from scan_in[48] where the top's own timing read
+# +12.2 ps.
 proc slower_of {cell} {
   if {[regsub {_ASAP7_75t_SL$} $cell {_ASAP7_75t_L} name]} { return $name }
   if {[regsub {_ASAP7_75t_L$} $cell {_ASAP7_75t_R} name]} { return $name }
   return ""
 }
 set setup_floor [expr {min(0.0, [lindex [slacks] 0])}]
+set port_margin [expr {1e-12 * $::env(TOP_ECO_PORT_HOLD_MARGIN_PS)}]
 set slowed [dict create]
 for {set round 0} {$round < $::env(TOP_ECO_ROUNDS)} {incr round} {
   set holding [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 \
-    -slack_max 0]
+    -slack_max $port_margin]
   set changed 0
   foreach path_end $holding {
-    if {[$path_end slack] >= 0} continue
+    set start [lindex [[$path_end path] pins] end]
+    set margin [expr {[$start is_top_level_port] ? $port_margin : 0.0}]
+    if {[$path_end slack] >= $margin} continue
     foreach inst [data_cells $path_end] {
       set old [get_property $inst ref_name]
       set new [slower_of $old]
