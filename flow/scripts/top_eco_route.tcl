@@ -34,12 +34,31 @@ proc misses {} {
 lassign [misses] slew_before cap_before hold_before setup_before
 puts [format "ECO route: before, %d slew and %d capacitance misses, hold %.1f ps at FF, setup %.1f ps at SS" \
   $slew_before $cap_before $hold_before $setup_before]
+
+# Paths from input ports whose hold at FF is below the port margin (see the ECO stage before), worst first
+# Flat timing counts port budgets from the mean clock arrival of both levels, which in run T32 lay 55 ps ahead of a
+# spine register's clock: -4.8 ps at FF from scan_in[48], where the top's own timing read +12.2 ps.
+set port_margin [expr {1e-12 * $::env(TOP_ECO_PORT_HOLD_MARGIN_PS)}]
+proc port_hold_misses {} {
+  global port_margin
+  set found {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $port_margin] {
+    if {[$path_end slack] >= $port_margin} continue
+    if {[[lindex [[$path_end path] pins] end] is_top_level_port]} {
+      lappend found $path_end
+    }
+  }
+  return $found
+}
+set port_misses [llength [port_hold_misses]]
+puts "ECO route: $port_misses paths from input ports below the hold margin at FF"
 report_check_types -max_slew -max_capacitance -violators > [file join $reports eco_route_before.txt]
 
 set report [open [file join $reports eco_route.txt] w]
 puts $report [format "before_slew_misses %d\nbefore_cap_misses %d\nbefore_hold_ps %.1f\nbefore_setup_ps %.1f" \
   $slew_before $cap_before $hold_before $setup_before]
-if {$slew_before == 0 && $cap_before == 0 && $hold_before >= 0.0} {
+if {$slew_before == 0 && $cap_before == 0 && $hold_before >= 0.0 && $port_misses == 0} {
   puts $report "repair none"
   close $report
   puts "ECO route: nothing to repair, the database passes through"
@@ -129,6 +148,27 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {[expr {1e12 * [sta::worst_slack_scene $fast min]}] < 0.0} {
   repair_timing -hold -hold_margin 0
 }
+
+# Delay each port path below the margin by a buffer ahead of the cell that drives its endpoint, so that no new pin
+# lands on the register's scan input, which the router could not reach in run T30 (DRT-1231)
+set hold_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set added 0
+  foreach path_end [port_hold_misses] {
+    set pins [[$path_end path] pins]
+    set load [lindex $pins 2]
+    if {[llength $pins] < 4 || [$load is_top_level_port]} continue
+    set slack [expr {1e12 * [$path_end slack]}]
+    insert_buffer -buffer_cell $::env(TOP_ECO_HOLD_BUFFER) -load_pins [list $load] \
+      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+    puts [format "ECO route: hold buffer before %s, %.1f ps at FF from %s" [get_full_name $load] $slack \
+      [get_full_name [lindex $pins end]]]
+    incr hold_buffers
+    incr added
+  }
+  if {$added == 0} break
+}
+puts "ECO route: $hold_buffers hold buffers on paths from input ports"
 
 # Legalize the new and changed cells with every other cell held
 set changed {}
