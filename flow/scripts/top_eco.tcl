@@ -111,8 +111,7 @@ set setup_floor [expr {min(0.0, [lindex [slacks] 0])}]
 set port_margin [expr {1e-12 * $::env(TOP_ECO_PORT_HOLD_MARGIN_PS)}]
 set slowed [dict create]
 for {set round 0} {$round < $::env(TOP_ECO_ROUNDS)} {incr round} {
-  set holding [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 \
-    -slack_max $port_margin]
+  set holding [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1]
   set changed 0
   foreach path_end $holding {
     set start [lindex [[$path_end path] pins] end]

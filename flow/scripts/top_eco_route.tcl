@@ -42,8 +42,7 @@ set port_margin [expr {1e-12 * $::env(TOP_ECO_PORT_HOLD_MARGIN_PS)}]
 proc port_hold_misses {} {
   global port_margin
   set found {}
-  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 \
-                      -slack_max $port_margin] {
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1] {
     if {[$path_end slack] >= $port_margin} continue
     if {[[lindex [[$path_end path] pins] end] is_top_level_port]} {
       lappend found $path_end
