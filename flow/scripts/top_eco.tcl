@@ -112,12 +112,17 @@ set port_margin [expr {1e-12 * $::env(TOP_ECO_PORT_HOLD_MARGIN_PS)}]
 set slowed [dict create]
 for {set round 0} {$round < $::env(TOP_ECO_ROUNDS)} {incr round} {
   set holding [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1]
-  set changed 0
+  # Read every path before the first swap, since a swap leaves the found paths stale
+  set candidates {}
   foreach path_end $holding {
     set start [lindex [[$path_end path] pins] end]
     set margin [expr {[$start is_top_level_port] ? $port_margin : 0.0}]
     if {[$path_end slack] >= $margin} continue
-    foreach inst [data_cells $path_end] {
+    lappend candidates [data_cells $path_end]
+  }
+  set changed 0
+  foreach cells $candidates {
+    foreach inst $cells {
       set old [get_property $inst ref_name]
       set new [slower_of $old]
       if {$new eq ""} continue

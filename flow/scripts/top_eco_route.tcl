@@ -152,20 +152,22 @@ if {[expr {1e12 * [sta::worst_slack_scene $fast min]}] < 0.0} {
 # lands on the register's scan input, which the router could not reach in run T30 (DRT-1231)
 set hold_buffers 0
 for {set round 0} {$round < 3} {incr round} {
-  set added 0
+  # read every path before the first buffer, since a buffer leaves the found paths stale
+  set loads {}
   foreach path_end [port_hold_misses] {
     set pins [[$path_end path] pins]
     set load [lindex $pins 2]
     if {[llength $pins] < 4 || [$load is_top_level_port]} continue
-    set slack [expr {1e12 * [$path_end slack]}]
+    lappend loads [list $load [expr {1e12 * [$path_end slack]}] [get_full_name [lindex $pins end]]]
+  }
+  foreach entry $loads {
+    lassign $entry load slack port
     insert_buffer -buffer_cell $::env(TOP_ECO_HOLD_BUFFER) -load_pins [list $load] \
       -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
-    puts [format "ECO route: hold buffer before %s, %.1f ps at FF from %s" [get_full_name $load] $slack \
-      [get_full_name [lindex $pins end]]]
+    puts [format "ECO route: hold buffer before %s, %.1f ps at FF from %s" [get_full_name $load] $slack $port]
     incr hold_buffers
-    incr added
   }
-  if {$added == 0} break
+  if {[llength $loads] == 0} break
 }
 puts "ECO route: $hold_buffers hold buffers on paths from input ports"
 
