@@ -35,6 +35,18 @@ proc slvt_of {cell} {
   return $name
 }
 
+# Whether a path's data part starts at an input port: walking back from the endpoint, a port comes before any pin
+# of a register, a partition, the monitor or another cell that is not plain logic
+proc starts_at_port {path_end} {
+  global sequential
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[$pin is_top_level_port]} { return 1 }
+    set cell [get_property [$pin instance] ref_name]
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $cell] || [regexp $sequential $cell]} { return 0 }
+  }
+  return 0
+}
+
 # The cells on a path's data part, from the endpoint back to the launching register or port
 proc data_cells {path_end} {
   global sequential
@@ -115,8 +127,7 @@ for {set round 0} {$round < $::env(TOP_ECO_ROUNDS)} {incr round} {
   # Read every path before the first swap, since a swap leaves the found paths stale
   set candidates {}
   foreach path_end $holding {
-    set start [lindex [[$path_end path] pins] end]
-    set margin [expr {[$start is_top_level_port] ? $port_margin : 0.0}]
+    set margin [expr {[starts_at_port $path_end] ? $port_margin : 0.0}]
     if {[$path_end slack] >= $margin} continue
     lappend candidates [data_cells $path_end]
   }

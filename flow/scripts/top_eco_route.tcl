@@ -38,13 +38,25 @@ puts [format "ECO route: before, %d slew and %d capacitance misses, hold %.1f ps
 # Paths from input ports whose hold at FF is below the port margin (see the ECO stage before), worst first
 # Flat timing counts port budgets from the mean clock arrival of both levels, which in run T32 lay 55 ps ahead of a
 # spine register's clock: -4.8 ps at FF from scan_in[48], where the top's own timing read +12.2 ps.
+# A path starts at a port when, walking back from the endpoint, a port comes before any pin of a register, a
+# partition, the monitor or another cell that is not plain logic.
 set port_margin [expr {1e-12 * $::env(TOP_ECO_PORT_HOLD_MARGIN_PS)}]
+set sequential {^(DFF|SDF|ICG|DHL|DLL|ASYNC)}
+proc starts_at_port {path_end} {
+  global sequential
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[$pin is_top_level_port]} { return 1 }
+    set cell [get_property [$pin instance] ref_name]
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $cell] || [regexp $sequential $cell]} { return 0 }
+  }
+  return 0
+}
 proc port_hold_misses {} {
   global port_margin
   set found {}
   foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1] {
     if {[$path_end slack] >= $port_margin} continue
-    if {[[lindex [[$path_end path] pins] end] is_top_level_port]} {
+    if {[starts_at_port $path_end]} {
       lappend found $path_end
     }
   }
@@ -156,9 +168,19 @@ for {set round 0} {$round < 3} {incr round} {
   set loads {}
   foreach path_end [port_hold_misses] {
     set pins [[$path_end path] pins]
+    set port ""
+    foreach pin [lrange $pins 1 end] {
+      if {[$pin is_top_level_port]} {
+        set port [get_full_name $pin]
+        break
+      }
+    }
+    if {[[lindex $pins 1] is_top_level_port]} {
+      puts "ECO route: $port drives [get_full_name [lindex $pins 0]] with no cell between, left as it is"
+      continue
+    }
     set load [lindex $pins 2]
-    if {[llength $pins] < 4 || [$load is_top_level_port]} continue
-    lappend loads [list $load [expr {1e12 * [$path_end slack]}] [get_full_name [lindex $pins end]]]
+    lappend loads [list $load [expr {1e12 * [$path_end slack]}] $port]
   }
   foreach entry $loads {
     lassign $entry load slack port
