@@ -28,15 +28,6 @@ CTS_SRAM_BUFFER_INSET ?= 4
 # the top read -0.7 ps after repair and -33.6 ps at global routing, against -8.5 and -60.3 ps without the band.
 TOP_PLACE_BAND_UTIL ?= 0.3
 
-# Level the spine's flops later, and give every spine leaf more than 20 ps ahead of the partitions' flops a stage
-# In run T15 the tree stage levelled the spine's flop groups at 499.5 to 507.2 ps against the partitions' at 539 ps,
-# within the one stage (40 ps) that the levelling allows, and at the end of the tree stage the spine's flops came at
-# 457 to 527 ps on the placement estimate. Extracted, they came 25 ps earlier, at 430 to 488 ps at SS, against the
-# partitions' 487 to 547 ps, and flat timing read 117.2 ps of skew. On run T15's placement, the offset levelled the
-# groups at 521.5 to 532.7 ps, and the trims at 20 ps (112 leaves) raised the earliest flop to 491.4 ps.
-TOP_CTS_FLOP_OFFSET_PS ?= -20
-TOP_CTS_TRIM_LEAD_PS ?= 20
-
 # SLVT cells in the top's synthesis as well as in repair
 TOP_SYNTH_VT ?= R L SL
 

@@ -109,8 +109,9 @@ TOP_SETUP_MARGIN_PS ?= 5
 TOP_HOLD_MARGIN_PS ?= 10
 # Level the spine's flops later, and give every spine leaf more than 20 ps ahead of the partitions' flops a stage
 # The offset is added to the spine's flop groups' arrival when the trees are levelled, so a negative one clocks them
-# later. With 0 and a lead of 60 ps (one and a half stages of the trunk buffer's 40 ps), flat timing of run T31 read
-# 112.3 ps of skew at SS: the earliest sink was a spine flop at 458.7 ps and the latest a partition flop at 571.0 ps.
+# later. The extracted spine flops come about 25 ps earlier than the tree stage's estimate (run T15, 18 GBd grade).
+# With 0 and a lead of 60 ps (one and a half stages of the trunk buffer's 40 ps), flat timing of run T31 read 112.3 ps
+# of skew at SS: the earliest sink was a spine flop at 458.7 ps and the latest a partition flop at 571.0 ps.
 TOP_CTS_FLOP_OFFSET_PS ?= -20
 TOP_CTS_TRIM_LEAD_PS ?= 20
 TOP_CTS_SETTINGS = TOP_MAX_WIRE_LENGTH TOP_CLOCK_BUFFER_REACH TOP_TRUNK_BUFFER TOP_TRUNK_SPACING TOP_TRUNK_LAYERS TOP_CTS_BUFFERS TOP_CLOCK_WIRE_LAYERS TOP_CTS_CLUSTER_SIZE \

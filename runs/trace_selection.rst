@@ -617,3 +617,46 @@ Post-synthesis timing at SS with ideal clocks (``sta`` on ``1_synth.v``), worst 
 
 In the netlist of commit 8f627f0 the CORDIC's stages, which did not change, read -48.6 ps, and synthesis gives 23,466
 cells (25,043 at commit cbc4b9c).
+
+Run P22
+-------
+
+The build folder of run P21 was gone with its machine, so ``make LEVEL=subcarrier_partition final views THREADS=8``
+built the partition again in a clean clone at commit cbc4b9c, from 06:15 UTC on 2026-12-27. Its inputs have not
+changed since run P20. Its sign-off inside the ``make signoff`` of run T33 (below) reads SIGNOFF PASS with 27 checks
+and run P21's figures: setup +21.8 ps at SS, hold +10.9 ps at FF, 62.03 mW, drop 0.271%.
+
+Run T32
+-------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from 07:41 UTC at commit 8f627f0, on run P22's views, with the
+spine's flops levelled 20 ps later (``TOP_CTS_FLOP_OFFSET_PS`` -20, ``TOP_CTS_TRIM_LEAD_PS`` 20). Two earlier starts
+of the same clone were stopped in synthesis and placement for the RTL changes of commits 4b2678a and 8f627f0, which
+post-synthesis timing called for (above).
+
+.. code-block:: text
+
+   Dplace: worst slack max -2.05, tns max -15.13
+   Clock tree: before repair, setup -139.5 ps, hold -32.0 ps     (after repair: +3.56, +10.08)
+   Global route: after 2 repair rounds, setup -28.5 ps, hold 18.6 ps     overflow 0
+   ECO: before, setup -24.7 ps at SS, hold 12.2 ps at FF, TNS -88.5 ps
+   ECO: after, setup 0.5 ps at SS, hold 12.2 ps at FF, TNS 0.0 ps; 25 cells swapped, 0 taken back, 0 slowed
+   SIGNOFF PASS subcarrier_partition: 27 passed
+   SIGNOFF PASS kantele_csd: 28 passed
+   corner    setup_wns  setup_tns  hold_wns  hold_tns  insertion  skew  unannotated  result
+   slow      0.1        0.0        40.7      0.0       580.4      88.0  0            PASS
+   typical   200.1      0.0        14.1      0.0       461.3      73.3  0            PASS
+   fast      279.0      0.0        -4.8      -4.8      401.6      69.5  0            FAIL
+
+At the global route the worst path ran from ``followed_terms_q[1]`` to ``deviation_sum[14]`` of X, with the capture
+register clocked 81 ps ahead of the launch (541.8 against 460.7 ps with the derates); the routed layout and 25 SLVT
+swaps closed it. The top's sign-off reads setup +0.5 ps at SS (``polarization[0].partition[7].usable_q`` to
+``followed_terms_q[72]``), hold +12.2 ps at FF, drop 0.814% (VDD) and 0.793% (VSS), 521.3 mW, 23,457 cells synthesized
+(22,005 by the sign-off's count), 4,811 um2 of cells, coverage 99.5% and 98.1%, mutants 30 of 30 and 19 of 20. The
+levelled spine brought flat skew at SS from 112.3 ps (run T31) to 88.0 ps, with the latest sink a trace capture
+register at 580.4 ps (insertion limit 595 ps). Flat hold at FF failed by 4.8 ps from ``scan_in[48]`` to
+``u_apb_bridge.address_q[8]``'s scan input, where the top's own timing read +12.2 ps: flat timing counts the input's
+budget from the mean clock arrival of both levels (312.4 ps at FF), which lies 55 ps ahead of that spine register's
+clock. The path runs through five RVT buffers, so the ECO stage's slower flavour could not mend it. Every other own
+check passed: floorplans, SLVT 2.9% and 9.2%, scan shift (52 chains, at most 969 flops, 2,274 cycles), the monitor's
+drop and the four-state reset simulation.
