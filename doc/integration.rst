@@ -6,25 +6,23 @@ of the hardened partition ``subcarrier_partition`` (``partition_0`` to ``partiti
 and the black-box thermal monitor ``thermal_monitor`` (instance ``u_thermal_monitor``). Its ports and registers are
 given in *KANTELE-CSD interface*, and its function in *KANTELE-CSD specification*.
 
-The results below are those of the RTL with the repairs of faults D1 to D9 (*KANTELE-CSD design review*) and with the
-trace selection moved from the partitions to the top (*KANTELE-CSD specification*, *Trace selection and prediction*).
-The repairs change no port, clock or timing budget. The move gives the partition a new output ``trace_acquiring[1:0]``
-and a smaller outline, and the partition's pins, the top's outline, the partitions' positions and the top's side pins
-have moved with it. The partition is run P20, laid out from its global route by a ``make signoff
-SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone of commit f599233, started at 07:44 UTC on 2026-12-26, and built
-again with the same figures as run P21. The top of the current RTL, with the trace selection's move counts, is run
-T31: commit 73dcde3, on run P21's views, from the routed database of run T30 (synthesis at commit 7bf6f95), in a
-``make signoff SIGNOFF_FLAGS=--record THREADS=8`` started at 21:13 UTC on 2026-12-26. The floorplan, pins, clock
-trunk and grid scripts did not change after run T26, so the die, the pins and the trunk below are the same in run
-T31; where a figure names run T26 it was not read again from run T31. Each result names its run.
+The results below are those of the RTL with the repairs of faults D1 to D12 (*KANTELE-CSD design review*), with the
+trace selection at the top (*KANTELE-CSD specification*, *Trace selection and prediction*). The repairs change no
+port, clock or timing budget. Moving the selection to the top gave the partition a new output
+``trace_acquiring[1:0]`` and a smaller outline, and the partition's pins, the top's outline, the partitions' positions
+and the top's side pins moved with it. The partition is run P22, the layout of runs P20 and P21 built again from the
+same inputs. The top is run T33: one ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone of commit
+cfeaf4c, started at 10:33 UTC on 2026-12-27, kept the stages of run T32 (commit 8f627f0) through detailed routing and
+ran the ECO stages and everything after them again. The floorplan, pins, clock trunk and grid scripts did not change
+after run T26, so the die, the pins and the trunk below are the same in run T33; where a figure names run T26 it was
+not read again from run T33. Each result names its run.
 
-The design passes the sign-off command on these runs, but not every own check. The partition's sign-off reads SIGNOFF
-PASS (run P21) with 27 checks passed, and the top's sign-off reads SIGNOFF PASS (run T31) with 28 checks passed, among
-them levels, which reads the partition's report. Of the own checks, the floorplan checks, the SLVT share, scan shift,
-the drop at the monitor's pins and the four-state reset simulation pass, and flat timing passes setup and hold at SS,
-TT and FF but fails the clock skew at SS (112.3 ps against 100 ps, see Clock). Known limitations lists what was not
-checked. A figure marked as an estimate comes from placement, from global routing or from a
-model, and not from the extracted layout.
+The design is signed off on these runs. The partition's sign-off reads SIGNOFF PASS (run P22) with 27 checks passed,
+and the top's sign-off reads SIGNOFF PASS (run T33) with 28 checks passed, among them levels, which reads the
+partition's report. Every own check passes: the floorplan checks, the SLVT share, scan shift, the drop at the
+monitor's pins, the four-state reset simulation and flat timing at SS, TT and FF. Known limitations lists what was not
+checked. A figure marked as an estimate comes from placement, from global routing or from a model, and not from the
+extracted layout.
 
 Outline and pins
 ----------------
@@ -109,26 +107,26 @@ the spine to the north edge of the monitor's zone, where its last buffer drives 
 
 The limits apply from the ``clk`` port to any flop or SRAM clock pin, at all corners, with the 5% late derate, as flat
 timing of both levels reports them. The mean arrival at the top's registers is the reference of the port budgets below.
-Flat timing of runs P21 and T31, with the mean arrival from run T31's sign-off:
+Flat timing of runs P22 and T33, with the mean arrival from run T33's sign-off:
 
 ========== ================ ============ ============================== ============
 Corner     Insertion        Skew         Mean arrival, top's registers  Status
 ========== ================ ============ ============================== ============
-SS         571.0 ps         112.3 ps     479.7 ps                       fail (skew)
-TT         454.4 ps         87.8 ps      383.4 ps                       pass
-FF         391.8 ps         72.8 ps      334.1 ps                       pass
+SS         581.1 ps         89.1 ps      510.6 ps                       pass
+TT         461.8 ps         74.2 ps      407.2 ps                       pass
+FF         402.2 ps         70.2 ps      353.8 ps                       pass
 Limit      595 ps           100 ps
 ========== ================ ============ ============================== ============
 
-In runs P21 and T31 the latest sink at every corner is the partition register
-``polarization[1].u_tracker.u_slip_window.entry_quadrant[93]`` in ``partition_6`` (571.0 ps at SS). The earliest is
-the top's move-count register ``u_common_phase.polarization[1].partition[6].jump_window[3]`` (458.7 ps at SS). The skew at SS is 112.3 ps, 12.3 ps over
-the limit, and this own check fails. The figures below the table that name run T26 are those of the top before the
-move counts (skew 91.1 ps at SS, earliest sink the trace capture at 471.2 ps). The partitions clock their registers and SRAMs 220.1 to
-288.4 ps after their clock pin at SS, the SRAMs alone at 247.5 to 263.4 ps, and the top's registers lie at 471.2 to
-536.6 ps (runs P20 and T26). You must balance your registers on ``cr*`` and ``dm*`` against the mean arrival above. The top's sign-off
-reads 36.9 ps of clock-pin slew at TT (limit 60 ps), and the ``pclk`` port registers are within 2.3 ps of their mean at
-SS (limit 200 ps), both run T26. The partition's clock-pin slew is 19.7 ps at TT (run P20).
+In runs P22 and T33 the earliest sink at every corner is a partition register, ``u_buffer.gate[0].read_half[78]``
+(492.0 ps at SS in ``partition_0``), and the latest at SS is the top's trace capture register ``trace_phase_q[118]``
+(581.1 ps). The top's tree levels the spine's flop groups 20 ps later than the partitions' clock pins would ask
+(``TOP_CTS_FLOP_OFFSET_PS``) and gives each spine leaf more than 20 ps ahead of the partitions' flops one more stage
+(``TOP_CTS_TRIM_LEAD_PS``). The partitions clock their registers and SRAMs 220.3 to 288.3 ps after their clock pin at
+SS, the SRAMs alone at 247.7 to 263.1 ps, and the top's registers lie at 506.4 to 581.1 ps (runs P22 and T33). You
+must balance your registers on ``cr*`` and ``dm*`` against the mean arrival above. The top's sign-off reads 25.5 ps
+of clock-pin slew at TT (limit 60 ps), and the ``pclk`` port registers are within 1.2 ps of their mean at SS (limit
+200 ps), both run T33. The partition's clock-pin slew is 19.7 ps at TT (run P22).
 
 Port budgets
 ------------
@@ -196,21 +194,23 @@ against a limit of 25%.
 ==================================== ============================== ======================== ========== ==============
 Analysis                             Setup at SS                    Hold                     Run        Status
 ==================================== ============================== ======================== ========== ==============
-Partition, extracted                 +21.8 ps                       +10.9 ps at FF           P21        pass
-Top, partitions by their views       +1.3 ps                        +2.9 ps at FF            T31        pass
-Flat, both levels extracted          +1.3 ps                        +36.6, +19.5, +3.8 ps at P21, T31   pass
+Partition, extracted                 +21.8 ps                       +10.9 ps at FF           P22        pass
+Top, partitions by their views       +0.8 ps                        +15.7 ps at FF           T33        pass
+Flat, both levels extracted          +0.4 ps                        +40.7, +24.3, +5.7 ps at P22, T33   pass
                                                                     SS, TT, FF
 ==================================== ============================== ======================== ========== ==============
 
-In run T31 the worst setup path of the top's sign-off runs inside the spine, from
-``u_common_phase.polarization[0].partition[6].steady_q`` into ``polarization[0].deviation_sum[12]`` (+1.3 ps, after the
-ECO stage's 144 swaps to SLVT), and flat timing reads the same path and slack. Flat setup is +198.9 ps at TT and
-+276.8 ps at FF. The top's worst hold path at FF is the scan input ``scan_in[49]`` into the SI pin of
-``polarization[0].u_cordic.stage[3].z_q[6]`` (+2.9 ps, after the ECO stage slowed one buffer of it from LVT to RVT).
-All are timed with the 0 ps minimum delay above. Flat hold at FF is worst on ``cr6_phase[7]``, into
-``partition_6/capture_phase[7]`` (+3.8 ps), and at SS and TT on a scan path inside the spine (+36.6 and +19.5 ps).
-The monitor's pins are timed by its Liberty, and every path of run T31 that touches them
-passes.
+In run T33 the worst setup path of the top's sign-off runs inside the spine, from
+``u_common_phase.polarization[0].partition[7].usable_q`` into ``polarization[0].followed_terms_q[72]`` (+0.8 ps,
+after the ECO stage's 25 swaps to SLVT), and flat timing reads the same path at +0.4 ps. Flat setup is +199.9 ps at
+TT and +279.0 ps at FF. The top's worst hold path at FF runs from ``polarization[1].partition[0].deviation_q[1]``
+into the SI pin of ``followed_terms_q[0]`` (+15.7 ps). All are timed with the 0 ps minimum delay above. Flat hold at
+FF is worst on ``scan_in[48]``, into the SI pin of ``u_apb_bridge.address_q[8]`` (+5.7 ps, after the routed ECO's
+hold buffer on it), and at SS and TT on paths inside the spine and a partition (+40.7 and +24.3 ps). Flat timing
+counts an input port's budget from the mean arrival of both levels, which lies ahead of the spine's registers, so the
+routed ECO puts a buffer on each path from an input port whose hold at FF is below 20 ps in the top's own timing
+(``TOP_ECO_PORT_HOLD_MARGIN_PS``, nine paths in run T33). The monitor's pins are timed by its Liberty, and every path
+of run T33 that touches them passes.
 
 Supply grid
 -----------
@@ -253,9 +253,9 @@ figures are in *18 GBd grade* below.
 ============================== =========================== ====== ========================== ========
 Where                          Drop                        Limit  Run                        Status
 ============================== =========================== ====== ========================== ========
-Partition                      0.230% VDD, 0.271% VSS      0.4%   P21, sign-off              pass
-Top                            0.765% VDD, 0.881% VSS      1.6%   T31, sign-off              pass
-Monitor's pins                 0.128%                      1%     T31, ``make monitor_ir``   pass
+Partition                      0.230% VDD, 0.271% VSS      0.4%   P22, sign-off              pass
+Top                            0.679% VDD, 0.752% VSS      1.6%   T33, sign-off              pass
+Monitor's pins                 0.128%                      1%     T33, ``make monitor_ir``   pass
 ============================== =========================== ====== ========================== ========
 
 The two levels add up to 0.99% on VDD and 1.29% on VSS, against 2%. The top's worst nodes are spine clock buffers
@@ -336,12 +336,12 @@ have no lockup latches.
 =================== ================= ======== ========================================== =====
 Ports               Chains            Clock    Flops per chain (limit 1,000)              Run
 =================== ================= ======== ========================================== =====
-``scan_*[6k+5:6k]`` 6 of partition k  ``clk``  at most 855, 5,127 in each partition       P21
-``scan_*[50:48]``   3 of the top      ``clk``  961, 962 and 962                           T31
-``scan_*[51]``      1 of the top      ``pclk`` 93                                         T31
+``scan_*[6k+5:6k]`` 6 of partition k  ``clk``  at most 855, 5,127 in each partition       P22
+``scan_*[50:48]``   3 of the top      ``clk``  969, 969 and 969                           T33
+``scan_*[51]``      1 of the top      ``pclk`` 93                                         T33
 =================== ================= ======== ========================================== =====
 
-``make scan_shift`` found each chain's length and inversion right on both final netlists (runs P21 and T31). In
+``make scan_shift`` found each chain's length and inversion right on both final netlists (runs P22 and T33). In
 functional operation you hold ``scan_en`` and ``test_mode`` at 0, as the constraints do. With ``test_mode`` at 1 both
 reset synchronizers pass their pin straight through, so the tester controls the resets. ``scan_en`` at 1 selects the
 chains and enables all clock gates, so gated registers shift too. The shift mode clocks ``clk`` and ``pclk`` at 100 MHz,
@@ -412,17 +412,17 @@ Note the following when you use the views:
 Known limitations
 -----------------
 
-Runs P21 and T31 fail one own check: the flat skew at SS is 112.3 ps against 100 ps (see Clock). The narrowest
-margins are the top's setup at SS, +1.3 ps after the ECO stage's 144 swaps to SLVT, its hold at FF, +2.9 ps, and flat
-hold at FF, +3.8 ps (see Port budgets). The checks lock, frozen, antenna, rebuilt, faults and record do not apply to either level,
-and levels does not apply to the partition. The top's equivalence check of run T26 was not a full proof, because 32 of its 15,269
-compare points rested on 20,000 random cycles; that count was not read again for run T31. The two slew items of run
-T10, at ``partition_4/cfg_acquire_rate[0]`` and on the ``pclk`` port net, are gone. In run T31 no pin is over its slew
-limit at any corner, and the worst is ``partition_2/test_mode`` with 55.5 ps at SS against 80 ps. The run record
-*Runs T11 and T11b* gives the causes of the two items and their fixes.
+Runs P22 and T33 pass every check of the sign-off command and every own check. The narrowest margins are the top's
+setup at SS, +0.8 ps after the ECO stage's 25 swaps to SLVT, flat setup at SS, +0.4 ps, and flat hold at FF, +5.7 ps
+(see Port budgets). The checks lock, frozen, antenna, rebuilt, faults and record do not apply to either level, and
+levels does not apply to the partition. The top's equivalence check of run T26 was not a full proof, because 32 of
+its 15,269 compare points rested on 20,000 random cycles; that count was not read again for run T33. The two slew
+items of run T10, at ``partition_4/cfg_acquire_rate[0]`` and on the ``pclk`` port net, are gone. In run T33 no pin is
+over its slew limit at any corner, and the worst is ``partition_2/test_mode`` with 54.9 ps at SS against 80 ps. The
+run record *Runs T11 and T11b* gives the causes of the two items and their fixes.
 
 The DRC deck ran on the windows that the sign-off draws, 259 of the top's 1,292 and 36 of the partition's 112, and the
-rest of each layout was not checked (runs T31 and P21).
+rest of each layout was not checked (runs T33 and P22).
 
 The bump grid is an assumption, and the SRAM timing and power are estimates (see SRAM estimates). The limitations of
 the function, such as the vote split and the unsupported ``cfg_share`` values, are listed in *KANTELE-CSD

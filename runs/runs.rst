@@ -678,10 +678,47 @@ router's.
      - 0
      - 25,034, 5,075
      - `trace_selection.rst`_
+   * - P22
+     - subcarrier_partition
+     - cbc4b9c (the partition of runs P20 and P21, built again on a new machine)
+     - sign-off: PASS, 27 checks, with run P21's figures (within the make signoff of run T33)
+     - +21.8
+     - 0.0
+     - +10.9
+     - 0
+     - 0
+     - 20,999, 3,868
+     - `trace_selection.rst`_
+   * - T32
+     - kantele_csd
+     - 8f627f0 (on P22; majority of the steady traces; spine flops levelled 20 ps later)
+     - sign-off: PASS, 28 checks (ECO stage swapped 25 cells to SLVT from -24.7 ps); own checks: flat hold at FF
+       -4.8 ps from scan_in[48] fails, flat skew 88.0 ps at SS and every other check passes; -28.5 ps at the global
+       route
+     - +0.5
+     - 0.0
+     - +12.2
+     - 0
+     - 0
+     - 23,457, 4,811
+     - `trace_selection.rst`_
+   * - T33
+     - kantele_csd
+     - cfeaf4c (run T32 through routing; routed ECO's hold buffers on paths from input ports)
+     - sign-off: PASS, 28 checks; every own check passes (flat setup +0.4 ps and skew 89.1 ps at SS, hold +5.7 ps at
+       FF); nine hold buffers routed clean
+     - +0.8
+     - 0.0
+     - +15.7
+     - 0
+     - 0
+     - 23,457, 4,812
+     - `trace_selection.rst`_
 
 RTL changes after the freeze are recorded apart from the flow runs, in `vote_binding.rst`_ (vote binding and share
 floor, function checks and models only), `tracker_repairs.rst`_ (faults D1 to D6, with their runs) and
-`flag_prediction.rst`_ (faults D7 to D9, with their runs) and `trace_selection.rst`_ (fault D10, with its runs).
+`flag_prediction.rst`_ (faults D7 to D9, with their runs) and `trace_selection.rst`_ (faults D10 to D12, with their
+runs).
 
 .. _flag_prediction.rst: flag_prediction.rst
 .. _trace_selection.rst: trace_selection.rst

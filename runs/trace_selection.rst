@@ -660,3 +660,70 @@ budget from the mean clock arrival of both levels (312.4 ps at FF), which lies 5
 clock. The path runs through five RVT buffers, so the ECO stage's slower flavour could not mend it. Every other own
 check passed: floorplans, SLVT 2.9% and 9.2%, scan shift (52 chains, at most 969 flops, 2,274 cycles), the monitor's
 drop and the four-state reset simulation.
+
+Run T33
+-------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from 10:33 UTC at commit cfeaf4c, in the same clone. Every top
+stage through detailed routing kept run T32's database by checksum. The ECO stage now mends hold at FF on paths from
+input ports below 20 ps (``TOP_ECO_PORT_HOLD_MARGIN_PS``) by a slower flavour where one exists, and the routed ECO by a
+buffer ahead of the cell that drives the endpoint, so that no new pin lands on a scan input (the DRT-1231 of run T30).
+Three starts from the ECO stage were stopped on the way: both stages passed the margin to ``find_timing_paths`` in
+seconds where it reads ps, so they found no path; the ECO stage then aborted in the timer, because it read paths after
+the first swap had left them stale; and the routed ECO took every path for a port path, since a path's pins run back
+through the clock tree to the ``clk`` port, and put 99 buffers ahead of clock pins (stopped before routing). A path
+now starts at a port when a port comes before any register or macro pin, walking back from the endpoint.
+
+.. code-block:: text
+
+   ECO: after, setup 0.5 ps at SS, hold 12.2 ps at FF, TNS 0.0 ps; 25 cells swapped, 0 taken back, 0 slowed
+   ECO route: 9 paths from input ports below the hold margin at FF
+   ECO route: hold buffer before hold23030/A, 12.2 ps at FF from scan_in[48]
+   ECO route: detailed routing took 2212 s, 0 violations left
+   ECO route: after, 0 slew and 0 capacitance misses, hold 15.7 ps at FF, setup 0.5 ps at SS
+   SIGNOFF PASS subcarrier_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kantele_csd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   corner   setup_wns  setup_tns  hold_wns  hold_tns  insertion  skew  unannotated  result
+   slow     0.4        0.0        40.7      0.0       581.1      89.1  0            PASS
+   typical  199.9      0.0        24.3      0.0       461.8      74.2  0            PASS
+   fast     279.0      0.0        5.7       0.0       402.2      70.2  0            PASS
+   Own checks passed
+
+The other eight buffers sit on APB inputs (seven of ``apb_pwdata`` and ``apb_paddr[10]``) and on ``scan_in[51]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - run T31
+     - run T33
+   * - Top setup, hold (extracted, sign-off)
+     - +1.3 ps (144 cells to SLVT, one slowed), +2.9 ps
+     - +0.8 ps (25 cells to SLVT, nine hold buffers), +15.7 ps
+   * - Top static drop, VDD and VSS
+     - 0.765%, 0.881%
+     - 0.679%, 0.752%
+   * - Top cells synthesized, cell area after the ECO
+     - 25,034, 5,075 um2
+     - 23,457, 4,812 um2
+   * - Flat setup at SS, hold at FF
+     - +1.3 ps, +3.8 ps
+     - +0.4 ps, +5.7 ps
+   * - Flat insertion and skew at SS
+     - 571.0 ps, 112.3 ps (fails)
+     - 581.1 ps, 89.1 ps
+   * - Top SLVT share
+     - 8.8%
+     - 9.2%
+   * - Power, block (TT, workload)
+     - 521.6 mW
+     - 521.3 mW
+   * - Top mutants (all, control)
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+
+Both levels are signed off on the RTL of commit 8f627f0: SIGNOFF PASS at both levels and every own check, scan shift
+through 52 chains (at most 969 flops, 2,274 cycles), the monitor's drop 0.128% and the four-state reset simulation
+(789 checks). The margins are thin: top setup +0.8 ps and flat setup +0.4 ps at SS, on the path from a usable flag
+into the followed deviations. Not done: the 18 GBd grade's layout, whose bench runs pass on this RTL.
